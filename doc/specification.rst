@@ -1,0 +1,320 @@
+Sualocin-FDE specification
+==========================
+
+Sualocin-FDE finds features in one camera head's binarized image and
+compares them with the CAD list of the board. It takes eight pixels per
+clock, builds a 5x5 window around every pixel, classifies each window with
+a rule table, and sends each feature to the match bank that holds the
+expected features of its 16x16-pixel cell. A detected feature that claims
+no expected entry, and an entry that no feature claimed by the end of the
+swath, leave the block as 64-bit defect records. The chip carries four
+copies, one per camera head.
+
+The design is built in ASAP7 for 1.40 GHz at the SS corner (0.63 V,
+100 C), with hold also closed at FF. The port and register behaviour that
+you need to drive the block is in the interface document; this document
+describes how the block works inside.
+
+Levels and parameters
+---------------------
+
+============  ===========  =================================================
+Level         Module       Contents
+============  ===========  =================================================
+top           ``fde``      front end, compactor, crossbar, list loader,
+                           record collector, swath control, CSR block and
+                           ``BANKS`` instances of ``fde_bank``
+partition     ``fde_bank`` input queue, entry store, claim store, match and
+                           claim pipeline, reservations, swath-end scan
+============  ===========  =================================================
+
+``BANKS`` is 16 in the delivered design and may be 4, 8 or 16. Every rate
+is the same at each value; the list capacity is ``BANKS`` x 1,024
+features. ``fde_bank`` has no parameter and does not know its own number,
+so one hardened view serves every instance.
+
+Clocks, resets and modes
+------------------------
+
+=========  ==========  ===========  ============  ==========================
+Clock      Port        func period  shift period  Domain
+=========  ==========  ===========  ============  ==========================
+clk        ``clk``     0.714 ns     10.0 ns       everything but the CSR block
+bus_clk    ``bus_clk`` 1.428 ns     10.0 ns       AXI4-Lite slave, CSR registers
+=========  ==========  ===========  ============  ==========================
+
+``bus_clk`` is made outside the block from the core clock by a synchronous
+divide by two, so every rising edge of ``bus_clk`` coincides with a rising
+edge of ``clk``. Paths between the two clocks are ordinary synchronous
+paths. There are no asynchronous inputs and no synchronizers.
+
+Requests from the ``bus_clk`` domain to the ``clk`` domain are toggles: the
+``clk`` domain compares each toggle with its registered copy, so it acts
+exactly once on a request that it sees for two ``clk`` cycles. Answers go
+back the same way. Status that the ``clk`` domain owns (done, list error,
+line error) is read by the CSR block directly from ``clk`` flops.
+
+Both resets are synchronous and active low. ``rst_n`` resets the ``clk``
+domain and ``bus_rst_n`` the ``bus_clk`` domain. Each is registered twice
+at its pin and then once more in every region that it reaches, including
+inside each bank. Hold ``rst_n`` low for at least 8 ``clk`` cycles and
+``bus_rst_n`` low for at least 4 ``bus_clk`` cycles; the interface
+document gives what each reset alone does.
+
+The modes are ``func`` and ``shift``. In ``func`` ``scan_en`` is held at 0.
+In ``shift`` both clocks run at 100 MHz in phase, ``scan_en`` is timed with
+half the shift period, and every clock gate is open through its test
+enable. The design has full scan with 16 chains and clock gating through
+the ``fde_clock_gate`` wrapper.
+
+Data formats
+------------
+
+Beats, features and records
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A beat is eight pixels, with pixel 0 (the leftmost) in ``pix_tdata[0]``
+and 1 meaning copper. A line is ``LINE_BEATS`` beats, 64 to 2,048 and a
+multiple of 8. A feature is detected at pixel x (14 bits) of line y (15
+bits, counted from the first line of the swath), with a class (3 bits,
+0 meaning no feature) and an orientation (3 bits).
+
+Cell coordinates are ``cx = x[13:4]`` and ``cy = y[14:4]``.
+
+Rule table entry
+^^^^^^^^^^^^^^^^
+
+Each rule lane has a 256 x 64 table addressed by the eight-neighbour code
+of the pixel.
+
+========  ==============================================================
+Bits      Field
+========  ==============================================================
+2:0       class (0: this code never gives a feature)
+5:3       orientation
+21:6      outer-ring pattern
+37:22     outer-ring care mask
+38        required centre pixel value
+63:39     zero
+========  ==============================================================
+
+The eight-neighbour code has bit 0 at (dy, dx) = (-1, -1), then clockwise:
+bit 1 (-1, 0), bit 2 (-1, +1), bit 3 (0, +1), bit 4 (+1, +1), bit 5
+(+1, 0), bit 6 (+1, -1), bit 7 (0, -1). dy = -1 is the line above. The
+outer ring has bit 0 at (-2, -2) and runs clockwise along the 5x5 border:
+bits 0 to 4 along dy = -2 from dx = -2 to +2, bits 5 to 8 down dx = +2
+from dy = -1 to +2, bits 9 to 12 along dy = +2 from dx = +1 to -2, and
+bits 13 to 15 up dx = -2 from dy = +1 to -1.
+
+A lane reports a feature when the class is not 0, the centre pixel equals
+bit 38, and ``((ring ^ pattern) & care) == 0``. Pixels outside the line or
+outside the swath read as 0.
+
+Entry word
+^^^^^^^^^^
+
+Each bank stores expected features in a 256 x 128 entry store. A word
+holds five entries of 23 bits and an overflow flag.
+
+=========  ============================================================
+Bits       Field
+=========  ============================================================
+22:0       entry 0
+45:23      entry 1
+68:46      entry 2
+91:69      entry 3
+114:92     entry 4
+115        overflow: an entry whose home word is this word lies in its
+           alternate word
+127:116    zero
+=========  ============================================================
+
+An entry is, from bit 0: class (3 bits, 0 for an empty slot), alt (1 bit,
+set when the entry lies in its cell's alternate word), cy (11 bits), and
+the offsets ``ox = x[3:0]`` (4 bits) and ``oy = y[3:0]`` (4 bits) of the
+feature inside its cell. The bank number and the word together with cy
+give the rest of x, so an entry needs no more.
+
+Bank, home word and alternate word
+----------------------------------
+
+With ``b = log2(BANKS)`` and ``u = cy[b+5:b-2]`` (8 bits), a cell lies in
+bank ``{cy[b-3:0], cx[1:0]}`` (``cx[1:0]`` alone at 4 banks). Its home word
+is ``cx[9:2] ^ u`` and its alternate word is
+``cx[9:2] ^ reverse(u) ^ 8'h01``, where ``reverse`` mirrors the eight bits.
+The two words always differ. Features of one line move through four banks
+in turn, two beats to a cell.
+
+The host places every CAD feature once, in a free slot of its cell's home
+word or alternate word, and sets the overflow flag of a home word when any
+cell of that home word has an entry in its alternate word. With five slots
+a word and two words to choose from, a host that moves entries between
+their two words (cuckoo placement) fits random lists of 1,024 features per
+bank, 80% of the 1,280 slots, and clusters of up to ten features in one
+cell. Cells that share both words need palindromic XOR differences in
+``cx[9:2]`` and ``u``, so a run of cells along a diagonal does not.
+
+Lookups
+-------
+
+A detected feature within two pixels of a cell border can match an entry of
+the neighbouring cell. The crossbar therefore makes one lookup for every
+cell that the feature's 5x5 tolerance window reaches, in this fixed order:
+
+=====  ===================  ==================================================
+Index  Cell                 When
+=====  ===================  ==================================================
+0      own (cx, cy)         always
+1      horizontal           ``x[3:0] <= 1`` (cx - 1, if cx > 0) or
+                            ``x[3:0] >= 14`` (cx + 1, if cx < 1023)
+2      vertical             ``y[3:0] <= 1`` (cy - 1, if cy > 0) or
+                            ``y[3:0] >= 14`` (cy + 1, if cy < 2047)
+3      diagonal             both 1 and 2
+=====  ===================  ==================================================
+
+A lookup carries the target cell's home and alternate words, its cy, the
+feature's position relative to the target cell's origin (``rx``, ``ry``,
+6-bit signed, -2 to 17), the class, the feature's tag, the index, and a
+``multi`` bit that is set when the feature has more than one lookup (a tagged feature).
+
+An entry is a candidate for a lookup when its class equals the lookup's
+class, its alt bit equals the word being searched (0 for the home word),
+its cy equals the lookup's cy, ``|ox - rx| <= 2`` and ``|oy - ry| <= 2``.
+The bank searches the home word's slots 0 to 4 and, when the home word's
+overflow flag is set, then the alternate word's slots 0 to 4.
+
+Matching rule
+^^^^^^^^^^^^^
+
+Features are matched in the order in which the compactor sends them (beat
+order, then lane order within a beat). A feature claims the first unclaimed
+candidate in the order of its lookups' indices, and within a lookup in the
+search order above. A feature that finds none is unmatched. The block gives
+exactly this result for every feature, including features whose lookups go
+to several banks.
+
+Flow control
+------------
+
+The front end, from the pixel input to the compactor FIFO, has no stall.
+A beat that was accepted moves through it at a fixed latency. The
+compactor FIFO holds one entry for each beat that produced at least one
+feature. ``pix_tready`` falls when the FIFO's free entries are fewer than
+the beats that the front end and the ``pix_tready`` register can still
+deliver, and each zero beat of FLUSH waits for the same condition.
+
+The compactor sends up to two features per clock, in beat order and lowest
+lane first. For each bank it keeps a count of the lookups that it has sent
+and that the bank has not yet taken from its queue. The next feature is
+sent only when every bank that it needs has a count below the threshold
+(4 in stepping A), a tag is free, and the bank inputs have a slot for each
+of its lookups (two slots a bank a cycle). A feature that waits holds back
+every later feature. Because the count includes lookups in flight and
+takes that have not yet returned, it is never below the queue's
+occupancy, so a queue holds at most the threshold less one plus the two
+lookups of one cycle: 5 entries, in a queue of 6.
+
+The crossbar has a fixed delay: a lookup sent in cycle t is in the bank's
+input register in cycle t + 3 (root, column tap, bank input). Each bank
+returns a ``take`` pulse for every lookup that leaves its input register or
+queue for stage A; it reaches the compactor's count two cycles later.
+
+Match bank
+----------
+
+Pipeline
+^^^^^^^^
+
+======  ==================================================================
+Stage   Work
+======  ==================================================================
+Q       queue head; an empty queue passes the input register straight on
+A       home word address at the entry store, claim row address at the
+        claim store
+R       home word and claim row read and registered; if the overflow flag
+        is set, the alternate word and its claim row are read in the next
+        cycle and the stage takes one more cycle
+C       candidates found for each slot
+D       claim bits masked, the first remaining candidate chosen, claimed
+        or reserved, and the outcome registered
+======  ==================================================================
+
+From the compactor's output to the registered outcome a lookup takes 7
+cycles without contention, and 8 when the alternate word is read. The
+claim store is read in stage A and written in stage D or by a commit. Every
+write to the claim store, from any source, is also applied to the claim
+rows held by the lookups in stages R, C and D, so a lookup never sees a
+claim row older than the writes before its decision.
+
+Claims and reservations
+^^^^^^^^^^^^^^^^^^^^^^^
+
+A lookup of a feature with one lookup (``multi`` clear) claims its first
+candidate in stage D, which writes one claim bit, and reports hit or miss.
+
+A lookup of a tagged feature does not claim. If it has a candidate, it
+reserves it: the word and slot go into the bank's reservation FIFO (8
+entries) and it reports hit. Otherwise it reports miss. The record
+collector's join, once every lookup of the feature has reported, sends a
+resolution to each bank that reserved for it: commit to the bank of the
+lowest index that hit, release to the others. A bank resolves its
+reservations in order; a commit writes the claim bit.
+
+A lookup in stage D waits while one of its candidates is reserved, and a
+tagged lookup with a candidate waits while the reservation FIFO is full.
+It then sees the outcome of every earlier feature on every entry that it
+could claim, which makes the bank's result equal to the matching rule. A
+reservation never waits for a later feature, so the wait always ends.
+
+Claim store
+^^^^^^^^^^^
+
+The 32 x 46 claim store holds row ``word[7:3]``, bit
+``word[2:0] * 5 + slot`` (bits 0 to 39). Bits 40 to 45 are written 0 and
+never read. Each list load word also clears that word's five claim bits.
+
+Swath-end scan
+^^^^^^^^^^^^^^
+
+On ``scan_start`` the bank reads words 0 to 255 with their claim rows and
+sends a record for every slot with a class other than 0 and a clear claim
+bit, in word and slot order. The bank record carries the word, the slot and
+the entry. ``scan_done`` rises once the last record has been accepted.
+
+Record collector and join
+-------------------------
+
+Every feature that the compactor sends gets a tag, an entry of a 32-entry
+ring in the record collector, which holds its x, y, class, orientation and
+lookups. Each bank returns the outcome of every lookup on a path of its own,
+one outcome a bank a cycle, so outcomes never wait. The join retires tags
+in order, up to two a cycle and one resolution to each bank a cycle: it
+sends an unmatched-feature record for a feature whose lookups all missed,
+and resolutions for tagged features. The compactor stops while no tag is
+free.
+
+At swath end the record collector takes the banks' records one bank at a
+time, forms missing-feature records (x and y from the bank number, the
+word and the entry) and sends the end-of-swath record last.
+
+Swath sequence
+--------------
+
+==========  ================================================================
+State       Work
+==========  ================================================================
+LOAD        accepts the list (``BANKS x 256`` beats, ``load_tlast`` on the
+            last); each beat goes to bank ``k mod BANKS``, word
+            ``k / BANKS``, and clears that word's claim bits
+RUN         copies the configuration at entry, accepts pixels until the
+            beat with ``pix_tuser``
+FLUSH       sends two lines of zero beats through the front end
+DRAIN       waits until the front end, compactor FIFO, crossbar, tag ring,
+            record output and every bank are empty
+SCAN        scans bank 0 to ``BANKS - 1``, then sends the end-of-swath record
+DONE        sets the done status and returns to LOAD
+==========  ================================================================
+
+At the change to RUN the ``clk`` domain copies the line length and swath
+number and uses only the copy until the swath ends, so a CSR write or a
+bus reset during a swath changes nothing in it.
