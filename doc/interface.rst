@@ -11,9 +11,9 @@ Top-level ports
 =================  =====  =====  ========  ======================================
 Port               Dir    Width  Clock     Function
 =================  =====  =====  ========  ======================================
-``clk``            in     1               core clock, 1.40 GHz
+``clk``            in     1      clk       core clock, 1.40 GHz
 ``rst_n``          in     1      clk       synchronous reset, active low
-``bus_clk``        in     1               AXI4-Lite clock, ``clk`` / 2
+``bus_clk``        in     1      bus_clk   AXI4-Lite clock, ``clk`` / 2
 ``bus_rst_n``      in     1      bus_clk   synchronous reset, active low
 ``pix_tdata``      in     8      clk       eight pixels, pixel 0 in bit 0
 ``pix_tvalid``     in     1      clk
@@ -39,9 +39,9 @@ Port               Dir    Width  Clock     Function
 ``csr_r*``         out    32     bus_clk   ``csr_rdata``, ``csr_rresp`` (2),
                                            ``csr_rvalid``, ``csr_rready`` (in)
 ``csr_irq``        out    1      bus_clk   interrupt, active high, level
-``scan_en``        in     1               scan shift enable
-``scan_in``        in     16              scan chain inputs
-``scan_out``       out    16              scan chain outputs
+``scan_en``        in     1      clk       scan shift enable
+``scan_in``        in     16     clk       scan chain inputs
+``scan_out``       out    16     clk       scan chain outputs
 =================  =====  =====  ========  ======================================
 
 Every input and output is registered at its pin. All AXI4-Stream and

@@ -12,60 +12,113 @@ copies, one per camera head.
 
 The design is built in ASAP7 for 1.40 GHz at the SS corner (0.63 V,
 100 C), with hold also closed at FF. The port and register behaviour that
-you need to drive the block is in the interface document; this document
-describes how the block works inside.
+you need to drive the block is given in *Sualocin-FDE interface*. This
+document describes how the block works inside.
 
 Levels and parameters
 ---------------------
 
-============  ===========  =================================================
-Level         Module       Contents
-============  ===========  =================================================
-top           ``fde``      front end, compactor, crossbar, list loader,
-                           record collector, swath control, CSR block and
-                           ``BANKS`` instances of ``fde_bank``
-partition     ``fde_bank`` input queue, entry store, claim store, match and
-                           claim pipeline, reservations, swath-end scan
-============  ===========  =================================================
+============  ============  =================================================
+Level         Module        Contents
+============  ============  =================================================
+top           ``fde``       front end, compactor, crossbar, list loader,
+                            record collector, swath control, CSR block and
+                            ``BANKS`` instances of ``fde_bank``
+partition     ``fde_bank``  input queue, entry store, claim store, match and
+                            claim pipeline, reservations, swath-end scan
+============  ============  =================================================
 
 ``BANKS`` is 16 in the delivered design and may be 4, 8 or 16. Every rate
-is the same at each value; the list capacity is ``BANKS`` x 1,024
+is the same at each value, and the list capacity is ``BANKS`` x 1,024
 features. ``fde_bank`` has no parameter and does not know its own number,
 so one hardened view serves every instance.
 
 Clocks, resets and modes
 ------------------------
 
-=========  ==========  ===========  ============  ==========================
-Clock      Port        func period  shift period  Domain
-=========  ==========  ===========  ============  ==========================
-clk        ``clk``     0.714 ns     10.0 ns       everything but the CSR block
-bus_clk    ``bus_clk`` 1.428 ns     10.0 ns       AXI4-Lite slave, CSR registers
-=========  ==========  ===========  ============  ==========================
+Clocks
+^^^^^^
+
+=========  ===========  ===========  ============  ==============================
+Clock      Port         func period  shift period  Domain
+=========  ===========  ===========  ============  ==============================
+clk        ``clk``      0.714 ns     10.0 ns       everything but the CSR block
+bus_clk    ``bus_clk``  1.428 ns     10.0 ns       AXI4-Lite slave, CSR registers
+=========  ===========  ===========  ============  ==============================
 
 ``bus_clk`` is made outside the block from the core clock by a synchronous
 divide by two, so every rising edge of ``bus_clk`` coincides with a rising
-edge of ``clk``. Paths between the two clocks are ordinary synchronous
-paths. There are no asynchronous inputs and no synchronizers.
+edge of ``clk``. Both clocks are defined on their ports with a common
+origin, and paths between them are ordinary synchronous paths, timed
+without exceptions. There are no asynchronous inputs and no synchronizers.
 
-Requests from the ``bus_clk`` domain to the ``clk`` domain are toggles: the
+Requests from the ``bus_clk`` domain to the ``clk`` domain are toggles. The
 ``clk`` domain compares each toggle with its registered copy, so it acts
 exactly once on a request that it sees for two ``clk`` cycles. Answers go
 back the same way. Status that the ``clk`` domain owns (done, list error,
 line error) is read by the CSR block directly from ``clk`` flops.
 
-Both resets are synchronous and active low. ``rst_n`` resets the ``clk``
-domain and ``bus_rst_n`` the ``bus_clk`` domain. Each is registered twice
-at its pin and then once more in every region that it reaches, including
-inside each bank. Hold ``rst_n`` low for at least 8 ``clk`` cycles and
-``bus_rst_n`` low for at least 4 ``bus_clk`` cycles; the interface
-document gives what each reset alone does.
+Resets
+^^^^^^
 
-The modes are ``func`` and ``shift``. In ``func`` ``scan_en`` is held at 0.
+Both resets are synchronous and active low. ``rst_n`` resets the ``clk``
+domain and ``bus_rst_n`` the ``bus_clk`` domain. No flop has an
+asynchronous reset. Each reset is registered twice at its pin and then
+once more in every region that it reaches, including inside each bank, so
+every flop of a domain enters and leaves reset in the same cycle.
+
+====================================  ==================  ====================
+Item                                  ``rst_n``           ``bus_rst_n``
+====================================  ==================  ====================
+clock                                 ``clk``             ``bus_clk``
+registers from the pin to every flop  3                   3
+first transfer after the pin rises    at most 4 cycles    at most 4 cycles
+minimum length                        8 ``clk`` cycles    4 ``bus_clk`` cycles
+====================================  ==================  ====================
+
+A flop needs its reset for one edge only, and the pipeline passes a reset
+of any length to every flop of the domain in the same cycle. The minimum
+lengths come from the requests between the two domains. While the ``clk``
+domain is in reset or in its reset pipeline, the ``bus_clk`` domain
+completes every access that needs it with SLVERR, and it sees that state
+only at its own edges, which come every second ``clk`` edge. Each reset
+must therefore be held for four cycles of ``bus_clk``, the slower clock
+(three for the registers of the pipeline and one more edge at the flops).
+For ``rst_n`` that is 8 ``clk`` cycles. What each reset alone does is
+given in *Sualocin-FDE interface*, Resets.
+
+Modes
+^^^^^
+
+The modes are ``func`` and ``shift``. In ``func``, ``scan_en`` is held at 0.
 In ``shift`` both clocks run at 100 MHz in phase, ``scan_en`` is timed with
 half the shift period, and every clock gate is open through its test
 enable. The design has full scan with 16 chains and clock gating through
 the ``fde_clock_gate`` wrapper.
+
+Clock tree and scan
+-------------------
+
+The ``clk`` tree has one trunk along the spine, from the ``clk`` pin at the
+west end of the band, with a branch to each bank column. Each branch is
+balanced against the bank's own insertion delay, which the bank's Liberty
+views give. The macros' clock pins are leaves of the same tree as the
+registers. The ``bus_clk`` tree is small and serves the CSR block at the
+southeast. It is built to the insertion delay of the ``clk`` leaves there,
+so that the paths between the two clocks see no more skew than paths
+within one clock.
+
+Every clock gate is an instance of ``fde_clock_gate``. Its test enable is
+driven by ``scan_en``, so every gate is open in ``shift``. ``scan_en`` has
+its own buffer tree and is never timed at the core period, because it
+reaches every flop of the die.
+
+Scan chain k (``scan_in[k]`` to ``scan_out[k]``) runs through bank k and
+the top flops of that bank's column, and begins and ends at a top flop
+next to the scan pins. The ``bus_clk`` flops form a segment of their own,
+with a lockup latch where it meets a ``clk`` segment. The top's flops are
+shared out among the chains by location, to keep the chains close in
+length.
 
 Data formats
 ------------
@@ -141,18 +194,42 @@ Bank, home word and alternate word
 With ``b = log2(BANKS)`` and ``u = cy[b+5:b-2]`` (8 bits), a cell lies in
 bank ``{cy[b-3:0], cx[1:0]}`` (``cx[1:0]`` alone at 4 banks). Its home word
 is ``cx[9:2] ^ u`` and its alternate word is
-``cx[9:2] ^ reverse(u) ^ 8'h01``, where ``reverse`` mirrors the eight bits.
-The two words always differ. Features of one line move through four banks
+``rotate(cx[9:2]) ^ reverse(u) ^ 8'h01``, where ``rotate`` moves the eight
+bits one place towards the most significant end (bit 7 to bit 0) and
+``reverse`` mirrors them. The two words always differ, because their
+XOR has odd parity. Features of one line move through four banks
 in turn, two beats to a cell.
 
 The host places every CAD feature once, in a free slot of its cell's home
 word or alternate word, and sets the overflow flag of a home word when any
 cell of that home word has an entry in its alternate word. With five slots
 a word and two words to choose from, a host that moves entries between
-their two words (cuckoo placement) fits random lists of 1,024 features per
-bank, 80% of the 1,280 slots, and clusters of up to ten features in one
-cell. Cells that share both words need palindromic XOR differences in
-``cx[9:2]`` and ``u``, so a run of cells along a diagonal does not.
+their two words (cuckoo placement) fits lists of 1,024 features per bank,
+80% of the 1,280 slots, with the limits given below.
+
+List capacity
+^^^^^^^^^^^^^
+
+A bank has 256 words of five slots, 1,280 slots in all, and a list of
+1,024 features a bank fills 80% of them. Every feature of a cell lies in
+the cell's home word or its alternate word, so a cell holds at most ten
+features, and ten only when no other cell uses either word.
+
+A list fits a bank exactly when, for every set of the bank's words, the
+features of the cells whose two words both lie in that set are no more
+than five times as many as the words in the set. The host must place each
+list by a method that finds a placement whenever this holds, and a list
+that cannot be placed must be split over shorter swaths.
+
+Because the alternate word depends on ``cx[9:2]`` through the rotation, the
+two words of a cell differ by a value that changes with both coordinates,
+and cells of a random list spread their alternates over the whole bank.
+Placed by a maximum-flow search, random lists of 1,024 and of 1,088
+features a bank fitted in every trial, as did square pad grids of 50 and
+100 pixel pitch. The pads at (8 + 64i, 8 + 64i) at 16 banks all lie in bank
+0 with home word 0, and 45 of them fit. A swath also reaches only the
+values of ``u`` that its lines cover, so a short swath holds fewer cells
+that share a word.
 
 Lookups
 -------
@@ -175,7 +252,8 @@ Index  Cell                 When
 A lookup carries the target cell's home and alternate words, its cy, the
 feature's position relative to the target cell's origin (``rx``, ``ry``,
 6-bit signed, -2 to 17), the class, the feature's tag, the index, and a
-``multi`` bit that is set when the feature has more than one lookup (a tagged feature).
+``multi`` bit, which is set when the feature has more than one lookup (a
+tagged feature).
 
 An entry is a candidate for a lookup when its class equals the lookup's
 class, its alt bit equals the word being searched (0 for the home word),
@@ -217,7 +295,8 @@ lookups of one cycle: 5 entries, in a queue of 6.
 The crossbar has a fixed delay: a lookup sent in cycle t is in the bank's
 input register in cycle t + 3 (root, column tap, bank input). Each bank
 returns a ``take`` pulse for every lookup that leaves its input register or
-queue for stage A; it reaches the compactor's count two cycles later.
+queue for stage A. The pulse reaches the compactor's count two cycles
+later.
 
 Match bank
 ----------
@@ -228,12 +307,12 @@ Pipeline
 ======  ==================================================================
 Stage   Work
 ======  ==================================================================
-Q       queue head; an empty queue passes the input register straight on
+Q       queue head (an empty queue passes the input register straight on)
 A       home word address at the entry store, claim row address at the
         claim store
-R       home word and claim row read and registered; if the overflow flag
+R       home word and claim row read and registered (if the overflow flag
         is set, the alternate word and its claim row are read in the next
-        cycle and the stage takes one more cycle
+        cycle, and the stage takes one more cycle)
 C       candidates found for each slot
 D       claim bits masked, the first remaining candidate chosen, claimed
         or reserved, and the outcome registered
@@ -241,7 +320,8 @@ D       claim bits masked, the first remaining candidate chosen, claimed
 
 From the compactor's output to the registered outcome a lookup takes 7
 cycles without contention, and 8 when the alternate word is read. The
-claim store is read in stage A and written in stage D or by a commit. Every
+claim store is read in stage A, and it is written in stage D, by a commit
+or by the list load. Every
 write to the claim store, from any source, is also applied to the claim
 rows held by the lookups in stages R, C and D, so a lookup never sees a
 claim row older than the writes before its decision.
@@ -258,7 +338,7 @@ entries) and it reports hit. Otherwise it reports miss. The record
 collector's join, once every lookup of the feature has reported, sends a
 resolution to each bank that reserved for it: commit to the bank of the
 lowest index that hit, release to the others. A bank resolves its
-reservations in order; a commit writes the claim bit.
+reservations in order, and a commit writes the claim bit.
 
 A lookup in stage D waits while one of its candidates is reserved, and a
 tagged lookup with a candidate waits while the reservation FIFO is full.
@@ -300,13 +380,17 @@ word and the entry) and sends the end-of-swath record last.
 Swath sequence
 --------------
 
+A swath passes through six states, which the STATUS register shows. The
+block leaves reset in LOAD.
+
 ==========  ================================================================
 State       Work
 ==========  ================================================================
 LOAD        accepts the list (``BANKS x 256`` beats, ``load_tlast`` on the
-            last); each beat goes to bank ``k mod BANKS``, word
-            ``k / BANKS``, and clears that word's claim bits
-RUN         copies the configuration at entry, accepts pixels until the
+            last) while ``CTRL.ENABLE`` is set, with ``pix_tready`` low.
+            Beat k goes to bank ``k mod BANKS``, word ``k / BANKS``, and
+            clears that word's claim bits.
+RUN         copies the configuration at entry, and accepts pixels until the
             beat with ``pix_tuser``
 FLUSH       sends two lines of zero beats through the front end
 DRAIN       waits until the front end, compactor FIFO, crossbar, tag ring,
@@ -315,6 +399,72 @@ SCAN        scans bank 0 to ``BANKS - 1``, then sends the end-of-swath record
 DONE        sets the done status and returns to LOAD
 ==========  ================================================================
 
+LOAD takes at least ``BANKS x 256`` cycles, one word a clock. The change
+to RUN follows ``load_tlast`` on the last word. A misplaced ``load_tlast``
+sets LIST_ERROR, and LOAD then waits for a whole list again, as
+*Sualocin-FDE interface*, List load, describes.
+
 At the change to RUN the ``clk`` domain copies the line length and swath
 number and uses only the copy until the swath ends, so a CSR write or a
-bus reset during a swath changes nothing in it.
+bus reset during a swath changes nothing in it. A beat that was accepted in
+the cycle after the last beat of the previous swath waits in the skid
+register and becomes the first beat of the new swath. A line is the copy's
+``LINE_BEATS`` beats, whatever ``pix_tlast`` says, and a mismatch sets
+LINE_ERROR.
+
+The window for line L is complete only when line L + 2 arrives, so FLUSH
+sends two lines of zero beats, ``2 x LINE_BEATS`` beats, after the last
+line. Each zero beat waits for the same compactor FIFO condition as
+``pix_tready``.
+
+DRAIN begins once the last flush beat has passed the front end's fixed
+latency. It ends when the compactor FIFO, the crossbar, the tag ring and
+the record output are empty and every bank's ``busy`` bit is clear, and the
+swath control allows for the cycles that each of these takes to reach it.
+A lookup in a bank's input register, queue or pipeline, and a reservation
+not yet resolved, keep ``busy`` set.
+
+SCAN starts the banks' scans with ``scan_start`` and takes their records
+one bank at a time, from bank 0 to ``BANKS - 1``. A bank reads its 256
+words, so its scan takes at least 256 cycles, and its ``scan_done`` rises
+only when its last record has been accepted. The record collector forms
+a missing-feature record from each bank record. The end-of-swath record,
+with ``dfct_tlast``, leaves after the last bank's records. DONE then sets
+the done status, which raises ``csr_irq`` if it is enabled, and the block
+returns to LOAD.
+
+Floorplan
+---------
+
+The block is placed as two rows of match banks, along its north and south
+edges, and a middle band between them that holds the front end, the
+compactor and the spine, with pixels entering at the west and records
+leaving at the south. The outline, the rows, the band, the pins, the
+routing layers, the power grid and the share of the IR-drop limit between
+the two levels are derived in *Sualocin-FDE floorplan*.
+
+ECO readiness
+-------------
+
+Stepping B carries two functional ECOs, and stepping A ships without them.
+Both change only the top, so the banks' hardened views stay as they are.
+Macros, ports, the power grid and the clock tree are frozen. Each ECO adds,
+resizes or moves at most 300 cells, its new flops join existing clock
+leaves and scan chains, and it is proved equivalent to its changed RTL.
+
+ECO 1 changes the order in which ``fde_compactor`` takes the features of
+a beat. Instead of the lowest lane first, it takes them in round-robin
+order that starts after the last lane served, and three flops hold that
+lane. The matching rule and the order of unmatched-feature records follow
+the new sending order. The change is about 100 gates and three flops among
+the rule macros, next to the compactor.
+
+ECO 2 lowers the compactor's stop threshold from 4 to 3, so a queue then
+holds at most 4 entries. The threshold is one constant compared with each
+bank's count, so the counts and the take pulses stay as they are. ECO 2
+also adds a sticky backpressure bit at STATUS bit 2, which reads 0 in
+stepping A. The bit is set in the ``clk`` domain at the pixel input in
+every cycle of RUN in which ``pix_tvalid`` is high and ``pix_tready`` is
+low. It is held in a ``clk`` flop like the other sticky bits, so a bus
+reset leaves it and a write of 1 clears it. IRQ_ENABLE bit 2 stays
+reserved, so the bit raises no interrupt.

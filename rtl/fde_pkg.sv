@@ -34,7 +34,7 @@ package fde_pkg;
   localparam int REC_BITS = 34;
 
   // flow control
-  localparam int FE_BEATS = 8;
+  localparam int FE_BEATS = 11;
   localparam int STOP_THRESHOLD = 4;
   localparam int QUEUE_DEPTH = 6;
   localparam int RESERVATIONS = 8;
@@ -86,7 +86,23 @@ package fde_pkg;
   function automatic logic [7:0] alternate_word(input logic [CX_BITS-1:0] cx,
                                                 input logic [CY_BITS-1:0] cy,
                                                 input int bank_bits);
-    alternate_word = cx[9:2] ^ reverse8(hash_u(cy, bank_bits)) ^ 8'h01;
+    logic [7:0] column;
+    column = cx[9:2];
+    alternate_word = {column[6:0], column[7]} ^ reverse8(hash_u(cy, bank_bits)) ^ 8'h01;
+  endfunction
+
+  // cx[9:2] of an entry from its word, the inverse of both hashes
+  function automatic logic [7:0] column_of_word(input logic [7:0] word,
+                                                input logic alt,
+                                                input logic [CY_BITS-1:0] cy,
+                                                input int bank_bits);
+    logic [7:0] rotated;
+    rotated = word ^ reverse8(hash_u(cy, bank_bits)) ^ 8'h01;
+    if (alt) begin
+      column_of_word = {rotated[0], rotated[7:1]};
+    end else begin
+      column_of_word = word ^ hash_u(cy, bank_bits);
+    end
   endfunction
 
   function automatic logic [3:0] bank_of(input logic [CX_BITS-1:0] cx,

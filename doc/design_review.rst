@@ -1,0 +1,202 @@
+Sualocin-FDE design review
+==========================
+
+The design was checked against its requirements before any RTL was
+written, by working concrete cases through it step by step. Findings R1 to
+R13 concern the first plan. Findings S1 to S4 concern the match bank as it
+was then revised, and their fixes also replaced the earlier fixes of R3,
+R5 and R11. Every fix below is the one now given in the specification.
+
+You select each test by its testbench run name. ``tests/run_banks.sh``
+runs the testbench at 4 and 8 banks, outside sign-off, which keeps
+``BANKS`` at 16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 38 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The last feature of a swath reaches a bank with an empty queue, so
+       no level shows it, and DRAIN ends before its claim is written. SCAN
+       then reports a matched entry of words 0 to 7 as missing, and a
+       feature from the last beats of the last line can leave after the
+       end-of-swath record.
+     - high
+     - Each bank exports a busy bit for its input, queue, pipeline and
+       reservations. DRAIN begins once the last flush beat has passed the
+       front end and waits for the compactor FIFO, crossbar, tag ring,
+       record output and every busy bit, allowing for the cycles they take
+       to arrive. A bank's scan is done when its last record has been
+       accepted.
+     - swath
+   * - R2
+     - The rule table is addressed by the eight neighbours alone. An entry
+       written for a nick (centre 0) also fires on every edge pixel with a
+       centre of 1, and an entry at code 0xFF fires inside every copper
+       area, so the line rate collapses under a flood of records.
+     - high
+     - Every rule entry holds the centre value that it needs (bit 38), and
+       a lane reports a feature only when class, centre and outer ring all
+       agree.
+     - rules, workload
+   * - R3
+     - The stop acted on a queue level two cycles old while features were
+       two or three cycles from the queue. A stalled bank holding 3 that
+       then receives one feature and then pairs reached 13 to 15 entries
+       against a depth of 12, at threshold 4 and inside the frozen bank.
+     - high
+     - The compactor counts, for each bank, the lookups sent and not yet
+       taken, from the banks' take pulses. A feature is sent only while
+       every bank that it needs has a count below the threshold, so a
+       queue holds at most the threshold less one plus two lookups (5 in a
+       depth of 6 at threshold 4, and 4 at threshold 3).
+     - backpressure
+   * - R4
+     - With a 357 ps budget in ``func``, ``scan_en`` has about 260 ps to
+       cross some 500 um and reach every flop, where at least 410 ps are
+       needed. Every flop would also become a port register for the skew
+       check.
+     - high
+     - Case analysis holds ``scan_en`` at 0 in ``func``. In ``shift`` it
+       is timed with 5 ns of the 10 ns period and has its own buffer tree.
+       ``scan_in`` and ``scan_out`` keep the ``func`` budget, so every
+       chain begins and ends at a top flop beside the scan pins.
+     - sign-off timing run, both modes, both levels
+   * - R5
+     - Storing a copy of each CAD feature in every cell that its tolerance
+       reaches used 25/16 entries a feature on average, so a bank held
+       about 655 features instead of 1,024. Two detections on either side
+       of a border each claimed a copy and hid a defect, and unclaimed
+       copies gave false missing records.
+     - high
+     - Each CAD feature is stored once. A detection makes one lookup for
+       each cell that its 5x5 window reaches (one, two or four). The
+       lookups of such a tagged feature reserve their candidate instead of
+       claiming it, the join commits the hit of the lowest index and
+       releases the others, and a lookup waits in stage D while one of its
+       candidates is reserved. The result equals a serial search in
+       detection order, with no exception left.
+     - match, capacity, backpressure
+   * - R6
+     - At 8 banks the cell of x = 0, y = 32 lies in word 1 at the host and
+       the loader, but a bank using the 16-bank formula searches word 0.
+       The result is a false unmatched record and a false missing one.
+     - medium
+     - The crossbar computes the home and alternate words and sends them
+       with each lookup, so a bank needs no bank count.
+     - ``tests/run_banks.sh``
+   * - R7
+     - With ``dfct_tready`` low at the end of RUN the compactor stops, but
+       FLUSH goes on adding FIFO entries for the windows of the last two
+       lines, and the FIFO overflows.
+     - medium
+     - Each zero beat of FLUSH waits for the same FIFO condition as
+       ``pix_tready``.
+     - backpressure
+   * - R8
+     - A bus reset alone in the middle of a 64-beat swath returned the
+       line length of the running core to 2,048, and a done status set
+       during the bus reset was lost, so a host waiting for the interrupt
+       would hang.
+     - medium
+     - The ``clk`` domain copies the configuration at the change to RUN
+       and uses only the copy. Done, list error and line error are
+       ``clk`` flops that a bus reset leaves and only a write of 1 clears.
+     - resets, csr
+   * - R9
+     - Because ``pix_tready`` is registered, a beat of the next swath
+       offered in the cycle after the ``pix_tuser`` beat was accepted and
+       then lost or mixed into FLUSH, which shifted every x of the next
+       swath.
+     - medium
+     - A one-beat skid register holds that beat, and it becomes the first
+       beat of the next swath.
+     - swath
+   * - R10
+     - At 55% with the keep-out, 47,033 um2 gives a die of 366 x 244 um,
+       not the 373 x 249 um of the first sketch. The band shrinks to
+       72 um, and a north row with 9 um channels ends 2 um from the
+       keep-out.
+     - medium
+     - The floorplan is derived from the outline. The band is the die
+       height less two bank rows, the channels are 6 um, and the rows hold
+       seven banks north and nine south if the width is short.
+     - floorplan check at RTL freeze
+   * - R11
+     - The two claims held in stage D for the bypass outlived the swath,
+       so the next swath's first feature in the same claim row was masked
+       by them. The result was a false unmatched record and a false
+       missing one.
+     - low
+     - Held claims are gone. Every write to the claim store, the list
+       load's clear included, is also applied to the claim rows held in
+       stages R, C and D, so no claim older than the load survives it.
+     - swath
+   * - R12
+     - The layer table gave M1 and M2 to rails only, so a layer check
+       written from it would forbid signal routing on M1 and M2, against
+       the requirements and the cells' own M1 pins.
+     - low
+     - M1 and M2 carry rails and signal, and signal routing may use M1 to
+       M7.
+     - floorplan check
+   * - R13
+     - The kit's SRAM models OR every write into the old word, and the
+       32 x 46 model ignores its write mask, so the line-buffer rotation, a
+       list reload and the claim clear all fail in simulation.
+     - medium
+     - The macro wrappers get simulation models of the project's own,
+       which sign-off uses as each macro's model.
+     - swath, capacity
+   * - S1
+     - With four 32-bit entries a word and one fixed word a cell, five
+       pads on a diagonal at (8,8), (72,72), (136,136), (200,200) and
+       (264,264) all fall into word 0 of bank 0 at 16 banks, and a random
+       list of 4,096 features overflows about 15 words.
+     - high
+     - A word holds five 23-bit entries (the cell by its cy, the offsets
+       inside the cell) and an overflow flag. Each cell has a home word
+       and an alternate word, and the host places the entries by cuckoo
+       placement. When the home word's overflow flag is set, the bank
+       reads the alternate word one cycle later, so the lookup takes 8
+       cycles instead of 7.
+     - capacity
+   * - S2
+     - A feature near a cell border claimed a candidate in each of two
+       banks. With line ends at (14,8) and (16,8), the first feature
+       claimed both, and the second found both claimed and gave a false
+       unmatched record. Without the second feature, the missing line end
+       was hidden.
+     - high
+     - The lookups of a tagged feature reserve instead of claiming. Once
+       every lookup has reported, the join commits the reservation of the
+       lowest index that hit and releases the rest, and a lookup waits in
+       stage D while one of its candidates is reserved. The result equals
+       a serial search in detection order.
+     - match, random
+   * - S3
+     - The stop count included the lookups in flight, and any bank at the
+       threshold stopped the whole compactor while the queues were nearly
+       empty. With two features in every beat a line took 4,096 cycles,
+       against the 2,058 available at 680,000 lines a second.
+     - high
+     - A feature waits only while a bank that it needs is at the threshold
+       (4 in stepping A, unchanged), so a full bank stops the compactor
+       only when the next feature needs it. The queue bound stays 5 in a
+       depth of 6.
+     - dense
+   * - S4
+     - The outcomes of tagged lookups travelled on the record chain, one a
+       clock for all banks together. On a line with y mod 16 = 0, one
+       feature a beat at x mod 16 = 4 and 12 gives two lookups each, so
+       4,096 outcomes a line against 2,058 cycles.
+     - high
+     - Each bank returns every outcome on a path of its own, one a cycle,
+       to the join's tag ring. The join sends the unmatched-feature
+       records, and the record chain carries only the swath-end records.
+     - dense
