@@ -223,13 +223,14 @@ that cannot be placed must be split over shorter swaths.
 
 Because the alternate word depends on ``cx[9:2]`` through the rotation, the
 two words of a cell differ by a value that changes with both coordinates,
-and cells of a random list spread their alternates over the whole bank.
-Placed by a maximum-flow search, random lists of 1,024 and of 1,088
-features a bank fitted in every trial, as did square pad grids of 50 and
-100 pixel pitch. The pads at (8 + 64i, 8 + 64i) at 16 banks all lie in bank
-0 with home word 0, and 45 of them fit. A swath also reaches only the
-values of ``u`` that its lines cover, so a short swath holds fewer cells
-that share a word.
+and the cells of a random list spread their alternate words over the whole
+bank. ``scripts/list_capacity.py`` places lists by a maximum-flow search
+and checks random lists of 1,024 features a bank over 16,384 lines, square
+pad grids of 50 and 100 pixel pitch, ten features in one cell and 45 pads
+on a diagonal of 64 pixel pitch at 16 banks. All of them fit. With the
+mirrored row alone as the difference, one random list in three left 10
+features unplaced. A swath reaches only the values of ``u`` that its lines
+cover, so a short swath holds fewer cells that share a word.
 
 Lookups
 -------
