@@ -1,0 +1,23 @@
+# Stage reports
+
+# Write the database and DEF of a stage
+proc write_stage {name} {
+  global results_dir
+  write_db $results_dir/$name.odb
+  write_def $results_dir/$name.def
+}
+
+# Report timing, design rules and area of a stage
+proc report_stage {name} {
+  global reports_dir
+  set report $reports_dir/$name.rpt
+  report_worst_slack -max -digits 1 > $report
+  report_worst_slack -min -digits 1 >> $report
+  report_tns -digits 1 >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+  report_design_area >> $report
+  report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $report
+  report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1 >> $report
+  puts "stage $name: worst setup slack [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps, total [format %.1f [total_negative_slack -max]] ps"
+  report_design_area
+}

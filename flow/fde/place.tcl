@@ -1,0 +1,28 @@
+# Top level placement
+
+source flow/fde/setup.tcl
+
+read_kit_timing $corner
+read_liberty $bank_dir/fde_bank_$corner.lib
+read_db $results_dir/pdn.odb
+read_sdc $sdc_file
+set_kit_wires
+set_routing_layers -signal $routing_layers
+
+# Place globally, timing driven
+global_placement -timing_driven -density $placement_density
+
+# Repair slew, load and fanout, then setup
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+write_stage place
+write_verilog $results_dir/place.v
+report_stage place

@@ -1,0 +1,33 @@
+# Match bank placement
+
+source flow/fde_bank/setup.tcl
+
+read_kit_timing $corner
+read_db $results_dir/pdn.odb
+read_sdc $sdc_file
+set_kit_wires
+set_routing_layers -signal $routing_layers
+
+# Place globally, timing driven
+global_placement -timing_driven -density $placement_density
+
+# Stitch the scan chain by location
+stitch_scan_chain [scan_flops_in_u] scan_in scan_out
+
+# Repair slew, load and fanout, then setup
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+write_stage place
+write_verilog $results_dir/place.v
+report_stage place
+
+# Write the abstract for the top
+write_abstract_lef -bloat_occupied_layers $results_dir/$design.lef

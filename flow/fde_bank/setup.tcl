@@ -1,0 +1,48 @@
+# Match bank settings
+
+source flow/common/platform.tcl
+source flow/common/scan.tcl
+source flow/common/reports.tcl
+
+set design fde_bank
+set results_dir $::env(RESULTS_DIR)
+set reports_dir $::env(REPORTS_DIR)
+file mkdir $results_dir $reports_dir
+set_thread_count [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 2}]
+
+set netlist $results_dir/synth/synth.v
+set sdc_file constraints/fde_bank_func.sdc
+
+# Outline
+# The entry store (16.72 x 84 um) fills the west side and the logic column beside it holds the claim store. The
+# column is sized for about 65% of its free rows with the synthesized cells after the scan swap (about 650 um2), and
+# the width leaves room for eight banks and the keep-out across the top's north row.
+set die_area {0 0 32.4 86.4}
+set core_area {0.54 0.54 31.86 85.86}
+set macro_halo 1.0
+
+# Signal pins along the north edge, west to east in the order of the data flow
+# The load bus comes first, beside the entry store's write pins, then lookups and outcomes, then records and scan.
+set pin_span {17.82 31.32}
+set pin_groups {
+  {ld_we ld_word* ld_data*}
+  {clk rst_n}
+  {lk_valid* lk_data*}
+  {take busy oc_valid oc_tag* oc_index* oc_hit res_valid res_commit}
+  {scan_start rec_ready rec_valid rec_data* scan_done}
+  {scan_en scan_in scan_out}
+}
+
+# Power grid
+# M5 straps run over the entry store, whose supply pins are on M4, and are the bank's supply pins for the top.
+set strap_width 0.12
+set strap_spacing 0.24
+set strap_pitch 2.4
+set strap_offset 0.6
+set ring_width 0.12
+set ring_spacing 0.072
+set ring_offset 0.084
+
+# Placement
+set placement_density 0.60
+set routing_layers M2-M5
