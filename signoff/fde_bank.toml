@@ -1,0 +1,41 @@
+# Sualocin-FDE match bank: sign-off configuration
+include = "signoff/fde_bank.limits.toml"
+design = "designs/fde_bank.json"
+
+[files]
+synth = "build/flow/fde_bank/synth/synth.v"
+def = "build/flow/fde_bank/final.def"
+gds = "build/flow/fde_bank/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fde_bank_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fde_bank_shift.sdc"]
+
+# port budgets of the bank, derived in the bank's SDC from the top's registers
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.428]
+output_ns = [0.0, 0.428]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["models/fakeregfile_32x46.sv"]
