@@ -185,6 +185,17 @@ Port               Dir    Width  Function
 =================  =====  =====  ==============================================
 
 A lookup slot is, from bit 0: home word (8), alternate word (8), cy (11),
-rx (6, signed), ry (6, signed), class (3), tag (5), index (2), tagged (1, named ``multi`` in the RTL).
-Slot 0 of a cycle is ahead of slot 1. All outputs are registered. Inputs
-are registered in the bank before any logic.
+rx (6, signed), ry (6, signed), class (3), tag (5), index (2), and
+``multi`` (1), set for a tagged feature. Slot 0 of a cycle is ahead of
+slot 1, and a cycle with slot 1 alone valid is taken as that cycle's first
+lookup. All outputs are registered, and inputs are registered in the bank
+before any logic.
+
+Because both sides register their inputs, a bank record is transferred in
+a cycle in which ``rec_valid`` is high and ``rec_ready`` was high in the
+cycle before. ``scan_done`` stays high from the acceptance of the last
+record until the next ``scan_start`` or a reset. ``busy`` covers the input
+registers, the queue, the stages, the outcome register, the reservations,
+a pending claim-store write and a scan, so it is also high for a cycle
+after each list word. A list word may be written only while the bank
+holds no lookup.

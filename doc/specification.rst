@@ -311,10 +311,11 @@ Stage   Work
 Q       queue head (an empty queue passes the input register straight on)
 A       home word address at the entry store, claim row address at the
         claim store
-R       home word and claim row read and registered (if the overflow flag
-        is set, the alternate word and its claim row are read in the next
-        cycle, and the stage takes one more cycle)
-C       candidates found for each slot
+R       candidates and claim bits taken as the word and the row arrive,
+        and only the results registered (if the overflow flag is set, the
+        alternate word and its claim row are read in the next cycle, and
+        the stage takes one more cycle)
+C       candidates compared with the reservations
 D       claim bits masked, the first remaining candidate chosen, claimed
         or reserved, and the outcome registered
 ======  ==================================================================
@@ -322,10 +323,17 @@ D       claim bits masked, the first remaining candidate chosen, claimed
 From the compactor's output to the registered outcome a lookup takes 7
 cycles without contention, and 8 when the alternate word is read. The
 claim store is read in stage A, and it is written in stage D, by a commit
-or by the list load. Every
-write to the claim store, from any source, is also applied to the claim
-rows held by the lookups in stages R, C and D, so a lookup never sees a
-claim row older than the writes before its decision.
+or by the list load. Every write to the claim store by a claim or a commit
+is also applied to the claim rows held by the lookups in stages R, C and
+D, so a lookup never sees a claim row older than the writes before its
+decision. Each lookup carries its own claim row, so no claim state outlives
+a lookup and none reaches the next swath. A list word is written only while
+the bank holds no lookup.
+
+A lookup waits in stage D while one of its candidates is reserved, while it
+is a tagged lookup with a candidate and the reservation FIFO is full, and,
+for a lookup with one candidate or more and ``multi`` clear, in a cycle in
+which a commit writes the claim store, because commits go first.
 
 Claims and reservations
 ^^^^^^^^^^^^^^^^^^^^^^^
