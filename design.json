@@ -1,0 +1,88 @@
+{
+  "top": "fde",
+  "files": [
+    "rtl/fde_pkg.sv",
+    "rtl/fde_clock_gate.sv",
+    "rtl/fde_sram_256x64.sv",
+    "rtl/fde_sram_256x128.sv",
+    "rtl/fde_regfile_32x46.sv",
+    "rtl/fde_pixel_input.sv",
+    "rtl/fde_line_buffer.sv",
+    "rtl/fde_window.sv",
+    "rtl/fde_rule_lane.sv",
+    "rtl/fde_front_end.sv",
+    "rtl/fde_compactor_lane_choice.sv",
+    "rtl/fde_compactor.sv",
+    "rtl/fde_crossbar.sv",
+    "rtl/fde_record_collector_output.sv",
+    "rtl/fde_record_collector.sv",
+    "rtl/fde_bank.sv",
+    "rtl/fde_list_loader.sv",
+    "rtl/fde_swath_control.sv",
+    "rtl/fde_csr_registers.sv",
+    "rtl/fde_csr_handshake.sv",
+    "rtl/fde_csr.sv",
+    "rtl/fde.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.714,
+      "target_ns": 0.714
+    },
+    {
+      "port": "bus_clk",
+      "period_ns": 1.428,
+      "target_ns": 1.428
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "bus_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "fde_tb",
+    "files": [
+      "tb/fde_model.sv",
+      "tb/fde_cases.sv",
+      "tb/fde_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/fde_model.sv",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "fakeregfile_32x46",
+    "fde_bank"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/fde_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_line_rate_klps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
