@@ -95,6 +95,14 @@ other word, or a word after the last without it, sets ``LIST_ERROR``; the
 block then drops words up to and including the next ``load_tlast`` and
 waits for a whole list again.
 
+``load_tlast`` on a word before the last ends the bad list at that word. A
+last word without ``load_tlast`` starts the dropping, which lasts up to and
+including the next ``load_tlast``. The word that shows the error is not
+written, and words written before it stay written, so a whole list must
+follow. ``load_tready`` is low for one cycle after each cycle in which it
+could take the last word of a list, and from that word until the change to
+RUN. Clearing ``CTRL.ENABLE`` pauses a list and does not restart it.
+
 CSR map
 -------
 
@@ -125,7 +133,17 @@ Offset  Name         Acc   Fields                                     Reset
 
 ``csr_irq`` is high while any STATUS bit that IRQ_ENABLE selects is set.
 STATUS bits 0, 1 and 3 are sticky ``clk`` flops: a bus reset leaves them,
-and writing 1 clears them.
+and writing 1 clears them. A clear has taken effect before any later access
+is taken, and an event in the same cycle as its clear leaves the bit set.
+The state field shows DONE for one cycle only.
+
+Addresses are decoded in full, so an offset that is not listed, including
+one with bits 1:0 not zero, reads 0 and completes with OKAY. LINE_BEATS
+checks all 32 bits of the written value. RULE_CMD with both bits set
+writes, and with neither it completes with OKAY and no access. With no
+lane selected a write changes nothing and a read returns 0. A RULE_CMD
+read is refused only during RUN, FLUSH or DRAIN. A read and a write taken
+in the same cycle see the value before the write.
 
 A RULE_CMD access during RUN, FLUSH or DRAIN completes with SLVERR and
 changes nothing. A RULE_CMD write and any STATUS access need the ``clk``
@@ -149,9 +167,15 @@ is in reset every ``csr_*`` ready and valid output is low and ``csr_irq``
 is low.
 
 Each reset must be held for its minimum length (``rst_n`` 8 ``clk`` cycles,
-``bus_rst_n`` 4 ``bus_clk`` cycles). A port accepts its first transfer in
-the first cycle after its domain's reset pipeline has ended, which is at
-most 4 cycles of its clock after the reset pin rises.
+``bus_rst_n`` 4 ``bus_clk`` cycles). A reset takes effect at the ports in
+the fourth cycle after its pin falls, and a transfer in the three cycles
+before may still be taken and is then lost. Counting the first rising edge
+that samples the pin high as edge 0, a port can complete its first
+transfer at edge 4. The CSR block treats the ``clk`` domain as in reset
+from one ``bus_clk`` cycle after ``rst_n`` falls until the ``clk`` domain's
+pipeline has ended, so STATUS and RULE_CMD accesses in that time complete
+with SLVERR, and a RULE_CMD write cut by ``rst_n`` completes with SLVERR
+although its entry may already have been written.
 
 Match bank ports
 ----------------

@@ -299,6 +299,28 @@ returns a ``take`` pulse for every lookup that leaves its input register or
 queue for stage A. The pulse reaches the compactor's count two cycles
 later.
 
+A lookup stays in its bank's count for at least 6 cycles (the take leaves
+the bank one cycle after the lookup enters stage A and lowers the count two
+cycles later), so one bank receives at most 4 lookups in 6 cycles, and 3
+after ECO 2. Features that all fall in one cell are limited to that rate.
+
+``fe_room`` is high in a cycle when the compactor FIFO, less one entry for
+its input register, has at least FE_BEATS (11) free entries. The front end
+can then still deliver FE_BEATS beats: the one at its output, the eight in
+its pipeline, and the two that the pixel port and the ``pix_tready``
+register can still take. The FIFO has 24 entries.
+
+Two tags retire in one cycle only when their resolutions go to different
+banks, neither needs two resolutions to one bank, and the record FIFO has
+room for their records. At 4 banks the own and vertical lookups of a
+feature use slots 0 and 1 of one bank in the same cycle, and its two
+resolutions to that bank go in consecutive cycles, lower index first.
+
+DRAIN ends after 4 consecutive cycles in which the front end, compactor,
+crossbar, record collector and every bank report idle. Every item in flight
+shows in at least one of these flags in every cycle but one, so two quiet
+cycles would do.
+
 Match bank
 ----------
 
