@@ -33,6 +33,24 @@ is the same at each value, and the list capacity is ``BANKS`` x 1,024
 features. ``fde_bank`` has no parameter and does not know its own number,
 so one hardened view serves every instance.
 
+The planned size was about 78,000 cells: 39,600 of the top's own and 2,500
+a bank. Synthesis at the slow corner gives the figures below, and this
+table is now the planned size. ``BANKS`` = 16 comes nearest the first plan,
+so it stays.
+
+=======  =================  ==========  =============
+BANKS    top's own cells    bank        all levels
+=======  =================  ==========  =============
+4        24,220             3,741       39,184
+8        27,530             3,741       57,458
+16       34,100             3,741       93,956
+=======  =================  ==========  =============
+
+A bank has 1,020 flops, most of them in its queue of six lookups, the
+stage registers and the reservations, and its claim rows and reservation
+compares add about 36 eight-bit comparators. The runs records give the
+synthesis run behind each figure.
+
 Clocks, resets and modes
 ------------------------
 
