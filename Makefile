@@ -12,8 +12,8 @@ FLOW_COMMON := $(wildcard flow/common/*.tcl)
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 SDC_COMMON := constraints/fde_common.sdc /opt/signoff/sdc.tcl
 
-.PHONY: all bank bank-synth bank-floorplan bank-pdn bank-place bank-views bank-early top top-synth top-floorplan top-pdn \
-  top-place vt-share clean-flow FORCE
+.PHONY: all bank bank-synth bank-floorplan bank-pdn bank-place bank-cts bank-grt bank-route bank-final bank-gds bank-views \
+  bank-early top top-synth top-floorplan top-pdn top-place top-buffers picture vt-share clean-flow FORCE
 all: bank top
 
 # Match bank
@@ -24,12 +24,17 @@ BANK_SDC := constraints/fde_bank_func.sdc constraints/fde_bank_shift.sdc $(SDC_C
 BANK_FLOW := $(FLOW_COMMON) flow/fde_bank/setup.tcl
 BANK_LAYOUT_ENV := RESULTS_DIR=$(BANK) REPORTS_DIR=$(BANK)/reports NUM_CORES=$(THREADS)
 
-bank: bank-place bank-views
+bank: bank-gds bank-views
 bank-synth: $(BANK)/synth/synth.v
 bank-floorplan: $(BANK)/floorplan.odb
 bank-pdn: $(BANK)/pdn.odb
 bank-place: $(BANK)/place.odb
-bank-views: $(foreach corner,$(CORNERS),$(BANK)/fde_bank_$(corner).lib)
+bank-cts: $(BANK)/cts.odb
+bank-grt: $(BANK)/grt.odb
+bank-route: $(BANK)/route.odb
+bank-final: $(BANK)/final.odb
+bank-gds: $(BANK)/final.gds
+bank-views: $(BANK)/fde_bank.lef $(foreach corner,$(CORNERS),$(BANK)/fde_bank_$(corner).lib)
 
 $(BANK)/synth.inputs: FORCE
 	@$(STAMP) $@ $(BANK_RTL) $(BANK_SDC) $(SYNTHESIS_SCRIPT) "$(TOOL_VERSIONS)"
@@ -49,16 +54,41 @@ $(BANK)/pdn.inputs: FORCE | $(BANK)/floorplan.odb
 $(BANK)/place.inputs: FORCE | $(BANK)/pdn.odb
 	@$(STAMP) $@ $(BANK)/pdn.odb $(BANK_SDC) $(BANK_FLOW) flow/fde_bank/place.tcl "$(TOOL_VERSIONS)"
 
-$(BANK)/views.inputs: FORCE | $(BANK)/place.odb
-	@$(STAMP) $@ $(BANK)/place.odb $(BANK_SDC) $(BANK_FLOW) flow/fde_bank/views.tcl "$(TOOL_VERSIONS)"
+$(BANK)/cts.inputs: FORCE | $(BANK)/place.odb
+	@$(STAMP) $@ $(BANK)/place.odb $(BANK_SDC) $(BANK_FLOW) flow/fde_bank/cts.tcl "$(TOOL_VERSIONS)"
+
+$(BANK)/grt.inputs: FORCE | $(BANK)/cts.odb
+	@$(STAMP) $@ $(BANK)/cts.odb $(BANK_SDC) $(BANK_FLOW) flow/fde_bank/grt.tcl "$(TOOL_VERSIONS)"
+
+$(BANK)/route.inputs: FORCE | $(BANK)/grt.odb
+	@$(STAMP) $@ $(BANK)/grt.odb $(BANK_SDC) $(BANK_FLOW) flow/fde_bank/route.tcl "$(TOOL_VERSIONS)"
+
+$(BANK)/final.inputs: FORCE | $(BANK)/route.odb
+	@$(STAMP) $@ $(BANK)/route.odb $(BANK_SDC) $(BANK_FLOW) flow/fde_bank/final.tcl "$(TOOL_VERSIONS)"
+
+$(BANK)/views.inputs: FORCE | $(BANK)/final.odb
+	@$(STAMP) $@ $(BANK)/final.odb $(BANK)/final.spef $(BANK_SDC) $(BANK_FLOW) flow/fde_bank/views.tcl "$(TOOL_VERSIONS)"
 
 $(BANK)/%.odb: $(BANK)/%.inputs
 	@mkdir -p $(BANK)/logs
 	$(BANK_LAYOUT_ENV) $(call lay_out,flow/fde_bank/$*.tcl) > $(BANK)/logs/$*.log 2>&1 || (tail -20 $(BANK)/logs/$*.log; false)
 	@grep -h "^stage $*:" $(BANK)/logs/$*.log
 
-$(BANK)/fde_bank.lef: $(BANK)/place.odb
+$(BANK)/fde_bank.lef $(BANK)/final.def $(BANK)/final.spef: $(BANK)/final.odb
 
+# Merge the kit's cell layouts into the routed bank
+# The memories have no layout in the kit, so they stay as outlines.
+KIT := $(FLOW_HOME)/platforms/asap7
+BANK_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(KIT)/lef/fakeram_256x128.lef $(KIT)/lef/fakeregfile_32x46.lef
+KIT_GDS := $(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BANK)/final.gds: $(BANK)/final.odb flow/common/gds_merge.py
+	klayout -zz -rd design_def=$(BANK)/final.def -rd gds=$@ -rd lefs="$(BANK_LEFS)" -rd cells="$(KIT_GDS)" \
+	  -rd empty="fake*" -r flow/common/gds_merge.py > $(BANK)/logs/gds.log 2>&1 || (tail -20 $(BANK)/logs/gds.log; false)
+	@grep -h "^gds:" $(BANK)/logs/gds.log
+
+# Timing views, one corner a session
 $(BANK)/fde_bank_%.lib: $(BANK)/views.inputs
 	@mkdir -p $(BANK)/logs
 	CORNER=$* $(BANK_LAYOUT_ENV) $(call lay_out,flow/fde_bank/views.tcl) > $(BANK)/logs/views_$*.log 2>&1 || (tail -20 $(BANK)/logs/views_$*.log; false)
@@ -105,6 +135,25 @@ $(TOP)/%.odb: $(TOP)/%.inputs
 	@mkdir -p $(TOP)/logs
 	$(TOP_LAYOUT_ENV) $(call lay_out,flow/fde/$*.tcl) > $(TOP)/logs/$*.log 2>&1 || (tail -20 $(TOP)/logs/$*.log; false)
 	@grep -h "^stage $*:" $(TOP)/logs/$*.log
+
+# Picture of the latest top stage
+# The viewer draws at 0.1 um a pixel, where every cell shows, and the picture is then scaled to 1000 pixels wide.
+picture: $(TOP)/layout.png
+
+$(TOP)/layout.png: scripts/layout_picture.tcl $(wildcard $(TOP)/*.def $(BANK)/fde_bank.lef)
+	@mkdir -p $(TOP)/logs
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl > $(TOP)/logs/picture.log 2>&1 \
+	  || (tail -20 $(TOP)/logs/picture.log; false)
+	convert $(TOP)/layout_full.png -resize 1000x $@
+	@grep -h "^picture:" $(TOP)/logs/picture.log
+
+# Buffer trees of the placed top, by the registers before and after them
+top-buffers: $(TOP)/reports/place_buffers.tsv
+
+$(TOP)/reports/place_buffers.tsv: scripts/buffer_report.tcl $(TOP)/place.odb
+	BUFFER_REPORT_DEF=$(TOP)/place.def BUFFER_REPORT=$@ openroad -no_init -exit scripts/buffer_report.tcl \
+	  > $(TOP)/logs/buffers.log 2>&1 || (tail -20 $(TOP)/logs/buffers.log; false)
+	@grep -h "^buffers:" $(TOP)/logs/buffers.log | head -22
 
 # SLVT share of each synthesized level
 

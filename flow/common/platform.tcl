@@ -16,19 +16,33 @@ proc read_kit_layout {} {
   }
 }
 
-# Read the cell timing of one corner
+# Read the cell timing of one corner, as a timing corner of its own if more are defined
 # The macros have one typical view, which serves every corner under the constraints' wider derate.
-proc read_kit_timing {corner} {
+proc read_kit_timing {corner {scene ""}} {
   global platform macros
+  set files {}
   foreach vt {LVT RVT SLVT} {
     foreach group {AO INVBUF OA SIMPLE} {
-      read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]] 0]
+      lappend files [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]] 0]
     }
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    lappend files $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
   }
   foreach macro $macros {
-    read_liberty $platform/lib/NLDM/$macro.lib
+    lappend files $platform/lib/NLDM/$macro.lib
   }
+  set options [expr {$scene eq "" ? {} : [list -corner $scene]}]
+  foreach file $files {
+    read_liberty {*}$options $file
+  }
+  set ::kit_libraries($corner) $files
+}
+
+# Read the slow corner for setup and the fast one for hold
+proc read_kit_corners {} {
+  set ::timing_corners {SS FF}
+  define_corners SS FF
+  read_kit_timing SS SS
+  read_kit_timing FF FF
 }
 
 # Set wire values and barred cells
@@ -37,4 +51,13 @@ proc set_kit_wires {} {
   global platform
   source $platform/setRC.tcl
   set_dont_use {DFFHQx4_* DFFLQ* DFFASR* SDFL* ICG* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
+}
+
+# Repair hold to a margin, with the kit's delay cells
+# The HB delay cells are barred with the other thin xp cells, so that no other repair takes them for buffers. Hold
+# repair with them needed about a third fewer cells than with buffers alone, and no longer reached the limit of 20%.
+proc repair_hold {margin} {
+  unset_dont_use {HB*_ASAP7*}
+  repair_timing -hold -hold_margin $margin -max_buffer_percent 40
+  set_dont_use {HB*_ASAP7*}
 }

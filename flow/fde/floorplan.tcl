@@ -33,6 +33,12 @@ foreach inst [$block getInsts] {
 # Size the die
 # A 3:2 die of width W less its keep-out has 23 W^2 / 36 for the design.
 set width [expr {ceil(sqrt($area / $utilization * 36.0 / 23.0) / 0.216) * 0.216}]
+
+# Widen the die to hold a full north row
+# The keep-out takes a sixth of the width, so the north row's banks and channels need 6/5 of their length. Where the
+# area gives less, the die is widened to that, and the utilization falls slightly below its target.
+set row_length [expr {$banks_north_most * ($bank_width + $bank_channel) + $core_margin + 0.216}]
+set width [expr {max($width, ceil($row_length * 6.0 / 5.0 / 0.216) * 0.216)}]
 set height [expr {ceil($width * 2.0 / 3.0 / 0.27) * 0.27}]
 set keepout [expr {round($width / 6.0 / 0.054) * 0.054}]
 set core_top [expr {$height - $core_margin}]

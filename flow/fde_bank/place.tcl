@@ -14,7 +14,8 @@ global_placement -timing_driven -density $placement_density
 # Stitch the scan chain by location
 stitch_scan_chain [scan_flops_in_u] scan_in scan_out
 
-# Repair slew, load and fanout, then setup
+# Buffer the ports that meet logic, then repair slew, load and fanout, then setup
+buffer_logic_ports BUFx2_ASAP7_75t_R
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
@@ -28,6 +29,3 @@ estimate_parasitics -placement
 write_stage place
 write_verilog $results_dir/place.v
 report_stage place
-
-# Write the abstract for the top
-write_abstract_lef -bloat_occupied_layers $results_dir/$design.lef

@@ -3,6 +3,8 @@
 source flow/common/platform.tcl
 source flow/common/scan.tcl
 source flow/common/reports.tcl
+source flow/common/clock.tcl
+source flow/common/ports.tcl
 
 set design fde_bank
 set results_dir $::env(RESULTS_DIR)
@@ -12,13 +14,17 @@ set_thread_count [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 2}]
 
 set netlist $results_dir/synth/synth.v
 set sdc_file constraints/fde_bank_func.sdc
+set shift_sdc_file constraints/fde_bank_shift.sdc
 
 # Outline
 # The entry store (16.72 x 84 um) fills the west side and the logic column beside it holds the claim store. The
 # column is sized for about 65% of its free rows with the synthesized cells after the scan swap (about 650 um2), and
 # the width leaves room for eight banks and the keep-out across the top's north row.
+# The core ends 1.08 um below the north edge, twice the margin of the other edges. With 0.54 um, the ring's M4 left
+# too little room above it for the pin wires that step around the M5 straps, and the router could not clear its
+# spacing faults there.
 set die_area {0 0 32.4 86.4}
-set core_area {0.54 0.54 31.86 85.86}
+set core_area {0.54 0.54 31.86 85.32}
 set macro_halo 1.0
 
 # Signal pins along the north edge, west to east in the order of the data flow
@@ -45,4 +51,13 @@ set ring_offset 0.084
 
 # Placement
 set placement_density 0.60
+
+# Routing
+# The bank routes on M2 to M5 and leaves M6 and M7 to the top. Clock wires are estimated on M5, where the tree runs.
 set routing_layers M2-M5
+set clock_routing_layers M4-M5
+set clock_layer M5
+
+# Timing repair
+# Hold is repaired to a margin at FF, because a bank's hold reads a few ps worse in the top's flat timing.
+set hold_margin 10

@@ -1,0 +1,140 @@
+# Clock tree steps
+
+# Read the constraints again once the tree is built, with scan shift as a second mode if given
+# Port budgets then count from the registers' mean clock arrival. The functional mode holds the scan enable by case
+# analysis, so only the shift mode times its paths to the flops' SE pins. It gets the corners of the functional mode.
+proc read_sdc_with_tree {sdc_file {shift_sdc_file ""}} {
+  set ::clock_tree_built 1
+  if {$shift_sdc_file eq ""} {
+    read_sdc $sdc_file
+    set_propagated_clock [all_clocks]
+    return
+  }
+  read_sdc -mode func $sdc_file
+  set_propagated_clock [all_clocks]
+  set_mode shift
+  foreach corner $::timing_corners {
+    define_scene ${corner}_shift -mode shift -liberty $::kit_libraries($corner)
+  }
+  read_sdc -mode shift $shift_sdc_file
+  set_propagated_clock [all_clocks]
+  set_mode func
+  set ::timing_scenes [concat $::timing_corners [lmap corner $::timing_corners {set corner ${corner}_shift}]]
+}
+
+# Take the memories' clock pins off their nets, and return them with their nets
+# The tree builder would put memories on a tree of their own, clocked well before the registers.
+proc disconnect_memory_clocks {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}
+          || ![get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] is_clock]} {
+        continue
+      }
+      lappend pins [list $iterm $net]
+      $iterm disconnect
+    }
+  }
+  puts "clock: took [llength $pins] memory clock pins off the clock net"
+  return $pins
+}
+
+# Hang each memory's clock pins on the register tree
+# Each memory gets a buffer of the same cell as the nearest leaf buffer of its own clock, driven from the same net, so
+# that the memory is clocked with the registers around it.
+proc hang_memory_clocks {pins} {
+  set block [ord::get_db_block]
+  set memories [dict create]
+  foreach entry $pins {
+    lassign $entry iterm net
+    dict lappend memories [[$iterm getInst] getName] $entry
+  }
+  dict for {name entries} $memories {
+    lassign [lindex $entries 0] iterm net
+    lassign [$iterm getAvgXY] found x y
+    set leaf [nearest_leaf_buffer $net $x $y]
+    if {$leaf eq "NULL"} {
+      error "clock: no leaf buffer of [$net getName] for $name"
+    }
+    # Name the buffer and its net apart, since a parasitics file cannot tell a net from a cell of the same name
+    set suffix "memory_[regsub -all {[^A-Za-z0-9]} $name _]"
+    set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_$suffix]
+    set output [odb::dbNet_create $block clknet_$suffix]
+    $output setSigType CLOCK
+    foreach other [$buffer getITerms] {
+      set mterm [$other getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$mterm getIoType] eq "INPUT"} {
+        $other connect [input_net $leaf]
+      } else {
+        $other connect $output
+      }
+    }
+    foreach entry $entries {
+      [lindex $entry 0] connect $output
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "clock: $name hangs on [$buffer getName] beside [$leaf getName]"
+  }
+}
+
+# Return the input net of a buffer
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Return the buffer nearest a point that drives register clock pins of the tree under a clock net
+proc nearest_leaf_buffer {root x y} {
+  set best NULL
+  set best_distance 0
+  set visited [dict create]
+  set nets [list $root]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $visited [$net getId]]} {
+      continue
+    }
+    dict set visited [$net getId] 1
+    set driver NULL
+    set drives_registers 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+      } elseif {[string match BUF* $master] || [string match INV* $master]} {
+        foreach next [$inst getITerms] {
+          if {[$next isOutputSignal] && [$next getNet] ne "NULL"} {
+            lappend nets [$next getNet]
+          }
+        }
+      } elseif {[string match SDF* $master] || [string match DFF* $master]} {
+        set drives_registers 1
+      }
+    }
+    if {!$drives_registers || $driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    lassign [$driver getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
+    }
+  }
+  return $best
+}

@@ -1,0 +1,32 @@
+# Match bank clock tree
+
+source flow/fde_bank/setup.tcl
+
+read_kit_corners
+read_db $results_dir/place.odb
+read_sdc $sdc_file
+set_kit_wires
+set_wire_rc -clock -layer $clock_layer
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+
+# Build the register tree without the memories
+set memory_clock_pins [disconnect_memory_clocks]
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
+  -max_skew 15
+hang_memory_clocks $memory_clock_pins
+detailed_placement
+
+# Budget the ports from the built tree
+read_sdc_with_tree $sdc_file $shift_sdc_file
+estimate_parasitics -placement
+report_clock_skew
+
+# Repair setup at SS, then hold at FF with a margin in both modes
+repair_timing -setup
+repair_hold $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+write_stage cts
+report_stage cts
