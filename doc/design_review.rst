@@ -33,7 +33,7 @@ runs the testbench at 4 and 8 banks, outside sign-off, which keeps
        record output and every busy bit, allowing for the cycles they take
        to arrive. A bank's scan is done when its last record has been
        accepted.
-     - swath
+     - border
    * - R2
      - The rule table is addressed by the eight neighbours alone. An entry
        written for a nick (centre 0) also fires on every edge pixel with a
@@ -43,7 +43,7 @@ runs the testbench at 4 and 8 banks, outside sign-off, which keeps
      - Every rule entry holds the centre value that it needs (bit 38), and
        a lane reports a feature only when class, centre and outer ring all
        agree.
-     - rules, workload
+     - rate, workload
    * - R3
      - The stop acted on a queue level two cycles old while features were
        two or three cycles from the queue. A stalled bank holding 3 that
@@ -81,7 +81,7 @@ runs the testbench at 4 and 8 banks, outside sign-off, which keeps
        releases the others, and a lookup waits in stage D while one of its
        candidates is reserved. The result equals a serial search in
        detection order, with no exception left.
-     - match, capacity, backpressure
+     - border, lists, backpressure
    * - R6
      - At 8 banks the cell of x = 0, y = 32 lies in word 1 at the host and
        the loader, but a bank using the 16-bank formula searches word 0.
@@ -107,7 +107,7 @@ runs the testbench at 4 and 8 banks, outside sign-off, which keeps
      - The ``clk`` domain copies the configuration at the change to RUN
        and uses only the copy. Done, list error and line error are
        ``clk`` flops that a bus reset leaves and only a write of 1 clears.
-     - resets, csr
+     - reset_bus, csr
    * - R9
      - Because ``pix_tready`` is registered, a beat of the next swath
        offered in the cycle after the ``pix_tuser`` beat was accepted and
@@ -116,7 +116,7 @@ runs the testbench at 4 and 8 banks, outside sign-off, which keeps
      - medium
      - A one-beat skid register holds that beat, and it becomes the first
        beat of the next swath.
-     - swath
+     - border
    * - R10
      - At 55% with the keep-out, 47,033 um2 gives a die of 366 x 244 um,
        not the 373 x 249 um of the first sketch. The band shrinks to
@@ -136,7 +136,7 @@ runs the testbench at 4 and 8 banks, outside sign-off, which keeps
      - Held claims are gone. Every write to the claim store, the list
        load's clear included, is also applied to the claim rows held in
        stages R, C and D, so no claim older than the load survives it.
-     - swath
+     - border
    * - R12
      - The layer table gave M1 and M2 to rails only, so a layer check
        written from it would forbid signal routing on M1 and M2, against
@@ -152,7 +152,7 @@ runs the testbench at 4 and 8 banks, outside sign-off, which keeps
      - medium
      - The macro wrappers get simulation models of the project's own,
        which sign-off uses as each macro's model.
-     - swath, capacity
+     - border, lists
    * - S1
      - With four 32-bit entries a word and one fixed word a cell, five
        pads on a diagonal at (8,8), (72,72), (136,136), (200,200) and
@@ -165,7 +165,7 @@ runs the testbench at 4 and 8 banks, outside sign-off, which keeps
        placement. When the home word's overflow flag is set, the bank
        reads the alternate word one cycle later, so the lookup takes 8
        cycles instead of 7.
-     - capacity
+     - lists
    * - S2
      - A feature near a cell border claimed a candidate in each of two
        banks. With line ends at (14,8) and (16,8), the first feature
@@ -178,7 +178,7 @@ runs the testbench at 4 and 8 banks, outside sign-off, which keeps
        lowest index that hit and releases the rest, and a lookup waits in
        stage D while one of its candidates is reserved. The result equals
        a serial search in detection order.
-     - match, random
+     - border, random
    * - S3
      - The stop count included the lookups in flight, and any bank at the
        threshold stopped the whole compactor while the queues were nearly
@@ -189,7 +189,7 @@ runs the testbench at 4 and 8 banks, outside sign-off, which keeps
        (4 in stepping A, unchanged), so a full bank stops the compactor
        only when the next feature needs it. The queue bound stays 5 in a
        depth of 6.
-     - dense
+     - rate
    * - S4
      - The outcomes of tagged lookups travelled on the record chain, one a
        clock for all banks together. On a line with y mod 16 = 0, one
@@ -199,4 +199,4 @@ runs the testbench at 4 and 8 banks, outside sign-off, which keeps
      - Each bank returns every outcome on a path of its own, one a cycle,
        to the join's tag ring. The join sends the unmatched-feature
        records, and the record chain carries only the swath-end records.
-     - dense
+     - rate
