@@ -18,15 +18,14 @@ around them on M4 between the supply ring and the die edge. The core's top
 edge now lies 1.08 um below the die edge (it was 0.54 um), and the next run
 routed clean.
 
-============  ========  =============  =========================
-Bank width    Column    Column filled  Result
-============  ========  =============  =========================
-30.24 um      825 um2   88%            placement too dense
-35.64 um      1,009     58%            placed, then narrowed
-32.4 um       1,009     65% placed,    routed, 0 overflow, 0 DRC
-                        about 75% with
-                        hold cells
-============  ========  =============  =========================
+============  ========  ================  =========================
+Bank width    Column    Column filled     Result
+============  ========  ================  =========================
+30.24 um      825 um2   88%               placement too dense
+35.64 um      1,009     58%               placed, then narrowed
+32.4 um       1,009     65% placed, 75%   routed, 0 overflow, 0 DRC
+                        with hold cells
+============  ========  ================  =========================
 
 Open: the routed column holds about 990 hold cells, so it is about 75%
 full, and some runs near the final one left one to three tracks of
