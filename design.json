@@ -59,7 +59,18 @@
     "inc": [],
     "data": [],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=rate",
+      "+test=lists",
+      "+test=border",
+      "+test=backpressure +seed=2",
+      "+test=csr +seed=3",
+      "+test=reset_core +seed=4",
+      "+test=reset_bus +seed=5",
+      "+test=reset_cross +seed=6",
+      "+test=random_start +seed=7",
+      "+test=random +seed=8",
+      "+test=random +seed=9"
     ]
   },
   "spec": "doc/specification.rst",

@@ -320,23 +320,8 @@ package fde_cases_pkg;
     return c;
   endfunction
 
-  // Random list at 1,024 a bank; the part in the image matches, the rest is missing.
-  // The word hash links each word to only 31 others, and about a third of uniform lists at 16 banks
-  // overload such a group of 160 slots and fit no placement, so draw again.
+  // Random list at 1,024 a bank; the part in the image matches, the rest is missing
   function automatic fde_case random_list_case(int banks, fde_random rng);
-    fde_case c;
-    for (int attempt = 1; attempt <= 50; attempt++) begin
-      c = random_list_draw(banks, rng);
-      if (c.list.build()) begin
-        c.name = $sformatf("random list (draw %0d)", attempt);
-        return c;
-      end
-    end
-    $fatal(1, "no random list at 1,024 a bank fitted in 50 draws");
-    return c;
-  endfunction
-
-  function automatic fde_case random_list_draw(int banks, fde_random rng);
     fde_rules rules = standard_rules();
     fde_case c = new("random list", banks, 64, 32, rules);
     int per_bank[MAX_BANKS];

@@ -335,6 +335,15 @@ package fde_model_pkg;
       return r;
     endfunction
 
+    // Rotate one place towards bit 7, bit 7 to bit 0
+    static function bit [7:0] rotate8(bit [7:0] v);
+      return {v[6:0], v[7]};
+    endfunction
+
+    static function bit [7:0] rotate8_inverse(bit [7:0] v);
+      return {v[0], v[7:1]};
+    endfunction
+
     function int bank_of(int cx, int cy);
       if (bits == 2) return cx & 3;
       return ((cy & ((1 << (bits - 2)) - 1)) << 2) | (cx & 3);
@@ -349,7 +358,7 @@ package fde_model_pkg;
     endfunction
 
     function int alt_of(int cx, int cy);
-      return int'(8'(cx >> 2) ^ reverse8(u_of(cy)) ^ 8'h01);
+      return int'(rotate8(8'(cx >> 2)) ^ reverse8(u_of(cy)) ^ 8'h01);
     endfunction
 
     function int item_bank(int i);
@@ -504,7 +513,7 @@ package fde_model_pkg;
       int cy;
       int cx_high;
       cy = int'(e[14:4]);
-      if (e[3]) cx_high = int'(8'(word) ^ reverse8(u_of(cy)) ^ 8'h01);
+      if (e[3]) cx_high = int'(rotate8_inverse(8'(word) ^ reverse8(u_of(cy)) ^ 8'h01));
       else cx_high = int'(8'(word) ^ u_of(cy));
       x = (((cx_high << 2) | (bank & 3)) << 4) | int'(e[18:15]);
       y = (cy << 4) | int'(e[22:19]);

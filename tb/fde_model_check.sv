@@ -20,9 +20,14 @@ module fde_model_check;
     fde_list l4 = new(4);
     check(fde_list::reverse8(8'h01) == 8'h80, "reverse8(01)");
     check(fde_list::reverse8(8'hB4) == 8'h2D, "reverse8(B4)");
-    check(l16.bank_of(5, 6) == 9 && l16.home_of(5, 6) == 8'h00 && l16.alt_of(5, 6) == 8'h80, "16 banks, cell (5,6)");
-    check(l8.bank_of(5, 6) == 1 && l8.home_of(5, 6) == 8'h02 && l8.alt_of(5, 6) == 8'hC0, "8 banks, cell (5,6)");
-    check(l4.bank_of(5, 6) == 1 && l4.home_of(5, 6) == 8'h07 && l4.alt_of(5, 6) == 8'h60, "4 banks, cell (5,6)");
+    check(fde_list::rotate8(8'h81) == 8'h03, "rotate8(81)");
+    check(fde_list::rotate8(8'hB4) == 8'h69, "rotate8(B4)");
+    check(fde_list::rotate8_inverse(8'h69) == 8'hB4, "rotate8_inverse(69)");
+    check(l16.bank_of(5, 6) == 9 && l16.home_of(5, 6) == 8'h00 && l16.alt_of(5, 6) == 8'h83, "16 banks, cell (5,6)");
+    check(l8.bank_of(5, 6) == 1 && l8.home_of(5, 6) == 8'h02 && l8.alt_of(5, 6) == 8'hC3, "8 banks, cell (5,6)");
+    check(l4.bank_of(5, 6) == 1 && l4.home_of(5, 6) == 8'h07 && l4.alt_of(5, 6) == 8'h63, "4 banks, cell (5,6)");
+    check(l16.bank_of(516, 6) == 8 && l16.home_of(516, 6) == 8'h80 && l16.alt_of(516, 6) == 8'h82,
+          "16 banks, cell (516,6), bit 7 of cx[9:2] rotated to bit 0");
     check(l16.bank_of(1023, 2047) == 15 && l16.home_of(1023, 2047) == 8'h00, "16 banks, last cell");
     for (int i = 0; i < 5; i++)
       check(l16.bank_of(4 * i, 4 * i) == 0 && l16.home_of(4 * i, 4 * i) == 0,
@@ -33,31 +38,27 @@ module fde_model_check;
           check(0, $sformatf("home and alternate words equal for (%0d,%0d)", cx, cy));
   endtask
 
-  // Random lists at 1,024 a bank: placement, entry fields and decoding
+  // Random list at 1,024 a bank: placement, entry fields and decoding
   task automatic check_placement(int banks, int seed);
     fde_random rng = new(seed);
     fde_list list;
     int per_bank[MAX_BANKS];
     int x;
     int y;
-    int failures;
-    failures = 0;
-    for (int attempt = 0; attempt < 20; attempt++) begin
-      list = new(banks);
-      for (int b = 0; b < MAX_BANKS; b++) per_bank[b] = 0;
-      while (list.cad.size() < banks * 1024) begin
-        int cx = rng.below(1024);
-        int cy = rng.below(2048);
-        int b = list.bank_of(cx, cy);
-        if (per_bank[b] >= 1024) continue;
-        per_bank[b]++;
-        list.add(make_feature(cx * 16 + rng.below(16), cy * 16 + rng.below(16), 1 + rng.below(7)));
-      end
-      if (list.build()) break;
-      failures++;
+    list = new(banks);
+    for (int b = 0; b < MAX_BANKS; b++) per_bank[b] = 0;
+    while (list.cad.size() < banks * 1024) begin
+      int cx = rng.below(1024);
+      int cy = rng.below(2048);
+      int b = list.bank_of(cx, cy);
+      if (per_bank[b] >= 1024) continue;
+      per_bank[b]++;
+      list.add(make_feature(cx * 16 + rng.below(16), cy * 16 + rng.below(16), 1 + rng.below(7)));
     end
-    $display("%0d banks: %0d random lists did not fit before one did", banks, failures);
-    check(failures < 20, "no random list fitted");
+    if (!list.build()) begin
+      check(0, $sformatf("%0d banks, seed %0d: random list did not fit", banks, seed));
+      return;
+    end
     $display("%0d banks: %0d entries, %0d in alternate words, %0d moves", banks, list.cad.size(),
              list.count_in_alt(), list.moves);
     foreach (list.cad[i]) begin

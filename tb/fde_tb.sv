@@ -2,6 +2,24 @@
 
 `timescale 1ns/1ps
 
+// Inputs that the bench procedures drive
+// The procedures write these through a virtual interface, because the scheduling of Verilator misses a module
+// variable written by a class method, and logic behind such an input keeps its old value through the next clock edge.
+interface fde_tb_drive;
+  logic rst_n = 1'b0;
+  logic bus_rst_n = 1'b0;
+  logic [11:0] csr_awaddr = '0;
+  logic csr_awvalid = 1'b0;
+  logic [31:0] csr_wdata = '0;
+  logic [3:0] csr_wstrb = '0;
+  logic csr_wvalid = 1'b0;
+  logic csr_bready = 1'b0;
+  logic [11:0] csr_araddr = '0;
+  logic csr_arvalid = 1'b0;
+  logic csr_rready = 1'b0;
+  logic [15:0] scan_in = '0;
+endinterface
+
 module fde_tb;
   import fde_model_pkg::*;
   import fde_cases_pkg::*;
@@ -67,8 +85,8 @@ module fde_tb;
   end
 
   // Ports
-  logic rst_n = 1'b0;
-  logic bus_rst_n = 1'b0;
+  logic rst_n;
+  logic bus_rst_n;
   logic [7:0] pix_tdata = '0;
   logic pix_tvalid = 1'b0;
   logic pix_tready;
@@ -82,27 +100,42 @@ module fde_tb;
   logic dfct_tvalid;
   logic dfct_tready = 1'b0;
   logic dfct_tlast;
-  logic [11:0] csr_awaddr = '0;
-  logic csr_awvalid = 1'b0;
+  logic [11:0] csr_awaddr;
+  logic csr_awvalid;
   logic csr_awready;
-  logic [31:0] csr_wdata = '0;
-  logic [3:0] csr_wstrb = '0;
-  logic csr_wvalid = 1'b0;
+  logic [31:0] csr_wdata;
+  logic [3:0] csr_wstrb;
+  logic csr_wvalid;
   logic csr_wready;
   logic [1:0] csr_bresp;
   logic csr_bvalid;
-  logic csr_bready = 1'b0;
-  logic [11:0] csr_araddr = '0;
-  logic csr_arvalid = 1'b0;
+  logic csr_bready;
+  logic [11:0] csr_araddr;
+  logic csr_arvalid;
   logic csr_arready;
   logic [31:0] csr_rdata;
   logic [1:0] csr_rresp;
   logic csr_rvalid;
-  logic csr_rready = 1'b0;
+  logic csr_rready;
   logic csr_irq;
   logic scan_en = 1'b0;
-  logic [15:0] scan_in = '0;
+  logic [15:0] scan_in;
   logic [15:0] scan_out;
+
+  // Inputs from the bench procedures
+  fde_tb_drive drive();
+  assign rst_n = drive.rst_n;
+  assign bus_rst_n = drive.bus_rst_n;
+  assign csr_awaddr = drive.csr_awaddr;
+  assign csr_awvalid = drive.csr_awvalid;
+  assign csr_wdata = drive.csr_wdata;
+  assign csr_wstrb = drive.csr_wstrb;
+  assign csr_wvalid = drive.csr_wvalid;
+  assign csr_bready = drive.csr_bready;
+  assign csr_araddr = drive.csr_araddr;
+  assign csr_arvalid = drive.csr_arvalid;
+  assign csr_rready = drive.csr_rready;
+  assign scan_in = drive.scan_in;
 
   fde dut (
     .clk(clk),
@@ -494,8 +527,12 @@ module fde_tb;
     end
   end
 
-  // Bench procedures; a class keeps them out of the process that calls them
+  // Bench procedures
+  // A class keeps them out of the process that calls them. As module tasks they took the Verilator build from
+  // under a minute to 23 minutes.
   class bench_tasks;
+    // DUT inputs, written through the interface alone
+    virtual fde_tb_drive pins;
 
     // AXI4-Lite master
 
@@ -513,11 +550,11 @@ module fde_tb;
     endtask
 
     task csr_drop();
-      csr_awvalid = 1'b0;
-      csr_wvalid = 1'b0;
-      csr_bready = 1'b0;
-      csr_arvalid = 1'b0;
-      csr_rready = 1'b0;
+      pins.csr_awvalid = 1'b0;
+      pins.csr_wvalid = 1'b0;
+      pins.csr_bready = 1'b0;
+      pins.csr_arvalid = 1'b0;
+      pins.csr_rready = 1'b0;
     endtask
 
     // Write; aligned = 1 when called at the falling clk edge after a bus_clk edge
@@ -539,15 +576,15 @@ module fde_tb;
       if (!aligned) bus_align();
       forever begin
         if (!aw_done && aw_wait == 0) begin
-          csr_awaddr = addr;
-          csr_awvalid = 1'b1;
+          pins.csr_awaddr = addr;
+          pins.csr_awvalid = 1'b1;
         end
         if (!w_done && w_wait == 0) begin
-          csr_wdata = data;
-          csr_wstrb = strb;
-          csr_wvalid = 1'b1;
+          pins.csr_wdata = data;
+          pins.csr_wstrb = strb;
+          pins.csr_wvalid = 1'b1;
         end
-        if (aw_done && w_done) csr_bready = (b_wait == 0);
+        if (aw_done && w_done) pins.csr_bready = (b_wait == 0);
         if (aw_wait > 0) aw_wait--;
         if (w_wait > 0) w_wait--;
         if (aw_done && w_done && b_wait > 0) b_wait--;
@@ -563,7 +600,7 @@ module fde_tb;
           if (csr_bvalid === 1'b1 && csr_bready === 1'b1) begin
             resp = int'(csr_bresp);
             @(negedge clk);
-            csr_bready = 1'b0;
+            pins.csr_bready = 1'b0;
             aligned_time = $realtime;
             return;
           end
@@ -573,8 +610,8 @@ module fde_tb;
           if (aw_done && w_done) last_handshake_edges = edges;
         end
         @(negedge clk);
-        if (aw_done) csr_awvalid = 1'b0;
-        if (w_done) csr_wvalid = 1'b0;
+        if (aw_done) pins.csr_awvalid = 1'b0;
+        if (w_done) pins.csr_wvalid = 1'b0;
         if (edges > CSR_TIMEOUT) begin
           fail($sformatf("AXI4-Lite write to %03h timed out", addr));
           csr_drop();
@@ -598,10 +635,10 @@ module fde_tb;
       if (!aligned) bus_align();
       forever begin
         if (!ar_done && ar_wait == 0) begin
-          csr_araddr = addr;
-          csr_arvalid = 1'b1;
+          pins.csr_araddr = addr;
+          pins.csr_arvalid = 1'b1;
         end
-        if (ar_done) csr_rready = (r_wait == 0);
+        if (ar_done) pins.csr_rready = (r_wait == 0);
         if (ar_wait > 0) ar_wait--;
         if (ar_done && r_wait > 0) r_wait--;
         @(posedge bus_clk);
@@ -617,7 +654,7 @@ module fde_tb;
             data = csr_rdata;
             resp = int'(csr_rresp);
             @(negedge clk);
-            csr_rready = 1'b0;
+            pins.csr_rready = 1'b0;
             aligned_time = $realtime;
             return;
           end
@@ -626,7 +663,7 @@ module fde_tb;
           last_handshake_edges = edges;
         end
         @(negedge clk);
-        if (ar_done) csr_arvalid = 1'b0;
+        if (ar_done) pins.csr_arvalid = 1'b0;
         if (edges > CSR_TIMEOUT) begin
           fail($sformatf("AXI4-Lite read of %03h timed out", addr));
           csr_drop();
@@ -918,45 +955,45 @@ module fde_tb;
 
     task core_reset(int cycles = 8, bit forget = 1);
       @(negedge clk);
-      rst_n = 1'b0;
+      pins.rst_n = 1'b0;
       if (forget) forget_core_traffic();
       repeat (cycles) @(negedge clk);
-      rst_n = 1'b1;
+      pins.rst_n = 1'b1;
       records_ignored = 0;
     endtask
 
     task bus_reset(int bus_cycles = 4);
       bus_align();
-      bus_rst_n = 1'b0;
+      pins.bus_rst_n = 1'b0;
       csr_drop();
       shadow_valid = 0;
       repeat (bus_cycles) @(posedge bus_clk);
       @(negedge clk);
-      bus_rst_n = 1'b1;
+      pins.bus_rst_n = 1'b1;
     endtask
 
     task both_resets(bit forget = 1);
       bus_align();
-      rst_n = 1'b0;
-      bus_rst_n = 1'b0;
+      pins.rst_n = 1'b0;
+      pins.bus_rst_n = 1'b0;
       csr_drop();
       shadow_valid = 0;
       if (forget) forget_core_traffic();
       repeat (8) @(negedge clk);
-      rst_n = 1'b1;
-      bus_rst_n = 1'b1;
+      pins.rst_n = 1'b1;
+      pins.bus_rst_n = 1'b1;
       records_ignored = 0;
     endtask
 
     // Reset at time 0, identification, enable and standard rules
     task start_run(bit keep_rules = 0);
       logic [31:0] id;
-      rst_n = 1'b0;
-      bus_rst_n = 1'b0;
+      pins.rst_n = 1'b0;
+      pins.bus_rst_n = 1'b0;
       repeat (16) @(negedge clk);
       bus_align();
-      rst_n = 1'b1;
-      bus_rst_n = 1'b1;
+      pins.rst_n = 1'b1;
+      pins.bus_rst_n = 1'b1;
       repeat (6) @(negedge clk);
       reg_read(ADDR_ID, id);
       if (id[31:16] !== 16'h0FDE || id[15:8] !== 8'h01 || !(id[7:0] inside {8'd4, 8'd8, 8'd16})) begin
@@ -1369,7 +1406,7 @@ module fde_tb;
       start = load_words_accepted;
       while (load_words_accepted < start + 1000) @(posedge clk);
       @(negedge clk);
-      rst_n = 1'b0;
+      pins.rst_n = 1'b0;
       forget_core_traffic();
 
       // offer the list only once the reset has passed the input registers, where a word taken would be lost
@@ -1377,7 +1414,7 @@ module fde_tb;
       index = swaths_queued;
       queue_case(c);
       repeat (4) @(negedge clk);
-      rst_n = 1'b1;
+      pins.rst_n = 1'b1;
       records_ignored = 0;
       repeat (12) @(posedge clk);
       note($sformatf("rst_n in LOAD: first list word taken %0d cycles after the first edge with rst_n high",
@@ -1432,7 +1469,7 @@ module fde_tb;
 
       // long rst_n: STATUS and RULE_CMD need the clk domain
       @(negedge clk);
-      rst_n = 1'b0;
+      pins.rst_n = 1'b0;
       forget_core_traffic();
       repeat (6) @(negedge clk);
       read_expect(ADDR_STATUS, data, SLVERR, "during rst_n");
@@ -1443,7 +1480,7 @@ module fde_tb;
       write_expect(ADDR_RULE_CMD, 32'd1, SLVERR, "during rst_n");
       write_expect(ADDR_RULE_CMD, 32'd2, SLVERR, "during rst_n");
       while (core_low_run < 60) @(negedge clk);
-      rst_n = 1'b1;
+      pins.rst_n = 1'b1;
       records_ignored = 0;
       repeat (4) @(posedge clk);
       read_expect(ADDR_STATUS, data, OKAY, "first access after the reset pipeline");
@@ -1526,13 +1563,13 @@ module fde_tb;
       wait_started(index);
       while (pix_queue.size() > 0) @(posedge clk);
       bus_align();
-      bus_rst_n = 1'b0;
+      pins.bus_rst_n = 1'b0;
       csr_drop();
       shadow_valid = 0;
       while (swaths_done <= index) @(posedge clk);
       repeat (200) @(posedge clk);
       @(negedge clk);
-      bus_rst_n = 1'b1;
+      pins.bus_rst_n = 1'b1;
       repeat (2) @(posedge bus_clk);
       reg_check(ADDR_STATUS, 32'h3, 32'h3, "DONE and LIST_ERROR kept through bus_rst_n");
       if (csr_irq !== 1'b0) fail("csr_irq high with IRQ_ENABLE at its reset value");
@@ -1720,8 +1757,8 @@ module fde_tb;
       logic [31:0] id;
       logic [11:0] addresses[10] = '{ADDR_ID, ADDR_CTRL, ADDR_LINE_BEATS, ADDR_SWATH, ADDR_STATUS, ADDR_IRQ_ENABLE,
                                      ADDR_RULE_ADDR, ADDR_RULE_DATA0, ADDR_RULE_DATA1, ADDR_RULE_CMD};
-      rst_n = 1'b1;
-      bus_rst_n = 1'b1;
+      pins.rst_n = 1'b1;
+      pins.bus_rst_n = 1'b1;
       pix_random = 1;
       load_random = 1;
       dfct_mode = 1;
@@ -1729,16 +1766,16 @@ module fde_tb;
       for (int i = 0; i < 300; i++) begin
         @(posedge bus_clk);
         @(negedge clk);
-        csr_awvalid = drive_rng.chance(40);
-        csr_awaddr = addresses[drive_rng.below(10)];
-        csr_wvalid = drive_rng.chance(40);
-        csr_wdata = 32'(drive_rng.next());
-        csr_wstrb = 4'(drive_rng.next());
-        csr_bready = drive_rng.chance(50);
-        csr_arvalid = drive_rng.chance(40);
-        csr_araddr = addresses[drive_rng.below(10)];
-        csr_rready = drive_rng.chance(50);
-        scan_in = 16'(drive_rng.next());
+        pins.csr_awvalid = drive_rng.chance(40);
+        pins.csr_awaddr = addresses[drive_rng.below(10)];
+        pins.csr_wvalid = drive_rng.chance(40);
+        pins.csr_wdata = 32'(drive_rng.next());
+        pins.csr_wstrb = 4'(drive_rng.next());
+        pins.csr_bready = drive_rng.chance(50);
+        pins.csr_arvalid = drive_rng.chance(40);
+        pins.csr_araddr = addresses[drive_rng.below(10)];
+        pins.csr_rready = drive_rng.chance(50);
+        pins.scan_in = 16'(drive_rng.next());
       end
       pix_random = 0;
       load_random = 0;
@@ -1802,6 +1839,7 @@ module fde_tb;
     drive_rng = new(seed + 7919);
     csr_rng = new(seed + 104729);
     bench = new();
+    bench.pins = drive;
     note($sformatf("start, seed %0d", seed));
     case (test_name)
       "workload": bench.test_workload();
