@@ -69,6 +69,19 @@ module fde_compactor
     reset_q <= !rst_n;
   end
 
+  // Hold the checks off until the first reset
+  // Give this flag alone a start value, so that a random start state cannot arm the checks before reset.
+  // It feeds only assertions.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen_q = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
   // Register the lane results of beats with a feature
   logic [7:0] lane_present;
   logic in_valid_q;
@@ -342,7 +355,6 @@ module fde_compactor
   logic slots_fit;
   logic [TAG_BITS:0] tags_used_q;
   logic [TAG_BITS-1:0] tag_next_q;
-  logic [1:0] retire_q;
   logic tag_for_first;
   logic tag_for_second;
   logic send_first;
@@ -419,15 +431,15 @@ module fde_compactor
     end
   end
 
-  // Tags, counted free only once their retirement has arrived
+  // Tags, counted free as their retirement arrives
+  // Take the registered count straight into the sum. One more register here kept 31 tags counted at two
+  // features a clock, one more than a pair of sends allows, so sending stalled about every 15 cycles.
   always_ff @(posedge clk) begin
     if (reset_q) begin
-      retire_q <= '0;
       tags_used_q <= '0;
       tag_next_q <= '0;
     end else begin
-      retire_q <= retire_count;
-      tags_used_q <= tags_used_q + {{(TAG_BITS-1){1'b0}}, send_count} - {{(TAG_BITS-1){1'b0}}, retire_q};
+      tags_used_q <= tags_used_q + {{(TAG_BITS-1){1'b0}}, send_count} - {{(TAG_BITS-1){1'b0}}, retire_count};
       tag_next_q <= tag_next_q + {{(TAG_BITS-2){1'b0}}, send_count};
     end
   end
@@ -472,12 +484,12 @@ module fde_compactor
 
   // Checks
   always_ff @(posedge clk) begin
-    if (!reset_q) begin
+    if (reset_seen_q && !reset_q) begin
       assert (!(in_valid_q && fifo_full && !head_load));
       assert (!(lane_valid && (lane_x[2:0] != 3'd0)));
       assert (!(head_valid_q && (head_pending_q == '0)));
       assert (tags_used_q <= (TAG_BITS+1)'(TAGS));
-      assert ({{(TAG_BITS-1){1'b0}}, retire_q} <= tags_used_q);
+      assert ({{(TAG_BITS-1){1'b0}}, retire_count} <= tags_used_q);
       for (int k = 0; k < BANKS; k++) begin
         assert (bank_count_q[k] <= 3'(COUNT_LIMIT));
         assert (!(take_q[k] && (bank_count_q[k] == '0)));
