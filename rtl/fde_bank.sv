@@ -124,6 +124,19 @@ module fde_bank
     reset_q <= !rst_n;
   end
 
+  // Hold the checks off until the first reset
+  // Give this flag alone a start value, so that a random start state cannot arm the checks before reset.
+  // It feeds only assertions.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen_q = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
   // Register the inputs
   logic [1:0] in_valid_q;
   lookup_t in_slot0_q;
@@ -257,7 +270,7 @@ module fde_bank
   end
 
   always_ff @(posedge clk) begin
-    if (!reset_q) begin
+    if (reset_seen_q && !reset_q) begin
       assert (queue_count_next <= QUEUE_DEPTH);
     end
   end
@@ -586,7 +599,7 @@ module fde_bank
   end
 
   always_ff @(posedge clk) begin
-    if (!reset_q) begin
+    if (reset_seen_q && !reset_q) begin
       assert (!(push_now && fifo_full));
       assert (!(pop_now && fifo_count_q == 4'd0));
     end
@@ -854,7 +867,7 @@ module fde_bank
 
   // Loads and scans come only while no lookup is in flight
   always_ff @(posedge clk) begin
-    if (!reset_q) begin
+    if (reset_seen_q && !reset_q) begin
       assert (!(load_q && (a_valid_q || r_valid_q || c_valid_q || d_valid_q)));
       assert (!(scan_running_q && (a_valid_q || r_valid_q || write_q.valid || load_q)));
     end

@@ -33,6 +33,19 @@ module fde_crossbar
     reset_q <= !rst_n;
   end
 
+  // Hold the checks off until the first reset
+  // Give this flag alone a start value, so that a random start state cannot arm the checks before reset.
+  // It feeds only assertions.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen_q = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
   // Target cells of both features, lookups in slot order
   logic [LOOKUPS-1:0] root_valid;
   logic [3:0] root_bank [LOOKUPS];
@@ -230,7 +243,7 @@ module fde_crossbar
 
   // Checks: each lookup in its own bank, at most two a bank, slot 1 as above
   always_ff @(posedge clk) begin
-    if (!reset_q) begin
+    if (reset_seen_q && !reset_q) begin
       for (int j = 0; j < LOOKUPS; j++) begin
         if (root_valid[j]) begin
           assert (root_bank[j] == bank_of(target_cx[j], target_cy[j], BANK_BITS));

@@ -48,6 +48,19 @@ module fde_line_buffer (
     reset_q <= !rst_n;
   end
 
+  // Hold the checks off until the first reset
+  // Give this flag alone a start value, so that a random start state cannot arm the checks before reset.
+  // It feeds only assertions.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen_q = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
   assign beat = event_valid && !event_tail;
   assign word_end = beat && (event_beat[2:0] == 3'd7);
 
@@ -160,7 +173,7 @@ module fde_line_buffer (
 
   // single-port use
   always_ff @(posedge clk) begin
-    if (!reset_q) begin
+    if (reset_seen_q && !reset_q) begin
       assert (!(word_end && word_end_q));
     end
   end

@@ -84,6 +84,19 @@ module fde_pixel_input
     reset_q <= !rst_n;
   end
 
+  // Hold the checks off until the first reset
+  // Give this flag alone a start value, so that a random start state cannot arm the checks before reset.
+  // It feeds only assertions.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen_q = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
   // port registers
   always_ff @(posedge clk) begin
     data_q <= pix_tdata;
@@ -268,7 +281,7 @@ module fde_pixel_input
 
   // one source at a time
   always_ff @(posedge clk) begin
-    if (!reset_q) begin
+    if (reset_seen_q && !reset_q) begin
       assert (!(pin_event && (skid_event || flush_ready)));
       assert (!(skid_store && skid_valid_q));
     end

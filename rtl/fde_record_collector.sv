@@ -164,6 +164,19 @@ module fde_record_collector
     reset_q <= !rst_n;
   end
 
+  // Hold the checks off until the first reset
+  // Give this flag alone a start value, so that a random start state cannot arm the checks before reset.
+  // It feeds only assertions.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen_q = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
   // Register the features sent and the outcomes on arrival
   logic [1:0] write_valid_q;
   logic [1:0][TAG_BITS-1:0] write_tag_q;
@@ -654,7 +667,7 @@ module fde_record_collector
 
   // Checks
   always_ff @(posedge clk) begin
-    if (!reset_q) begin
+    if (reset_seen_q && !reset_q) begin
       for (int e = 0; e < TAGS; e++) begin
         assert (!((ring_write[e] != 2'b00) && ring_valid_q[e]));
         assert (!((outcome_received[e] & ~ring_used[e]) != 4'b0000 && (ring_write[e] == 2'b00)));

@@ -140,9 +140,22 @@ module fde_record_collector_output
 
   assign empty = (count == '0) && !port_valid_q && !skid_valid_q;
 
+  // Hold the checks off until the first reset
+  // Give this flag alone a start value, so that a random start state cannot arm the checks before reset.
+  // It feeds only assertions.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen_q = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
   // Checks
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset_seen_q && !reset) begin
       assert ({2'b00, push_count} <= free_entries);
       assert (!(push_valid[1] && !push_valid[0]));
     end

@@ -60,6 +60,19 @@ module fde_rule_lane #(
     reset_q <= !rst_n;
   end
 
+  // Hold the checks off until the first reset
+  // Give this flag alone a start value, so that a random start state cannot arm the checks before reset.
+  // It feeds only assertions.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen_q = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
   // eight-neighbour code, clockwise from (-1, -1)
   assign code[0] = neighbours[0];
   assign code[1] = neighbours[1];
@@ -195,7 +208,7 @@ module fde_rule_lane #(
 
   // rule access only while no window is in the lane
   always_ff @(posedge clk) begin
-    if (!reset_q) begin
+    if (reset_seen_q && !reset_q) begin
       assert (!(rule_start_q && window_valid));
     end
   end
