@@ -48,7 +48,18 @@
     "data": [],
     "instance": "dut.g_bank[0].u_bank",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=rate",
+      "+test=lists",
+      "+test=border",
+      "+test=backpressure +seed=2",
+      "+test=csr +seed=3",
+      "+test=reset_core +seed=4",
+      "+test=reset_bus +seed=5",
+      "+test=reset_cross +seed=6",
+      "+test=random_start +seed=7",
+      "+test=random +seed=8",
+      "+test=random +seed=9"
     ]
   },
   "spec": "doc/specification.rst",

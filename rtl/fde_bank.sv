@@ -336,10 +336,16 @@ module fde_bank
   );
 
   // Set claims with a one-bit mask; a list word also zeroes bits 40 to 45
+  // Select the word's five bits by a loop: a part-select on the left at a computed offset was read as offset 0 by
+  // the open synthesis front end, which the mutation and RTL checks use.
   always_comb begin
     claim_write_mask = '0;
     claim_write_mask[45:40] = {6{!write_q.value}};
-    claim_write_mask[int'(write_q.word[2:0]) * SLOTS +: SLOTS] = write_q.mask;
+    for (int w = 0; w < 8; w++) begin
+      if (write_q.word[2:0] == 3'(w)) begin
+        claim_write_mask[w*SLOTS +: SLOTS] = write_q.mask;
+      end
+    end
     claim_write_data = write_q.value ? {6'b000000, claim_write_mask[39:0]} : '0;
   end
 
@@ -396,23 +402,15 @@ module fde_bank
     new_write.word = load_now ? load_word_q : commit_now ? head_word : chosen_word;
   end
 
+  // Keep both writes in one process
+  // Fields of one struct written from two processes are two drivers of one variable to some readers.
   always_ff @(posedge clk) begin
+    write_q <= new_write;
+    write_prev_q <= write_q;
     if (reset_q) begin
       write_q.valid <= 1'b0;
       write_prev_q.valid <= 1'b0;
-    end else begin
-      write_q.valid <= new_write.valid;
-      write_prev_q.valid <= write_q.valid;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    write_q.value <= new_write.value;
-    write_q.mask <= new_write.mask;
-    write_q.word <= new_write.word;
-    write_prev_q.value <= write_q.value;
-    write_prev_q.mask <= write_q.mask;
-    write_prev_q.word <= write_q.word;
   end
 
   // Whether the new write lands on each held word; the claim term avoids the chosen-word mux
