@@ -111,13 +111,22 @@ module fde_record_collector_output
     end
   end
 
+  // Reset tlast with tvalid, since a control output must not be unknown after reset
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      port_last_q <= 1'b0;
+    end else if (port_free && skid_valid_q) begin
+      port_last_q <= skid_last_q;
+    end else if (port_free && pop) begin
+      port_last_q <= head_last;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (port_free && skid_valid_q) begin
       port_data_q <= skid_data_q;
-      port_last_q <= skid_last_q;
     end else if (port_free && pop) begin
       port_data_q <= head_data;
-      port_last_q <= head_last;
     end
     if (!port_free && pop) begin
       skid_data_q <= head_data;

@@ -44,3 +44,10 @@ model = ["models/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["models/fakeregfile_32x46.sv"]
+
+# Scan is stitched in the layout from scan_in to scan_out
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "the floorplan swaps every flop for a scan flop and placement stitches the chain from scan_in to scan_out"

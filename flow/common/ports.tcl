@@ -47,6 +47,11 @@ proc buffer_output_port {bterm buffer_cell} {
   set block [ord::get_db_block]
   set name [regsub -all {[^A-Za-z0-9]} [$bterm getName] _]
   set net [$bterm getNet]
+
+  # Rename the inner net, so that a netlist written from the layout does not join it to the port by its name
+  if {[$net getName] eq [$bterm getName]} {
+    $net rename port_inner_$name
+  }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] port_buffer_$name]
   set output [odb::dbNet_create $block port_net_$name]
   $bterm disconnect
