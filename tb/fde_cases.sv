@@ -358,6 +358,166 @@ package fde_cases_pkg;
     return c;
   endfunction
 
+  // Pad entries that no spot can claim, to fill a word
+  function automatic void add_fillers(fde_case c, int x0, int y0, int count);
+    for (int k = 0; k < count; k++) c.add_cad(x0 + 2 * k + 1, y0 + 15, CLASS_PAD);
+  endfunction
+
+  // Slot that a case needs for one CAD entry
+  typedef struct {
+    int item;
+    bit alt;
+    int slot;
+  } place_t;
+
+  // Stop when an entry of a case was not placed where the case needs it
+  function automatic void require_place(fde_case c, place_t need);
+    bit in_alt;
+    in_alt = (c.list.place_word[need.item] != c.list.item_home(need.item));
+    if (in_alt != need.alt || c.list.place_slot[need.item] != need.slot)
+      $fatal(1, "%s: entry %s lies in slot %0d of its %s word, the case needs slot %0d of its %s word", c.name,
+             feature_text(c.list.cad[need.item]), c.list.place_slot[need.item], in_alt ? "alternate" : "home",
+             need.slot, need.alt ? "alternate" : "home");
+  endfunction
+
+  // Claims and commits while other lookups to the same words are in flight: alternate words, home words with
+  // bit 3 set, vertical neighbours and a run of reservations longer than the FIFO
+  function automatic fde_case claims_in_flight_case(int banks);
+    fde_rules rules = standard_rules();
+    fde_case c = new("claims in flight", banks, 256, 48, rules);
+    place_t places[$];
+    int unmatched = 0;
+    int missing = 0;
+
+    // two spots of one beat on entry 1 of an alternate word: the second misses
+    add_fillers(c, 80, 16, 6);
+    places.push_back('{c.list.cad.size(), 1, 1});
+    c.add_cad(83, 22, CLASS_SPOT);
+    c.image.put(82, 22);
+    c.image.put(84, 22);
+    unmatched++;
+    missing += 6;
+
+    // the same in consecutive beats
+    add_fillers(c, 144, 16, 6);
+    places.push_back('{c.list.cad.size(), 1, 1});
+    c.add_cad(152, 22, CLASS_SPOT);
+    c.image.put(151, 22);
+    c.image.put(153, 22);
+    unmatched++;
+    missing += 6;
+
+    // five spots in two beats on entries 1 to 3 of an alternate word
+    add_fillers(c, 272, 16, 6);
+    places.push_back('{c.list.cad.size(), 1, 1});
+    c.add_cad(275, 22, CLASS_SPOT);
+    c.add_cad(279, 22, CLASS_SPOT);
+    c.add_cad(282, 22, CLASS_SPOT);
+    for (int k = 0; k < 3; k++) c.image.put(274 + 2 * k, 22);
+    for (int k = 0; k < 2; k++) c.image.put(281 + 2 * k, 22);
+    unmatched += 2;
+    missing += 6;
+
+    // entry 1 of an alternate word claimed, and sought again two lines later
+    add_fillers(c, 64, 0, 6);
+    places.push_back('{c.list.cad.size(), 1, 1});
+    c.add_cad(70, 6, CLASS_SPOT);
+    c.image.put(70, 5);
+    c.image.put(70, 7);
+    unmatched++;
+    missing += 6;
+
+    // three spots on one entry of a home word with bit 3 set, the word overflowing: only the first claims
+    places.push_back('{c.list.cad.size(), 0, 0});
+    c.add_cad(580, 38, CLASS_SPOT);
+    add_fillers(c, 576, 32, 5);
+    for (int k = 0; k < 3; k++) c.image.put(578 + 2 * k, 38);
+    unmatched += 2;
+    missing += 5;
+
+    // the same with the third spot in the next beat
+    places.push_back('{c.list.cad.size(), 0, 0});
+    c.add_cad(647, 38, CLASS_SPOT);
+    add_fillers(c, 640, 32, 5);
+    for (int k = 0; k < 3; k++) c.image.put(645 + 2 * k, 38);
+    unmatched += 2;
+    missing += 5;
+
+    // a tagged spot reserves entry 0 of an alternate word, and six later spots wait behind it for entries 1 to 4
+    add_fillers(c, 384, 32, 5);
+    places.push_back('{c.list.cad.size(), 1, 0});
+    c.add_cad(386, 42, CLASS_SPOT);
+    c.add_cad(394, 42, CLASS_SPOT);
+    c.add_cad(396, 42, CLASS_SPOT);
+    places.push_back('{c.list.cad.size(), 1, 3});
+    c.add_cad(390, 42, CLASS_SPOT);
+    c.add_cad(392, 42, CLASS_SPOT);
+    for (int k = 0; k < 7; k++) c.image.put(385 + 2 * k, 42);
+    unmatched += 2;
+    missing += 5;
+
+    // the same behind a reservation that is released, so the first waiting spot claims entry 0
+    c.add_cad(446, 26, CLASS_SPOT);
+    add_fillers(c, 448, 16, 5);
+    places.push_back('{c.list.cad.size(), 1, 0});
+    c.add_cad(448, 26, CLASS_SPOT);
+    c.add_cad(457, 26, CLASS_SPOT);
+    c.add_cad(459, 26, CLASS_SPOT);
+    places.push_back('{c.list.cad.size(), 1, 3});
+    c.add_cad(453, 26, CLASS_SPOT);
+    c.add_cad(455, 26, CLASS_SPOT);
+    c.image.put(446, 26);
+    for (int k = 0; k < 6; k++) c.image.put(450 + 2 * k, 26);
+    unmatched++;
+    missing += 5;
+
+    // tagged spots at the top of cell rows 1 and 2 that match only in the row above, so the vertical bank commits
+    for (int k = 0; k < 4; k++) begin
+      c.image.put(706 + 3 * k, 16);
+      c.add_cad(706 + 3 * k, 15, CLASS_SPOT);
+      c.image.put(770 + 3 * k, 33);
+      c.add_cad(770 + 3 * k, 31, CLASS_SPOT);
+    end
+
+    // tagged spots in the last line that match only in cell row 3, beyond the swath
+    for (int k = 0; k < 3; k++) begin
+      c.image.put(806 + 64 * k, 47);
+      c.add_cad(806 + 64 * k, 48, CLASS_SPOT);
+    end
+
+    // ten tagged spots reserve and commit in turn in two alternate words with bit 5 set, more than the FIFO holds
+    for (int n = 0; n < 2; n++) begin
+      add_fillers(c, 1040 + 64 * n, 32, 5);
+      for (int k = 0; k < 5; k++) begin
+        places.push_back('{c.list.cad.size(), 1, k});
+        expected_spot(c, 1042 + 64 * n + 2 * k, 46);
+      end
+      missing += 5;
+    end
+
+    // three tagged spots on one home-word entry: the third waits in stage C while the first commits it
+    c.image.put(1170, 46);
+    c.image.put(1172, 46);
+    c.image.put(1174, 46);
+    places.push_back('{c.list.cad.size(), 0, 0});
+    c.add_cad(1172, 46, CLASS_SPOT);
+    c.add_cad(1173, 46, CLASS_SPOT);
+    c.add_cad(1176, 46, CLASS_SPOT);
+
+    // twenty missing entries in four cells of bank 4, more than the record FIFO holds
+    for (int n = 0; n < 4; n++) add_fillers(c, 512 + 64 * n, 16, 5);
+    missing += 20;
+
+    // check the placement at the delivered bank count, where the words were chosen
+    if (banks == 16) begin
+      if (!c.list.build()) $fatal(1, "%s: the CAD list does not fit", c.name);
+      foreach (places[i]) require_place(c, places[i]);
+    end
+    c.want_unmatched = unmatched;
+    c.want_missing = missing;
+    return c;
+  endfunction
+
   // Line ends at (14,8) and (16,8) between two blocks
   function automatic fde_case line_end_case(int banks, int variant);
     fde_rules rules = standard_rules();

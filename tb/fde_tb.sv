@@ -61,6 +61,7 @@ module fde_tb;
     logic [127:0] data;
     logic last;
     int swath;
+    int mark;
   } word_t;
 
   // Clocks with common rising edges
@@ -306,6 +307,7 @@ module fde_tb;
   longint line_last_cycle[longint];
   longint end_record_cycle[int];
   longint list_done_cycle[int];
+  longint load_mark_cycle[int];
   int swath_of_expect[$];
 
   function automatic void check_record(logic [63:0] r, logic last);
@@ -417,6 +419,7 @@ module fde_tb;
     if (load_fired && !load_random) begin
       if (load_queue.size() > 0) begin
         if (load_queue[0].last && load_queue[0].swath >= 0) list_done_cycle[load_queue[0].swath] = cycle_count;
+        if (load_queue[0].mark > 0) load_mark_cycle[load_queue[0].mark] = cycle_count;
         void'(load_queue.pop_front());
       end
       load_words_accepted++;
@@ -795,6 +798,7 @@ module fde_tb;
     task queue_list(fde_list list, int length = -1, int tlast_at = -1, int index = -1);
       word_t w;
       w.swath = index;
+      w.mark = 0;
       if (length < 0) length = list.stream_length();
       if (tlast_at < 0) tlast_at = list.stream_length() - 1;
       for (int k = 0; k < length; k++) begin
@@ -1062,6 +1066,13 @@ module fde_tb;
       run_case(c, 3002);
       c = cluster_case(banks);
       run_case(c, 3003);
+
+      // record output ready one cycle in four, so the missing records fill the record FIFO
+      dfct_mode = 1;
+      dfct_ready_percent = 25;
+      c = claims_in_flight_case(banks);
+      run_case(c, 3004);
+      dfct_mode = 0;
     endtask
 
     // Border lookups, claim order, line ends, swath end and back-to-back swaths
@@ -1295,6 +1306,21 @@ module fde_tb;
       reg_check(ADDR_STATUS, 32'h72, 32'h02, "STATUS after a list without load_tlast");
       write_expect(ADDR_STATUS, 32'h2, OKAY);
       reg_write(ADDR_IRQ_ENABLE, 32'h0);
+
+      // load_tlast one word early: no last word can follow, so the next eight words go in eight cycles
+      queue_list(other.list, other.list.stream_length() - 1, other.list.stream_length() - 2);
+      load_queue[load_queue.size() - 1].mark = 1;
+      queue_list(other.list, 9, 8);
+      load_queue[load_queue.size() - 2].mark = 2;
+      while (load_queue.size() > 0) @(posedge clk);
+      repeat (20) @(posedge clk);
+      if (!load_mark_cycle.exists(1) || !load_mark_cycle.exists(2))
+        fail("words after an early load_tlast not taken");
+      else if (load_mark_cycle[2] - load_mark_cycle[1] != 8)
+        fail($sformatf("eight words after a load_tlast one word early took %0d cycles",
+                       load_mark_cycle[2] - load_mark_cycle[1]));
+      reg_check(ADDR_STATUS, 32'h72, 32'h02, "STATUS after load_tlast one word early");
+      write_expect(ADDR_STATUS, 32'h2, OKAY);
 
       // the whole list is then taken, with a line of wrong pix_tlast
       index = swaths_queued;
