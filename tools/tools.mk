@@ -12,3 +12,6 @@ SYNTHESIS_SCRIPT := tools/synthesis.tcl
 
 # Run a layout script
 lay_out = $(LAYOUT_TOOL) -exit $(1)
+
+# Commands of the layout tool's own that a level's flow runs after reading its design
+LAYOUT_HOOKS := tools/layout_hooks.tcl

@@ -1,0 +1,6 @@
+# Check command lines
+
+# Prove a netlist equal to its RTL: $(1) work folder, $(2) top, $(3) netlist, $(4) RTL files
+# The settings come from the environment, as tools/equivalence.sh lists them. It exits 0 when the two are proved
+# equal, 1 when they differ and 2 when there is no answer.
+prove_equal = tools/equivalence.sh $(1) $(2) $(3) $(4)
