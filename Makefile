@@ -13,7 +13,8 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 SDC_COMMON := constraints/fde_common.sdc /opt/signoff/sdc.tcl
 
 .PHONY: all bank bank-synth bank-floorplan bank-pdn bank-place bank-cts bank-grt bank-route bank-final bank-gds bank-views \
-  bank-early top top-synth top-floorplan top-pdn top-place top-buffers picture vt-share clean-flow FORCE
+  bank-early top top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-final top-gds top-chains top-clocks \
+  top-buffers picture vt-share clean-flow FORCE
 all: bank top
 
 # Match bank
@@ -102,15 +103,20 @@ bank-early: $(BANK)/place.odb
 TOP := $(BUILD)/fde
 TOP_RTL := $(call design_files,design.json)
 TOP_SDC := constraints/fde_func.sdc constraints/fde_shift.sdc $(SDC_COMMON)
-TOP_FLOW := $(FLOW_COMMON) flow/fde/setup.tcl
+TOP_FLOW := $(FLOW_COMMON) flow/fde/setup.tcl flow/fde/scan_chains.tcl flow/fde/clock_trunk.tcl $(LAYOUT_HOOKS)
 BANK_VIEWS := $(BANK)/fde_bank.lef $(foreach corner,$(CORNERS),$(BANK)/fde_bank_$(corner).lib)
-TOP_LAYOUT_ENV := RESULTS_DIR=$(TOP) REPORTS_DIR=$(TOP)/reports BANK_DIR=$(BANK) NUM_CORES=$(THREADS)
+TOP_LAYOUT_ENV := RESULTS_DIR=$(TOP) REPORTS_DIR=$(TOP)/reports BANK_DIR=$(BANK) NUM_CORES=$(THREADS) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 
-top: top-place
+top: top-gds
 top-synth: $(TOP)/synth/synth.v
 top-floorplan: $(TOP)/floorplan.odb
 top-pdn: $(TOP)/pdn.odb
 top-place: $(TOP)/place.odb
+top-cts: $(TOP)/cts.odb
+top-grt: $(TOP)/grt.odb
+top-route: $(TOP)/route.odb
+top-final: $(TOP)/final.odb
+top-gds: $(TOP)/final.gds
 
 $(TOP)/synth.inputs: FORCE | $(BANK_VIEWS)
 	@$(STAMP) $@ $(TOP_RTL) $(TOP_SDC) $(BANK_VIEWS) $(SYNTHESIS_SCRIPT) "$(TOOL_VERSIONS)"
@@ -131,10 +137,48 @@ $(TOP)/pdn.inputs: FORCE | $(TOP)/floorplan.odb
 $(TOP)/place.inputs: FORCE | $(TOP)/pdn.odb
 	@$(STAMP) $@ $(TOP)/pdn.odb $(TOP_SDC) $(TOP_FLOW) flow/fde/place.tcl "$(TOOL_VERSIONS)"
 
+$(TOP)/cts.inputs: FORCE | $(TOP)/place.odb
+	@$(STAMP) $@ $(TOP)/place.odb $(BANK_VIEWS) $(TOP_SDC) $(TOP_FLOW) flow/fde/cts.tcl "$(TOOL_VERSIONS)"
+
+$(TOP)/grt.inputs: FORCE | $(TOP)/cts.odb
+	@$(STAMP) $@ $(TOP)/cts.odb $(BANK_VIEWS) $(TOP_SDC) $(TOP_FLOW) flow/fde/grt.tcl "$(TOOL_VERSIONS)"
+
+$(TOP)/route.inputs: FORCE | $(TOP)/grt.odb
+	@$(STAMP) $@ $(TOP)/grt.odb $(BANK_VIEWS) $(TOP_SDC) $(TOP_FLOW) flow/fde/route.tcl "$(TOOL_VERSIONS)"
+
+$(TOP)/final.inputs: FORCE | $(TOP)/route.odb
+	@$(STAMP) $@ $(TOP)/route.odb $(BANK_VIEWS) $(TOP_SDC) $(TOP_FLOW) flow/fde/final.tcl "$(TOOL_VERSIONS)"
+
 $(TOP)/%.odb: $(TOP)/%.inputs
 	@mkdir -p $(TOP)/logs
 	$(TOP_LAYOUT_ENV) $(call lay_out,flow/fde/$*.tcl) > $(TOP)/logs/$*.log 2>&1 || (tail -20 $(TOP)/logs/$*.log; false)
 	@grep -h "^stage $*:" $(TOP)/logs/$*.log
+
+$(TOP)/final.def $(TOP)/final.spef: $(TOP)/final.odb
+
+# Merge the kit's cell layouts and the bank's layout into the routed top
+TOP_LEFS := $(BANK_LEFS) $(KIT)/lef/fakeram_256x64.lef $(BANK)/fde_bank.lef
+
+$(TOP)/final.gds: $(TOP)/final.odb $(BANK)/final.gds flow/common/gds_merge.py
+	klayout -zz -rd design_def=$(TOP)/final.def -rd gds=$@ -rd lefs="$(TOP_LEFS)" -rd cells="$(KIT_GDS) $(BANK)/final.gds" \
+	  -rd empty="fake*" -r flow/common/gds_merge.py > $(TOP)/logs/gds.log 2>&1 || (tail -20 $(TOP)/logs/gds.log; false)
+	@grep -h "^gds:" $(TOP)/logs/gds.log
+
+# Scan chains of the latest top stage, traced in the layout
+top-chains: $(TOP)/reports/scan_trace.rpt
+
+$(TOP)/reports/scan_trace.rpt: scripts/scan_chains.tcl $(wildcard $(TOP)/final.def $(TOP)/place.def)
+	CHAIN_DEF=$(firstword $(wildcard $(TOP)/final.def $(TOP)/place.def)) CHAIN_REPORT=$@ \
+	  openroad -no_init -exit scripts/scan_chains.tcl > $(TOP)/logs/chains.log 2>&1 || (tail -20 $(TOP)/logs/chains.log; false)
+	@grep -h "^chains:" $(TOP)/logs/chains.log
+
+# Clock arrival of the routed top at each corner
+top-clocks: $(foreach corner,$(CORNERS),$(TOP)/reports/clock_$(corner).rpt)
+
+$(TOP)/reports/clock_%.rpt: scripts/clock_report.tcl flow/fde/clock_trunk.tcl $(TOP)/final.odb $(BANK_VIEWS)
+	CORNER=$* CLOCK_REPORT=$@ openroad -no_init -exit scripts/clock_report.tcl > $(TOP)/logs/clocks_$*.log 2>&1 \
+	  || (tail -20 $(TOP)/logs/clocks_$*.log; false)
+	@grep -h "^clock:" $(TOP)/logs/clocks_$*.log
 
 # Picture of the latest top stage
 # The viewer draws at 0.1 um a pixel, where every cell shows, and the picture is then scaled to 1000 pixels wide.
@@ -164,3 +208,77 @@ clean-flow:
 	rm -rf $(BUILD)/fde_bank $(BUILD)/fde
 
 FORCE:
+
+# Checks of the netlists: scan shift, four-state reset and equivalence
+
+include tools/checks.mk
+
+CHECKS := build/checks
+CHECK_THREADS ?= 4
+
+.PHONY: scan-sim scan-sim-bank scan-sim-top scan-sim-faults four-state four-state-rtl four-state-netlist \
+  four-state-fault equivalence equivalence-bank equivalence-top equivalence-fault
+
+# Shift through every chain of the routed bank, and of the routed top once it exists
+scan-sim: scan-sim-bank scan-sim-faults
+ifneq ($(wildcard $(TOP)/final.v),)
+scan-sim: scan-sim-top
+else
+	@echo "scan: the top is not checked, since $(TOP)/final.v does not exist yet"
+endif
+
+scan-sim-bank:
+	THREADS=$(CHECK_THREADS) tests/scan_sim/run.sh bank
+
+scan-sim-top:
+	THREADS=$(CHECK_THREADS) tests/scan_sim/run.sh top
+
+scan-sim-faults:
+	THREADS=$(CHECK_THREADS) tests/scan_sim/run.sh faults
+
+# Control outputs known after the minimum resets, from an unknown start
+four-state: four-state-rtl four-state-netlist four-state-fault
+
+four-state-rtl:
+	tests/four_state/run.sh rtl
+
+four-state-netlist:
+	tests/four_state/run.sh netlist
+
+four-state-fault:
+	tests/four_state/run.sh fault
+
+# Routed bank against its RTL in functional mode, and the synthesized top against its RTL with the banks as boxes
+# The top's RTL reads the compactor's FIFO and the collector's conflict window past their ends, which gives x there,
+# so an x of the RTL may take any value.
+equivalence: equivalence-bank equivalence-top
+
+TOP_CHECK_RTL := $(filter-out rtl/fde_bank.sv,$(TOP_RTL))
+KIT_MACROS := $(KIT)/lib/NLDM
+BANK_EQUIVALENCE := EQUIV_LIBS="$(KIT_MACROS)/fakeram_256x128.lib $(KIT_MACROS)/fakeregfile_32x46.lib" \
+  EQUIV_REMOVE=scan_out EQUIV_CONSTANTS=scan_en=0 EQUIV_CLOCKS=clk EQUIV_HINTS=$(BANK)/synth/stages \
+  EQUIV_THREADS=$(CHECK_THREADS)
+TOP_EQUIVALENCE := EQUIV_LIBS="$(KIT_MACROS)/fakeram_256x64.lib $(BANK)/fde_bank_SS.lib" EQUIV_CONSTANTS=scan_en=0 \
+  EQUIV_RTL_X=any EQUIV_CLOCKS="clk bus_clk" EQUIV_RESETS="rst_n=0 bus_rst_n=0" EQUIV_RESET_CYCLES=8 \
+  EQUIV_HINTS=$(TOP)/synth/stages EQUIV_THREADS=$(CHECK_THREADS)
+
+# Pass only when the proof ends with a difference
+expect_difference = $(1); status=$$?; if [ $$status -eq 1 ]; then echo "equivalence: the changed gate was found, as \
+  expected"; else echo "equivalence: FAIL, the changed gate gave exit $$status, not 1"; false; fi
+
+equivalence-bank:
+	$(BANK_EQUIVALENCE) $(call prove_equal,$(CHECKS)/equivalence/fde_bank,fde_bank,$(BANK)/final.v,$(BANK_RTL))
+
+equivalence-top:
+	$(TOP_EQUIVALENCE) $(call prove_equal,$(CHECKS)/equivalence/fde,fde,$(TOP)/synth/synth.v,$(TOP_CHECK_RTL))
+
+# A gate of each netlist turned into its dual, which must be found
+equivalence-fault:
+	@mkdir -p $(CHECKS)/equivalence
+	python3 scripts/netlist_fault.py swap-gate $(BANK)/final.v $(CHECKS)/equivalence/fault_bank.v --top fde_bank
+	$(call expect_difference,$(BANK_EQUIVALENCE) $(call prove_equal,$(CHECKS)/equivalence/fault_bank,fde_bank,\
+	  $(CHECKS)/equivalence/fault_bank.v,$(BANK_RTL)))
+	python3 scripts/netlist_fault.py swap-gate $(TOP)/synth/synth.v $(CHECKS)/equivalence/fault_top.v --top fde \
+	  --driving 'u_csr.u_registers.csr_wready$$_DFF_P_'
+	$(call expect_difference,$(TOP_EQUIVALENCE) $(call prove_equal,$(CHECKS)/equivalence/fault_top,fde,\
+	  $(CHECKS)/equivalence/fault_top.v,$(TOP_CHECK_RTL)))

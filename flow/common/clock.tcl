@@ -23,11 +23,12 @@ proc read_sdc_with_tree {sdc_file {shift_sdc_file ""}} {
 }
 
 # Take the memories' clock pins off their nets, and return them with their nets
-# The tree builder would put memories on a tree of their own, clocked well before the registers.
-proc disconnect_memory_clocks {} {
+# The tree builder would put memories on a tree of their own, clocked well before the registers. Only blocks whose
+# master matches the pattern are taken, so that a level can leave hardened blocks on the tree.
+proc disconnect_memory_clocks {{masters *}} {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} {
+    if {![[$inst getMaster] isBlock] || ![string match $masters [[$inst getMaster] getName]]} {
       continue
     }
     foreach iterm [$inst getITerms] {

@@ -79,22 +79,36 @@ proc scan_flops_in_u {} {
   return $order
 }
 
-# Stitch the flops into one chain from the input port to the output port
-# The output port's old driver, a tie cell in the RTL's netlist, is removed with its net.
-proc stitch_scan_chain {flops input_port output_port} {
+# Return the scan input and output pins of a chain element: a scan flop, a lockup latch or a block's own chain
+proc scan_link_pins {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master]} {
+    return {SI QN}
+  }
+  if {[string match DLL* $master]} {
+    return {D Q}
+  }
+  return {scan_in scan_out}
+}
+
+# Stitch the elements into one chain from the input port to the output port
+# An element's scan input leaves its old net, which for a block is the tie net of the RTL. The output port's old
+# driver, a tie cell in the RTL's netlist, is removed with its net.
+proc stitch_scan_chain {elements input_port output_port} {
   set block [ord::get_db_block]
-  if {![llength $flops]} {
+  if {![llength $elements]} {
     error "scan: no flops to stitch"
   }
   set previous [port_net $input_port]
-  foreach flop $flops {
-    set si [$flop findITerm SI]
-    $si disconnect
-    $si connect $previous
-    set previous [[$flop findITerm QN] getNet]
+  foreach element $elements {
+    lassign [scan_link_pins $element] input output
+    set scan_input [$element findITerm $input]
+    $scan_input disconnect
+    $scan_input connect $previous
+    set previous [[$element findITerm $output] getNet]
     if {$previous eq "NULL"} {
-      set previous [odb::dbNet_create $block [$flop getName]_scan]
-      [$flop findITerm QN] connect $previous
+      set previous [odb::dbNet_create $block [$element getName]_scan]
+      [$element findITerm $output] connect $previous
     }
   }
 
@@ -113,5 +127,17 @@ proc stitch_scan_chain {flops input_port output_port} {
       odb::dbNet_destroy $old
     }
   }
-  puts "scan: stitched [llength $flops] flops from $input_port to $output_port"
+  puts "scan: stitched [llength $elements] elements from $input_port to $output_port"
+}
+
+# Add a lockup latch on a clock net at a place, and return it
+# The latch is open while its clock is low, so it holds the last bit of a segment for half a cycle and the next
+# segment, on another clock, captures it without a hold race.
+proc add_lockup_latch {name clock_net x y} {
+  set block [ord::get_db_block]
+  set latch [odb::dbInst_create $block [[ord::get_db] findMaster DLLx1_ASAP7_75t_R] $name]
+  [$latch findITerm CLK] connect $clock_net
+  $latch setLocation $x $y
+  $latch setPlacementStatus PLACED
+  return $latch
 }

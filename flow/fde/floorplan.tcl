@@ -9,6 +9,7 @@ read_kit_timing $corner
 read_liberty $bank_dir/fde_bank_$corner.lib
 read_verilog $netlist
 link_design $design
+run_layout_hooks
 read_sdc $sdc_file
 set_kit_wires
 
@@ -101,6 +102,80 @@ for {set index 0} {$index < [llength $banks]} {incr index} {
   }
 }
 
+# Cut the rows that a box overlaps, keeping their parts on either side of it
+proc cut_rows {x1 y1 x2 y2} {
+  set block [ord::get_db_block]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $y1 || [$box yMin] >= $y2 || [$box xMax] <= $x1 || [$box xMin] >= $x2} {
+      continue
+    }
+    set site [$row getSite]
+    set spacing [$row getSpacing]
+    lassign [$row getOrigin] x y
+    set name [$row getName]
+    set orient [$row getOrient]
+    set end [$box xMax]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($x1 - $x) / $spacing}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_west $site $x $y $orient HORIZONTAL $west_sites $spacing
+    }
+    set east_x [expr {$x + int(ceil(double($x2 - $x) / $spacing)) * $spacing}]
+    set east_sites [expr {($end - $east_x) / $spacing}]
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_east $site $east_x $y $orient HORIZONTAL $east_sites $spacing
+    }
+  }
+}
+
+# Keep cells out of the band in front of each bank's pins
+# A bank has about 290 pins in 13.5 um of its edge, and their wires fan out in the first rows of the band, where
+# global routing overflowed beside the banks nearest the compactor, up to 10 um from their edge.
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $bank_master} {
+    continue
+  }
+  set pins_box {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    if {![llength $pins_box]} {
+      set pins_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    lassign $pins_box x1 y1 x2 y2
+    set pins_box [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] [expr {max($x2, [$box xMax])}] \
+      [expr {max($y2, [$box yMax])}]]
+  }
+  lassign $pins_box x1 y1 x2 y2
+  set clearance [expr {round($bank_pin_clearance * $dbu)}]
+  set bank_box [$inst getBBox]
+  if {$y1 > ([$bank_box yMin] + [$bank_box yMax]) / 2} {
+    cut_rows [expr {$x1 - $clearance}] $y2 [expr {$x2 + $clearance}] [expr {$y2 + $clearance}]
+  } else {
+    cut_rows [expr {$x1 - $clearance}] [expr {$y1 - $clearance}] [expr {$x2 + $clearance}] $y1
+  }
+}
+
+# Leave the channels of the south row without rows
+# Nothing there needs a cell, and logic that the placer put there beside the banks' pins crowded the vertical
+# layers where the channels meet the band. The north row's channels keep their rows, since taking those pushed more
+# cells into the band and its strips overflowed.
+set south_xs {}
+foreach inst [$block getInsts] {
+  lassign [$inst getLocation] x y
+  if {[$inst getMaster] eq $bank_master && $y < $dbu * $height / 2} {
+    lappend south_xs $x
+  }
+}
+set south_xs [lsort -integer $south_xs]
+set band_bottom_dbu [expr {round(($core_margin + $bank_height) * $dbu)}]
+foreach west [lrange $south_xs 0 end-1] east [lrange $south_xs 1 end] {
+  cut_rows [expr {$west + [$bank_master getWidth]}] 0 $east $band_bottom_dbu
+}
+
 # Place the front-end memories in back-to-back pairs across the middle of the band
 set memories [lsort -dictionary [lmap cell [get_cells -filter "ref_name == fakeram_256x64" *] {get_full_name $cell}]]
 set line_memories [lsearch -all -inline $memories *line_buffer*]
@@ -113,7 +188,7 @@ set memory_width [ord::dbu_to_microns [$memory_master getWidth]]
 set memory_height [ord::dbu_to_microns [$memory_master getHeight]]
 set pair_width [expr {2 * $memory_width}]
 set band_middle [expr {($core_margin + $bank_height + $north_y) / 2}]
-set memory_y [expr {round(($band_middle - $memory_height / 2) / 0.27) * 0.27}]
+set memory_y [expr {round(($band_middle + $memory_lift - $memory_height / 2) / 0.27) * 0.27}]
 set middle [expr {$width / 2}]
 
 # Place pairs evenly over a stretch of the band
@@ -128,15 +203,17 @@ proc place_pairs {memories from to} {
       -location [list [expr {$x + $memory_width}] $memory_y] -orientation MY
   }
 }
-set half [expr {[llength $lane_memories] / 2}]
-place_pairs [concat $line_memories [lrange $lane_memories 0 [expr {$half - 1}]]] $core_margin \
+# The band runs on under the keep-out to the east edge, so the east pairs spread up to the core's east edge.
+set west_lanes [expr {2 * $west_lane_pairs}]
+place_pairs [concat $line_memories [lrange $lane_memories 0 [expr {$west_lanes - 1}]]] $core_margin \
   [expr {$middle - $compactor_gap / 2}]
-place_pairs [lrange $lane_memories $half end] [expr {$middle + $compactor_gap / 2}] [expr {$width - $keepout}]
+place_pairs [lrange $lane_memories $west_lanes end] [expr {$middle + $compactor_gap / 2}] $core_right
 
 # Constrain the pins to their edges
 # Pixels and the core clock enter on the west side of the band, the list load on the north edge west of the keep-out,
 # and records, the bus, scan and resets on the south edge east of the south row, where the CSR block and the record
-# output sit.
+# output sit. The scan pins take the west end of that stretch, next to the cells of the southeast corner, because the
+# chains are stitched after placement and cannot draw their first and last flops to the pins.
 set band_bottom [expr {$core_margin + $bank_height}]
 set south_pins_from [expr {$core_margin + $south_count * $bank_pitch}]
 if {$core_right - $south_pins_from < 30.0} {
@@ -146,8 +223,10 @@ set_io_pin_constraint -pin_names [lmap port [get_ports {pix_* clk}] {get_full_na
   -region left:[format %.3f $band_bottom]-[format %.3f $north_y]
 set_io_pin_constraint -pin_names [lmap port [get_ports load_*] {get_full_name $port}] \
   -region top:[format %.3f $core_margin]-[format %.3f [expr {$width - $keepout}]]
-set_io_pin_constraint -pin_names [lmap port [get_ports {dfct_* csr_* scan_* rst_n bus_rst_n bus_clk}] {get_full_name $port}] \
-  -region bottom:[format %.3f $south_pins_from]-[format %.3f $core_right]
+set_io_pin_constraint -pin_names [lmap port [get_ports scan_*] {get_full_name $port}] \
+  -region bottom:[format %.3f $south_pins_from]-[format %.3f [expr {$south_pins_from + $scan_pin_span}]]
+set_io_pin_constraint -pin_names [lmap port [get_ports {dfct_* csr_* rst_n bus_rst_n bus_clk}] {get_full_name $port}] \
+  -region bottom:[format %.3f [expr {$south_pins_from + $scan_pin_span}]]-[format %.3f $core_right]
 place_pins -hor_layers M4 -ver_layers {M3 M5}
 
 # Swap in the scan flops

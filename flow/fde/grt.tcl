@@ -1,0 +1,60 @@
+# Top level global route
+
+source flow/fde/setup.tcl
+
+read_kit_corners
+read_bank_corners
+read_db $results_dir/cts.odb
+run_layout_hooks
+read_sdc_with_tree $sdc_file $shift_sdc_file
+set_kit_wires
+set_wire_rc -clock -layer $clock_layer
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+
+# Route globally
+foreach {layers adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+global_route -congestion_report_file $reports_dir/congestion.rpt -verbose
+
+# Stop on a gcell edge over its tracks, or on more than a few into the reserve
+# Repairs on detoured routes only chase the detours, so a congested route is mended in the floorplan or placement.
+# An edge's tracks are taken as its capacity with the largest reserve given back.
+proc count_overflow {file_name} {
+  global layer_adjustments
+  set reserve [tcl::mathfunc::max {*}[dict values $layer_adjustments]]
+  set channel [open $file_name]
+  set text [read $channel]
+  close $channel
+  set into_reserve 0
+  set over_tracks 0
+  foreach {match capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} $text] {
+    incr into_reserve
+    if {$usage > $capacity / (1.0 - $reserve)} {
+      incr over_tracks
+    }
+  }
+  return [list $into_reserve $over_tracks]
+}
+lassign [count_overflow $reports_dir/congestion.rpt] into_reserve over_tracks
+puts "grt: $into_reserve gcell edges into the reserve, $over_tracks over their tracks"
+if {$over_tracks || $into_reserve > $reserve_overflow_limit} {
+  error "grt: congested, see $reports_dir/congestion.rpt"
+}
+
+# Repair on the routes' parasitics, setup at SS and hold at FF in both modes
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_hold $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports_dir/congestion_repaired.rpt -verbose
+lassign [count_overflow $reports_dir/congestion_repaired.rpt] into_reserve over_tracks
+puts "grt: after repair, $into_reserve gcell edges into the reserve, $over_tracks over their tracks"
+check_placement -verbose
+
+estimate_parasitics -global_routing
+write_stage grt
+write_guides $results_dir/grt.guide
+report_stage grt

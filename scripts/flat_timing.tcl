@@ -1,0 +1,53 @@
+# Flat timing across the hierarchy
+# Times the routed top with every bank instance as its own routed netlist and parasitics, in one mode at one
+# corner: MODE (func or shift) and CORNER (SS or FF) come from the environment.
+
+source flow/common/platform.tcl
+set mode $::env(MODE)
+set top_dir build/flow/fde
+set bank_dir build/flow/fde_bank
+set report_dir build/flat_timing
+file mkdir $report_dir
+
+# Read both levels' final netlists
+foreach file [list $bank_dir/final.v $top_dir/final.v $bank_dir/final.spef $top_dir/final.spef] {
+  if {![file exists $file]} {
+    puts "flat timing: FAIL, missing $file"
+    exit 1
+  }
+}
+read_kit_timing $corner
+read_verilog $bank_dir/final.v
+read_verilog $top_dir/final.v
+link_design fde
+
+# Read the constraints as after the clock tree
+set ::clock_tree_built 1
+read_sdc constraints/fde_$mode.sdc
+set_propagated_clock [all_clocks]
+
+# Read the parasitics, the bank's once for each instance
+read_spef $top_dir/final.spef
+set banks [get_cells -filter "ref_name == fde_bank" *]
+if {[llength $banks] != 16} {
+  puts "flat timing: FAIL, [llength $banks] bank instances"
+  exit 1
+}
+foreach bank $banks {
+  read_spef -path [get_full_name $bank] $bank_dir/final.spef
+}
+
+# Report the worst paths and the slack
+set report $report_dir/${mode}_$corner.rpt
+report_checks -path_delay max -group_path_count 5 -digits 1 > $report
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -violators >> $report
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+puts [format "flat timing %s %s: setup %.1f ps, hold %.1f ps, %d bank instances, report %s" \
+  $mode $corner $setup $hold [llength $banks] $report]
+if {$setup < 0 || $hold < 0} {
+  puts "flat timing: FAIL"
+  exit 1
+}
+puts "flat timing: PASS"

@@ -1,0 +1,82 @@
+#!/usr/bin/env python3
+"""Copy of a netlist with one fault, to see the checks fail"""
+
+import argparse
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import netlist  # noqa: E402
+import scan_chains  # noqa: E402
+
+
+def verilog_net(bit):
+    name, _, index = bit.partition("[")
+    return scan_chains.verilog_name(name) + ("[" + index if index else "")
+
+
+def replace_pin(text, instance, pin, net):
+    start, end = instance.text_span
+    statement = text[start:end]
+    position = statement.index(f".{pin}(")
+    close = statement.index(")", position)
+    return text[:start] + statement[:position] + f".{pin}({net}" + statement[close:] + text[end:]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write a netlist copy with one fault")
+    parser.add_argument("kind", choices=["move-si", "hold-gate", "swap-gate"])
+    parser.add_argument("source")
+    parser.add_argument("target")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--cells", help="cell models, for the chain trace")
+    parser.add_argument("--skip", type=int, default=3, help="flops that the moved SI jumps")
+    parser.add_argument("--driving", help="swap the gate that drives D of this flop, in place of the twentieth AND2")
+    arguments = parser.parse_args()
+
+    with open(arguments.source) as handle:
+        text = handle.read()
+    module = netlist.read(arguments.source)[arguments.top]
+    by_name = {instance.name: instance for instance in module.instances}
+
+    if arguments.kind == "move-si":
+        # Take SI of a flop halfway along the first chain from the QN of a flop further back
+        directions = scan_chains.read_directions([arguments.cells])
+        chain = scan_chains.trace(module, "scan_in", "scan_out", {}, directions)[0]
+        middle = len(chain.flops) // 2
+        flop = by_name[chain.flops[middle]]
+        earlier = by_name[chain.flops[middle - arguments.skip]]
+        net = earlier.pins["QN"][0]
+        text = replace_pin(text, flop, "SI", verilog_net(net))
+        print(f"fault: SI of {flop.name} (flop {middle + 1} of {len(chain.flops)}) moved to {net}, "
+              f"the QN of flop {middle + 1 - arguments.skip}")
+    elif arguments.kind == "swap-gate":
+        # Swap the gate before the named flop, or else the twentieth AND2 cell, for its dual of the same drive
+        if arguments.driving:
+            flop = by_name[arguments.driving]
+            net = flop.pins["D"][0]
+            gate = next(i for i in module.instances if i.pins.get("Y") == [net])
+        else:
+            gate = [i for i in module.instances if i.master.startswith("AND2x2_ASAP7_75t_")][19]
+        duals = {"AND2": "OR2", "OR2": "AND2", "NAND2": "NOR2", "NOR2": "NAND2"}
+        kind = gate.master.split("x")[0]
+        if kind not in duals:
+            print(f"fault: {gate.name} is a {gate.master}, which has no dual here", file=sys.stderr)
+            return 1
+        start, end = gate.text_span
+        replacement = text[start:end].replace(kind, duals[kind], 1)
+        text = text[:start] + replacement + text[end:]
+        print(f"fault: {gate.name} turned from {gate.master} into {gate.master.replace(kind, duals[kind], 1)}")
+    else:
+        # Hold the test enable of the first clock gate low, so that its flops cannot shift
+        gate = next(i for i in module.instances if scan_chains.CLOCK_GATE.match(i.master))
+        text = replace_pin(text, gate, "SE", "1'b0")
+        print(f"fault: SE of clock gate {gate.name} held at 0")
+
+    with open(arguments.target, "w") as handle:
+        handle.write(text)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
