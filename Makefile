@@ -282,3 +282,4 @@ equivalence-fault:
 	  --driving 'u_csr.u_registers.csr_wready$$_DFF_P_'
 	$(call expect_difference,$(TOP_EQUIVALENCE) $(call prove_equal,$(CHECKS)/equivalence/fault_top,fde,\
 	  $(CHECKS)/equivalence/fault_top.v,$(TOP_CHECK_RTL)))
+include ci.mk

@@ -1,0 +1,74 @@
+# Continuous integration
+
+SIGNOFF_OUT := build/signoff
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+LAYOUT_CHECKS ?= placement,macros,grid,routing
+
+.PHONY: ci ci-function ci-units ci-banks ci-flow ci-stages ci-early ci-layout ci-floorplan ci-checks flat-timing signoff
+
+ci: ci-function ci-units ci-banks ci-flow ci-stages ci-early ci-layout ci-floorplan ci-checks
+	@echo "CI PASS"
+
+# Bench, design and mutants of each level
+ci-function:
+	signoff run signoff/fde_bank.toml --only $(FUNCTION_CHECKS) -j 4 --out $(SIGNOFF_OUT)/ci-function-fde_bank
+	signoff run signoff/fde.toml --only $(FUNCTION_CHECKS) -j 4 --out $(SIGNOFF_OUT)/ci-function-fde
+
+# Unit benches of the bank, the front end, the back end and the control units
+ci-units:
+	tests/bank/run.sh
+	tests/front_end/run.sh verilator
+	tests/back_end/run.sh verilator 1
+	tests/top_smoke/run.sh
+
+# The bench at 4 and 8 banks
+ci-banks:
+	tests/run_banks.sh
+
+# Layout of both levels at full size through detailed routing
+ci-flow:
+	$(MAKE) bank-final bank-views top-final
+
+# Slack and router violations of each routed level
+ci-stages: ci-flow
+	python3 scripts/check_stages.py fde_bank
+	python3 scripts/check_stages.py fde
+
+# Constraints and taps of each placed level
+ci-early: ci-flow
+	signoff run signoff/fde_bank.toml --early $(BANK)/place.def --out $(SIGNOFF_OUT)/ci-early-fde_bank
+	signoff run signoff/fde.toml --early $(TOP)/place.def --out $(SIGNOFF_OUT)/ci-early-fde
+
+# Legal placement, macros, supplies and routing of each routed level
+ci-layout: ci-flow
+	signoff run signoff/fde_bank.toml --only $(LAYOUT_CHECKS) --out $(SIGNOFF_OUT)/ci-layout-fde_bank
+	signoff run signoff/fde.toml --only $(LAYOUT_CHECKS) --out $(SIGNOFF_OUT)/ci-layout-fde
+
+# Floorplan and scan targets of each placed level, and the check's own bad inputs
+ci-floorplan: ci-flow
+	python3 scripts/check_floorplan.py --level fde_bank --def $(BANK)/place.def --setup flow/fde_bank/setup.tcl
+	python3 scripts/check_floorplan.py --level fde --def $(TOP)/place.def --floorplan-def $(TOP)/floorplan.def \
+	  --setup flow/fde/setup.tcl --lef $(BANK)/fde_bank.lef --bank-lib $(BANK)/fde_bank_SS.lib
+	tests/floorplan_check/run.sh
+
+# Equivalence of the last netlists, scan shift through every chain, and the four-state run
+ci-checks: ci-flow
+	$(MAKE) equivalence scan-sim four-state
+
+# Flat timing of the routed levels, each bank instance with its own parasitics, in both modes at both corners
+FLAT_RUNS := func/SS func/FF shift/SS shift/FF
+
+flat-timing:
+	@for run in $(FLAT_RUNS); do \
+	  log=build/flat_timing_$${run%/*}_$${run#*/}.log; \
+	  MODE=$${run%/*} CORNER=$${run#*/} $(call lay_out,scripts/flat_timing.tcl) > $$log 2>&1; \
+	  grep -h "^flat timing" $$log || { tail -5 $$log; exit 1; }; \
+	  grep -q "^flat timing: PASS" $$log || exit 1; \
+	done
+
+# Every level from its sources to GDS, the sign-off command on each, and the project's own checks
+signoff:
+	$(MAKE) bank top
+	signoff run signoff/fde_bank.toml --out $(SIGNOFF_OUT)/fde_bank
+	signoff run signoff/fde.toml --out $(SIGNOFF_OUT)/fde
+	$(MAKE) flat-timing scan-sim four-state equivalence ci-floorplan
