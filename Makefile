@@ -251,7 +251,7 @@ four-state-fault:
 # Routed bank against its RTL in functional mode, and the synthesized top against its RTL with the banks as boxes
 # The top's RTL reads the compactor's FIFO and the collector's conflict window past their ends, which gives x there,
 # so an x of the RTL may take any value.
-equivalence: equivalence-bank equivalence-top
+equivalence: equivalence-bank equivalence-top equivalence-top-final
 
 TOP_CHECK_RTL := $(filter-out rtl/fde_bank.sv,$(TOP_RTL))
 KIT_MACROS := $(KIT)/lib/NLDM
@@ -271,6 +271,11 @@ equivalence-bank:
 
 equivalence-top:
 	$(TOP_EQUIVALENCE) $(call prove_equal,$(CHECKS)/equivalence/fde,fde,$(TOP)/synth/synth.v,$(TOP_CHECK_RTL))
+
+# The routed top, with its chains stitched, against its RTL in functional mode
+equivalence-top-final:
+	$(TOP_EQUIVALENCE) EQUIV_REMOVE=scan_out \
+	  $(call prove_equal,$(CHECKS)/equivalence/fde_final,fde,$(TOP)/final.v,$(TOP_CHECK_RTL))
 
 # A gate of each netlist turned into its dual, which must be found
 equivalence-fault:
