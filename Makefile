@@ -273,9 +273,13 @@ equivalence-top:
 	$(TOP_EQUIVALENCE) $(call prove_equal,$(CHECKS)/equivalence/fde,fde,$(TOP)/synth/synth.v,$(TOP_CHECK_RTL))
 
 # The routed top, with its chains stitched, against its RTL in functional mode
+# The banks are boxes whose scan_in pins the chains now drive, so a copy of the netlist ties them low, as the RTL
+# does; with scan_en at 0 no other pin of the chains is read.
 equivalence-top-final:
+	@mkdir -p $(CHECKS)/equivalence
+	sed -E 's/\.scan_in\([^)]*\)/.scan_in(1'"'"'b0)/' $(TOP)/final.v > $(CHECKS)/equivalence/fde_functional.v
 	$(TOP_EQUIVALENCE) EQUIV_REMOVE=scan_out \
-	  $(call prove_equal,$(CHECKS)/equivalence/fde_final,fde,$(TOP)/final.v,$(TOP_CHECK_RTL))
+	  $(call prove_equal,$(CHECKS)/equivalence/fde_final,fde,$(CHECKS)/equivalence/fde_functional.v,$(TOP_CHECK_RTL))
 
 # A gate of each netlist turned into its dual, which must be found
 equivalence-fault:

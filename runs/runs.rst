@@ -1,0 +1,47 @@
+Runs
+====
+
+Slack is in ps: setup at SS, hold at FF, the worst of both modes. Overflow
+counts global-routing tracks over the derated capacity (no edge was short
+of real tracks in any run below). Area is the design area that the stage
+reports, with the macros and, at the top, the banks' outlines. Each row
+names the commit of the sources, or says that the run was made on the
+working tree while the RTL was still changing.
+
+=======================  =====  ===============  ========  =====  ====  ========  ===  ===========
+Run                      Level  Stage reached    WNS       TNS    Hold  Overflow  DRC  Area um2
+=======================  =====  ===============  ========  =====  ====  ========  ===  ===========
+first synthesis          bank   synthesis        estimate  n/a    n/a   n/a       n/a  2,102
+                                                 +6
+first synthesis          top    synthesis        n/a       n/a    n/a   n/a       n/a  49,729
+first placement          bank   placement        +23.2     0      -6.9  n/a       n/a  2,180
+first placement          top    placement        +16.7     0      -6.7  n/a       n/a  61,797
+bank routing, first      bank   detailed route   +9.7      0      +10.9 42        48   2,296
+bank routing, final      bank   GDS              +19.9     0      +12.6 0         0    2,269
+top buffers, before      top    placement        +26.4     0      -6.5  n/a       n/a  61,797
+top buffers, after       top    placement        +28.5     0      -0.3  n/a       n/a  61,336
+CI at 71f9eda            bank   placement        +41.5     0      -6.7  n/a       n/a  2,187
+CI at 71f9eda            bank   detailed route   +9.4      0      +9.4  3         0    2,263
+CI at 71f9eda            top    placement        +45.6     0      -8.1  n/a       n/a  60,197
+CI at 71f9eda            top    detailed route   +11.2     0      +13.3 13        0    60,964
+=======================  =====  ===============  ========  =====  ====  ========  ===  ===========
+
+The first synthesis, first placement, bank routing and top buffer runs were
+made on the working tree before the commits that hold their flows (see the
+records below). Hold at placement is with ideal clocks and before hold
+repair. The rows of 71f9eda come from a clean checkout built by the CI
+targets; synthesis there gave 3,790 cells for the bank (1,020 registers)
+and 33,880 for the top's own logic (10,254 registers), 94,520 in all.
+
+Records
+-------
+
+- ``bank_count.rst``: the bank count and the planned size
+- ``alternate_word.rst``: the alternate word of a cell
+- ``bank_outline.rst``: the bank's outline and core
+- ``bank_route.rst``: the bank's clock tree and routing
+- ``top_place_buffers.rst``: the buffers of the placed top
+- ``bench_fixes.rst``: the testbench runs against the RTL
+- ``mutants.rst``: mutants and the open synthesis front end
+- ``four_state_and_checks.rst``: four-state run, scan shift and equivalence
+- ``top_route.rst``: the top's chains, clock tree, routing and sign-off runs
