@@ -17,6 +17,26 @@ from it then. When you recompute it, keep the rules (55% of the die less
 the keep-out, two bank rows, 6 um channels, the band in between) and
 replace the estimates with the measured areas.
 
+The layout flow sizes the die itself from the synthesized netlist at the
+floorplan stage, with the same rules, and at commit 71f9eda it gives:
+
+==================================  =================================
+Item                                As built at 71f9eda
+==================================  =================================
+synthesized cells and macros, with  48,974 um2
+each bank at its own cell and
+macro area
+die                                 373.464 x 249.210 um
+keep-out                            62.262 um square
+bank                                32.4 x 86.4 um
+bank rows                           eight north (mirrored), eight south
+==================================  =================================
+
+The bank is wider than the 30 um of the estimate, because its logic column
+must hold about 3,800 cells and about 1,000 hold cells beside the entry
+store. The sections below keep the first estimate, from which the plan was
+drawn.
+
 Area
 ----
 

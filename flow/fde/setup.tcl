@@ -127,6 +127,7 @@ set reserve_overflow_limit 20
 # than the flow: its hold cells, added at FF, are slow at SS.
 set hold_margin 10
 set setup_margin 10
+set slew_margin 10
 
 # Scan
 # One chain for each bank, through that bank's own chain. The scan pins share 10 um of the south edge.
