@@ -43,16 +43,58 @@ routed the changes::
 The router left no violation, and global routing had 13 tracks of overflow
 against the derated capacity and no edge short of real tracks.
 
-Sign-off runs on the working tree
----------------------------------
+Runs that set the top's floorplan and flow
+------------------------------------------
 
-Before 71f9eda, ``signoff run signoff/fde.toml --only timing`` passed every
-timing group on a routed top of the working tree, and ``--only layout``
-passed all but the static drop, which read 2.70% on VSS against the 2.0%
-limit, at the lane 7 rule table. A later layout of the working tree, with a
-denser feed of the mesh, passed the drop. One hold cell on a long wire
-ended 2.9% over its slew limit on extracted wires, and the route stage
-has not yet been changed to repair slew there. Neither fix is in 71f9eda.
+These runs were made on the working tree while the flow was written; the
+last one holds the sources of commit 58b0c01. Overflow is in gcell edges
+or tracks over the derated capacity as global routing reported it.
+
+====  ===============================================  ==============================================
+Run   Change                                           Result
+====  ===============================================  ==============================================
+1     first floorplan with the clock trunk             overflow 18,850 tracks (M6 8,924, M4 4,443,
+                                                       M2 3,510), worst 148% at (217.7, 86.6)
+2     east memory pairs to the core edge, placement    overflow 6,726
+      driven by routability
+3     4 um clear of the bank pins                      1,339; repair after global route ran 20
+                                                       minutes towards -9.1 ns, stopped
+4     placement density 0.50; the stage now fails on   743 edges
+      overflow
+5     three memory pairs each side of the compactor,   41 edges
+      since the 8 um gaps between pairs were the
+      bottleneck
+6     no rows in the south channels, 8 um clear of     4 to 8 edges, one track each
+      the bank pins
+7     trial detailed route                             0 DRC; 18,241 buffers against crosstalk that no
+                                                       limit asks for, turned off for the top
+8     M7 straps in place of via bars from M6 to M8     9 edges
+9     first GDS                                        route +12.5 / +12.0 ps, 0 DRC; 74 ports with no
+                                                       buffer; 12,224 hold cells
+10    port buffers, chains reordered by clock leaf     5,492 hold cells
+      after the tree
+11    RTL of 05d9acb                                   sign-off setup -0.16 ps at load_tdata[74] to
+                                                       u_list_loader.data_q[74]
+12    10 ps setup margin in the route repair           timing passes; drop VSS 2.70%, then VDD 2.17%
+13    M7 and M8 straps at half the M9 pitch            drop VDD 1.20%, VSS 1.10%; one slew miss
+                                                       (0.322 ns against 0.32)
+14    slew repair on the routed wires (58b0c01)        see below
+====  ===============================================  ==============================================
+
+On the sources of 58b0c01, ``signoff run signoff/fde.toml --only timing``
+passed all eight timing groups, and ``--only layout`` passed all its
+checks (antenna has nothing to judge on ASAP7)::
+
+    setup_slack_ns 0.0198   hold_slack_ns 0.0130   timed endpoints 61,384
+    clock_latency_ns 0.497  clock_skew 63.2 ps  port_skew 16.2 ps (limit 30)  clock slew 24 ps (limit 60)
+    ir_drop VDD 1.20%  VSS 1.10% (limit 2.0%)  power 77.6 mW  placed cells 47,098  router violations 0
+
+The mesh is fed from bumps on a 50 um grid for each supply on M9, the VSS
+grid 25 um north of the VDD grid, with three feed points 8 um apart along
+the strap under each 16 um pad. The clock latency of about 500 ps at SS
+comes from the trunk, the banks' insertion and the padding of the taps; it
+drives the 5,492 hold cells and the tight load-port paths. DRC, LVS and the
+logic checks were not run on the top.
 
 Flat timing across both levels, with each bank instance read from its
 routed netlist and parasitics (``scripts/flat_timing.tcl``), on the layout

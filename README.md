@@ -17,7 +17,8 @@ the keep-out at the northeast corner.
 
 **Not signed off.** No whole `signoff run` has been made on either level
 yet. The figures below come from the CI targets and from the runs that
-`runs/` records.
+`runs/` records; the flow of 58b0c01 differs from 71f9eda only by a slew
+repair in the top's route stage.
 
 ## Targets and results
 
@@ -44,7 +45,11 @@ unless a row says otherwise.
 | Die | 3:2 from 55% | 373.5 x 249.2 um, keep-out 62.3 um | floorplan stage |
 | Scan | full scan, 16 chains | 16 chains of 1,660 or 1,661 flops through the banks | `make scan-sim` |
 | Equivalence | proved | routed bank, synthesized and routed top | `make equivalence` |
-| Static IR drop | top 2.0%, bank 1.0% | not measured at 71f9eda | |
+| Sign-off timing, top | every group passes | passes: setup +19.8 ps, hold +13.0 ps, port skew 16.2 ps | `signoff --only timing`, sources of 58b0c01 |
+| Sign-off timing, bank | every group passes | passed on a routed bank before 71f9eda: setup +24.4 ps, hold +13.2 ps | `signoff --only timing` |
+| Static IR drop, top | at most 2.0% | VDD 1.20%, VSS 1.10% at 77.6 mW | `signoff --only layout`, sources of 58b0c01 |
+| Static IR drop, bank | at most 1.0% | not measured | |
+| Flat timing | positive in both modes at SS and FF | func SS +19.1 / FF hold +10.1 ps, shift positive | `make flat-timing`, working tree before 71f9eda |
 
 ## Test command
 
@@ -100,10 +105,9 @@ and design review are written.
 
 Open:
 - No whole `signoff run` on either level, so gate-level simulation,
-  coverage, the logic checks, power and IR drop, DRC and LVS are not
-  judged at this commit. Earlier layouts of the working tree passed the
-  timing groups at both levels, and one top layout missed the IR limit on
-  VSS (2.70% against 2.0%).
+  coverage, the logic checks, DRC and LVS are not judged, and the bank's
+  IR drop is not measured. The timing groups pass at both levels and the
+  top's layout groups pass, in the runs named above.
 - The macros of the kit have no layout, so DRC and LVS of the merged GDS
   cannot see inside them.
 - RTL freeze is not declared, and the outline is still the provisional one
