@@ -1,4 +1,4 @@
-// Back-end testbench helpers
+// Back-end testbench tasks and types
 package back_end_test_pkg;
 
   // Hash input of a cell row

@@ -1,5 +1,5 @@
 `verilator_config
-// Shared package: constants and helpers used by other units
+// Shared package: constants and functions used by other units
 lint_off -rule UNUSEDPARAM -file "*rtl/fde_pkg.sv"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/fde_pkg.sv"
 // Testbench drives its inputs from one negative-edge process

@@ -416,7 +416,7 @@ module tb_bank;
     end
   end
 
-  // Sequencing helpers
+  // Sequencing tasks
   task automatic wait_cycles(input int count);
     repeat (count) @(negedge clk);
   endtask
