@@ -89,6 +89,13 @@ checks (antenna has nothing to judge on ASAP7)::
     clock_latency_ns 0.497  clock_skew 63.2 ps  port_skew 16.2 ps (limit 30)  clock slew 24 ps (limit 60)
     ir_drop VDD 1.20%  VSS 1.10% (limit 2.0%)  power 77.6 mW  placed cells 47,098  router violations 0
 
+On a clean build of 71f9eda, before the slew repair, the same timing run
+failed only the electrical check, on the cell that run 13 found::
+
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/SS: 1 pins over; worst hold49447/Y 0.322 ns (at most 0.32)
+    setup_slack_ns=0.022246 hold_slack_ns=0.012976 timed_endpoints=61384
+
 The mesh is fed from bumps on a 50 um grid for each supply on M9, the VSS
 grid 25 um north of the VDD grid, with three feed points 8 um apart along
 the strap under each 16 um pad. The clock latency of about 500 ps at SS
