@@ -1,6 +1,7 @@
 # Match bank fill and detailed route
 
 source flow/fde_bank/setup.tcl
+source flow/common/route.tcl
 
 read_kit_corners
 read_db $results_dir/grt.odb
@@ -8,35 +9,9 @@ read_sdc_with_tree $sdc_file $shift_sdc_file
 set_kit_wires
 set_wire_rc -clock -layer $clock_layer
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
-lassign [split $routing_layers -] bottom_layer top_layer
 
-# Fill the rows with decap and filler cells of every threshold voltage
-# Decap cells have M1 inside them, which can break spacing to wires drawn before them, so the router sees them first.
-set fillers {}
-foreach vt {R L SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fillers ${cell}_ASAP7_75t_$vt
-  }
-}
-proc fill_rows {} {
-  global fillers
-  filler_placement $fillers
-  global_connect
-  check_placement -verbose
-}
 fill_rows
-
-# Route in detail on the global routes
-detailed_route -output_drc $reports_dir/route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -verbose 1
-
-# Time both corners of both modes on the extracted wires
-proc time_extracted {} {
-  global platform results_dir
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $results_dir/route.spef
-  read_spef $results_dir/route.spef
-}
+route_in_detail
 time_extracted
 
 # Repair what the routed wires broke, and route the changes
@@ -51,8 +26,7 @@ if {[worst_slack -min] < $hold_margin / 2.0 || [worst_slack -max] < 0} {
   detailed_placement
   global_route -end_incremental
   fill_rows
-  detailed_route -output_drc $reports_dir/route_drc.rpt -bottom_routing_layer $bottom_layer \
-    -top_routing_layer $top_layer -verbose 1
+  route_in_detail
   time_extracted
 }
 
