@@ -121,7 +121,11 @@ The ``clk`` tree has one trunk along the spine, from the ``clk`` pin at the
 west end of the band, with a branch to each bank column. Each branch is
 balanced against the bank's own insertion delay, which the bank's Liberty
 views give. The macros' clock pins are leaves of the same tree as the
-registers. The ``bus_clk`` tree is small and serves the CSR block at the
+registers. In each bank the entry store and both ports of the claim store
+are clocked through clock gates that open only in cycles that access
+them, because a macro's clock pin costs the same energy in every cycle,
+and a bank uses its macros in about 2% of the cycles of a swath. These
+gates stand at the leaves of the bank's register tree. The ``bus_clk`` tree is small and serves the CSR block at the
 southeast. It is built to the insertion delay of the ``clk`` leaves there,
 so that the paths between the two clocks see no more skew than paths
 within one clock.

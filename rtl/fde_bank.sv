@@ -328,6 +328,7 @@ module fde_bank
 
   fde_sram_256x128 u_entry_store (
     .clk(clk),
+    .test_enable(scan_en),
     .enable(entry_enable),
     .write(load_q),
     .address(entry_address),
@@ -351,6 +352,7 @@ module fde_bank
 
   fde_regfile_32x46 u_claim_store (
     .clk(clk),
+    .test_enable(scan_en),
     .read_enable(scan_issue || a_valid_q || alt_read),
     .read_address(entry_address[7:3]),
     .read_data(claim_read),

@@ -1,6 +1,7 @@
 // Claim store macro wrapper
 module fde_regfile_32x46 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        read_enable,
   input  logic [4:0]  read_address,
   output logic [45:0] read_data,
@@ -10,12 +11,31 @@ module fde_regfile_32x46 (
   input  logic [45:0] write_mask
 );
 
+  logic read_clk;
+  logic write_clk;
+
+  // Clock each port only in cycles that use it
+  // Each clock pin costs the same energy in every cycle whether its port is enabled or not.
+  fde_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(read_enable),
+    .test_enable(test_enable),
+    .gated_clk(read_clk)
+  );
+
+  fde_clock_gate u_write_gate (
+    .clk(clk),
+    .enable(write_enable),
+    .test_enable(test_enable),
+    .gated_clk(write_clk)
+  );
+
   fakeregfile_32x46 u_macro (
-    .rclk(clk),
+    .rclk(read_clk),
     .ren_in(read_enable),
     .raddr_in(read_address),
     .rdata_out(read_data),
-    .wclk(clk),
+    .wclk(write_clk),
     .wen_in(write_enable),
     .waddr_in(write_address),
     .wdata_in(write_data),

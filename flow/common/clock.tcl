@@ -24,7 +24,8 @@ proc read_sdc_with_tree {sdc_file {shift_sdc_file ""}} {
 
 # Take the memories' clock pins off their nets, and return them with their nets
 # The tree builder would put memories on a tree of their own, clocked well before the registers. Only blocks whose
-# master matches the pattern are taken, so that a level can leave hardened blocks on the tree.
+# master matches the pattern are taken, so that a level can leave hardened blocks on the tree. Where a memory's clock
+# comes through its own clock gate, the gate's clock pin is taken instead.
 proc disconnect_memory_clocks {{masters *}} {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -37,31 +38,65 @@ proc disconnect_memory_clocks {{masters *}} {
           || ![get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] is_clock]} {
         continue
       }
-      lappend pins [list $iterm $net]
+      set gate [memory_clock_gate $net]
+      if {$gate ne "NULL"} {
+        set gate_clock [$gate findITerm CLK]
+        lappend pins [list $gate_clock [$gate_clock getNet] gate]
+        $gate_clock disconnect
+        continue
+      }
+      lappend pins [list $iterm $net memory]
       $iterm disconnect
     }
   }
-  puts "clock: took [llength $pins] memory clock pins off the clock net"
+  puts "clock: took [llength $pins] memory clock pins and gates off the clock net"
   return $pins
+}
+
+# Return the clock gate that drives a memory's clock net alone, or NULL
+proc memory_clock_gate {net} {
+  set driver NULL
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$driver eq "NULL" || $loads != 1 || ![string match ICG* [[$driver getMaster] getName]]} {
+    return NULL
+  }
+  return $driver
 }
 
 # Hang each memory's clock pins on the register tree
 # Each memory gets a buffer of the same cell as the nearest leaf buffer of its own clock, driven from the same net, so
-# that the memory is clocked with the registers around it.
-proc hang_memory_clocks {pins} {
+# that the memory is clocked with the registers around it. A memory's own clock gate takes the place of that buffer,
+# as a cell strong enough to drive the memory's clock pin.
+proc hang_memory_clocks {pins {gate_master ""}} {
   set block [ord::get_db_block]
   set memories [dict create]
   foreach entry $pins {
-    lassign $entry iterm net
+    lassign $entry iterm net kind
     dict lappend memories [[$iterm getInst] getName] $entry
   }
   dict for {name entries} $memories {
-    lassign [lindex $entries 0] iterm net
+    lassign [lindex $entries 0] iterm net kind
     lassign [$iterm getAvgXY] found x y
     set leaf [nearest_leaf_buffer $net $x $y]
     if {$leaf eq "NULL"} {
       error "clock: no leaf buffer of [$net getName] for $name"
     }
+    if {$kind eq "gate"} {
+      if {$gate_master ne ""} {
+        [$iterm getInst] swapMaster [[ord::get_db] findMaster $gate_master]
+      }
+      $iterm connect [input_net $leaf]
+      puts "clock: gate $name hangs beside [$leaf getName]"
+      continue
+    }
+
     # Name the buffer and its net apart, since a parasitics file cannot tell a net from a cell of the same name
     set suffix "memory_[regsub -all {[^A-Za-z0-9]} $name _]"
     set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_$suffix]

@@ -58,6 +58,10 @@ set routing_layers M2-M5
 set clock_routing_layers M4-M5
 set clock_layer M5
 
+# Memory clock gates
+# Each macro's clock gate drives a clock pin of about 26 fF, which gave a slew of 389 ps at SS from the smallest gate.
+set memory_gate_cell ICGx4_ASAP7_75t_SL
+
 # Timing repair
 # Hold is repaired to a margin at FF, because a bank's hold reads a few ps worse in the top's flat timing.
 set hold_margin 10
