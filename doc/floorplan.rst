@@ -8,164 +8,229 @@ of the band and move east through the line buffer, the window and the rule
 lanes to the compactor in the middle of the band. The crossbar leaves the
 compactor along the spine, and at every bank column a tap feeds the bank
 above and the bank below. Every bank has its pins on the edge that faces
-the band. The CSR block, the record output and the swath control sit at
-the east end of the south row, next to the south pins.
+the band. The CSR block, the record output and the swath control sit east
+of the south row, next to the south pins. A square keep-out takes the
+northeast corner.
 
-This floorplan is provisional. The outline is fixed at RTL freeze from the
-synthesized and placed area, and every figure below will be recomputed
-from it then. When you recompute it, keep the rules (55% of the die less
-the keep-out, two bank rows, 6 um channels, the band in between) and
-replace the estimates with the measured areas.
-
-The layout flow sizes the die itself from the synthesized netlist at the
-floorplan stage, with the same rules, and at commit 71f9eda it gives:
-
-==================================  =================================
-Item                                As built at 71f9eda
-==================================  =================================
-synthesized cells and macros, with  48,974 um2
-each bank at its own cell and
-macro area
-die                                 373.464 x 249.210 um
-keep-out                            62.262 um square
-bank                                32.4 x 86.4 um
-bank rows                           eight north (mirrored), eight south
-==================================  =================================
-
-The bank is wider than the 30 um of the estimate, because its logic column
-must hold about 3,800 cells and about 1,000 hold cells beside the entry
-store. The sections below keep the first estimate, from which the plan was
-drawn.
-
-Area
-----
-
-The first estimate is about 20,000 flops and 59,000 other cells, which
-take about 14,500 um2 after scan insertion, the clock tree and repair. The
-macro sizes are those of the kit's abstract views.
-
-================================  ======  ==============  ==========  ===========
-Item                              Count   Size (um)       Each (um2)  Total (um2)
-================================  ======  ==============  ==========  ===========
-cells (first estimate)            79,000                              14,500
-256 x 64 line buffer and rules    12      16.72 x 42.00   702.24      8,426.88
-256 x 128 entry store             16      16.72 x 84.00   1,404.48    22,471.68
-32 x 46 claim store               16      6.08 x 16.80    102.14      1,634.30
-total                                                                 47,032.86
-================================  ======  ==============  ==========  ===========
-
-The macros take 32,532.86 um2, about 32,533 um2.
+Coordinates below are in um from the southwest corner of the die.
 
 Outline
 -------
 
-For a die of width W and height 2W/3, less a square keep-out of side W/6
-at the northeast corner, the area left for cells and macros is::
+The outline was fixed at RTL freeze and is set in ``flow/fde/setup.tcl``
+(``die_width``, ``die_height`` and ``keepout``). It no longer follows the
+netlist, so an ECO keeps every macro, pin and strap where it stands.
+
+It was derived from the synthesized design just before RTL freeze. The
+area counts the top's synthesized cells, the twelve 256 x 64 macros of the
+front end at their outline, and each of the 16 banks at the area of its
+own cells and macros that its timing view gives. That sum was 48,974 um2. For a die
+of width W and height 2W/3, less a square keep-out of side W/6, the area
+left for the design is::
 
     W x 2W/3 - (W/6)^2 = 24W^2/36 - W^2/36 = 23W^2/36
 
-At 55% utilization the 47,033 um2 of cells and macros need 85,514 um2, so::
+With the design at 55% of that area, the width is::
 
-    W = sqrt(36 x 85,514 / 23) = 365.9 um
+    W = sqrt(36 x 48,974 / (0.55 x 23)) = 373.33 um
 
-The die is therefore 366 x 244 um with a keep-out of 61 x 61 um. That
-leaves 89,304 - 3,721 = 85,583 um2, and a utilization of 54.96%.
+The width is rounded up to the 0.216 um site, the height (2W/3 =
+248.98 um) up to the 0.27 um row, and the keep-out (W/6 = 62.24 um) to
+the 0.054 um grid.
 
-The keep-out is reserved for the chip's process and thermal monitor. It is
-a placement blockage and a routing blockage on M1 to M5.
+=====================================  ==============================
+Item                                   Value
+=====================================  ==============================
+die                                    373.464 x 249.210 um
+die area                               93,071 um2
+keep-out                               62.262 x 62.262 um, 3,877 um2
+die less the keep-out                  89,194 um2
+core                                   x 1.08 to 372.384,
+                                       y 1.08 to 248.130
+synthesized design, derivation         48,974 um2, 54.9%
+synthesized design at RTL freeze       49,157 um2, 55.1%
+=====================================  ==============================
 
-Coordinates below are in um from the southwest corner of the die.
+The plan's first estimate gave 366 x 244 um, and the outline was then
+fixed from the synthesized design.
 
-Match banks
------------
+The last change before RTL freeze (commit b8645ac) gave each bank's
+memories clock gates of their own, which added 183 um2. The floorplan
+stage adds up the same area for the current netlist and prints it with the
+die in ``build/flow/fde/logs/floorplan.log``. At RTL freeze it gives:
 
-Each bank is 30 x 86 um. The entry macro (16.72 x 84 um) stands along one
-side, and a logic column 13.28 um wide beside it holds the claim macro,
-the input queue, the match pipeline and the reservation FIFO. At the
-density of the first estimate (about 0.18 um2 a cell) the bank's 2,500
-cells take about 460 um2. The logic column has 1,040 um2 once the claim
-macro is placed, so it is filled to about 44%, and the bank as a whole to
-76%.
+=============================  =====  ===========  ===========
+Item                           Count  Each (um2)   Total (um2)
+=============================  =====  ===========  ===========
+top cells                                          5,403.8
+256 x 64 macro (outline)       12     702.24       8,426.9
+bank (timing view)             16     2,207.91     35,326.6
+total                                              49,157.3
+fill of the die less keep-out                      55.1%
+=============================  =====  ===========  ===========
 
-A bank routes on M1 to M5 only and leaves M6 and M7 to the top, which
-carries its own wires over the banks there.
+The floorplan check (``scripts/check_floorplan.py``, run by the
+``ci-floorplan`` target in CI) holds the placed top to the outline. Its
+item ``outline-fixed`` fails if the die differs from ``die_width`` and
+``die_height`` by 1 nm or more, and ``outline-utilization`` fails if the
+synthesized design fills less than 53% or more than 57% of the die less
+the keep-out. ``tests/floorplan_check/run.sh`` widens the die by one site
+and checks that ``outline-fixed`` fails on it.
+
+Keep-out
+--------
+
+The keep-out is reserved for the chip's process and thermal monitor. It
+covers x 311.202 to 373.464 and y 186.948 to 249.210, and is a placement
+blockage and a routing blockage on M1 to M5. The rows stop 1 um short of
+it on the west and south sides. The M6 and M7 wires and the M8 and M9
+mesh may cross it.
+
+Match bank
+----------
+
+The bank (``fde_bank``) is 32.4 x 86.4 um. The 256 x 128 entry store
+stands on its west edge, mirrored so that its pins face east. The logic
+column beside it, 14.6 um wide, holds the input queue, the match
+pipeline, the reservation FIFO and the 32 x 46 claim store, which stands
+in the southeast corner with its pins facing west. The signal pins are on
+the north edge above the logic column.
+
+============================  =========================================
+Item                          Value
+============================  =========================================
+outline                       32.4 x 86.4 um
+core                          x 0.54 to 31.86, y 0.54 to 85.32
+entry store, 256 x 128, FN    x 0.540 to 17.260, y 0.576 to 84.576
+claim store, 32 x 46, N       x 25.758 to 31.838, y 0.576 to 17.376
+signal pins                   north edge, x 17.82 to 31.32
+synthesized cells             3,758 (568 um2)
+routed cells                  4,022 and 1,017 hold cells, besides
+                              taps and fillers
+routed area                   2,274 um2, 86% of the core
+area in the timing view       2,207.91 um2
+============================  =========================================
+
+The bank is wider than the 30 um of the first estimate, because its logic
+column must hold about 3,800 cells and about 1,000 hold cells beside the
+entry store. The core ends 1.08 um below the north edge, twice the margin
+of the other edges, to leave room above the ring for the pin wires.
+
+A bank routes on M5 and below and leaves M6 and M7 to the top,
+which carries its own wires over the banks there.
 
 Rows, band and channels
 -----------------------
 
-Each row holds eight banks with a channel of 6 um between neighbouring
-bank columns::
+The south row stands on the core's south edge with its banks placed N.
+The north row is mirrored (FS) against the core's north edge, so both
+rows face the band. Bank i of the north row and bank i + 8 of the south
+row share a column.
 
-    row length  = 8 x 30 + 7 x 6 = 282 um
-    band height = 244 - 2 x 86   = 72 um
+======  ==================  ==========  ==========
+Column  x                   North row   South row
+======  ==================  ==========  ==========
+0       1.152 to 33.552     bank 0      bank 8
+1       39.456 to 71.856    bank 1      bank 9
+2       77.904 to 110.304   bank 2      bank 10
+3       116.352 to 148.752  bank 3      bank 11
+4       154.656 to 187.056  bank 4      bank 12
+5       193.104 to 225.504  bank 5      bank 13
+6       231.552 to 263.952  bank 6      bank 14
+7       269.856 to 302.256  bank 7      bank 15
+======  ==================  ==========  ==========
 
-The north row ends 366 - 61 - 282 = 23 um short of the keep-out, and the
-south row leaves 366 - 282 = 84 um at the east end for the CSR block, the
-record output and the swath control.
+The columns stand at a pitch of 38.4 um on average, with channels of
+5.904 or 6.048 um between them. The floorplan stage stops if eight banks
+and their channels do not fit west of the keep-out, and the north row
+ends 8.9 um short of it.
 
-=============  ============  ==========  ====================================
-Region         x             y           Contents
-=============  ============  ==========  ====================================
-south row      0 to 282      0 to 86     banks 8 to 15, west to east
-band           0 to 366      86 to 158   front end, compactor, crossbar
-                                         root, join, list loader, spine
-north row      0 to 282      158 to 244  banks 0 to 7, west to east
-southeast      282 to 366    0 to 86     CSR block, record output, swath
-                                         control
-northeast      282 to 366    158 to 183  top logic and repeaters at the
-               282 to 305    183 to 244  east end of the spine
-keep-out       305 to 366    183 to 244  no cells, no routing on M1 to M5
-=============  ============  ==========  ====================================
+===========  ========================  ======================  ===================================
+Region       x                         y                       Contents
+===========  ========================  ======================  ===================================
+south row    1.152 to 302.256          1.08 to 87.48           banks 8 to 15, west to east
+band         1.08 to 372.384           87.48 to 161.46         front-end macros and logic,
+                                                               compactor, crossbar root, join,
+                                                               list loader, spine, clock trunk
+north row    1.152 to 302.256          161.46 to 247.86        banks 0 to 7, west to east
+southeast    302.256 to 373.464        0 to 87.48              CSR block, record output, swath
+                                                               control, south pins
+northeast    302.256 to 373.464        161.46 to 186.948       top cells
+             302.256 to 311.202        186.948 to 249.210
+keep-out     311.202 to 373.464        186.948 to 249.210      no cells, no routing on M1 to M5
+===========  ========================  ======================  ===================================
 
-::
+The band is 73.98 um high. The sketch gives the real coordinates, but its
+height is not to scale. ``LB`` marks a pair of line-buffer macros and
+``0 1`` the pair of rule lanes 0 and 1::
 
-  y=244 +----+----+----+----+----+----+----+----+--+---------+
-        | 0  | 1  | 2  | 3  | 4  | 5  | 6  | 7  |  |keep-out |
-        |    |    |    |    |    |    |    |    |  +---------+ y=183
-  y=158 +----+----+----+----+----+----+----+----+------------+
-        | pix_, line buffer, lanes 0-3, compactor, lanes 4-7 |
-        |====================== spine =======================|
-  y=86  +----+----+----+----+----+----+----+----+------------+
-        | 8  | 9  | 10 | 11 | 12 | 13 | 14 | 15 |CSR, record |
-        |    |    |    |    |    |    |    |    |output      |
-  y=0   +----+----+----+----+----+----+----+----+------------+
-        x=0                                   x=282        x=366
+                                                              x=311.2
+  y=249.2   +-----+-----+-----+-----+-----+-----+-----+-----+-+---------+
+            |  0  |  1  |  2  |  3  |  4  |  5  |  6  |  7  | |keep-out |
+            |     |     |     |     |     |     |     |     | |         |
+            |     |     |     |     |     |     |     |     | +---------+ y=186.9
+  y=161.5   +-----+-----+-----+-----+-----+-----+-----+-----+-----------+
+            | north strip: spine, taps of banks 0 to 7                  |
+  pix_ ->   | [LB ]   [LB ]   [0 1]   compactor [2 3]    [4 5]   [6 7]  |
+            | south strip: spine, taps of banks 8 to 15                 |
+  y=87.5    +-----+-----+-----+-----+-----+-----+-----+-----+-----------+
+            |  8  |  9  | 10  | 11  | 12  | 13  | 14  | 15  | CSR,      |
+            |     |     |     |     |     |     |     |     | records,  |
+            |     |     |     |     |     |     |     |     | swath     |
+  y=0       +-----+-----+-----+-----+-----+-----+-----+-----+-----------+
+            x=0                                             x=302.3     x=373.5
 
-The channels take the load bus down to the band, the top's repeaters and
-the clock branches. No channel is narrower than 6 um.
-
-If the width beside the keep-out (5W/6) is less than the 282 um of an
-eight-bank row, which happens below W = 338.4 um, the north row holds
-seven banks (246 um) and the south row nine (318 um). Banks 0 to 6 then
-stand in the north row and banks 7 to 15 in the south row.
+The north row's channels take the load bus down to the band and hold the
+``load_`` port registers. The south row's channels have no rows, because
+logic placed there crowded the vertical layers where the channels meet
+the band. The band has no rows in the 8 um in front of a bank's pins, since the
+wires of its 290 or so pins fan out there.
 
 Middle band
 -----------
 
-The band holds the twelve 256 x 64 macros in back-to-back pairs, pins
-facing out, each pair 33.44 um wide and 42 um high. The pairs stand
-across the middle of the band's height and leave a strip of 15 um above
-and below. A gap of 40 um at the middle of the die holds the compactor
-with the crossbar root and the join. West of it the line buffer and rule
-lanes 0 to 3 (four pairs) are spread evenly from the west edge, behind the
-pixel input at the ``pix_`` pins, and east of it rule lanes 4 to 7 (two
-pairs) are spread evenly up to the west edge of the keep-out. The lane
-logic stands between the pairs. The six pairs take 200.6 um of the band's
-366 um.
+The band holds the twelve 256 x 64 macros in six back-to-back pairs, pins
+facing out, each pair 33.44 x 42.00 um. The west macro of a pair is
+placed N and the east one FN.
+
+====  ========================  ==================
+Pair  Macros                    x
+====  ========================  ==================
+1     line buffer 0 and 1       10.314 to 43.754
+2     line buffer 2 and 3       62.208 to 95.648
+3     rule lanes 0 and 1        114.048 to 147.488
+4     rule lanes 2 and 3        225.936 to 259.376
+5     rule lanes 4 and 5        277.830 to 311.270
+6     rule lanes 6 and 7        329.724 to 363.164
+====  ========================  ==================
+
+Every pair stands at y 106.416 to 148.416, 3 um north of the band's
+middle, because the strip south of the pairs carries the wires to the
+southeast pins. That leaves a strip of 18.9 um below the pairs and one of
+13.0 um above them. Three pairs stand on each side of a 60 um gap at the
+middle of the die. Each side's pairs are spread evenly over their stretch
+of the band, the east pairs up to the core's east edge under the
+keep-out, which leaves about 18.4 um between neighbouring pairs and
+78.4 um between pairs 3 and 4. That space holds the compactor with the
+crossbar root, the join and the record collector. The lane logic stands
+between the pairs.
 
 The spine runs east and west from the compactor in the strips north and
 south of the macros and through the gaps between the pairs. The north
 strip feeds the taps of the north row and the south strip those of the
 south row. The spine carries the crossbar, the take pulses and busy bits,
 the outcome paths, the resolutions, the load bus and the record chain.
-Wires that cross the pairs go over them on M5 to M7. Because the compactor
-is in the middle of the band, no bank column is more than about 150 um
-from the crossbar root.
+Wires that cross the pairs go over them on M5 to M7. The middle of the
+die is about 170 um from the farthest bank column.
 
-The top's own logic, about 7,200 um2 of cells with 8,427 um2 of macros,
-would fill the band alone to 59%. The southeast and northeast regions and
-the channels add 17,951 um2, so the top as a whole is planned at about 35%,
-which leaves room for the crossbar's wiring and repeaters.
+The clock trunk runs along the middle of the band at y 124.47, with a tap
+for each bank column and one more for the east end. A trunk buffer that
+would land on a macro moves to the strip above or below it.
+
+Outside the banks and the band's macros, the die less the keep-out leaves
+35,978 um2 for the top's own cells. The placer spreads them at a target
+density of 0.50, so they reach into the north channels and the east end
+as well as the band.
 
 Macros
 ------
@@ -179,24 +244,26 @@ Pins
 
 Every port but the two clocks has a register next to its pin.
 
-=====  ================================================  =====
-Edge   Ports                                             Pins
-=====  ================================================  =====
-west   ``pix_tdata[7:0]``, ``pix_tvalid``,               13
+=====  ================================================  ====================  ======  ====
+Edge   Ports                                             Stretch               Layers  Pins
+=====  ================================================  ====================  ======  ====
+west   ``pix_tdata[7:0]``, ``pix_tvalid``,               y 87.48 to 161.46     M4      13
        ``pix_tready``, ``pix_tlast``, ``pix_tuser``,
-       ``clk``, in the band
-north  ``load_tdata[127:0]``, ``load_tvalid``,           131
-       ``load_tready``, ``load_tlast``, over the bank
-       columns, west of the keep-out
-south  ``dfct_*`` (67), ``csr_*`` (107), ``bus_clk``,    210
-       ``rst_n``, ``bus_rst_n``, ``scan_en``,
-       ``scan_in[15:0]``, ``scan_out[15:0]``, east
-       of the middle
-=====  ================================================  =====
+       ``clk``
+north  ``load_tdata[127:0]``, ``load_tvalid``,           x 1.08 to 311.202     M3, M5  131
+       ``load_tready``, ``load_tlast``
+south  ``scan_en``, ``scan_in[15:0]``,                   x 308.28 to 318.28    M3, M5  33
+       ``scan_out[15:0]``
+south  ``dfct_*`` (67), ``csr_*`` (107), ``bus_clk``,    x 318.28 to 372.384   M3, M5  177
+       ``rst_n``, ``bus_rst_n``
+east   none                                                                            0
+=====  ================================================  ====================  ======  ====
 
-The ``load_`` port registers stand at the north ends of the channels
-between the north banks, next to their pins. The east and north sides of
-the keep-out lie on the die edge and carry no pins.
+In the current build the west pins stand at y 100.3 to 127.6 and the load
+pins at x 148.8 to 278.5, over bank columns 4 to 7. The scan pins take
+the west end of the south stretch, next to the cells of the southeast
+corner, because the chains are stitched after placement. The east and
+north sides of the keep-out lie on the die edge and carry no pins.
 
 Routing layers and power grid
 -----------------------------
@@ -207,15 +274,32 @@ Layer      Top (``fde``)                               Bank (``fde_bank``)
 M1, M2     rails and signal                            rails and signal
 M3 to M5   signal, M5 straps outside the banks         signal, M5 straps and
                                                        supply pins
-M6, M7     signal over banks and macros, M6 straps     not used
-           joining the banks' M5
-M8, M9     power mesh, fed from M9 bump points         not used
+M6, M7     signal over banks and macros, M6 and M7     not used
+           straps
+M8, M9     power mesh, supply pins on M9               not used
 =========  ==========================================  ============================
 
-The top's M5 straps connect its rails and the supply pins of the band's
-macros, which are on M4. The M6 straps cross the whole die and join the
-banks' M5 supply pins and the top's M5 straps. The M8 and M9 mesh covers
-the die, and its M9 points sit at the chip's bump pitch.
+The top's straps are set in ``flow/fde/setup.tcl`` and built by
+``flow/fde/pdn.tcl``. Each strap is a VDD and VSS pair, and the spacing
+is the gap between the two.
+
+=====  ===========  ==========  ============  ==========  ================================
+Layer  Direction    Width (um)  Spacing (um)  Pitch (um)  Joins
+=====  ===========  ==========  ============  ==========  ================================
+M1     along rows   0.018                     row         cells' supply pins
+M2     along rows   0.018                     row         M1 rails
+M5     north-south  0.12        0.24          2.4         M2 rails, memories' M4 pins
+M6     east-west    0.288       0.096         5.4         M5 straps, banks' M5 supply pins
+M7     north-south  0.544       2.456         12.5        M6 and M8
+M8     east-west    1.5         1.5           6.25        M7 and M9
+M9     north-south  1.5         1.5           6.25        supply pins
+=====  ===========  ==========  ============  ==========  ================================
+
+M6 and M8 both run east to west, so narrow M7 straps join them, each M7
+pair under an M9 pair. M8 and M9 carry no signal, so their pairs stand at
+6.25 um. The vias from M6 up to M9 use a wider cut pitch than the default
+arrays, which break the kit's via spacing rules there. The mesh covers the
+die, and its M9 straps take the supplies from the chip's bumps.
 
 IR drop
 -------
@@ -233,7 +317,14 @@ bank        1.0%   6.3 mV   from the bank's M5 pins to its rails
 in all      3.0%   18.9 mV  per rail
 ==========  =====  =======  ================================================
 
-The analysis takes 1.4 mW for each 256 x 128, 0.9 mW for each 256 x 64 and
-0.3 mW for each 32 x 46 macro, 38.0 mW for the 44 macros. The cells' power
-comes from the activity of the testbench's sustained workload. Both rest
-on the kit's abstract SRAM models, so the IR figures are estimates.
+The analysis feeds the top's mesh at the chip's bumps, on a 50 um grid for
+each supply with the VSS bumps 25 um north of the VDD bumps. Each bump is
+a 16 um pad over the M9 straps of its supply, which it feeds at three
+points 8 um apart. ``scripts/bump_sources.py`` writes these points into
+the sign-off configuration.
+
+To the power that the macros' Liberty views state, the analysis adds
+1.4 mW for each 256 x 128, 0.9 mW for each 256 x 64 and 0.3 mW for each
+32 x 46 macro, 38.0 mW for the 44 macros. The cells' power comes from the
+activity of the testbench's sustained workload. Both rest on the kit's
+abstract SRAM models, so the IR figures are estimates.

@@ -162,6 +162,14 @@ def main():
     # Outline and keep-out
     if args.level == "fde":
         item("outline", abs(width / height - 1.5) < 0.01, f"width over height {width / height:.4f}, 1.5 wanted")
+        setup = open(args.setup).read()
+        fixed = {name: re.search(rf"^set {name} ([\d.]+)", setup, re.M) for name in ("die_width", "die_height")}
+        if not all(fixed.values()):
+            print("FAIL floorplan-fde-outline-fixed: the settings give no fixed die_width and die_height")
+            return 1
+        fixed = {name: float(match.group(1)) for name, match in fixed.items()}
+        item("outline-fixed", abs(width - fixed["die_width"]) < 0.001 and abs(height - fixed["die_height"]) < 0.001,
+             f"die {width:.3f} x {height:.3f} um, {fixed['die_width']:.3f} x {fixed['die_height']:.3f} fixed at RTL freeze")
         side = width / 6.0
         keepout = (die[2] - side, die[3] - side, die[2], die[3])
         placement = [box for kind, box in blockages if kind == "PLACEMENT"]

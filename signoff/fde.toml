@@ -1,6 +1,10 @@
 # Sualocin-FDE top level: sign-off configuration
-include = "signoff/fde.limits.toml"
+# the bumps that feed the mesh come from scripts/bump_sources.py
+include = ["signoff/fde.limits.toml", "signoff/fde_power.toml"]
 design = "design.json"
+
+# bus_clk is the core clock divided by two outside the block, with rising edges on every other clk edge
+related_clocks = [["bus_clk", "clk"]]
 
 [files]
 synth = "build/flow/fde/synth/synth.v"
@@ -41,77 +45,19 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after placement, through the banks' own chains"
 
+# AXI4-Lite responses are OKAY or SLVERR only, and registers are written whole whatever the strobes
+[[allow]]
+what = "constant_output"
+names = ["csr_bresp[0]", "csr_rresp[0]"]
+reason = "the block answers only OKAY (0) and SLVERR (2), so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_wstrb"]
+reason = "every register is written whole, whatever the write strobes, as the interface specifies"
+
 # lockup latches where the bus_clk segment of chain 15 meets its clk segments
 [[allow]]
 what = "latch"
 names = ["scan_lockup_core", "scan_lockup_bus"]
 reason = "lockup latches of the scan chain between the clk and bus_clk segments"
-
-# The mesh is fed at bumps on a 50 um grid for each supply, over every other pair of M9 straps: VDD bumps from
-# (9.28, 12.5) um, VSS bumps 25 um north of them. Each bump is a 16 um pad over an M9 strap of its supply, fed at three
-# points 8 um apart along the strap.
-[power]
-sources.VDD = [
-  ["M9", 9.28, 4.5], ["M9", 9.28, 12.5], ["M9", 9.28, 20.5], ["M9", 9.28, 54.5],
-  ["M9", 9.28, 62.5], ["M9", 9.28, 70.5], ["M9", 9.28, 104.5], ["M9", 9.28, 112.5],
-  ["M9", 9.28, 120.5], ["M9", 9.28, 154.5], ["M9", 9.28, 162.5], ["M9", 9.28, 170.5],
-  ["M9", 9.28, 204.5], ["M9", 9.28, 212.5], ["M9", 9.28, 220.5], ["M9", 59.28, 4.5],
-  ["M9", 59.28, 12.5], ["M9", 59.28, 20.5], ["M9", 59.28, 54.5], ["M9", 59.28, 62.5],
-  ["M9", 59.28, 70.5], ["M9", 59.28, 104.5], ["M9", 59.28, 112.5], ["M9", 59.28, 120.5],
-  ["M9", 59.28, 154.5], ["M9", 59.28, 162.5], ["M9", 59.28, 170.5], ["M9", 59.28, 204.5],
-  ["M9", 59.28, 212.5], ["M9", 59.28, 220.5], ["M9", 109.28, 4.5], ["M9", 109.28, 12.5],
-  ["M9", 109.28, 20.5], ["M9", 109.28, 54.5], ["M9", 109.28, 62.5], ["M9", 109.28, 70.5],
-  ["M9", 109.28, 104.5], ["M9", 109.28, 112.5], ["M9", 109.28, 120.5], ["M9", 109.28, 154.5],
-  ["M9", 109.28, 162.5], ["M9", 109.28, 170.5], ["M9", 109.28, 204.5], ["M9", 109.28, 212.5],
-  ["M9", 109.28, 220.5], ["M9", 159.28, 4.5], ["M9", 159.28, 12.5], ["M9", 159.28, 20.5],
-  ["M9", 159.28, 54.5], ["M9", 159.28, 62.5], ["M9", 159.28, 70.5], ["M9", 159.28, 104.5],
-  ["M9", 159.28, 112.5], ["M9", 159.28, 120.5], ["M9", 159.28, 154.5], ["M9", 159.28, 162.5],
-  ["M9", 159.28, 170.5], ["M9", 159.28, 204.5], ["M9", 159.28, 212.5], ["M9", 159.28, 220.5],
-  ["M9", 209.28, 4.5], ["M9", 209.28, 12.5], ["M9", 209.28, 20.5], ["M9", 209.28, 54.5],
-  ["M9", 209.28, 62.5], ["M9", 209.28, 70.5], ["M9", 209.28, 104.5], ["M9", 209.28, 112.5],
-  ["M9", 209.28, 120.5], ["M9", 209.28, 154.5], ["M9", 209.28, 162.5], ["M9", 209.28, 170.5],
-  ["M9", 209.28, 204.5], ["M9", 209.28, 212.5], ["M9", 209.28, 220.5], ["M9", 259.28, 4.5],
-  ["M9", 259.28, 12.5], ["M9", 259.28, 20.5], ["M9", 259.28, 54.5], ["M9", 259.28, 62.5],
-  ["M9", 259.28, 70.5], ["M9", 259.28, 104.5], ["M9", 259.28, 112.5], ["M9", 259.28, 120.5],
-  ["M9", 259.28, 154.5], ["M9", 259.28, 162.5], ["M9", 259.28, 170.5], ["M9", 259.28, 204.5],
-  ["M9", 259.28, 212.5], ["M9", 259.28, 220.5], ["M9", 309.28, 4.5], ["M9", 309.28, 12.5],
-  ["M9", 309.28, 20.5], ["M9", 309.28, 54.5], ["M9", 309.28, 62.5], ["M9", 309.28, 70.5],
-  ["M9", 309.28, 104.5], ["M9", 309.28, 112.5], ["M9", 309.28, 120.5], ["M9", 309.28, 154.5],
-  ["M9", 309.28, 162.5], ["M9", 309.28, 170.5], ["M9", 309.28, 204.5], ["M9", 309.28, 212.5],
-  ["M9", 309.28, 220.5], ["M9", 359.28, 4.5], ["M9", 359.28, 12.5], ["M9", 359.28, 20.5],
-  ["M9", 359.28, 54.5], ["M9", 359.28, 62.5], ["M9", 359.28, 70.5], ["M9", 359.28, 104.5],
-  ["M9", 359.28, 112.5], ["M9", 359.28, 120.5], ["M9", 359.28, 154.5], ["M9", 359.28, 162.5],
-  ["M9", 359.28, 170.5], ["M9", 359.28, 204.5], ["M9", 359.28, 212.5], ["M9", 359.28, 220.5],
-]
-sources.VSS = [
-  ["M9", 6.08, 29.5], ["M9", 6.08, 37.5], ["M9", 6.08, 45.5], ["M9", 6.08, 79.5],
-  ["M9", 6.08, 87.5], ["M9", 6.08, 95.5], ["M9", 6.08, 129.5], ["M9", 6.08, 137.5],
-  ["M9", 6.08, 145.5], ["M9", 6.08, 179.5], ["M9", 6.08, 187.5], ["M9", 6.08, 195.5],
-  ["M9", 6.08, 229.5], ["M9", 6.08, 237.5], ["M9", 6.08, 245.5], ["M9", 56.08, 29.5],
-  ["M9", 56.08, 37.5], ["M9", 56.08, 45.5], ["M9", 56.08, 79.5], ["M9", 56.08, 87.5],
-  ["M9", 56.08, 95.5], ["M9", 56.08, 129.5], ["M9", 56.08, 137.5], ["M9", 56.08, 145.5],
-  ["M9", 56.08, 179.5], ["M9", 56.08, 187.5], ["M9", 56.08, 195.5], ["M9", 56.08, 229.5],
-  ["M9", 56.08, 237.5], ["M9", 56.08, 245.5], ["M9", 106.08, 29.5], ["M9", 106.08, 37.5],
-  ["M9", 106.08, 45.5], ["M9", 106.08, 79.5], ["M9", 106.08, 87.5], ["M9", 106.08, 95.5],
-  ["M9", 106.08, 129.5], ["M9", 106.08, 137.5], ["M9", 106.08, 145.5], ["M9", 106.08, 179.5],
-  ["M9", 106.08, 187.5], ["M9", 106.08, 195.5], ["M9", 106.08, 229.5], ["M9", 106.08, 237.5],
-  ["M9", 106.08, 245.5], ["M9", 156.08, 29.5], ["M9", 156.08, 37.5], ["M9", 156.08, 45.5],
-  ["M9", 156.08, 79.5], ["M9", 156.08, 87.5], ["M9", 156.08, 95.5], ["M9", 156.08, 129.5],
-  ["M9", 156.08, 137.5], ["M9", 156.08, 145.5], ["M9", 156.08, 179.5], ["M9", 156.08, 187.5],
-  ["M9", 156.08, 195.5], ["M9", 156.08, 229.5], ["M9", 156.08, 237.5], ["M9", 156.08, 245.5],
-  ["M9", 206.08, 29.5], ["M9", 206.08, 37.5], ["M9", 206.08, 45.5], ["M9", 206.08, 79.5],
-  ["M9", 206.08, 87.5], ["M9", 206.08, 95.5], ["M9", 206.08, 129.5], ["M9", 206.08, 137.5],
-  ["M9", 206.08, 145.5], ["M9", 206.08, 179.5], ["M9", 206.08, 187.5], ["M9", 206.08, 195.5],
-  ["M9", 206.08, 229.5], ["M9", 206.08, 237.5], ["M9", 206.08, 245.5], ["M9", 256.08, 29.5],
-  ["M9", 256.08, 37.5], ["M9", 256.08, 45.5], ["M9", 256.08, 79.5], ["M9", 256.08, 87.5],
-  ["M9", 256.08, 95.5], ["M9", 256.08, 129.5], ["M9", 256.08, 137.5], ["M9", 256.08, 145.5],
-  ["M9", 256.08, 179.5], ["M9", 256.08, 187.5], ["M9", 256.08, 195.5], ["M9", 256.08, 229.5],
-  ["M9", 256.08, 237.5], ["M9", 256.08, 245.5], ["M9", 306.08, 29.5], ["M9", 306.08, 37.5],
-  ["M9", 306.08, 45.5], ["M9", 306.08, 79.5], ["M9", 306.08, 87.5], ["M9", 306.08, 95.5],
-  ["M9", 306.08, 129.5], ["M9", 306.08, 137.5], ["M9", 306.08, 145.5], ["M9", 306.08, 179.5],
-  ["M9", 306.08, 187.5], ["M9", 306.08, 195.5], ["M9", 306.08, 229.5], ["M9", 306.08, 237.5],
-  ["M9", 306.08, 245.5], ["M9", 356.08, 29.5], ["M9", 356.08, 37.5], ["M9", 356.08, 45.5],
-  ["M9", 356.08, 79.5], ["M9", 356.08, 87.5], ["M9", 356.08, 95.5], ["M9", 356.08, 129.5],
-  ["M9", 356.08, 137.5], ["M9", 356.08, 145.5], ["M9", 356.08, 179.5], ["M9", 356.08, 187.5],
-  ["M9", 356.08, 195.5], ["M9", 356.08, 229.5], ["M9", 356.08, 237.5], ["M9", 356.08, 245.5],
-]

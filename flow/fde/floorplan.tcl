@@ -31,20 +31,18 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the die
-# A 3:2 die of width W less its keep-out has 23 W^2 / 36 for the design.
-set width [expr {ceil(sqrt($area / $utilization * 36.0 / 23.0) / 0.216) * 0.216}]
-
-# Widen the die to hold a full north row
-# The keep-out takes a sixth of the width, so the north row's banks and channels need 6/5 of their length. Where the
-# area gives less, the die is widened to that, and the utilization falls slightly below its target.
+# Make the fixed die
+set width $die_width
+set height $die_height
+set free [expr {$width * $height - $keepout * $keepout}]
 set row_length [expr {$banks_north_most * ($bank_width + $bank_channel) + $core_margin + 0.216}]
-set width [expr {max($width, ceil($row_length * 6.0 / 5.0 / 0.216) * 0.216)}]
-set height [expr {ceil($width * 2.0 / 3.0 / 0.27) * 0.27}]
-set keepout [expr {round($width / 6.0 / 0.054) * 0.054}]
+if {$row_length > $width - $keepout} {
+  error "floorplan: a north row of $banks_north_most banks needs [format %.3f $row_length] um beside the keep-out"
+}
+puts "floorplan: die [format %.3f $width] x [format %.3f $height] um, keep-out [format %.3f $keepout] um,\
+  [format %.0f $area] um2 synthesized fill [format %.1f [expr {100.0 * $area / $free}]]% of [format %.0f $free] um2"
 set core_top [expr {$height - $core_margin}]
 set core_right [expr {$width - $core_margin}]
-puts "floorplan: [format %.0f $area] um2 at [expr {int($utilization * 100)}]% gives a die of [format %.3f $width] x [format %.3f $height] um, keep-out [format %.3f $keepout] um"
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list $core_margin $core_margin $core_right $core_top] \
   -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl

@@ -44,9 +44,12 @@ proc read_bank_corners {} {
 }
 
 # Outline
-# The die is a 3:2 rectangle whose area, less a square keep-out one sixth of its width at the northeast corner, holds
-# the synthesized cells, macros and banks at 55%.
-set utilization [expr {[info exists ::env(CORE_UTILIZATION)] ? $::env(CORE_UTILIZATION) / 100.0 : 0.55}]
+# Fixed at RTL freeze. The die is the 3:2 rectangle whose area, less a square keep-out one sixth of its width at the
+# northeast corner, held the 48,974 um2 of synthesized cells, macros and banks at 55%. It no longer follows the
+# netlist, so that an ECO keeps every macro, pin and strap where it stands.
+set die_width 373.464
+set die_height 249.210
+set keepout 62.262
 set core_margin 1.08
 
 # Bank rows
@@ -74,23 +77,26 @@ set west_lane_pairs 1
 set memory_lift 3.0
 
 # Power grid
-# M1 and M2 rails, M5 straps outside the banks, M6 straps across everything that join the banks' M5 supply pins, and a
-# mesh on M8 and M9 fed from bumps on M9. M7 and M8 straps stand at half the M9 pitch, every other M7 pair centred
-# under an M9 pair. At the full pitch the drop on VDD was 2.2% of the supply, 13 mV of it even under a bump, since
-# the M6 and M7 straps carried each column's current up to 12.5 um to the next M7 or M8 strap.
+# M1 and M2 rails, M5 straps outside the banks, M6 straps across everything that join the banks' M5 supply pins, M7
+# straps, and a mesh on M8 and M9 fed from bumps on M9. The M7 pairs stand at 12.5 um, each under an M9 pair. With M7
+# at 25 um the drop on VDD was 2.2% of the supply, 13 mV of it even under a bump, since the M6 straps carried each
+# column's current up to 12.5 um to the next M7 strap.
+# M8 and M9 carry no signal, so their pairs of 1.5 um straps stand at 6.25 um. With M9 pairs at 25 um and M8 pairs at
+# 12.5 um the banks' full power gave 4.3% of drop on VDD at the banks, most of it in the spread of each bump's current
+# through the mesh.
 set m5_width 0.12
 set m5_spacing 0.24
 set m5_pitch 2.4
 set m6_width 0.288
 set m6_spacing 0.096
 set m6_pitch 5.4
-set mesh_width 1.6
-set mesh_pitch 25.0
+set mesh_width 1.5
+set mesh_pitch 6.25
 set m7_width 0.544
 set m7_spacing [expr {2 * $mesh_width - $m7_width}]
 set m7_offset [expr {5.0 + ($mesh_width - $m7_width) / 2}]
-set m7_pitch [expr {$mesh_pitch / 2}]
-set m8_pitch [expr {$mesh_pitch / 2}]
+set m7_pitch 12.5
+set m8_pitch $mesh_pitch
 
 # Placement
 # At 0.65 the placer packed the band to 60 to 80% and left the southeast corner empty, and global routing overflowed

@@ -38,4 +38,21 @@ expect_fail macro_turned macro-orientation
 sed -E '0,/ \( [^ ]+ SI \)/s/ \( [^ ]+ SI \)//' "$placed" > "$work/chain_cut.def"
 expect_fail chain_cut scan-chains
 
+# widen the top's die by one placement site
+top_placed=build/flow/fde/place.def
+[ -f "$top_placed" ] || { echo "missing $top_placed: run make top-place first"; exit 1; }
+python3 - "$top_placed" "$work/die_wide.def" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+text = re.sub(r"^DIEAREA \( 0 0 \) \( (\d+) ", lambda m: f"DIEAREA ( 0 0 ) ( {int(m.group(1)) + 216} ", text, 1, re.M)
+open(sys.argv[2], "w").write(text)
+PY
+if python3 scripts/check_floorplan.py --level fde --def "$work/die_wide.def" --setup flow/fde/setup.tcl \
+  --lef build/flow/fde_bank/fde_bank.lef > "$work/die_wide.log"; then
+  echo "check passed on die_wide: BAD"
+  exit 1
+fi
+grep -q "^FAIL floorplan-fde-outline-fixed" "$work/die_wide.log" || { echo "die_wide failed, but not on outline-fixed"; exit 1; }
+echo "check failed on die_wide as it must (outline-fixed)"
+
 echo "FLOORPLAN CHECK TESTS PASS"
