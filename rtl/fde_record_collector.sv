@@ -164,15 +164,22 @@ module fde_record_collector
     reset_q <= !rst_n;
   end
 
-  // Hold the checks off until the first reset
-  // Give this flag alone a start value, so that a random start state cannot arm the checks before reset.
-  // It feeds only assertions.
+  // Hold the checks off until a whole reset
+  // Only these two get start values, so that a random start state cannot arm the checks. Until the reset reaches this
+  // unit, its reset register holds what the reset pipeline started with, so only a run of four reset cycles, longer
+  // than that pipeline, arms them. They feed only assertions.
   /* verilator lint_off PROCASSINIT */
+  logic [2:0] reset_run_q = 3'd0;
   logic reset_seen_q = 1'b0;
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk) begin
-    if (reset_q) begin
+    if (!reset_q) begin
+      reset_run_q <= 3'd0;
+    end else if (reset_run_q != 3'd4) begin
+      reset_run_q <= reset_run_q + 3'd1;
+    end
+    if (reset_q && reset_run_q == 3'd3) begin
       reset_seen_q <= 1'b1;
     end
   end
