@@ -14,7 +14,7 @@ SCAN_FLOP = re.compile(r"^SDFH")
 OTHER_SCAN_FLOP = re.compile(r"^SDF")
 PLAIN_FLOP = re.compile(r"^DFF")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_")
-INVERTER = re.compile(r"^INV\w*_ASAP7_")
+INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_")
 LOCKUP_LATCH = re.compile(r"^DLL\w*_ASAP7_")
 CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7_")
 
