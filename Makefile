@@ -199,10 +199,10 @@ $(TOP)/reports/place_buffers.tsv: scripts/buffer_report.tcl $(TOP)/place.odb
 	  > $(TOP)/logs/buffers.log 2>&1 || (tail -20 $(TOP)/logs/buffers.log; false)
 	@grep -h "^buffers:" $(TOP)/logs/buffers.log | head -22
 
-# SLVT share of each synthesized level
+# SLVT share of each synthesized and routed level
 
 vt-share:
-	python3 scripts/vt_share.py $(wildcard $(BANK)/synth/synth.v $(BANK)/place.v $(TOP)/synth/synth.v $(TOP)/place.v)
+	python3 scripts/vt_share.py $(wildcard $(BANK)/synth/synth.v $(BANK)/final.v $(TOP)/synth/synth.v $(TOP)/final.v)
 
 clean-flow:
 	rm -rf $(BUILD)/fde_bank $(BUILD)/fde

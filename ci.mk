@@ -1,7 +1,7 @@
 # Continuous integration
 
 SIGNOFF_OUT := build/signoff
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 LAYOUT_CHECKS ?= placement,macros,grid,routing
 
 .PHONY: ci ci-function ci-units ci-banks ci-flow ci-stages ci-early ci-layout ci-floorplan ci-checks flat-timing signoff
@@ -9,7 +9,7 @@ LAYOUT_CHECKS ?= placement,macros,grid,routing
 ci: ci-function ci-units ci-banks ci-flow ci-stages ci-early ci-layout ci-floorplan ci-checks
 	@echo "CI PASS"
 
-# Bench, design and mutants of each level
+# Bench, design, mutants and coverage of each level
 ci-function:
 	signoff run signoff/fde_bank.toml --only $(FUNCTION_CHECKS) -j 4 --out $(SIGNOFF_OUT)/ci-function-fde_bank
 	signoff run signoff/fde.toml --only $(FUNCTION_CHECKS) -j 4 --out $(SIGNOFF_OUT)/ci-function-fde

@@ -123,10 +123,11 @@ runs the testbench at 4 and 8 banks, outside sign-off, which keeps
        72 um, and a north row with 9 um channels ends 2 um from the
        keep-out.
      - medium
-     - The floorplan is derived from the outline. The band is the die
-       height less two bank rows, the channels are 6 um, and the rows hold
-       seven banks north and nine south if the width is short.
-     - floorplan check at RTL freeze
+     - The floorplan is derived from the outline, which was fixed at RTL
+       freeze at 373.464 x 249.210 um. The band is the die height less
+       two bank rows (74.0 um), the channels are about 6 um, and each row
+       holds eight banks. The floorplan stage stops if a row does not fit.
+     - floorplan check in CI (``outline-fixed``, ``outline-utilization``)
    * - R11
      - The two claims held in stage D for the bypass outlived the swath,
        so the next swath's first feature in the same claim row was masked

@@ -43,13 +43,14 @@ BANKS    top's own cells    bank        all levels
 =======  =================  ==========  =============
 4        24,220             3,741       39,184
 8        27,530             3,741       57,458
-16       34,100             3,741       93,956
+16       33,789             3,758       93,917
 =======  =================  ==========  =============
 
 A bank has 1,020 flops, most of them in its queue of six lookups, the
 stage registers and the reservations, and its claim rows and reservation
 compares add about 36 eight-bit comparators. The runs records give the
-synthesis run behind each figure.
+synthesis run behind each figure. The row for 16 banks is the synthesis of
+the RTL at freeze.
 
 Clocks, resets and modes
 ------------------------
@@ -495,6 +496,21 @@ compactor and the spine, with pixels entering at the west and records
 leaving at the south. The outline, the rows, the band, the pins, the
 routing layers, the power grid and the share of the IR-drop limit between
 the two levels are derived in *Sualocin-FDE floorplan*.
+
+The die is 373.464 x 249.210 um (93,071 um2), with a keep-out of
+62.262 um square at the northeast corner. The outline was fixed from the
+synthesized design at RTL freeze, whose cells, memories and banks fill
+55.1% of the die less the keep-out.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 32afbc9. The last two changes before it
+gated the clocks of each bank's memories and armed the units' assertions
+only after a whole reset, both for failures of the first whole sign-off
+runs. From the freeze on, an RTL change needs a reason from a report, a
+review or a failing test, and the testbench's coverage is checked in CI.
+The ECOs of stepping B change the RTL only through their patches.
 
 ECO readiness
 -------------

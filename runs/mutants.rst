@@ -37,3 +37,11 @@ during a lookup, which the swath sequence never allows, and
 ``d_candidate_q`` stuck at 1, which adds wait cycles to a lookup that misses
 anyway. At the top: a crossbar tag bit of an empty slot, and a handshake
 flag that every answer rewrites.
+
+The whole sign-off runs of commit 32afbc9 drew the same bars again. The
+bank caught 27 of 30 (19 of 20 in control) and the top 29 of 30 (19 of 20
+in control). The bank's new survivor inverts the clock at the pin of the
+claim store's write gate, so the claim bits are written half a cycle early,
+at the falling edge. The read register of stage D then already holds the
+last claims, which the bypass of the last two claims supplies anyway, so
+no output changes. This too rests on reasoning, not on a proof.

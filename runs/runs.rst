@@ -8,23 +8,40 @@ reports, with the macros and, at the top, the banks' outlines. Each row
 names the commit of the sources, or says that the run was made on the
 working tree while the RTL was still changing.
 
-=======================  =====  ===============  ========  =====  ====  ========  ===  ===========
-Run                      Level  Stage reached    WNS       TNS    Hold  Overflow  DRC  Area um2
-=======================  =====  ===============  ========  =====  ====  ========  ===  ===========
-first synthesis          bank   synthesis        estimate  n/a    n/a   n/a       n/a  2,102
+=======================  =====  ===============  ========  =====  =====  ========  ===  ===========
+Run                      Level  Stage reached    WNS       TNS    Hold   Overflow  DRC  Area um2
+=======================  =====  ===============  ========  =====  =====  ========  ===  ===========
+first synthesis          bank   synthesis        estimate  n/a    n/a    n/a       n/a  2,102
                                                  +6
-first synthesis          top    synthesis        n/a       n/a    n/a   n/a       n/a  49,729
-first placement          bank   placement        +23.2     0      -6.9  n/a       n/a  2,180
-first placement          top    placement        +16.7     0      -6.7  n/a       n/a  61,797
-bank routing, first      bank   detailed route   +9.7      0      +10.9 42        48   2,296
-bank routing, final      bank   GDS              +19.9     0      +12.6 0         0    2,269
-top buffers, before      top    placement        +26.4     0      -6.5  n/a       n/a  61,797
-top buffers, after       top    placement        +28.5     0      -0.3  n/a       n/a  61,336
-CI at 71f9eda            bank   placement        +41.5     0      -6.7  n/a       n/a  2,187
-CI at 71f9eda            bank   detailed route   +9.4      0      +9.4  3         0    2,263
-CI at 71f9eda            top    placement        +45.6     0      -8.1  n/a       n/a  60,197
-CI at 71f9eda            top    detailed route   +11.2     0      +13.3 13        0    60,964
-=======================  =====  ===============  ========  =====  ====  ========  ===  ===========
+first synthesis          top    synthesis        n/a       n/a    n/a    n/a       n/a  49,729
+first placement          bank   placement        +23.2     0      -6.9   n/a       n/a  2,180
+first placement          top    placement        +16.7     0      -6.7   n/a       n/a  61,797
+bank routing, first      bank   detailed route   +9.7      0      +10.9  42        48   2,296
+bank routing, final      bank   GDS              +19.9     0      +12.6  0         0    2,269
+top buffers, before      top    placement        +26.4     0      -6.5   n/a       n/a  61,797
+top buffers, after       top    placement        +28.5     0      -0.3   n/a       n/a  61,336
+CI at 71f9eda            bank   placement        +41.5     0      -6.7   n/a       n/a  2,187
+CI at 71f9eda            bank   detailed route   +9.4      0      +9.4   3         0    2,263
+CI at 71f9eda            top    placement        +45.6     0      -8.1   n/a       n/a  60,197
+CI at 71f9eda            top    detailed route   +11.2     0      +13.3  13        0    60,964
+sign-off, 8ed0f36        bank   sign-off         +12.5     0      +9.7   n/a       0    n/a
+sign-off, 8ed0f36        top    sign-off, fail   +19.8     0      +13.0  n/a       0    n/a
+gated memory clocks      bank   detailed route   -12.7     -111   +11.0  n/a       0    n/a
+(ICGx1)
+gated memory clocks      bank   GDS              +16.9     0      +11.1  1         0    2,274
+(ICGx4)
+mesh at 6.25 um          top    GDS              +17.9     0      +12.2  n/a       0    n/a
+b8645ac with mesh        top    GDS              +23.7     0      +10.1  8         0    60,973
+sign-off, 32afbc9        bank   sign-off         +27.1     0      +11.1  1         0    2,274
+sign-off, 32afbc9        top    sign-off         +25.0     0      +10.0  8         0    60,973
+=======================  =====  ===============  ========  =====  =====  ========  ===  ===========
+
+Sign-off rows give the sign-off command's worst setup at SS and hold at FF
+over both modes, and the overflow and area of the flow's run behind them.
+The bank of 32afbc9 has the layout of b8645ac, and the top of 32afbc9 that
+of 65970b1: the last RTL change touched only assertions, and synthesis gave
+the same netlists. The runs with gated memory clocks and the mesh were made
+on the working tree on the way to b8645ac and 65970b1.
 
 The first synthesis, first placement, bank routing and top buffer runs were
 made on the working tree before the commits that hold their flows (see the
@@ -45,3 +62,5 @@ Records
 - ``mutants.rst``: mutants and the open synthesis front end
 - ``four_state_and_checks.rst``: four-state run, scan shift and equivalence
 - ``top_route.rst``: the top's chains, clock tree, routing and sign-off runs
+- ``signoff_runs.rst``: the whole sign-off runs of both levels, and the
+  drop, structure, crossing and gate-level fixes that they called for

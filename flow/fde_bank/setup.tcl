@@ -59,7 +59,7 @@ set clock_routing_layers M4-M5
 set clock_layer M5
 
 # Memory clock gates
-# Each macro's clock gate drives a clock pin of about 26 fF, which gave a slew of 389 ps at SS from the smallest gate.
+# Each macro's clock gate drives a clock pin of about 26 fF, where the smallest gate gave slews of 384 to 407 ps at SS.
 set memory_gate_cell ICGx4_ASAP7_75t_SL
 
 # Timing repair
