@@ -291,4 +291,22 @@ equivalence-fault:
 	  --driving 'u_csr.u_registers.csr_wready$$_DFF_P_'
 	$(call expect_difference,$(TOP_EQUIVALENCE) $(call prove_equal,$(CHECKS)/equivalence/fault_top,fde,\
 	  $(CHECKS)/equivalence/fault_top.v,$(TOP_CHECK_RTL)))
+# Stepping B's sources: a copy of the design with the ECO patches applied in order, and its testbench runs
+# The ECOs' layout step on the routed top is not written yet.
+ECO_PATCHES := eco/eco1_round_robin.patch eco/eco2_threshold3.patch
+ECO_SOURCES := build/eco/sources
+
+.PHONY: eco-sources eco-bench
+eco-sources:
+	rm -rf $(ECO_SOURCES)
+	mkdir -p $(ECO_SOURCES)
+	tar --exclude=./build --exclude=./.git -cf - . | tar -x -C $(ECO_SOURCES)
+	for patch in $(ECO_PATCHES); do \
+	  echo "eco: applying $$patch"; \
+	  patch -d $(ECO_SOURCES) -p1 -F0 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	done
+
+eco-bench: eco-sources
+	cd $(ECO_SOURCES) && tests/run_bench.sh
+
 include ci.mk

@@ -64,3 +64,5 @@ Records
 - ``top_route.rst``: the top's chains, clock tree, routing and sign-off runs
 - ``signoff_runs.rst``: the whole sign-off runs of both levels, and the
   drop, structure, crossing and gate-level fixes that they called for
+- ``eco_rtl.rst``: the RTL and testbench patches of the two ECOs, and the
+  rate miss at a stop threshold of 3

@@ -20,7 +20,7 @@ keep-out at the northeast corner.
 SIGNOFF PASS on `fde_bank` and then on `fde`, and the project's own scan
 shift, four-state, flat timing, floorplan and equivalence checks passed on
 the same build (see `runs/signoff_runs.rst`). The RTL is frozen at
-32afbc9. The ECOs of stepping B are not started.
+32afbc9. The ECOs of stepping B have RTL patches only.
 
 ## Targets and results
 
@@ -72,7 +72,8 @@ level's slack and router violations; the sign-off command's early check and
 its placement, macro, grid and routing checks on each level; the floorplan
 check with its own bad inputs; equivalence of the last netlists; a scan
 shift through every chain; and the four-state run. `.ci/run` calls it from
-a clean checkout. `make signoff` builds both levels to GDS and runs the
+a clean checkout; on a clean checkout of commit dd76c08 it passed in 41
+minutes. `make signoff` builds both levels to GDS and runs the
 whole sign-off command on each, then the project's own checks and flat
 timing; it runs outside CI.
 
@@ -100,6 +101,7 @@ timing; it runs outside CI.
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, floorplan, integration notes, design review |
+| `eco/` | the RTL and testbench patches of stepping B's ECOs |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names the tools |
 
@@ -112,8 +114,12 @@ the RTL is frozen and the outline is fixed.
 
 Open:
 - The ECOs of stepping B (round robin, stop threshold 3 with the sticky
-  backpressure bit) are not started, so stepping B has no GDS and no
-  sign-off.
+  backpressure bit) exist only as RTL and testbench patches in `eco/`
+  (`make eco-bench`). With both applied, the `rate` run fails: a line with
+  two features in every beat runs at 624.2 klps at a threshold of 3, and
+  the backpressure bit as specified is set at the start of every RUN
+  (`runs/eco_rtl.rst`). The layout step, the ECOs' sign-off and stepping
+  B's GDS are not written.
 - The macros of the kit have no layout, so DRC and LVS of the merged GDS
   cannot see inside them, and the top's DRC deck ran on 190 of its 950
   windows.
