@@ -19,7 +19,8 @@ keep-out at the northeast corner.
 **Signed off at commit 32afbc9.** A whole `signoff run` in both modes gave
 SIGNOFF PASS on `fde_bank` and then on `fde`, and the project's own scan
 shift, four-state, flat timing, floorplan and equivalence checks passed on
-the same build (see `runs/signoff_runs.rst`). The RTL is frozen at
+the same build, the scan shift with the chain trace of 5ba742e (see
+`runs/signoff_runs.rst`). The RTL is frozen at
 32afbc9. The ECOs of stepping B have RTL patches only.
 
 ## Targets and results
