@@ -14,7 +14,7 @@ SDC_COMMON := constraints/fde_common.sdc /opt/signoff/sdc.tcl
 
 .PHONY: all bank bank-synth bank-floorplan bank-pdn bank-place bank-cts bank-grt bank-route bank-final bank-gds bank-views \
   bank-early top top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-final top-gds top-chains top-clocks \
-  top-buffers picture vt-share clean-flow FORCE
+  top-buffers bank-clocks picture vt-share clean-flow FORCE
 all: bank top
 
 # Match bank
@@ -179,6 +179,14 @@ $(TOP)/reports/clock_%.rpt: scripts/clock_report.tcl flow/fde/clock_trunk.tcl $(
 	CORNER=$* CLOCK_REPORT=$@ openroad -no_init -exit scripts/clock_report.tcl > $(TOP)/logs/clocks_$*.log 2>&1 \
 	  || (tail -20 $(TOP)/logs/clocks_$*.log; false)
 	@grep -h "^clock:" $(TOP)/logs/clocks_$*.log
+
+# Clock arrival of the routed bank at each corner
+bank-clocks: $(foreach corner,$(CORNERS),$(BANK)/reports/clock_$(corner).rpt)
+
+$(BANK)/reports/clock_%.rpt: scripts/bank_clock_report.tcl $(BANK)/final.odb
+	CORNER=$* CLOCK_REPORT=$@ openroad -no_init -exit scripts/bank_clock_report.tcl > $(BANK)/logs/clocks_$*.log 2>&1 \
+	  || (tail -20 $(BANK)/logs/clocks_$*.log; false)
+	@grep -h "^clock:" $(BANK)/logs/clocks_$*.log
 
 # Picture of the latest top stage
 # The viewer draws at 0.1 um a pixel, where every cell shows, and the picture is then scaled to 1000 pixels wide.

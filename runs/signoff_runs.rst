@@ -133,6 +133,30 @@ because its trace stopped at a clock inverter (``CKINVDCx16``) that timing
 repair had put on the chain; the trace now counts those cells as
 inverters, and chain 1 shifts the pattern inverted, as traced.
 
+Clock arrival at each level and flat
+------------------------------------
+
+``make bank-clocks`` (``scripts/bank_clock_report.tcl``) reads the routed
+bank with its own SDC, and ``make flat-timing`` now also reports the
+arrival at every register and memory clock pin of the flat design
+(``build/flat_timing/MODE_CORNER_clocks.rpt``). On the build of 32afbc9,
+late arrival in ps:
+
+==========================  ==================  ==================
+Clock pins                  SS                  FF
+==========================  ==================  ==================
+bank alone, 1,020 flops     148.3 to 156.8      84.9 to 97.0
+bank alone, 3 memory pins   169.5 to 173.2      101.8 to 103.0
+flat, 10,033 top flops      471.2 to 513.9      308.6 to 335.5
+flat, 16,320 bank flops     456.0 to 495.5      293.9 to 327.6
+flat, 60 memory pins        477.1 to 511.9      310.8 to 336.3
+flat, 223 bus_clk flops     496.1 to 502.6      316.4 to 320.8
+==========================  ==================  ==================
+
+The banks' flops arrive 19 ps earlier on average than the top's at SS,
+and each bank's memories about 19 ps after its own flops, since a clock
+gate takes the place of the last buffer there.
+
 Not judged
 ----------
 

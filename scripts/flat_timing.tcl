@@ -37,6 +37,45 @@ foreach bank $banks {
   read_spef -path [get_full_name $bank] $bank_dir/final.spef
 }
 
+# Report the clock arrival at every register and memory, top and banks alike
+proc clock_arrivals {pins} {
+  set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+  if {![llength $arrivals]} {
+    return "none"
+  }
+  set least [tcl::mathfunc::min {*}$arrivals]
+  set most [tcl::mathfunc::max {*}$arrivals]
+  return [format "%d pins, %.1f to %.1f ps, mean %.1f, spread %.1f" [llength $arrivals] $least $most \
+    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [expr {$most - $least}]]
+}
+
+set clock_report $report_dir/${mode}_${corner}_clocks.rpt
+set file [open $clock_report w]
+foreach clock {clk bus_clk} {
+  set top_pins {}
+  set bank_pins {}
+  foreach pin [get_pins -hierarchical */CLK -filter "is_register_clock"] {
+    if {$clock ni [lmap found [get_property $pin clocks] {get_name $found}]} {
+      continue
+    }
+    if {[string match "g_bank*" [get_full_name $pin]]} {
+      lappend bank_pins $pin
+    } else {
+      lappend top_pins $pin
+    }
+  }
+  puts $file "$clock, top cells: [clock_arrivals $top_pins]"
+  puts $file "$clock, bank cells: [clock_arrivals $bank_pins]"
+  puts "flat clock $mode $corner $clock: top [clock_arrivals $top_pins]; banks [clock_arrivals $bank_pins]"
+}
+set memory_pins [get_pins -hierarchical -filter "is_clock && direction == input" {*/clk */rclk */wclk}]
+set memory_pins [lmap pin $memory_pins {
+  expr {[string match fake* [get_property [get_property $pin instance] ref_name]] ? $pin : [continue]}
+}]
+puts $file "memories: [clock_arrivals $memory_pins]"
+puts "flat clock $mode $corner memories: [clock_arrivals $memory_pins]"
+close $file
+
 # Report the worst paths and the slack
 set report $report_dir/${mode}_$corner.rpt
 report_checks -path_delay max -group_path_count 5 -digits 1 > $report
