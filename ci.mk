@@ -71,4 +71,4 @@ signoff:
 	$(MAKE) bank top
 	signoff run signoff/fde_bank.toml --out $(SIGNOFF_OUT)/fde_bank
 	signoff run signoff/fde.toml --out $(SIGNOFF_OUT)/fde
-	$(MAKE) flat-timing scan-sim four-state equivalence ci-floorplan
+	$(MAKE) flat-timing scan-sim four-state equivalence ci-floorplan bank-clocks top-clocks vt-share
