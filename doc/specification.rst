@@ -498,9 +498,10 @@ routing layers, the power grid and the share of the IR-drop limit between
 the two levels are derived in *Sualocin-FDE floorplan*.
 
 The die is 373.464 x 249.210 um (93,071 um2), with a keep-out of
-62.262 um square at the northeast corner. The outline was fixed from the
-synthesized design at RTL freeze, whose cells, memories and banks fill
-55.1% of the die less the keep-out.
+62.262 um square at the northeast corner. The outline was derived from the
+synthesized design just before RTL freeze, at 55%, and fixed then. The
+cells, memories and banks of the design at RTL freeze fill 55.1% of the
+die less the keep-out.
 
 RTL freeze
 ----------
