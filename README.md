@@ -73,7 +73,7 @@ level's slack and router violations; the sign-off command's early check and
 its placement, macro, grid and routing checks on each level; the floorplan
 check with its own bad inputs; equivalence of the last netlists; a scan
 shift through every chain; and the four-state run. `.ci/run` calls it from
-a clean checkout; on a clean checkout of commit dd76c08 it passed in 41
+a clean checkout; on a clean checkout of commit fe79e65 it passed in 35
 minutes. `make signoff` builds both levels to GDS and runs the
 whole sign-off command on each, then the project's own checks and flat
 timing; it runs outside CI.
