@@ -183,7 +183,7 @@ $(TOP)/reports/clock_%.rpt: scripts/clock_report.tcl flow/fde/clock_trunk.tcl $(
 # Clock arrival of the routed bank at each corner
 bank-clocks: $(foreach corner,$(CORNERS),$(BANK)/reports/clock_$(corner).rpt)
 
-$(BANK)/reports/clock_%.rpt: scripts/bank_clock_report.tcl $(BANK)/final.odb
+$(BANK)/reports/clock_%.rpt: scripts/bank_clock_report.tcl scripts/clock_arrivals.tcl $(BANK)/final.odb
 	CORNER=$* CLOCK_REPORT=$@ openroad -no_init -exit scripts/bank_clock_report.tcl > $(BANK)/logs/clocks_$*.log 2>&1 \
 	  || (tail -20 $(BANK)/logs/clocks_$*.log; false)
 	@grep -h "^clock:" $(BANK)/logs/clocks_$*.log

@@ -46,7 +46,8 @@ interrupt. The patched bench on the unpatched RTL failed that run::
 
     BACKPRESSURE after the long stall: register 010 reads 00000000, expected 00000004
 
-With both patches applied (``make eco-bench``) 11 of 12 runs pass. The
+With both patches applied to the sources of 4730e3d (``make eco-bench``)
+11 of 12 runs pass. The
 ``rate`` run fails::
 
     FAIL test=rate: ERROR two features every beat: line 5 runs at 624.2 klps, below 680

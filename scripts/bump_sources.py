@@ -2,21 +2,44 @@
 # Bump feed points of the top's mesh
 """Writes the sign-off configuration's power sources for the top level.
 
-The chip's bumps stand on a 50 um grid for each supply: VDD bumps from
-(9.08, 12.5) um, VSS bumps from (6.08, 37.5) um, on the centres of the M9
-straps of their supply. Each bump is a 16 um square pad, and it feeds
+The chip's bumps stand on a 50 um grid for each supply, VDD from y 12.5 um
+and VSS from y 37.5 um, on the centres of the M9 straps of their supply,
+which come from the top's settings and grid script. Each bump is a 16 um square pad, and it feeds
 every M9 strap of its supply under it at three points 8 um apart.
 """
+import re
 import sys
 
-DIE_HEIGHT = 249.210
 BUMP_PITCH = 50.0
 PAD_HALF = 8.0
-MARGIN = 1.08
-
-# M9 straps of each supply as the grid builds them: first centre, pitch and count
-STRAPS = {"VDD": (9.08, 6.25, 59), "VSS": (6.08, 6.25, 59)}
 FIRST_BUMP_Y = {"VDD": 12.5, "VSS": 37.5}
+
+
+def setting(text, name):
+    match = re.search(rf"^set {name} ([\d.]+)$", text, re.M)
+    if not match:
+        sys.exit(f"bumps: no value of {name} in the top's settings")
+    return float(match.group(1))
+
+
+def straps(settings):
+    """Return the first centre, pitch and count of each supply's M9 straps, as the grid builds them."""
+    grid = re.search(r"-layer M9 .*-offset ([\d.]+)", open("flow/fde/pdn.tcl").read())
+    if not grid:
+        sys.exit("bumps: no M9 straps in the top's grid script")
+    width = setting(settings, "mesh_width")
+    pitch = setting(settings, "mesh_pitch")
+    margin = setting(settings, "core_margin")
+    core_right = setting(settings, "die_width") - margin
+    # A pair is a VSS strap at the offset, then a VDD strap one width and one spacing east of it
+    first = {"VSS": margin + float(grid.group(1)), "VDD": margin + float(grid.group(1)) + 2 * width}
+    return {net: (centre, pitch, int((core_right - width / 2 - centre) // pitch) + 1) for net, centre in first.items()}
+
+
+SETTINGS = open("flow/fde/setup.tcl").read()
+DIE_HEIGHT = setting(SETTINGS, "die_height")
+MARGIN = setting(SETTINGS, "core_margin")
+STRAPS = straps(SETTINGS)
 
 
 def points(net):

@@ -38,17 +38,7 @@ foreach bank $banks {
 }
 
 # Report the clock arrival at every register and memory, top and banks alike
-proc clock_arrivals {pins} {
-  set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
-  if {![llength $arrivals]} {
-    return "none"
-  }
-  set least [tcl::mathfunc::min {*}$arrivals]
-  set most [tcl::mathfunc::max {*}$arrivals]
-  return [format "%d pins, %.1f to %.1f ps, mean %.1f, spread %.1f" [llength $arrivals] $least $most \
-    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [expr {$most - $least}]]
-}
-
+source scripts/clock_arrivals.tcl
 set clock_report $report_dir/${mode}_${corner}_clocks.rpt
 set file [open $clock_report w]
 foreach clock {clk bus_clk} {
