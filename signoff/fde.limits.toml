@@ -92,3 +92,10 @@ macro_mw.fakeram_256x64 = 0.9
 [[goal]]
 figure = "bench_line_rate_klps"
 min = 680.0
+
+# outline fixed at RTL freeze: a 3:2 die whose area less the northeast
+# keep-out of side W/6 is filled to 55% by the design (about 93,070 um2)
+[[goal]]
+figure = "die_area_um2"
+min = 92800.0
+max = 93300.0
