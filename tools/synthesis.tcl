@@ -60,7 +60,12 @@ foreach block $blocks {
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # Synthesize
-synthesize -stages $output_dir/stages
+# An ECO builds its operators as the revision before did, from the choices that its synthesis wrote
+set like_options [expr {[info exists ::env(SYNTH_LIKE)] ? [list -like $::env(SYNTH_LIKE)] : {}}]
+synthesize -stages $output_dir/stages {*}$like_options
+if {[info exists ::env(SYNTH_CHOICES)]} {
+  report_choices > $::env(SYNTH_CHOICES)
+}
 
 # Write the netlist and reports
 write_netlist $output_dir/synth.v
