@@ -14,7 +14,7 @@ SDC_COMMON := constraints/fde_common.sdc /opt/signoff/sdc.tcl
 
 .PHONY: all bank bank-synth bank-floorplan bank-pdn bank-place bank-cts bank-grt bank-route bank-final bank-gds bank-views \
   bank-early top top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-final top-gds top-chains top-clocks \
-  top-buffers bank-clocks picture vt-share clean-flow FORCE
+  top-buffers bank-clocks bank-holds picture vt-share clean-flow FORCE
 all: bank top
 
 # Match bank
@@ -187,6 +187,15 @@ $(BANK)/reports/clock_%.rpt: scripts/bank_clock_report.tcl scripts/clock_arrival
 	CORNER=$* CLOCK_REPORT=$@ openroad -no_init -exit scripts/bank_clock_report.tcl > $(BANK)/logs/clocks_$*.log 2>&1 \
 	  || (tail -20 $(BANK)/logs/clocks_$*.log; false)
 	@grep -h "^clock:" $(BANK)/logs/clocks_$*.log
+
+# Hold cells of the routed bank, by the endpoint and startpoint of each
+bank-holds: $(BANK)/reports/hold_cells.rpt
+
+$(BANK)/reports/hold_cells.rpt: scripts/hold_cells.tcl $(BANK)/final.odb $(BANK_SDC)
+	@mkdir -p $(BANK)/logs $(BANK)/reports
+	HOLD_CELLS_DB=$(BANK)/final.odb HOLD_CELLS_REPORT=$@ $(call lay_out,scripts/hold_cells.tcl) > $(BANK)/logs/hold_cells.log 2>&1 \
+	  || (tail -20 $(BANK)/logs/hold_cells.log; false)
+	@grep -h "^hold cells:" $(BANK)/logs/hold_cells.log
 
 # Picture of the latest top stage
 # The viewer draws at 0.1 um a pixel, where every cell shows, and the picture is then scaled to 1000 pixels wide.

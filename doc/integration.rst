@@ -1,153 +1,277 @@
 Sualocin-FDE integration notes
 ==============================
 
-Sualocin-FDE is delivered as one hard block, ``fde``, with its sixteen
-match banks (``fde_bank``) placed and routed inside it. The chip carries
-four instances, one for each camera head. The instances share nothing
-inside the block, and each has its own ports, clocks, resets and scan
-chains. This document gives what you need to know and provide to place
-and connect an instance on the chip. Its ports and registers are specified in
-*Sualocin-FDE interface*, and its outline, pins and power grid are derived
-in *Sualocin-FDE floorplan*.
+Sualocin-FDE is delivered as one hard block, ``fde``, that finds defects
+in the binarized image of one camera head. It holds 16 instances of the
+hardened match bank ``fde_bank``, placed and routed inside it, and the
+chip carries four copies of the block, one for each head. The copies share
+nothing, and each has its own ports, clocks, resets, supplies and scan
+chains. The block is built in ASAP7 for 1.40 GHz at the SS corner (0.63 V,
+100 C), with hold closed at FF.
 
-Hand-off views
---------------
+There are two revisions. Stepping A was signed off at commit 32afbc9, and
+every figure below is of stepping A unless it says otherwise. Stepping B
+adds two functional ECOs to the top and is described at the end. The
+ports and registers that you drive are given in *Sualocin-FDE
+interface*, and the outline, the rows and the power grid are derived in
+*Sualocin-FDE floorplan*.
 
-The Makefile builds every view from the final routed database of each
-level. The top's views are the ones that the chip uses. The bank's views
-are included because the top's netlist and parasitics refer to the bank
-as a module, and flat timing across the hierarchy reads both.
+Outline and keep-out
+--------------------
 
-=========  ===============================================  ==================
-View       Contents                                         Corners and modes
-=========  ===============================================  ==================
-GDS        layout of ``fde``, banks and macros included
-LEF        outline, pins, routing obstructions on M1 to
-           M7, supply pins on M9
-Liberty    timing model of ``fde`` at its ports, with the   SS (0.63 V,
-           insertion delay of each clock pin                100 C) and FF
-netlist    gate-level Verilog of ``fde`` and
-           ``fde_bank``, with the scan chains stitched
-SPEF       extracted parasitics of each level               SS and FF
-SDC        clocks, port budgets and case analysis           ``func`` and
-                                                            ``shift``
-=========  ===============================================  ==================
+The die is 373.464 x 249.210 um (93,071 um2). The layout's settings fixed
+it at RTL freeze, so both revisions share it. A square keep-out of
+62.262 um takes the northeast corner (x 311.202 to 373.464, y 186.948 to
+249.210) for the chip's process and thermal monitor. Its north and east
+sides lie on the die edge, so you reach the monitor from outside the
+block.
 
-The SRAM macros are the kit's abstract views, and their timing and power
-models are abstract too. Every timing and power figure that passes
-through a macro is therefore an estimate.
+The keep-out is a placement blockage and a routing blockage on M1 to M5,
+and the rows stop 1 um short of it on its west and south sides. In the
+final layout of the build of commit 577f773 only the power straps of M6 to
+M9 cross it, and no signal wire enters it. The blockage leaves M6 and M7
+open to the block's router, so keep the monitor's own wiring on M5 and
+below inside the keep-out.
+
+Pins
+----
+
+Every port but the two clocks has a register next to its pin. The pins
+below are those of the final layout of the build of commit 577f773.
+
+=====  ==============================================  ====================  ======  ====
+Edge   Ports                                           Position (um)         Layers  Pins
+=====  ==============================================  ====================  ======  ====
+west   ``pix_*``, ``clk``                              y 100.332 to 127.596  M4      13
+north  ``load_*``                                      x 148.812 to 278.508  M3, M5  131
+south  ``scan_en``, ``scan_in[15:0]``,                 x 308.313 to 316.332  M3, M5  33
+       ``scan_out[15:0]``
+south  ``dfct_*`` (67), ``csr_*`` (107), ``bus_clk``,  x 318.321 to 372.321  M3, M5  177
+       ``rst_n``, ``bus_rst_n``
+east   none                                                                          0
+=====  ==============================================  ====================  ======  ====
+
+The layout flow keeps each group within a stretch of its edge: ``pix_*``
+and ``clk`` within the band on the west edge, ``load_*`` west of the
+keep-out on the north edge, and the south groups east of the south row of
+banks, with the scan pins in the first 10 um. Take the exact pin shapes
+from the LEF.
 
 Clocks
 ------
 
-=============  =====  ============  =============  ============================
-Clock          Edge   ``func``      ``shift``      Source
-=============  =====  ============  =============  ============================
-``clk``        west   1.40 GHz      100 MHz        the chip's core clock
-``bus_clk``    south  700 MHz       100 MHz, in    ``clk`` divided by two,
-                                    phase with     synchronously
-                                    ``clk``
-=============  =====  ============  =============  ============================
+=============  =====  ===========  ===========  ==========================
+Clock          Pin    ``func``     ``shift``    Source
+=============  =====  ===========  ===========  ==========================
+``clk``        west   1.40 GHz     100 MHz      the chip's core clock
+``bus_clk``    south  700 MHz      100 MHz      ``clk`` divided by two,
+                                                in phase
+=============  =====  ===========  ===========  ==========================
 
-The block was closed with the rising edges of ``clk`` and ``bus_clk``
-aligned at its pins and with an uncertainty of 21 ps for setup and 8 ps
-for hold on both clocks. The paths between the two clocks lie inside the
-block and are not seen in its Liberty model, so the chip must deliver the
-two clocks from one source with aligned rising edges, and fit its jitter
-and the skew between the two pins into that uncertainty. There are no
-asynchronous inputs.
+``bus_clk`` must be made from ``clk`` by a synchronous divide by two, so
+that every rising edge of ``bus_clk`` falls on a rising edge of ``clk``.
+Both clocks are defined at their pins with a common origin, and the paths
+between them are timed as ordinary synchronous paths, with no exception.
+You must therefore deliver the two rising edges aligned at the pins. The
+block was closed with a clock uncertainty of 21 ps for setup and 8 ps for
+hold on both clocks, and your jitter and the skew between the two pins
+must fit into it. In ``shift`` both clocks run at 100 MHz in phase. There
+are no asynchronous inputs.
+
+The block builds its own trees. It delays the root of ``bus_clk`` so that
+the ``bus_clk`` flops meet the ``clk`` flops at the CSR block. The whole
+sign-off run of commit 32afbc9 gave a ``clk`` latency of 474 ps with
+61.2 ps of skew at SS. Flat timing of the same build, with every bank
+read from its own routed netlist and parasitics, gave these late arrivals
+at the clock pins:
+
+==========================  ==================  ==================
+Clock pins                  SS (ps)             FF (ps)
+==========================  ==================  ==================
+10,033 top ``clk`` flops    471.2 to 513.9      308.6 to 335.5
+16,320 bank flops           456.0 to 495.5      293.9 to 327.6
+60 memory clock pins        477.1 to 511.9      310.8 to 336.3
+223 ``bus_clk`` flops       496.1 to 502.6      316.4 to 320.8
+==========================  ==================  ==================
 
 Resets
 ------
 
-Both resets are synchronous, active low and timed as inputs on their own
-clock. ``rst_n`` must be driven from a flop on ``clk`` and ``bus_rst_n``
-from a flop on ``bus_clk``. Hold ``rst_n`` low for at least 8 ``clk``
-cycles and ``bus_rst_n`` low for at least 4 ``bus_clk`` cycles. Either
-reset can be applied alone or both together, in any order. What each does
-alone is given in *Sualocin-FDE interface*, Resets.
+Both resets are synchronous and active low, and no flop of the block has
+an asynchronous reset. Drive each reset from logic on its own clock, within
+the port budget below.
 
-While a domain is in reset every valid and ready output of that domain is
-low, and ``csr_irq`` is low while the bus domain is in reset. A port takes
-its first transfer at most 4 cycles of its clock after its reset pin
-rises.
+===================================  ===================  =====================
+Item                                 ``rst_n``            ``bus_rst_n``
+===================================  ===================  =====================
+clock                                ``clk``              ``bus_clk``
+domain                               everything but the   AXI4-Lite slave and
+                                     CSR block            CSR registers
+minimum length                       8 ``clk`` cycles     4 ``bus_clk`` cycles
+first transfer after the pin rises   at most 4 cycles     at most 4 cycles
+===================================  ===================  =====================
+
+The minimum lengths come from the requests between the two domains, which
+the ``bus_clk`` domain sees only at its own edges. Either reset can be
+applied alone or both together. What each does alone is given in
+*Sualocin-FDE interface*, Resets.
 
 Port timing
 -----------
 
-Each budget is the share of the clock period used outside the block, as
-input delay for inputs and output delay for outputs. The block was closed
-with a ``BUFx4_ASAP7_75t_R`` driving every input and a load of 10 fF on
+Each budget is the part of the clock period that the chip's side of a
+port path may take, given to the block as the maximum input delay of an
+input or the maximum output delay of an output. The minimum delay is 0 ps
+on every port. Both are counted from the clock arrival at the block's
+registers (the register nearest their mean arrival), not from the clock
+pin, so your registers at the other end of each path must be clocked in
+step with the block's registers, within the uncertainty above. The block
+was closed with a ``BUFx4_ASAP7_75t_R`` driving every input and 10 fF on
 every output.
 
-============================  ======  ===========  ==============================
-Ports                         Edge    Clock        Budget
-============================  ======  ===========  ==============================
-``pix_*``                     west    ``clk``      285 ps of 714 ps
-``load_*``                    north   ``clk``      357 ps of 714 ps
-``dfct_*``                    south   ``clk``      321 ps of 714 ps
-``csr_*``                     south   ``bus_clk``  714 ps of 1,428 ps
-``rst_n``, ``scan_in``,       south   ``clk``      357 ps of 714 ps in ``func``
-``scan_out``
-``bus_rst_n``                 south   ``bus_clk``  357 ps of 1,428 ps in ``func``
-``scan_en``                   south                held at 0 in ``func``
-every port                                         5 ns of 10 ns in ``shift``
-============================  ======  ===========  ==============================
+=================  ==========================  =====  ===========  ==================
+Interface          Ports                       Edge   Clock        ``func`` budget
+=================  ==========================  =====  ===========  ==================
+pixel stream       ``pix_*``                   west   ``clk``      285 ps of 714 ps
+list load          ``load_*``                  north  ``clk``      357 ps of 714 ps
+defect records     ``dfct_*``                  south  ``clk``      321 ps of 714 ps
+AXI4-Lite          ``csr_*``                   south  ``bus_clk``  714 ps of 1,428 ps
+core reset         ``rst_n``                   south  ``clk``      357 ps of 714 ps
+bus reset          ``bus_rst_n``               south  ``bus_clk``  357 ps of 1,428 ps
+scan               ``scan_in``, ``scan_out``   south  ``clk``      357 ps of 714 ps
+scan enable        ``scan_en``                 south               held at 0
+=================  ==========================  =====  ===========  ==================
 
-The ``pix_`` budget assumes that the binarizer abuts the west edge. Every
-port but the clocks has a register next to its pin, so each port path
-inside the block is a single register-to-pin path.
+In ``shift`` every port, ``scan_en`` included, has 5 ns of the 10 ns
+period. The whole sign-off run of commit 32afbc9 passed with these budgets
+at +25.0 ps of setup at SS and +10.0 ps of hold at FF over both modes, and
+flat timing of that build gave +25.2 ps and +10.1 ps in ``func`` and
++3,501.6 ps and +10.1 ps in ``shift``.
 
-Power and IR drop
------------------
+Power
+-----
 
-The block takes its supplies at M9 points of its M8 and M9 mesh, which
-must land on the chip's bump grid. The static IR-drop limit of 3% per rail
-covers the block from those points to every cell's rails, shared as 2.0%
-for the top and 1.0% for each bank. Any drop before the M9 points belongs
-to the chip's own budget.
+The block has two supply pins, ``VDD`` and ``VSS``. In the final layout of
+the build of commit 577f773 each is made of the 59 M9 straps of its
+supply. The straps are 1.5 um wide and run the height of the core
+(y 1.071 to 248.139). The VSS straps are centred at x 6.08 and every
+6.25 um after it up to 368.58, and each VDD strap stands 3 um east of a
+VSS strap, from 9.08 to 371.58. They are the top of a mesh of M8 and M9 pairs at 6.25 um, over
+M7 pairs at 12.5 um, M6 straps that join the banks' M5 supply pins, M5
+straps outside the banks and the M1 and M2 rails.
 
-The analysis takes 1.4 mW for each 256 x 128 macro, 0.9 mW for each
-256 x 64 and 0.3 mW for each 32 x 46, 38.0 mW for the 44 macros of one
-instance. The cells' power comes from the activity of the testbench's
-sustained workload.
+The IR analysis feeds the mesh from the chip's bumps, which it takes on a
+50 um grid for each supply. Each bump is a 16 um square pad centred on an
+M9 strap of its supply, every eighth strap, and it feeds that strap and
+its two neighbours at three points 8 um apart. This gives 40 bumps for
+each supply:
+
+======  ==================================  ===============================  ===========
+Supply  Bump centres x (um)                 Bump centres y (um)              Feed points
+======  ==================================  ===============================  ===========
+VDD     9.08 and every 50 up to 359.08      12.5, 62.5, 112.5, 162.5, 212.5  345
+VSS     6.08 and every 50 up to 356.08      37.5, 87.5, 137.5, 187.5, 237.5  345
+======  ==================================  ===============================  ===========
+
+The points come from the layout's own settings, so a chip whose bumps lie
+elsewhere needs the analysis run again with its own points. The analysis
+starts at those points, so the drop in the bumps, the package and the
+chip's grid belongs to the chip's own budget.
+
+Static IR drop is limited to 3% per rail from the feed points to every
+cell's rails, shared as 2.0% for the top and 1.0% for each bank, because
+the drops of the two levels add. The whole sign-off runs of commit 32afbc9
+gave, with the power at the testbench's sustained workload at TT:
+
+=========  =====  ============  ============  ==========
+Level      Share  Drop VDD      Drop VSS      Power
+=========  =====  ============  ============  ==========
+``fde``    2.0%   0.65%         0.63%         128.2 mW
+bank       1.0%   0.14%         0.21%         3.19 mW
+=========  =====  ============  ============  ==========
+
+The top's power includes its 16 banks. The memory macros have abstract
+views with typical timing only, so the power, the drop and every path
+through a macro are estimates.
 
 Scan
 ----
 
-The block has full scan with 16 chains, ``scan_in[15:0]`` to
-``scan_out[15:0]`` at the south edge, and two modes. In ``shift``,
-``scan_en`` is 1, both clocks run at 100 MHz in phase, and every clock
-gate is open. Capture cycles run with ``scan_en`` at 0, where the
-``func`` constraints apply. At the first estimate of 20,000 flops a chain
-holds about 1,250 flops, which take 12.5 us to shift at 100 MHz. The
-order of the chains is given in *Sualocin-FDE specification*, Clock tree
-and scan.
+The block has full scan with 16 chains, chain k from ``scan_in[k]`` to
+``scan_out[k]``. Chain k runs through bank k's own chain of 1,020 flops
+and through the top flops of that bank's column, and both its ends sit at
+top flops beside the scan pins. On the build of commit 32afbc9 the scan
+shift check (``make scan-sim``) passed a pattern through every chain,
+with 1,660 or 1,661 flops on each, so a full load takes 1,661 shift
+cycles, 16.6 us at 100 MHz.
 
-Keep-out
---------
+In ``shift``, ``scan_en`` is 1, both clocks run at 100 MHz in phase, and
+every clock gate is held open through its test enable, which ``scan_en``
+drives. ``scan_en`` has a buffer tree of its own and is timed only in
+``shift``, because it reaches every flop of the die. The shift
+constraints time every path at 100 MHz, so capture cycles at that rate
+are covered as well. At-speed capture was not timed as a mode of its own.
 
-The northeast corner of the block is a square keep-out, of one sixth of
-the block's width, for the chip's process and thermal monitor. The block
-places no cells there and routes nothing on M1 to M5. Its east and north
-sides lie on the block's edge, so the chip reaches the monitor from
-outside the block. The block's M6 and M7 wires and its M8 and M9 mesh may
-cross the keep-out.
+The ``bus_clk`` flops form one segment of chain 15, between two lockup
+latches: ``scan_lockup_core`` on ``clk`` before it and
+``scan_lockup_bus`` on ``bus_clk`` after it. Each latch is open while its
+clock is low, so it holds the last bit of one segment for half a cycle and
+the next segment captures it without a hold race. The chain trace of the
+final layout of the build of commit 577f773 found:
 
-What the chip provides
-----------------------
+=======  ==========  ==================================================
+Chains   Elements    Segments from ``scan_in``
+=======  ==========  ==================================================
+0 to 14  641 or 642  top ``clk`` flops, the bank's chain, one top flop
+15       644         one top flop, ``scan_lockup_core``, 222 ``bus_clk``
+                     flops, ``scan_lockup_bus``, 417 top flops, the
+                     bank's chain, one top flop
+=======  ==========  ==================================================
 
-- ``clk`` at 1.40 GHz and ``bus_clk`` divided from it by two, with aligned
-  rising edges, both at 100 MHz in phase in ``shift``.
-- ``rst_n`` and ``bus_rst_n`` from flops on their own clocks, each held
-  for at least its minimum length.
-- ``scan_en`` held at 0 in functional operation.
-- Input and output paths within the budgets above, with the binarizer at
-  the west edge.
-- Supplies at the block's M9 points on the chip's bump grid.
-- The process and thermal monitor in the keep-out, and no other wiring
-  across the block, which uses every layer up to M9 over the rest of its
-  outline.
-- A list loaded between swaths, and ``dfct_tready`` high often enough to
-  take the records. A long wait stops the pixel input, as
-  *Sualocin-FDE interface*, Defect records, describes.
+A bank's chain counts as one element. The trace counts the inversions of
+the scan flops' QN outputs and of any inverter on a chain, and a pattern
+comes out inverted on every chain but 2 and 6. It found all 10,254 of the
+top's scan flops on the chains.
+
+Views
+-----
+
+``make views`` builds the views of each revision under
+``build/views/REVISION``:
+
+==========  ================================================  =================
+View        Contents                                          Corners, modes
+==========  ================================================  =================
+GDS         the block with its banks, macros as outlines
+LEF         abstract of ``fde`` with its signal pins and
+            the supply pins on M9
+Liberty     timing model of ``fde`` at its ports              SS, TT, FF
+netlists    gate-level Verilog of ``fde`` and ``fde_bank``,
+            with the scan chains stitched
+SPEF        extracted parasitics of each level                each corner
+SDC         clocks, port budgets and case analysis            ``func``, ``shift``
+==========  ================================================  =================
+
+The top's views are the ones that the chip uses. The bank's netlist and
+parasitics come along because the top's netlist and SPEF refer to the
+bank as a module, and flat timing across the hierarchy reads both. The
+kit has no layout for its memory macros, so they stay outlines in the GDS.
+
+Stepping B
+----------
+
+Stepping B has the outline, pins, macros, power grid and clock tree of
+stepping A. Both ECOs change only the top, so the banks' views stay as
+they are. What differs at the ports and registers:
+
+- The compactor takes the features of a beat in round-robin lane order,
+  starting after the last lane served, in place of lowest lane first. The
+  last lane served resets to lane 7 at ``rst_n`` and at each change to
+  RUN. The matching order and the order of unmatched-feature records
+  follow.
+- The compactor's stop threshold is 3, in place of 4.
+- STATUS bit 2 is a sticky backpressure bit, reserved and read as 0 in
+  stepping A.
+- The revision field of the ID register tells the two steppings apart.
+
+Stepping B has not been laid out yet, so its figures are not given here.
