@@ -327,3 +327,4 @@ eco-bench: eco-sources
 	cd $(ECO_SOURCES) && tests/run_bench.sh
 
 include ci.mk
+include views.mk
