@@ -54,6 +54,7 @@
     "files": [
       "tb/fde_model.sv",
       "tb/fde_cases.sv",
+      "tb/fde_unit_checks.sv",
       "tb/fde_tb.sv"
     ],
     "inc": [],

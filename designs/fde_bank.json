@@ -42,6 +42,7 @@
       "rtl/fde.sv",
       "tb/fde_model.sv",
       "tb/fde_cases.sv",
+      "tb/fde_unit_checks.sv",
       "tb/fde_tb.sv"
     ],
     "inc": [],

@@ -495,6 +495,8 @@ module fde_compactor
       assert (!(in_valid_q && fifo_full && !head_load));
       assert (!(lane_valid && (lane_x[2:0] != 3'd0)));
       assert (!(head_valid_q && (head_pending_q == '0)));
+      assert (fifo_read_q <= POINTER_BITS'(BEAT_DEPTH - 1));
+      assert (!in_valid_q || (fifo_write_q <= POINTER_BITS'(BEAT_DEPTH - 1)));
       assert (tags_used_q <= (TAG_BITS+1)'(TAGS));
       assert ({{(TAG_BITS-1){1'b0}}, retire_count} <= tags_used_q);
       for (int k = 0; k < BANKS; k++) begin

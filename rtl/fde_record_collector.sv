@@ -684,6 +684,7 @@ module fde_record_collector
       assert (!(scan_go && (scan_state_q != SCAN_IDLE)));
       assert (!(join_record_valid_q[0] && (scan_record_valid_q || end_push_q)));
       assert (!(capture && (scan_state_q != SCAN_COLLECT)));
+      assert (shift_q <= 2'(POSITIONS - 2));
     end
   end
 

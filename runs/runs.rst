@@ -66,3 +66,5 @@ Records
   drop, structure, crossing and gate-level fixes that they called for
 - ``eco_rtl.rst``: the RTL and testbench patches of the two ECOs, and the
   rate miss at a stop threshold of 3
+- ``limits_and_resets.rst``: the tag ring at its limit, the index checks
+  of the compactor and the record collector, and the reset coverage

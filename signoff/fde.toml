@@ -1,63 +1,16 @@
-# Sualocin-FDE top level: sign-off configuration
+# Sualocin-FDE top level: sign-off configuration of stepping A
 # the bumps that feed the mesh come from scripts/bump_sources.py
-include = ["signoff/fde.limits.toml", "signoff/fde_power.toml"]
+include = ["signoff/fde.limits.toml", "signoff/fde_power.toml", "signoff/fde_common.toml"]
 design = "design.json"
-
-# bus_clk is the core clock divided by two outside the block, with rising edges on every other clk edge
-related_clocks = [["bus_clk", "clk"]]
 
 [files]
 synth = "build/flow/fde/synth/synth.v"
 def = "build/flow/fde/final.def"
 gds = "build/flow/fde/final.gds"
 
-[[mode]]
-name = "func"
-sdc = ["constraints/fde_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/fde_shift.sdc"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["models/fakeram_256x64.sv"]
-
-[[macro]]
-name = "fakeram_256x128"
-model = ["models/fakeram_256x128.sv"]
-
-[[macro]]
-name = "fakeregfile_32x46"
-model = ["models/fakeregfile_32x46.sv"]
-
-# the hardened match bank
-[[macro]]
-name = "fde_bank"
-lef = "build/flow/fde_bank/fde_bank.lef"
-gds = "build/flow/fde_bank/final.gds"
-lib = { slow = "build/flow/fde_bank/fde_bank_SS.lib", typical = "build/flow/fde_bank/fde_bank_TT.lib", fast = "build/flow/fde_bank/fde_bank_FF.lib" }
-
-# Scan is stitched in the layout: the chains drive scan_out, and each bank's scan_in leaves the RTL's tie
-[[inserted]]
-hold = { scan_en = 0, "fde_bank/scan_in" = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the scan chains are stitched after placement, through the banks' own chains"
-
-# AXI4-Lite responses are OKAY or SLVERR only, and registers are written whole whatever the strobes
-[[allow]]
-what = "constant_output"
-names = ["csr_bresp[0]", "csr_rresp[0]"]
-reason = "the block answers only OKAY (0) and SLVERR (2), so bit 0 of each response is always 0"
-
-[[allow]]
-what = "unread_input"
-names = ["csr_wstrb"]
-reason = "every register is written whole, whatever the write strobes, as the interface specifies"
-
-# lockup latches where the bus_clk segment of chain 15 meets its clk segments
-[[allow]]
-what = "latch"
-names = ["scan_lockup_core", "scan_lockup_bus"]
-reason = "lockup latches of the scan chain between the clk and bus_clk segments"
+# The bench's runs past the twelve of design.json: the tag ring at its limit and the resets at their edges
+[[extra_bench]]
+top = "fde_tb"
+files = ["tb/fde_model.sv", "tb/fde_cases.sv", "tb/fde_unit_checks.sv", "tb/fde_tb.sv"]
+plusargs = ["+test=tag_ring +seed=10", "+test=reset_edges +seed=11", "+test=random_start +seed=12 +resets_apart=bus_first",
+  "+test=random_start +seed=13 +resets_apart=core_first"]

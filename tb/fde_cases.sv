@@ -758,4 +758,28 @@ package fde_cases_pkg;
       c.add_cad(rng.below(16384), 2000 + rng.below(30000), 1 + rng.below(7));
   endfunction
 
+  // Corner spots in pairs across every column border, four lookups each
+  // One spot in three has no entry. Each other spot has an entry in its own cell that no other spot can reach, so no
+  // lookup waits on the reservation of another feature and only the tags can stop the compactor.
+  function automatic fde_case tag_ring_case(int banks);
+    fde_rules rules = standard_rules();
+    fde_case c = new("corner pairs at the tag limit", banks, 128, 48, rules);
+    int rows[3] = '{14, 32, 46};
+    int n = 0;
+    int unmatched = 0;
+    foreach (rows[r])
+      for (int cx = 1; cx < 64; cx++)
+        for (int side = 0; side < 2; side++) begin
+          int x = 16 * cx - 2 + 2 * side;
+          c.image.put(x, rows[r]);
+          if (n % 3 == 0) unmatched++;
+          else c.add_cad(side ? x + 1 : x - 1, rows[r], CLASS_SPOT);
+          n++;
+        end
+    c.want_unmatched = unmatched;
+    c.want_missing = 0;
+    c.want_claimed = n - unmatched;
+    return c;
+  endfunction
+
 endpackage

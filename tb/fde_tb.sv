@@ -47,6 +47,7 @@ module fde_tb;
   localparam int STATE_SCAN = 4;
 
   localparam int CSR_TIMEOUT = 3000;
+  localparam int TAGS = 32;
   localparam real CORE_GHZ = 1.40;
 
   typedef struct {
@@ -284,6 +285,7 @@ module fde_tb;
   int core_high_run = 0;
   int core_last_low = 0;
   bit core_started = 0;
+  bit bus_started = 0;
   longint core_rise_cycle = -1;
   longint load_first_after_rise = -1;
   longint load_words_accepted = 0;
@@ -388,7 +390,9 @@ module fde_tb;
       if (load_tready !== 1'b0) fail("load_tready is not low during rst_n");
       if (dfct_tvalid !== 1'b0) fail("dfct_tvalid is not low during rst_n");
     end
-    if (core_started && core_low_run == 0 && $isunknown({pix_tready, load_tready, dfct_tvalid}))
+    // load_tready follows CTRL.ENABLE, which is known only once bus_rst_n has acted
+    if (core_started && core_low_run == 0
+        && ($isunknown({pix_tready, dfct_tvalid}) || (bus_started && $isunknown(load_tready))))
       fail("unknown stream control output after reset");
 
     // pixel beats
@@ -459,7 +463,6 @@ module fde_tb;
   int bus_low_run = 0;
   int bus_high_run = 0;
   int bus_last_low = 0;
-  bit bus_started = 0;
   int aw_count = 0;
   int w_count = 0;
   int b_count = 0;
@@ -1781,6 +1784,7 @@ module fde_tb;
     task test_random_start();
       fde_case c;
       logic [31:0] id;
+      string order;
       logic [11:0] addresses[10] = '{ADDR_ID, ADDR_CTRL, ADDR_LINE_BEATS, ADDR_SWATH, ADDR_STATUS, ADDR_IRQ_ENABLE,
                                      ADDR_RULE_ADDR, ADDR_RULE_DATA0, ADDR_RULE_DATA1, ADDR_RULE_CMD};
       pins.rst_n = 1'b1;
@@ -1808,7 +1812,25 @@ module fde_tb;
       pix_flush = 1;
       load_flush = 1;
       dfct_mode = 0;
-      both_resets();
+      if (!$value$plusargs("resets_apart=%s", order)) order = "";
+      case (order)
+        "": both_resets();
+        "bus_first": begin
+          bus_reset(4);
+          repeat (drive_rng.range(1, 40)) @(negedge clk);
+          core_reset(8);
+        end
+        "core_first": begin
+          core_reset(8);
+          repeat (drive_rng.range(1, 40)) @(negedge clk);
+          bus_reset(4);
+        end
+        default: begin
+          fail($sformatf("unknown reset order %s", order));
+          end_run();
+        end
+      endcase
+      note($sformatf("resets after random inputs: %s", order == "" ? "together" : order));
       repeat (4) @(negedge clk);
       reg_read(ADDR_ID, id);
       banks = int'(id[7:0]);
@@ -1853,6 +1875,324 @@ module fde_tb;
       csr_skew = 0;
     endtask
 
+    // Tag ring at its limit: records held back until the compactor has stopped, then let out slowly
+    task test_tag_ring();
+      fde_case c;
+      int index;
+      int features_in;
+      int held_peak;
+      longint held_stall;
+      longint beats_before;
+      longint beats_at_stop;
+      longint last_beats;
+      longint start;
+      bit counted;
+      start_run();
+      // The tag count needs the bind of the project's own runs; without it only the ports are checked.
+      counted = fde_unit_checks_pkg::compactor_bound;
+      if (!counted) note("tag ring: no tag count is bound into the compactor, so only the ports are checked");
+      c = tag_ring_case(banks);
+      index = swaths_queued;
+      beats_before = pix_beats_accepted;
+      dfct_mode = 2;
+      run_case(c, 12001, 0);
+      wait_started(index);
+
+      // wait until the pixel input has stood still for 200 cycles
+      start = cycle_count;
+      last_beats = -1;
+      while (pix_beats_accepted != last_beats || pix_beats_accepted == beats_before) begin
+        last_beats = pix_beats_accepted;
+        repeat (200) @(posedge clk);
+        if (cycle_count - start > 40000) begin
+          fail("tag ring: the pixel input did not stop while records were held");
+          end_run();
+        end
+      end
+      beats_at_stop = pix_beats_accepted - beats_before;
+      // count the features whose 5x5 window the accepted beats complete
+      features_in = 0;
+      foreach (c.features[i])
+        if ((c.features[i].y + 2) * c.line_beats + (c.features[i].x + 2) / 8 < beats_at_stop) features_in++;
+
+      // hold 2,000 cycles more, in each of which every tag must be in use with a feature waiting
+      fde_unit_checks_pkg::restart_tag_count();
+      repeat (2000) @(posedge clk);
+      held_peak = fde_unit_checks_pkg::tags_peak;
+      held_stall = fde_unit_checks_pkg::tag_stall_cycles;
+      note($sformatf("tag ring: the pixel input stopped after %0d beats, which complete %0d features, %0d records out",
+                     beats_at_stop, features_in, records_accepted));
+      note($sformatf("tag ring: in 2,000 held cycles at most %0d features in flight, %0d cycles with every tag in use and a feature waiting",
+                     held_peak, held_stall));
+      if (pix_beats_accepted - beats_before != beats_at_stop)
+        fail("tag ring: the pixel input moved while the tags were exhausted");
+      if (counted && held_peak != TAGS)
+        fail($sformatf("tag ring: at most %0d features in flight, not all %0d tags", held_peak, TAGS));
+      if (counted && held_stall != 2000)
+        fail($sformatf("tag ring: the compactor waited on tags in %0d of 2,000 cycles", held_stall));
+
+      // let records out in one cycle of six or seven, so the ring fills again and again
+      fde_unit_checks_pkg::restart_tag_count();
+      dfct_mode = 1;
+      dfct_ready_percent = 15;
+      finish_case(index, c);
+      dfct_mode = 0;
+      note($sformatf("tag ring: after the release at most %0d features in flight, %0d cycles waiting on tags",
+                     fde_unit_checks_pkg::tags_peak, fde_unit_checks_pkg::tag_stall_cycles));
+      if (counted && fde_unit_checks_pkg::tag_stall_cycles == 0)
+        fail("tag ring: the ring did not fill again after the release");
+    endtask
+
+    // Set LIST_ERROR with a list of four words that ends early
+    task make_list_error(fde_case c, string what);
+      reg_write(ADDR_CTRL, 32'h1);
+      queue_list(c.list, 4, 3);
+      while (load_queue.size() > 0) @(posedge clk);
+      repeat (20) @(posedge clk);
+      reg_check(ADDR_STATUS, 32'h2, 32'h2, what);
+    endtask
+
+    // STATUS read offered some cycles after rst_n rises; formed is the clk edge, counted from the first that samples
+    // rst_n high, at which the response was chosen (one bus_clk cycle after the read address was taken)
+    task status_after_core_reset(int phase, int delay, output int resp, output int formed, output logic [31:0] data);
+      bit done;
+      int edges;
+      bus_align();
+      repeat (phase) @(negedge clk);
+      core_reset(8, 0);
+      done = 0;
+      formed = -1;
+      fork
+        begin
+          repeat (delay) @(negedge clk);
+          csr_read(ADDR_STATUS, data, resp, 1);
+          done = 1;
+        end
+        begin
+          edges = 0;
+          while (!done) begin
+            @(posedge clk);
+            if (bus_clk === 1'b1 && csr_arvalid === 1'b1 && csr_arready === 1'b1) formed = edges + 2;
+            edges++;
+          end
+        end
+      join
+    endtask
+
+    // First access after each reset, and a STATUS clear and a rule read cut by either reset at each cycle
+    task test_reset_edges();
+      fde_case c;
+      fde_case filler;
+      logic [31:0] data;
+      logic [31:0] low;
+      logic [31:0] high;
+      logic [31:0] marker;
+      bit [63:0] want;
+      int resp;
+      int formed;
+      int index;
+      int lane;
+      logic [7:0] code;
+      int listed[$];
+      longint start;
+      string line;
+      start_run();
+      filler = board_case("list for LIST_ERROR", banks, 64, 16, rng, 0, 0);
+      prepare_case(filler, 13000);
+
+      // rst_n at its minimum in RUN, with the next list offered from the first cycle after
+      c = board_case("rst_n in RUN, list at once", banks, 64, 32, rng, 10, 20);
+      run_case(c, 13001, 0);
+      wait_started(swaths_queued - 1);
+      start = pix_beats_accepted;
+      while (pix_beats_accepted < start + 700) @(posedge clk);
+      @(negedge clk);
+      pins.rst_n = 1'b0;
+      forget_core_traffic();
+      repeat (4) @(negedge clk);
+      index = swaths_queued;
+      queue_case(c);
+      repeat (4) @(negedge clk);
+      pins.rst_n = 1'b1;
+      records_ignored = 0;
+      repeat (12) @(posedge clk);
+      note($sformatf("rst_n in RUN: first list word taken at edge %0d after the rise", load_first_after_rise - core_rise_cycle));
+      if (load_first_after_rise - core_rise_cycle != 4)
+        fail($sformatf("first list word after rst_n in RUN taken at edge %0d, not 4", load_first_after_rise - core_rise_cycle));
+      finish_case(index, c);
+
+      // STATUS at each cycle after rst_n: SLVERR inside the reset pipeline, OKAY from edge 4
+      for (int phase = 0; phase < 2; phase++)
+        for (int delay = 0; delay <= 3; delay++) begin
+          status_after_core_reset(phase, delay, resp, formed, data);
+          line = $sformatf("STATUS read %0d cycles after rst_n rose (phase %0d): response chosen at edge %0d, %s",
+                           delay, phase, formed, resp_text(resp));
+          note(line);
+          if (formed < 0) fail({line, ": the read address was not seen"});
+          else if (formed <= 2 && resp != SLVERR) fail({line, ": the clk domain was still in its reset pipeline"});
+          else if (formed >= 4 && resp != OKAY) fail({line, ": the reset pipeline had ended"});
+          if (resp == OKAY && data[6:0] !== {3'(STATE_LOAD), 4'd0})
+            fail($sformatf("%s: STATUS reads %08h", line, data));
+        end
+
+      // bus_rst_n at its minimum in RUN, with a read offered from the first cycle after
+      reg_write(ADDR_CTRL, 32'h1);
+      c = board_case("bus_rst_n in RUN, read at once", banks, 64, 32, rng, 10, 20);
+      index = swaths_queued;
+      run_case(c, 13002, 0);
+      wait_started(index);
+      start = pix_beats_accepted;
+      while (pix_beats_accepted < start + 700) @(posedge clk);
+      bus_reset(4);
+      csr_read(ADDR_ID, data, resp, 1);
+      note($sformatf("bus_rst_n in RUN: first read taken at bus edge %0d after the rise, %s", last_handshake_edges - 1,
+                     resp_text(resp)));
+      if (resp != OKAY || data[31:16] !== 16'h0FDE || last_handshake_edges != 5)
+        fail($sformatf("first read after bus_rst_n in RUN: %s %08h at bus edge %0d, expected OKAY at edge 4",
+                       resp_text(resp), data, last_handshake_edges - 1));
+      finish_case(index, c);
+
+      // both resets at their minimum in RUN, with a read offered from the first cycle after
+      reg_write(ADDR_CTRL, 32'h1);
+      c = board_case("both resets in RUN, read at once", banks, 64, 32, rng, 10, 20);
+      run_case(c, 13003, 0);
+      wait_started(swaths_queued - 1);
+      start = pix_beats_accepted;
+      while (pix_beats_accepted < start + 700) @(posedge clk);
+      both_resets();
+      csr_read(ADDR_ID, data, resp, 1);
+      note($sformatf("both resets in RUN: first read taken at bus edge %0d after the rise, %s", last_handshake_edges - 1,
+                     resp_text(resp)));
+      if (resp != OKAY || data[31:16] !== 16'h0FDE || last_handshake_edges != 5)
+        fail($sformatf("first read after both resets: %s %08h at bus edge %0d, expected OKAY at edge 4",
+                       resp_text(resp), data, last_handshake_edges - 1));
+      csr_read(ADDR_STATUS, data, resp, 1);
+      if (resp != OKAY || data[6:0] !== {3'(STATE_LOAD), 4'd0})
+        fail($sformatf("STATUS right after both resets: %s %08h", resp_text(resp), data));
+
+      // STATUS clear of LIST_ERROR cut by rst_n; a later LIST_ERROR must not meet a clear left over
+      for (int d = -2; d <= 12; d++) begin
+        make_list_error(filler, "LIST_ERROR before a clear cut by rst_n");
+        bus_align();
+        fork
+          begin
+            repeat ((d < 0) ? -d : 0) @(negedge clk);
+            csr_write(ADDR_STATUS, 32'h2, resp, 4'hF, 1);
+          end
+          begin
+            repeat ((d > 0) ? d : 0) @(negedge clk);
+            core_reset(8, 0);
+          end
+        join
+        repeat (10) @(posedge clk);
+        note($sformatf("STATUS clear with rst_n at offset %0d: %s", d, resp_text(resp)));
+        if (resp != OKAY && resp != SLVERR) fail($sformatf("STATUS clear with rst_n at offset %0d: %s", d, resp_text(resp)));
+        reg_check(ADDR_STATUS, 32'h2, 32'h0, "LIST_ERROR after rst_n");
+        make_list_error(filler, $sformatf("LIST_ERROR set after a clear cut by rst_n at offset %0d", d));
+        repeat (40) @(posedge clk);
+        reg_check(ADDR_STATUS, 32'h2, 32'h2, $sformatf("LIST_ERROR kept after a clear cut by rst_n at offset %0d", d));
+        write_expect(ADDR_STATUS, 32'h2, OKAY);
+        reg_check(ADDR_STATUS, 32'h2, 32'h0, "LIST_ERROR after its clear");
+      end
+
+      // STATUS write cut by bus_rst_n, clearing LIST_ERROR or DONE alone
+      for (int d = 0; d <= 6; d++)
+        for (int clear_error = 0; clear_error < 2; clear_error++) begin
+          make_list_error(filler, "LIST_ERROR before a write cut by bus_rst_n");
+          bus_align();
+          fork
+            begin
+              csr_write(ADDR_STATUS, clear_error ? 32'h2 : 32'h1, resp, 4'hF, 1);
+            end
+            begin
+              repeat (d) @(posedge bus_clk);
+              bus_reset(4);
+            end
+          join
+          repeat (10) @(posedge clk);
+          reg_read(ADDR_STATUS, data);
+          line = $sformatf("STATUS write of %0d with bus_rst_n at bus offset %0d: %s, LIST_ERROR %0d", clear_error ? 2 : 1,
+                           d, resp_text(resp), data[1]);
+          note(line);
+          if (!clear_error && data[1] !== 1'b1) fail({line, ": LIST_ERROR cleared by a write of DONE alone"});
+          if (clear_error && resp == OKAY && data[1] !== 1'b0) fail({line, ": OKAY without the clear"});
+          if (data[1] !== 1'b1) make_list_error(filler, {line, ": LIST_ERROR set again"});
+          repeat (40) @(posedge clk);
+          reg_check(ADDR_STATUS, 32'h2, 32'h2, {line, ": LIST_ERROR kept after the reset"});
+          write_expect(ADDR_STATUS, 32'h2, OKAY);
+          reg_check(ADDR_STATUS, 32'h2, 32'h0, "LIST_ERROR after its clear");
+        end
+      reg_write(ADDR_CTRL, 32'h1);
+
+      // RULE_CMD read cut by rst_n: SLVERR leaves RULE_DATA as written, OKAY brings a nonzero entry
+      for (int lane_code = 0; lane_code < 8 * 256; lane_code++)
+        if (dut_rules.entry[lane_code / 256][lane_code % 256] != 0) listed.push_back(lane_code);
+      if (listed.size() < 26) fail($sformatf("only %0d rule entries to read back", listed.size()));
+      for (int d = -2; d <= 14; d++) begin
+        lane = listed[(d + 2) * 7 % listed.size()] / 256;
+        code = 8'(listed[(d + 2) * 7 % listed.size()] % 256);
+        want = dut_rules.entry[lane][code];
+        marker = {16'hA5C3, 16'(d + 100)};
+        shadow_valid = 0;
+        reg_write(ADDR_RULE_DATA0, marker);
+        reg_write(ADDR_RULE_DATA1, ~marker);
+        reg_write(ADDR_RULE_ADDR, {16'd0, 8'(1 << lane), code});
+        bus_align();
+        fork
+          begin
+            repeat ((d < 0) ? -d : 0) @(negedge clk);
+            csr_write(ADDR_RULE_CMD, 32'd2, resp, 4'hF, 1);
+          end
+          begin
+            repeat ((d > 0) ? d : 0) @(negedge clk);
+            core_reset(8, 0);
+          end
+        join
+        repeat (10) @(posedge clk);
+        reg_read(ADDR_RULE_DATA0, low);
+        reg_read(ADDR_RULE_DATA1, high);
+        line = $sformatf("RULE_CMD read with rst_n at offset %0d: %s, RULE_DATA %08h%08h", d, resp_text(resp), high, low);
+        note(line);
+        if (resp == OKAY && {high, low} !== want) fail($sformatf("%s, expected the entry %016h", line, want));
+        else if (resp == SLVERR && {high, low} !== {~marker, marker}) fail({line, ": a refused read changed RULE_DATA"});
+        else if (resp != OKAY && resp != SLVERR) fail(line);
+      end
+
+      // RULE_CMD read cut by bus_rst_n: a late answer must not reach the registers after the reset
+      for (int d = 0; d <= 8; d++) begin
+        lane = listed[(d + 17) * 7 % listed.size()] / 256;
+        code = 8'(listed[(d + 17) * 7 % listed.size()] % 256);
+        want = dut_rules.entry[lane][code];
+        shadow_valid = 0;
+        reg_write(ADDR_RULE_DATA0, 32'h5A5A_0000 + d);
+        reg_write(ADDR_RULE_DATA1, 32'hFFFF_0000 + d);
+        reg_write(ADDR_RULE_ADDR, {16'd0, 8'(1 << lane), code});
+        bus_align();
+        fork
+          begin
+            csr_write(ADDR_RULE_CMD, 32'd2, resp, 4'hF, 1);
+          end
+          begin
+            repeat (d) @(posedge bus_clk);
+            bus_reset(4);
+          end
+        join
+        repeat (20) @(posedge clk);
+        reg_read(ADDR_RULE_DATA0, low);
+        reg_read(ADDR_RULE_DATA1, high);
+        line = $sformatf("RULE_CMD read with bus_rst_n at bus offset %0d: %s, RULE_DATA %08h%08h", d, resp_text(resp),
+                         high, low);
+        note(line);
+        if ({high, low} !== 64'd0) fail({line, ": not the reset value"});
+        check_rule(lane, code, want, "rule read after one cut by bus_rst_n");
+      end
+
+      // a swath on the same tables after all of it
+      reg_write(ADDR_CTRL, 32'h1);
+      c = board_case("after the cut transfers", banks, 64, 24, rng, 10, 20);
+      run_case(c, 13004);
+    endtask
+
   endclass
 
   bench_tasks bench = null;
@@ -1879,6 +2219,8 @@ module fde_tb;
       "reset_cross": bench.test_reset_cross();
       "random_start": bench.test_random_start();
       "random": bench.test_random();
+      "tag_ring": bench.test_tag_ring();
+      "reset_edges": bench.test_reset_edges();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (20) @(posedge clk);

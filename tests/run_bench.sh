@@ -52,6 +52,8 @@ for name in design["files"]:
     files.append(name)
 files += sorted(glob.glob("models/*.sv"))
 files += design["bench"]["files"]
+# the project's own runs also count the compactor's tags from inside the design
+files.append("tb/fde_unit_binds.sv")
 for name in files:
     if not os.path.exists(name):
         sys.exit(f"missing source {name}")
