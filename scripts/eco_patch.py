@@ -3,16 +3,22 @@
 
 import argparse
 import gzip
+import itertools
 import os
 import random
 import re
 import sys
+from collections import Counter
 
 sys.path.insert(0, __file__.rsplit("/", 1)[0])
 import netlist  # noqa: E402
 
 WIDTH = 2048
 MASK = 0
+BUS_BITS = 16
+BUS_CODES = 64
+PAIR_LIMIT = 40
+OUTER_LIMIT = 12
 SCAN_PINS = {"SI", "SE"}
 SKIPPED_PORTS = re.compile(r"scan_out\[")
 SKIPPED_BANK_PINS = {"scan_in"}
@@ -20,6 +26,11 @@ SKIPPED_BANK_PINS = {"scan_in"}
 
 class PatchError(Exception):
     pass
+
+
+def detail(text):
+    if os.environ.get("ECO_PATCH_DETAIL"):
+        print(f"eco patch: {text}")
 
 
 # Liberty
@@ -94,13 +105,64 @@ def flop_cell(name):
     return {"pins": {"Q": "output"}, "functions": {}, "clocks": {"C"}, "cut": True, "generic": True}
 
 
-def compile_function(text, inputs):
+def compile_function(text, inputs, mask=None):
     """Turn a Liberty function into a Python function of a dict of pin values"""
     expression = text.replace("!", " ~").replace("*", " & ").replace("+", " | ").replace("^", " ^ ")
     expression = re.sub(r"\b([A-Za-z_]\w*)\b", lambda m: f"v['{m.group(1)}']", expression)
     expression = re.sub(r"\b1\b", "MASK", re.sub(r"^\s*0\s*$", "0", expression))
     code = compile(f"lambda v: ({expression}) & MASK", "<liberty>", "eval")
-    return eval(code, {"MASK": MASK})
+    return eval(code, {"MASK": MASK if mask is None else mask})
+
+
+def truth_table(text, pins):
+    """Truth table of a function over the pins in the given order, one bit a row"""
+    rows = 1 << len(pins)
+    mask = (1 << rows) - 1
+    patterns = {}
+    for position, pin in enumerate(pins):
+        patterns[pin] = sum(1 << row for row in range(rows) if row >> position & 1)
+    try:
+        return compile_function(text, pins, mask)(patterns)
+    except KeyError:
+        return None
+
+
+# Gates that a rectification may add, as functions of the inputs A, B and C
+TEMPLATES = {
+    "not": "!A",
+    "and": "A * B",
+    "or": "A + B",
+    "nand": "!(A * B)",
+    "nor": "!(A + B)",
+    "and_or": "(A * B) + C",
+    "or_and": "(A + B) * C",
+    "and_or_invert": "!((A * B) + C)",
+    "or_and_invert": "!((A + B) * C)",
+}
+
+
+def choose_masters(library, graph):
+    """The old netlist's most used cell for each template, with its pins by template input"""
+    usage = Counter(master for master, _ in graph.instances.values())
+    choice = {}
+    for kind, function in TEMPLATES.items():
+        letters = sorted(set(re.findall(r"[A-Z]", function)))
+        wanted = truth_table(function, letters)
+        for master, _ in usage.most_common():
+            cell = library.get(master)
+            if cell is None or cell["cut"] or len(cell["functions"]) != 1:
+                continue
+            inputs = sorted(pin for pin, direction in cell["pins"].items() if direction == "input")
+            if len(inputs) != len(letters):
+                continue
+            output, text = next(iter(cell["functions"].items()))
+            for order in itertools.permutations(inputs):
+                if truth_table(text, list(order)) == wanted:
+                    choice[kind] = (master, dict(zip(letters, order)), output)
+                    break
+            if kind in choice:
+                break
+    return choice
 
 
 # Netlist graph
@@ -249,9 +311,10 @@ def leaf_value(key):
     return value
 
 
-def simulate(graph, held):
-    """Signature of every net from random leaf values: ports, cut-cell outputs and constants"""
+def simulate(graph, held, forced=None):
+    """Signature of every net from random leaf values: ports, cut-cell outputs and constants, and any forced nets"""
     values = {"1'b0": 0, "1'b1": MASK, "1'bx": 0, "1'bz": 0}
+    values.update(forced or {})
     held = {port: MASK if level else 0 for port, level in held.items()}
     for net in graph.inputs:
         port = graph.driver[net][1]
@@ -326,6 +389,10 @@ def is_buffer(graph, name):
     return len(functions) == 1 and list(functions.values())[0] in ("A", "!A") and not graph.is_cut(name)
 
 
+def outputs_of(graph, name):
+    return [net for pin, net in graph.instances[name][1].items() if graph.direction(name, pin) == "output"]
+
+
 def fanout_cone(graph, nets):
     """Every net that the given nets reach through gates"""
     seen = set(nets)
@@ -335,20 +402,228 @@ def fanout_cone(graph, nets):
         for name, pin in graph.loads.get(net, []):
             if name == "port" or graph.is_cut(name):
                 continue
-            for out_pin, out_net in graph.instances[name][1].items():
-                if graph.direction(name, out_pin) == "output" and out_net not in seen:
+            for out_net in outputs_of(graph, name):
+                if out_net not in seen:
                     seen.add(out_net)
                     queue.append(out_net)
     return seen
 
 
+def reached_targets(graph, nets):
+    """Register, memory, block and port inputs that the nets reach through gates"""
+    reached = set()
+    for net in fanout_cone(graph, nets):
+        for name, pin in graph.loads.get(net, []):
+            if name == "port" or graph.is_cut(name):
+                reached.add((name, pin))
+    return reached
+
+
+def fanin_cells(graph, nets):
+    """The gates in the fan-in of the given nets, back to registers, memories, blocks and ports"""
+    cells = set()
+    queue = list(nets)
+    seen = set()
+    while queue:
+        net = queue.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        driver = graph.driver.get(net)
+        if driver is None or driver[0] == "port" or graph.is_cut(driver[0]):
+            continue
+        cells.add(driver[0])
+        for pin, input_net in graph.instances[driver[0]][1].items():
+            if graph.direction(driver[0], pin) == "input":
+                queue.append(input_net)
+    return cells
+
+
+def cone_nets(graph, nets):
+    """Outputs of the gates in the fan-in of the nets, and the leaf nets those gates read"""
+    result = set()
+    for name in fanin_cells(graph, nets):
+        for pin, net in graph.instances[name][1].items():
+            if not net.startswith("1'b"):
+                result.add(net)
+    return result
+
+
+def target_net(graph, key):
+    name, pin = key
+    return graph.find(pin) if name == "port" else graph.instances[name][1][pin]
+
+
+def code_masks(values):
+    """The states that show each code of a bus, by code"""
+    count = WIDTH * len(DRAWS)
+    strings = [format(value, f"0{count}b") for value in values]
+    masks = {}
+    for code in set(zip(*strings)):
+        mask = MASK
+        for value, bit in zip(values, code):
+            mask &= value if bit == "1" else ~value
+        masks[code] = mask
+    return masks
+
+
+class Rtl:
+    """Named signals of the generic netlists before and after the change, simulated on the same states"""
+
+    def __init__(self, old_rtl, new_rtl, held):
+        before = simulate(old_rtl, held)
+        after = simulate(new_rtl, held)
+        old_leaves = leaf_values(old_rtl, before)
+        leaves = old_leaves | leaf_values(new_rtl, after)
+        pairs = {}
+        conflicts = set()
+        buses = {}
+        for net, names in old_rtl.names.items():
+            value_a = before.get(net)
+            if value_a is None:
+                continue
+            for name in names:
+                if name.startswith(("_", "$")):
+                    continue
+                other = new_rtl.find(name)
+                if other not in after:
+                    continue
+                value_b = after[other]
+                match = re.match(r"(.*)\[(\d+)\]$", name)
+                base, index = (match.group(1), int(match.group(2))) if match else (name, 0)
+                buses.setdefault(base, {})[index] = (value_a, value_b)
+                if value_a in (0, MASK) or value_b == value_a:
+                    continue
+                if pairs.get(value_a, value_b) != value_b:
+                    conflicts.add(value_a)
+                pairs[value_a] = value_b
+        for value in conflicts:
+            pairs.pop(value, None)
+        print(f"eco patch: {len(pairs)} changed RTL signals, {len(conflicts)} left out as ambiguous")
+        self.signals = dict(pairs)
+        self.pairs = {value: new for value, new in pairs.items()
+                      if value not in old_leaves and value ^ MASK not in old_leaves}
+
+        # Keep the narrow buses that change. Drop a bus with a register output on both sides, as its change is one of
+        # names (the generic netlist of one side merged equal registers).
+        self.tables = []
+        for base, bits in sorted(buses.items()):
+            if len(bits) > BUS_BITS or all(a == b for a, b in bits.values()):
+                continue
+            if any(a in leaves and b in leaves for a, b in bits.values()):
+                continue
+            order = sorted(bits)
+            codes_before = code_masks([bits[i][0] for i in order])
+            if len(codes_before) > BUS_CODES:
+                continue
+            codes_after = code_masks([bits[i][1] for i in order])
+            self.tables.append((base, codes_before, codes_after))
+        names = ", ".join(base for base, _, _ in self.tables)
+        print(f"eco patch: {len(self.tables)} changed RTL buses of at most {BUS_CODES} codes ({names})")
+
+    def versions(self, values):
+        """New values of the nets that are a function of one changed bus, and the states where they are known: those
+        whose new code the bus also shows before the change"""
+        result = {}
+        for net, value in values.items():
+            if value in (0, MASK):
+                continue
+            for base, codes_before, codes_after in self.tables:
+                ones = set()
+                for code, mask in codes_before.items():
+                    part = value & mask
+                    if part == mask:
+                        ones.add(code)
+                    elif part:
+                        break
+                else:
+                    if not ones or len(ones) == len(codes_before):
+                        continue
+                    new = known = 0
+                    for code, mask in codes_after.items():
+                        if code in codes_before:
+                            known |= mask
+                            if code in ones:
+                                new |= mask
+                    if not (new ^ value) & known:
+                        continue
+                    if net not in result or known.bit_count() > result[net][1].bit_count():
+                        result[net] = (new, known)
+        return result
+
+
+def leaf_values(graph, values):
+    result = set()
+    for name, (master, pins) in graph.instances.items():
+        if graph.is_cut(name):
+            result.update(values[net] for pin, net in pins.items() if graph.direction(name, pin) == "output")
+    return result
+
+
+# Rectification by one new gate
+
+def cover_pair(target, care, divisors):
+    """Cheapest two divisors whose OR equals the target on the care states"""
+    need = target & care
+    inside = sorted((d for d in divisors if not d[1] & care & ~target and d[1] & need), key=lambda d: d[0])
+    inside = inside[:PAIR_LIMIT]
+    best = None
+    for position, first in enumerate(inside):
+        if best is not None and first[0] >= best[0]:
+            break
+        rest = need & ~first[1]
+        for second in inside[position + 1:]:
+            if best is not None and first[0] + second[0] >= best[0]:
+                break
+            if second[1] & rest == rest:
+                best = (first[0] + second[0], [first[2], second[2]])
+                break
+    return best
+
+
+def resubstitute(value, care, divisors, kinds):
+    """Cheapest new gate of two or three divisors that gives the value on the care states, as (cost, source)"""
+    complements = [(cost, signature ^ MASK, source) for cost, signature, source in divisors]
+    inverse = value ^ MASK
+    options = []
+
+    # try two inputs, an OR of divisors or of their complements
+    for kind, target, pool in (("or", value, divisors), ("and", inverse, complements),
+                               ("nand", value, complements), ("nor", inverse, divisors)):
+        if kind in kinds:
+            found = cover_pair(target, care, pool)
+            if found:
+                options.append((found[0] + 1, ("gate", kind, found[1])))
+
+    # try three inputs, an outer divisor that covers or stays inside the target and a pair on the rest
+    ranked = sorted(divisors, key=lambda d: d[0])
+    for kind, target, outer_covers, inner, pool in (
+            ("or_and", value, True, value, divisors), ("and_or", value, False, inverse, complements),
+            ("or_and_invert", inverse, True, inverse, divisors), ("and_or_invert", inverse, False, value, complements)):
+        if kind not in kinds:
+            continue
+        if outer_covers:
+            outers = [d for d in ranked if not target & care & ~d[1]]
+        else:
+            outers = [d for d in ranked if not d[1] & care & ~target]
+        for cost, signature, source in outers[:OUTER_LIMIT]:
+            rest = care & signature if outer_covers else care & ~signature
+            if not rest:
+                continue
+            found = cover_pair(inner, rest, pool)
+            if found:
+                options.append((found[0] + cost + 1, ("gate", kind, found[1] + [source])))
+    return min(options, key=lambda option: option[0], default=None)
+
+
 class Patcher:
-    def __init__(self, old, new, new_values, prefix):
+    def __init__(self, old, new, new_values, prefix, masters):
         self.graph = old.copy()
         self.old = old
         self.new = new
         self.new_values = new_values
         self.prefix = prefix
+        self.masters = masters
         self.cells = []
         self.registers = {}
         self.connects = []
@@ -356,9 +631,22 @@ class Patcher:
         self.index = {}
         self.previous = set()
         self.moves = {}
+        self.values = {}
+        self.created = {}
+        self.pool = []
+        self.costs = {}
+        self.serial = 0
+        self.functions = {}
+        self.divisor_cache = None
+        self.phase = "start"
+        self.phase_of = {}
+        self.by_value = {}
+        for net, value in new_values.items():
+            if not net.startswith("1'b") and net in new.driver:
+                self.by_value.setdefault(value, net)
 
-    def set_index(self, values, excluded=()):
-        """Nets of the patched design that a copied cone may read, by value"""
+    def set_index(self, values, excluded=(), pool=(), new_pool=()):
+        """Nets of the patched design that a copied cone or a new gate may read, by value"""
         self.index = {}
         for net, value in values.items():
             if net.startswith("1'b") or net in excluded:
@@ -367,8 +655,22 @@ class Patcher:
             if driver is None:
                 continue
             self.index.setdefault(value, []).append(net)
+        self.values = dict(values)
+        self.created = {}
+        for name, _, pins in self.cells:
+            for pin, net in pins.items():
+                if self.graph.direction(name, pin) == "output" and net in values and net not in excluded:
+                    self.created.setdefault(values[net], net)
+        self.made = {}
+        self.costs = {}
+        self.pool = [(net, values[net], False) for net in sorted(pool) if net in values and net in self.graph.driver
+                     and net not in excluded and not net.startswith("1'b")]
+        self.pool += [(net, self.new_values[net], True) for net in sorted(new_pool)
+                      if net in self.new.driver and self.new.driver[net][0] != "port"]
 
     def reuse(self, value):
+        if value in self.created:
+            return self.created[value]
         choices = self.index.get(value)
         if not choices:
             return None
@@ -379,10 +681,13 @@ class Patcher:
         return min(choices, key=rank)
 
     def new_net(self, kind):
-        return f"{self.prefix}_{kind}{len(self.cells) + len(self.registers)}_{len(self.made)}"
+        self.serial += 1
+        return f"{self.prefix}_{kind}{self.serial}"
 
     def add_cell(self, master, pins):
-        name = f"{self.prefix}_cell{len(self.cells)}"
+        self.serial += 1
+        name = f"{self.prefix}_cell{self.serial}"
+        self.phase_of[name] = self.phase
         self.cells.append((name, master, pins))
         self.graph.instances[name] = (master, pins)
         return name
@@ -416,6 +721,7 @@ class Patcher:
                 raise PatchError(f"the output {name}/{pin} differs between the netlists")
             output = self.register(name)
             self.made[net] = output
+            self.values[output] = value
             return output
         master, pins = self.new.instances[name]
         output = self.new_net("net")
@@ -429,13 +735,201 @@ class Patcher:
             else:
                 connections[input_pin] = self.realize(input_net)
         self.add_cell(master, connections)
+        self.values[output] = value
+        self.created.setdefault(value, output)
         return output
+
+    def copy_cost(self, net):
+        """Gates and registers that a copy of a new netlist net would add now, or None when it cannot be copied"""
+        key = (net, len(self.cells), len(self.registers))
+        if key in self.costs:
+            return self.costs[key]
+        gates = set()
+        stack = [net]
+        seen = set()
+        cost = None
+        while stack:
+            net = stack.pop()
+            if net in seen or net.startswith("1'b") or net in self.made:
+                continue
+            seen.add(net)
+            value = self.new_values[net]
+            if value in self.created or value in self.index:
+                continue
+            driver = self.new.driver.get(net)
+            if driver is None or driver[0] == "port":
+                break
+            name = driver[0]
+            gates.add(name)
+            if self.new.is_cut(name):
+                if name in self.old.instances:
+                    break
+                continue
+            stack.extend(input_net for pin, input_net in self.new.instances[name][1].items()
+                         if self.new.direction(name, pin) == "input")
+        else:
+            cost = len(gates)
+        self.costs[key] = cost
+        return cost
+
+    def divisors(self):
+        """Nets a new gate may read, with both polarities, as (cost, value, source), cheapest first by value"""
+        key = (id(self.pool), len(self.pool), len(self.cells), len(self.registers), len(self.created))
+        if self.divisor_cache is not None and self.divisor_cache[0] == key:
+            return self.divisor_cache[1]
+        cheapest = {}
+        entries = list(self.pool) + [(net, value, False) for value, net in self.created.items()]
+        for net, value, is_new in entries:
+            if is_new:
+                cost = self.copy_cost(net)
+                if cost is None:
+                    continue
+                source = ("new", net)
+            else:
+                cost, source = 0, ("net", net)
+            for signature, extra, polarity in ((value, 0, source), (value ^ MASK, 1, ("invert", source))):
+                if signature not in cheapest or cost + extra < cheapest[signature][0]:
+                    cheapest[signature] = (cost + extra, signature, polarity)
+        self.divisor_cache = (key, list(cheapest.values()))
+        return self.divisor_cache[1]
+
+    def plan_value(self, value, care=None, extra=()):
+        """The cheapest way to a net with the value on the care states, as (cost, source): a net of the design,
+        a copy from the new netlist, or one new gate"""
+        care = MASK if care is None else care
+        found = self.reuse(value)
+        if found is not None:
+            return (0, ("net", found))
+        options = []
+        complement = self.reuse(value ^ MASK)
+        if complement is not None:
+            options.append((1, ("invert", ("net", complement))))
+        for signature, inverted in ((value, False), (value ^ MASK, True)):
+            net = self.by_value.get(signature)
+            cost = None if net is None else self.copy_cost(net)
+            if cost is not None:
+                options.append((cost + 1, ("invert", ("new", net))) if inverted else (cost, ("new", net)))
+        divisors = self.divisors()
+        for net in extra:
+            value_of = self.values[net]
+            divisors = divisors + [(0, value_of, ("net", net)), (1, value_of ^ MASK, ("invert", ("net", net)))]
+        for cost, signature, source in divisors:
+            if not (signature ^ value) & care:
+                options.append((cost, source))
+        best = min(options, key=lambda option: option[0], default=None)
+        if best is None or best[0] > 1:
+            found = resubstitute(value, care, divisors, self.masters)
+            if found is not None and (best is None or found[0] < best[0]):
+                best = found
+        return best
+
+    def realize_value(self, value, care=None):
+        """The cheapest net with the value on the care states"""
+        best = self.plan_value(value, care)
+        return None if best is None else self.build(best[1])
+
+    def plan_fix(self, net, value, care, depth, shared=False, in_place=True):
+        """The cheapest change that gives the net the value on the care states, as (cost, steps): a net in its
+        place, or a change of one input of its driver, in place when no other load sees the driver's output and on a
+        copy of the gate otherwise"""
+        if not (self.values[net] ^ value) & care:
+            return (0, None)
+        options = []
+        best = self.plan_value(value, care, [net])
+        if best is not None:
+            options.append((best[0], ("replace", best[1])))
+        driver = self.graph.driver.get(net)
+        if depth and driver is not None and driver[0] != "port" and not self.graph.is_cut(driver[0]):
+            name = driver[0]
+            in_place = in_place and (shared or len(self.graph.loads.get(net, [])) == 1)
+            for pin, (required, pin_care) in sorted(self.requirements(name, value, care).items()):
+                pin_net = self.graph.instances[name][1][pin]
+                if not (self.values.get(pin_net, 0) ^ required) & pin_care:
+                    continue
+                if options and min(cost for cost, _ in options) <= (0 if in_place else 1):
+                    break
+                found = self.plan_fix(pin_net, required, pin_care, depth - 1, in_place=in_place)
+                if found is not None:
+                    options.append((found[0] + (0 if in_place else 1), ("pin", name, pin, in_place, found[1])))
+        return min(options, key=lambda option: option[0], default=None)
+
+    def requirements(self, name, value, care):
+        """The value each input of a gate must take, the others kept, to give the output value on the care states"""
+        master, pins = self.graph.instances[name]
+        cell = self.graph.library[master]
+        if len(cell["functions"]) != 1:
+            return {}
+        text = next(iter(cell["functions"].values()))
+        function = self.functions.get(text)
+        if function is None:
+            function = self.functions[text] = compile_function(text, ())
+        inputs = {pin: self.values.get(net, 0) for pin, net in pins.items() if cell["pins"].get(pin) == "input"}
+        result = {}
+        for pin in inputs:
+            wrong_low = (function({**inputs, pin: 0}) ^ value) & care
+            wrong_high = (function({**inputs, pin: MASK}) ^ value) & care
+            if wrong_low & wrong_high:
+                continue
+            pin_care = wrong_low ^ wrong_high
+            result[pin] = (wrong_low & pin_care, pin_care)
+        return result
+
+    def apply_fix(self, net, steps):
+        """Carry out the steps of plan_fix; the net that then has the value"""
+        if steps is None:
+            return net
+        if steps[0] == "replace":
+            return self.build(steps[1])
+        _, name, pin, in_place, inner = steps
+        pin_net = self.graph.instances[name][1][pin]
+        replacement = self.apply_fix(pin_net, inner)
+        if in_place:
+            if replacement != pin_net:
+                self.move(name, pin, replacement)
+            return net
+        master, pins = self.graph.instances[name]
+        output = self.new_net("net")
+        copy = {input_pin: (replacement if input_pin == pin else input_net) for input_pin, input_net in pins.items()}
+        copy = {input_pin: (output if input_net == net else input_net) for input_pin, input_net in copy.items()}
+        self.add_cell(master, copy)
+        return output
+
+    def build(self, source):
+        kind = source[0]
+        if kind == "net":
+            return source[1]
+        if kind == "new":
+            return self.realize(source[1])
+        if kind == "invert":
+            return self.add_gate("not", [source[1]])
+        return self.add_gate(source[1], source[2])
+
+    def add_gate(self, kind, sources):
+        """One new gate of a template over the given sources"""
+        nets = [self.build(source) for source in sources]
+        letters = sorted(set(re.findall(r"[A-Z]", TEMPLATES[kind])))
+        inputs = {letter: self.values[net] for letter, net in zip(letters, nets)}
+        value = compile_function(TEMPLATES[kind], letters)(inputs)
+        if value in self.created:
+            return self.created[value]
+        master, pins_of, output_pin = self.masters[kind]
+        output = self.new_net("net")
+        pins = {pins_of[letter]: net for letter, net in zip(letters, nets)}
+        pins[output_pin] = output
+        self.add_cell(master, pins)
+        self.values[output] = value
+        self.created[value] = output
+        return output
+
+    def undo(self, name, pin):
+        self.graph.instances[name][1][pin] = self.moves.pop((name, pin))
+        self.connects = [entry for entry in self.connects if entry[:2] != (name, pin)]
 
     def revert(self, broken):
         """Take back the moves in the fan-in of inputs that the moves broke"""
         graph = self.graph
         seen = set()
-        queue = [graph.instances[name][1][pin] if name != "port" else graph.find(pin) for name, pin in broken]
+        queue = [target_net(graph, key) for key in broken]
         reverted = 0
         while queue:
             net = queue.pop()
@@ -450,14 +944,13 @@ class Patcher:
                 if graph.direction(name, pin) != "input":
                     continue
                 if (name, pin) in self.moves:
-                    graph.instances[name][1][pin] = self.moves.pop((name, pin))
-                    self.connects = [entry for entry in self.connects if entry[:2] != (name, pin)]
+                    detail(f"take back {name}/{pin}, reading {self.moves[(name, pin)]}")
+                    self.undo(name, pin)
                     reverted += 1
                 queue.append(graph.instances[name][1][pin])
         for name, pin in broken:
             if (name, pin) in self.moves:
-                graph.instances[name][1][pin] = self.moves.pop((name, pin))
-                self.connects = [entry for entry in self.connects if entry[:2] != (name, pin)]
+                self.undo(name, pin)
                 reverted += 1
         graph.rebuild()
         return reverted
@@ -467,39 +960,234 @@ class Patcher:
         self.graph.instances[name][1][pin] = net
         self.connects.append((name, pin, net))
 
+    def move(self, name, pin, net):
+        """Connect a gate input that a later step may take back to its net in the netlist before"""
+        self.moves.setdefault((name, pin), self.graph.instances[name][1][pin])
+        self.connect(name, pin, net)
 
-def frontier(patcher, old_values, old_rtl, new_rtl, held):
-    """Move the loads of each old net that carries a changed RTL signal to a net of its new value"""
-    values_a = simulate(old_rtl, held)
-    values_b = simulate(new_rtl, held)
-    pairs = {}
-    conflicts = set()
-    for net, names in old_rtl.names.items():
-        value_a = values_a.get(net)
-        if value_a is None or value_a in (0, MASK):
+    def mismatches(self, values):
+        """States in which each input of the new netlist differs in the patched design, by input"""
+        ours = targets(self.graph)
+        result = {}
+        for key, net in targets(self.new).items():
+            reference = self.new_values[net]
+            result[key] = (values.get(ours[key]) ^ reference).bit_count() if key in ours else reference.bit_count() + 1
+        return result
+
+    def pools(self, values, keys):
+        """Nets of the patched design and of the new netlist in the fan-in of the given inputs"""
+        ours = targets(self.graph)
+        theirs = targets(self.new)
+        pool = cone_nets(self.graph, [ours[key] for key in keys if key in ours])
+        new_pool = set()
+        for net in cone_nets(self.new, [theirs[key] for key in keys]):
+            driver = self.new.driver.get(net)
+            if driver is not None and driver[0] != "port" and not self.new.is_cut(driver[0]):
+                new_pool.add(net)
+        return pool, new_pool
+
+
+class Progress:
+    """Inputs each phase fixes and cells it adds"""
+
+    def __init__(self, patcher, held, wrong):
+        self.patcher = patcher
+        self.held = held
+        self.wrong = wrong
+        self.added = 0
+
+    def start(self, phase):
+        self.patcher.phase = phase
+
+    def report(self, phase):
+        patcher = self.patcher
+        values = simulate(patcher.graph, self.held)
+        wrong = compare(patcher.graph, values, patcher.new, patcher.new_values)
+        added = len(patcher.cells) + len(patcher.registers)
+        print(f"eco patch: {phase}: {len(self.wrong) - len(wrong)} inputs fixed, {added - self.added} cells added, "
+              f"{len(wrong)} inputs still differ, {added} cells so far")
+        self.wrong = wrong
+        self.added = added
+        return wrong
+
+
+def bus_moves(patcher, rtl, held):
+    """Move the gate inputs at the edge of logic that is a function of one changed bus to nets of its new values"""
+    graph = patcher.graph
+    values = simulate(graph, held)
+    before = patcher.mismatches(values)
+    keys = [key for key, count in before.items() if count]
+    nets = [target_net(graph, key) for key in keys if key[0] == "port" or key[0] in patcher.old.instances]
+    cone = {name for name in fanin_cells(graph, nets) if name in patcher.old.instances}
+    candidates = {net for name in cone for pin, net in graph.instances[name][1].items() if not net.startswith("1'b")}
+    versions = rtl.versions({net: values[net] for net in candidates if net in values})
+
+    # find the gates at the edge, whose own output is no such function
+    edge = {}
+    for net in versions:
+        for name, pin in graph.loads.get(net, []):
+            if name in cone and not any(output in versions for output in outputs_of(graph, name)):
+                edge[(name, pin)] = net
+    gates = sorted({name for name, _ in edge})
+    excluded = fanout_cone(graph, [net for name in gates for net in outputs_of(graph, name)])
+    print(f"eco patch: {len(versions)} nets are functions of changed buses, {len(gates)} gates read them "
+          f"at {len(edge)} inputs")
+
+    # try the moves on stand-in nets of the new values first, so that no gate is built for a move taken back
+    forced = {}
+    for (name, pin), net in sorted(edge.items()):
+        value, known = versions[net]
+        stand_in = f"{patcher.prefix}_stand_in_{net}"
+        forced[stand_in] = value & known | values[net] & ~known
+        patcher.move(name, pin, stand_in)
+    graph.rebuild()
+    take_back_useless(patcher, held, before, set(edge), forced)
+    edge = {(name, pin): net for (name, pin), net in edge.items() if (name, pin) in patcher.moves}
+    for name, pin in edge:
+        patcher.undo(name, pin)
+    graph.rebuild()
+
+    pool, new_pool = patcher.pools(values, keys)
+    patcher.set_index(values, excluded, pool, new_pool)
+    replacements = {}
+    for (name, pin), net in sorted(edge.items()):
+        if net not in replacements:
+            value, known = versions[net]
+            count = len(patcher.cells)
+            replacements[net] = patcher.realize_value(value, known)
+            detail(f"bus move {net}: {len(patcher.cells) - count} gates, {(MASK ^ known).bit_count()} states unknown")
+        if replacements[net] is None:
             continue
-        for name in names:
-            if name.startswith(("_", "$")):
-                continue
-            other = new_rtl.find(name)
-            if other not in values_b or values_b[other] == value_a:
-                continue
-            if pairs.get(value_a, values_b[other]) != values_b[other]:
-                conflicts.add(value_a)
-            pairs[value_a] = values_b[other]
-    for value in conflicts:
-        pairs.pop(value, None)
-    print(f"eco patch: {len(pairs)} changed RTL signals, {len(conflicts)} left out as ambiguous")
+        patcher.move(name, pin, replacements[net])
+    graph.rebuild()
+    take_back_useless(patcher, held, before, set(edge))
 
-    patcher.pairs = dict(pairs)
-    leaves = set()
-    for name, (master, pins) in old_rtl.instances.items():
-        if old_rtl.is_cut(name):
-            leaves.update(values_a[net] for pin, net in pins.items() if old_rtl.direction(name, pin) == "output")
-    for value in list(pairs):
-        if value in leaves or value ^ MASK in leaves:
-            pairs.pop(value)
+
+def take_back_useless(patcher, held, before, pins, forced=None):
+    """Take back the moved gate inputs of each gate that breaks an input the change keeps, or leaves the inputs it
+    reaches no nearer their new values, counted in differing states"""
+    graph = patcher.graph
+    for attempt in range(5):
+        values = simulate(graph, held, forced)
+        after = patcher.mismatches(values)
+        bad = []
+        for name in sorted({name for name, _ in pins}):
+            moved = [pin for pin in graph.instances[name][1] if (name, pin) in pins and (name, pin) in patcher.moves]
+            if not moved:
+                continue
+            reach = reached_targets(graph, outputs_of(graph, name))
+            broken = any(before.get(key) == 0 and after.get(key) for key in reach)
+            if broken or sum(after.get(key, 0) for key in reach) >= sum(before.get(key, 0) for key in reach):
+                bad.extend((name, pin) for pin in moved)
+        if not bad:
+            break
+        for name, pin in bad:
+            detail(f"take back {name}/{pin} ({graph.instances[name][0]}), reading {patcher.moves[(name, pin)]}")
+            patcher.undo(name, pin)
+        graph.rebuild()
+        print(f"eco patch: {len(bad)} moved inputs taken back, as they help no input")
+
+
+def mutable_nets(graph, net, depth):
+    """The net and the nets below it that a fix may change in place: those with no other load"""
+    result = {net}
+    driver = graph.driver.get(net)
+    if depth and driver is not None and driver[0] != "port" and not graph.is_cut(driver[0]):
+        for pin, input_net in graph.instances[driver[0]][1].items():
+            if graph.direction(driver[0], pin) == "input" and len(graph.loads.get(input_net, [])) == 1:
+                result |= mutable_nets(graph, input_net, depth - 1)
+    return result
+
+
+def levels(graph, nets):
+    """Depth of each net in gates from the registers, memories, blocks and ports"""
+    level = {}
+    for start in nets:
+        stack = [start]
+        while stack:
+            net = stack[-1]
+            if net in level:
+                stack.pop()
+                continue
+            driver = graph.driver.get(net)
+            if driver is None or driver[0] == "port" or graph.is_cut(driver[0]):
+                level[net] = 0
+                stack.pop()
+                continue
+            inputs = [input_net for pin, input_net in graph.instances[driver[0]][1].items()
+                      if graph.direction(driver[0], pin) == "input"]
+            waiting = [input_net for input_net in inputs if input_net not in level]
+            if waiting:
+                stack.extend(waiting)
+            else:
+                level[net] = 1 + max((level[input_net] for input_net in inputs), default=0)
+                stack.pop()
+    return {net: level[net] for net in nets}
+
+
+def rectify(patcher, held, find_roots, depth, label):
+    """Give wrong nets their new values, lowest first, by a fix of their drivers' inputs or a net in their place.
+    find_roots returns (net, value, loads) for each wrong net, loads being the inputs that want the value."""
+    graph = patcher.graph
+    failed = set()
+    replaced = set()
+    for attempt in range(8):
+        values = simulate(graph, held)
+        roots = [root for root in find_roots(values) if (root[0], root[2]) not in failed | replaced]
+        if not roots:
+            break
+        level = levels(graph, [root[0] for root in roots])
+        roots.sort(key=lambda root: (level[root[0]], root[0], root[2]))
+
+        # fix the lowest wrong nets first, and none above a net fixed in the same pass
+        chosen = []
+        excluded = set()
+        for net, value, loads in roots:
+            if net in excluded:
+                continue
+            shared = set(loads) == set(graph.loads.get(net, []))
+            chosen.append((net, value, loads, shared))
+            gates = [name for name, _ in loads if name != "port" and name in graph.instances and not graph.is_cut(name)]
+            excluded |= fanout_cone(graph, [output for name in gates for output in outputs_of(graph, name)])
+            if not net.startswith("1'b") and (shared or len(graph.loads.get(net, [])) == 1):
+                excluded |= fanout_cone(graph, [net]) | mutable_nets(graph, net, depth)
+        keys = [key for key, count in patcher.mismatches(values).items() if count]
+        pool, new_pool = patcher.pools(values, keys)
+        patcher.set_index(values, excluded, pool, new_pool)
+        fixed = 0
+        for net, value, loads, shared in chosen:
+            before = len(patcher.cells)
+            plan = patcher.plan_fix(net, value, MASK, depth, shared)
+            if plan is None:
+                detail(f"{label} {net} {loads[0]}: no fix")
+                failed.add((net, loads))
+                continue
+            replacement = patcher.apply_fix(net, plan[1])
+            detail(f"{label} {net} {loads[0]}: {len(patcher.cells) - before} gates, {plan}")
+            fixed += 1
+            if replacement == net:
+                continue
+            replaced.add((net, loads))
+            for name, pin in loads:
+                if name in patcher.new.instances and name not in patcher.old.instances:
+                    patcher.register(name)
+                    patcher.registers[name]["D"] = replacement
+                    graph.instances[name][1]["D"] = replacement
+                elif graph.is_cut(name):
+                    patcher.connect(name, pin, replacement)
+                else:
+                    patcher.move(name, pin, replacement)
+        graph.rebuild()
+        print(f"eco patch: {label}: {fixed} of {len(roots)} wrong nets fixed in pass {attempt + 1}, "
+              f"{len(patcher.cells) + len(patcher.registers)} cells added so far")
+    return failed
+
+
+def frontier(patcher, rtl, old_values, held, depth):
+    """Give each old net that carries a changed RTL signal its new value, where it is still wrong"""
+    graph = patcher.graph
     old = patcher.old
+    pairs = rtl.pairs
     substitutions = {}
     for net, value in old_values.items():
         driver = old.driver.get(net)
@@ -509,69 +1197,46 @@ def frontier(patcher, old_values, old_rtl, new_rtl, held):
             substitutions[net] = pairs[value]
         elif value ^ MASK in pairs:
             substitutions[net] = pairs[value ^ MASK] ^ MASK
-    roots = {}
-    for net, value in substitutions.items():
-        name = old.driver[net][0]
-        if is_buffer(old, name) and old.instances[name][1]["A"] in substitutions:
-            continue
-        roots[net] = value
-    excluded = fanout_cone(old, roots)
-    patcher.set_index(old_values, excluded)
-    by_value = {}
-    for net, value in patcher.new_values.items():
-        if not net.startswith("1'b") and net in patcher.new.driver:
-            by_value.setdefault(value, net)
-    patcher.by_value = by_value
-    moved = 0
-    for net, value in sorted(roots.items()):
-        if any(name == "port" for name, _ in old.loads.get(net, [])):
-            continue
-        source = by_value.get(value)
-        if source is None:
-            print(f"eco patch: no net of the new netlist carries the new value of {net}; left to the cones")
-            continue
-        replacement = patcher.realize(source)
-        for name, pin in old.loads.get(net, []):
-            patcher.connect(name, pin, replacement)
-            patcher.moves[(name, pin)] = net
-            moved += 1
-    print(f"eco patch: {len(roots)} old nets carry changed signals, {moved} of their loads moved")
-    return len(roots)
 
+    # move only the loads that reach inputs still wrong and no other, as the old net may also serve logic the change
+    # keeps
+    def wants(load, wrong):
+        if graph.is_cut(load[0]):
+            return load in wrong
+        reach = reached_targets(graph, outputs_of(graph, load[0]))
+        return bool(reach) and reach <= wrong
 
-def fanin_cells(graph, nets):
-    """The gates in the fan-in of the given nets, back to registers, memories, blocks and ports"""
-    cells = set()
-    queue = list(nets)
-    seen = set()
-    while queue:
-        net = queue.pop()
-        if net in seen:
-            continue
-        seen.add(net)
-        driver = graph.driver.get(net)
-        if driver is None or driver[0] == "port" or graph.is_cut(driver[0]):
-            continue
-        cells.add(driver[0])
-        for pin, input_net in graph.instances[driver[0]][1].items():
-            if graph.direction(driver[0], pin) == "input":
-                queue.append(input_net)
-    return cells
+    def find_roots(values):
+        wrong = {key for key, count in patcher.mismatches(values).items() if count}
+        roots = []
+        for net, value in substitutions.items():
+            driver = graph.driver.get(net)
+            if driver is None or is_buffer(graph, driver[0]) and graph.instances[driver[0]][1]["A"] in substitutions:
+                continue
+            if values.get(net) == value or not graph.loads.get(net):
+                continue
+            if any(name == "port" for name, _ in graph.loads[net]):
+                continue
+            loads = tuple(sorted(load for load in graph.loads[net] if wants(load, wrong)))
+            if loads:
+                roots.append((net, value, loads))
+        return roots
+
+    rectify(patcher, held, find_roots, depth, "signal fixes")
 
 
 def pin_moves(patcher, held, new, new_values):
     """Move single gate inputs in the cones of the inputs that still differ, where they read a changed signal"""
     graph = patcher.graph
     values = simulate(graph, held)
+    before = patcher.mismatches(values)
     left = compare(graph, values, new, new_values)
     nets = [graph.instances[name][1][pin] for name, pin in left if name in patcher.old.instances]
     cone = {name for name in fanin_cells(graph, nets) if name in patcher.old.instances}
-    outputs = [net for name in cone for pin, net in graph.instances[name][1].items()
-               if graph.direction(name, pin) == "output"]
+    outputs = [net for name in cone for net in outputs_of(graph, name)]
     excluded = fanout_cone(graph, outputs)
     patcher.set_index(values, excluded)
-    patcher.made = {}
-    moved = 0
+    moved = set()
     for name in sorted(cone):
         for pin, net in sorted(graph.instances[name][1].items()):
             if graph.direction(name, pin) != "input" or (name, pin) in patcher.moves or net.startswith("1'b"):
@@ -587,11 +1252,11 @@ def pin_moves(patcher, held, new, new_values):
             if source is None:
                 continue
             replacement = patcher.realize(source)
-            patcher.connect(name, pin, replacement)
-            patcher.moves[(name, pin)] = net
-            moved += 1
+            patcher.move(name, pin, replacement)
+            moved.add((name, pin))
     graph.rebuild()
-    print(f"eco patch: {len(cone)} gates in the cones of {len(left)} inputs, {moved} of their inputs moved")
+    print(f"eco patch: {len(cone)} gates in the cones of {len(left)} inputs, {len(moved)} of their inputs moved")
+    take_back_useless(patcher, held, before, moved)
 
 
 def compare(graph, values, reference, reference_values):
@@ -633,8 +1298,8 @@ def sweep(patcher):
     return [name for name in removed if name in patcher.old.instances]
 
 
-def build_patch(args, old, new, old_rtl, new_rtl, held):
-    """One patch from the draws set now: moves at changed signals, then copied cones"""
+def build_patch(args, old, new, old_rtl, new_rtl, held, masters):
+    """One patch from the draws set now: moves at changed buses and signals, then new gates and copied cones"""
     old_values = simulate(old, held)
     new_values = simulate(new, held)
     print(f"eco patch: simulated {WIDTH * len(DRAWS)} random states in each netlist")
@@ -642,48 +1307,70 @@ def build_patch(args, old, new, old_rtl, new_rtl, held):
     changed = compare(old, old_values, new, new_values)
     print(f"eco patch: {len(changed)} register, memory, block and port inputs differ before the patch")
 
-    patcher = Patcher(old, new, new_values, args.prefix)
+    patcher = Patcher(old, new, new_values, args.prefix, masters)
+    progress = Progress(patcher, held, changed)
     if old_rtl is not None:
-        frontier(patcher, old_values, old_rtl, new_rtl, held)
-        patcher.graph.rebuild()
+        rtl = Rtl(old_rtl, new_rtl, held)
+        patcher.pairs = rtl.signals
         unchanged = set(targets(new)) - set(changed)
+        if args.bus_moves:
+            progress.start("bus moves")
+            bus_moves(patcher, rtl, held)
+            progress.report("bus moves")
+        progress.start("signal fixes")
+        frontier(patcher, rtl, old_values, held, args.depth)
+        progress.report("signal fixes")
         if args.pin_moves:
+            progress.start("pin moves")
             pin_moves(patcher, held, new, new_values)
+            progress.report("pin moves")
         for attempt in range(5):
             values = simulate(patcher.graph, held)
             broken = [key for key in compare(patcher.graph, values, new, new_values) if key in unchanged]
             if not broken:
                 break
             reverted = patcher.revert(broken)
-            print(f"eco patch: {len(broken)} inputs broken by the moves, {reverted} moves taken back")
+            print(f"eco patch: {len(broken)} inputs broken by the moves, first {broken[0]}, "
+                  f"{reverted} moves taken back")
+            progress.report("moves taken back")
         else:
             raise PatchError("the moves still break inputs that the change keeps")
 
-    # copy the cones of the inputs that still differ
-    values = simulate(patcher.graph, held)
-    patcher.set_index(values)
-    patcher.made = {}
+    # fix the inputs that still differ, and copy the new netlist's cones where no fix is found
     new_targets = targets(new)
-    left = compare(patcher.graph, values, new, new_values)
-    print(f"eco patch: {len(left)} inputs left to copied cones")
-    for name, pin in left:
-        if name == "port":
-            raise PatchError(f"output port {pin} changes its function; the patch does not rewire ports")
-        before = len(patcher.cells)
-        net = patcher.realize(new_targets[(name, pin)])
-        if os.environ.get("ECO_PATCH_DETAIL"):
-            print(f"eco patch: {name}/{pin} takes {len(patcher.cells) - before} copied gates")
-        if name in patcher.registers:
-            patcher.registers[name]["D"] = net
-            patcher.graph.instances[name][1]["D"] = net
-        else:
-            patcher.connect(name, pin, net)
 
-    patcher.graph.rebuild()
+    def find_roots(values):
+        ours = targets(patcher.graph)
+        roots = []
+        for key in compare(patcher.graph, values, new, new_values):
+            if key[0] == "port":
+                raise PatchError(f"output port {key[1]} changes its function; the patch does not rewire ports")
+            net = ours.get(key, "1'b0")
+            roots.append((net, new_values[new_targets[key]], (key,)))
+        return roots
+
+    progress.start("input fixes")
+    failed = rectify(patcher, held, find_roots, args.depth, "input fixes")
+    progress.report("input fixes")
+    if failed:
+        progress.start("copied cones")
+        values = simulate(patcher.graph, held)
+        pool, new_pool = patcher.pools(values, [key for _, (key,) in failed])
+        patcher.set_index(values, (), pool, new_pool)
+        for _, ((name, pin),) in sorted(failed):
+            net = patcher.realize(new_targets[(name, pin)])
+            if name in new.instances and name not in patcher.old.instances:
+                patcher.register(name)
+                patcher.registers[name]["D"] = net
+                patcher.graph.instances[name][1]["D"] = net
+            else:
+                patcher.connect(name, pin, net)
+        patcher.graph.rebuild()
+        progress.report("copied cones")
     values = simulate(patcher.graph, held)
     wrong = compare(patcher.graph, values, new, new_values)
     if wrong:
-        raise PatchError(f"the copied cones leave {len(wrong)} inputs wrong, first {wrong[:3]}")
+        raise PatchError(f"the patch leaves {len(wrong)} inputs wrong, first {wrong[:3]}")
     removed = sweep(patcher)
     patcher.graph.rebuild()
 
@@ -702,6 +1389,9 @@ def main():
     parser.add_argument("--hold", nargs="*", default=["scan_en=0"], help="input ports held at a constant")
     parser.add_argument("--patch", required=True, help="patch file to write")
     parser.add_argument("--pin-moves", action="store_true", help="also move single gate inputs that read a changed signal")
+    parser.add_argument("--no-bus-moves", dest="bus_moves", action="store_false",
+                        help="leave out the moves at functions of changed RTL buses")
+    parser.add_argument("--depth", type=int, default=4, help="gate levels a fix may reach below a wrong net")
     parser.add_argument("--limit", type=int, default=300, help="most cells the patch may add")
     args = parser.parse_args()
 
@@ -714,6 +1404,7 @@ def main():
         held[port] = value == "1"
     old = Graph(args.old, args.top, library)
     new = Graph(args.new, args.top, library)
+    masters = choose_masters(library, old)
     print(f"eco patch: old netlist {len(old.instances)} cells, new netlist {len(new.instances)} cells")
     old_rtl = new_rtl = None
     if args.old_rtl and args.new_rtl:
@@ -729,8 +1420,8 @@ def main():
     draws = ["even:0", "dense:0", "sparse:0"]
     for round_number in range(1, 7):
         set_draws(draws)
-        patcher, removed = build_patch(args, old, new, old_rtl, new_rtl, held)
-        fresh = [f"even:{round_number}", f"dense:{round_number}", f"sparse:{round_number}"]
+        patcher, removed = build_patch(args, old, new, old_rtl, new_rtl, held, masters)
+        fresh = [f"{kind}:{round_number}:{batch}" for batch in range(2) for kind in ("even", "dense", "sparse")]
         set_draws(fresh)
         values = simulate(patcher.graph, held)
         reference = simulate(new, held)
@@ -743,7 +1434,7 @@ def main():
     else:
         raise PatchError("fresh random states still find differences after six rounds")
     print(f"eco patch: the patched netlist equals the new one at every register, memory, block and port input, "
-          f"built on {WIDTH * len(draws)} random states and checked on {WIDTH * 3} fresh ones")
+          f"built on {WIDTH * len(draws)} random states and checked on {WIDTH * len(fresh)} fresh ones")
 
     with open(args.patch, "w") as handle:
         handle.write(f"# generated by scripts/eco_patch.py from {args.old} and {args.new}\n")
@@ -756,14 +1447,23 @@ def main():
         for name, master, pins in patcher.cells:
             text = " ".join(f"{pin}={net}" for pin, net in sorted(pins.items()))
             handle.write(f"cell {name} {master} {text}\n")
-        for name, pin, net in patcher.connects:
-            if name in patcher.graph.instances:
-                handle.write(f"connect {name} {pin} {net}\n")
+        # take the reconnected pins from the patched netlist itself, so that a move taken back leaves no line
+        connects = []
+        for name, (master, pins) in sorted(patcher.old.instances.items()):
+            if name not in patcher.graph.instances:
+                continue
+            for pin, net in sorted(patcher.graph.instances[name][1].items()):
+                if pins.get(pin) != net:
+                    connects.append((name, pin, net))
+        for name, pin, net in connects:
+            handle.write(f"connect {name} {pin} {net}\n")
         for name in removed:
             handle.write(f"remove {name}\n")
     added = len(patcher.cells) + len(patcher.registers)
+    kept = Counter(patcher.phase_of[name] for name, _, _ in patcher.cells)
     print(f"eco patch: {len(patcher.cells)} gates and {len(patcher.registers)} registers added, "
-          f"{len(patcher.connects)} pins reconnected, {len(removed)} cells removed")
+          f"{len(connects)} pins reconnected, {len(removed)} cells removed")
+    print("eco patch: gates kept by phase: " + ", ".join(f"{phase} {count}" for phase, count in kept.items()))
     if added > args.limit:
         print(f"eco patch: FAIL, {added} cells added, more than {args.limit}")
         return 1

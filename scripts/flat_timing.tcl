@@ -4,9 +4,9 @@
 
 source flow/common/platform.tcl
 set mode $::env(MODE)
-set top_dir build/flow/fde
+set top_dir [expr {[info exists ::env(TOP_DIR)] ? $::env(TOP_DIR) : "build/flow/fde"}]
 set bank_dir build/flow/fde_bank
-set report_dir build/flat_timing
+set report_dir [expr {[info exists ::env(FLAT_REPORTS)] ? $::env(FLAT_REPORTS) : "build/flat_timing"}]
 file mkdir $report_dir
 
 # Read both levels' final netlists

@@ -5,7 +5,7 @@ set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
-build=build/checks/four_state
+build=${FOUR_STATE_BUILD:-build/checks/four_state}
 hook=tools/four_state_bench.sh
 cells=build/checks/cells/cells.v
 top_synth=${TOP_SYNTH:-build/flow/fde/synth/synth.v}

@@ -5,7 +5,7 @@ set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
-build=build/checks/scan_sim
+build=${SCAN_BUILD:-build/checks/scan_sim}
 bank_netlist=${BANK_NETLIST:-build/flow/fde_bank/final.v}
 top_netlist=${TOP_NETLIST:-build/flow/fde/final.v}
 threads=${THREADS:-4}

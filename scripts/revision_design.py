@@ -1,0 +1,44 @@
+#!/usr/bin/env python3
+"""Design description of an ECO revision, with its paths in the revision's sources folder"""
+
+import argparse
+import json
+import os
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("sources", help="the revision's sources folder, from the project's root")
+    parser.add_argument("output", help="design description to write")
+    args = parser.parse_args()
+
+    # Read the revision's own description
+    with open(os.path.join(args.sources, "design.json")) as handle:
+        design = json.load(handle)
+
+    # Point the RTL, the bench, the model and the specification into the sources folder
+    def moved(path):
+        return os.path.join(args.sources, path)
+
+    design["files"] = [moved(path) for path in design["files"]]
+    design["inc"] = [moved(path) for path in design["inc"]]
+    for key in ("files", "inc", "data"):
+        design["bench"][key] = [moved(path) for path in design["bench"][key]]
+    for key in ("spec", "model"):
+        if design.get(key):
+            design[key] = moved(design[key])
+    missing = [path for path in design["files"] + design["bench"]["files"] if not os.path.exists(path)]
+    if missing:
+        print(f"revision design: FAIL, missing {missing[0]}")
+        return 1
+
+    # Write it
+    with open(args.output, "w") as handle:
+        json.dump(design, handle, indent=2)
+        handle.write("\n")
+    print(f"revision design: wrote {args.output} with {len(design['files'])} RTL files")
+    return 0
+
+
+if __name__ == "__main__":
+    raise SystemExit(main())
