@@ -308,23 +308,59 @@ equivalence-fault:
 	  --driving 'u_csr.u_registers.csr_wready$$_DFF_P_'
 	$(call expect_difference,$(TOP_EQUIVALENCE) $(call prove_equal,$(CHECKS)/equivalence/fault_top,fde,\
 	  $(CHECKS)/equivalence/fault_top.v,$(TOP_CHECK_RTL)))
-# Stepping B's sources: a copy of the design with the ECO patches applied in order, and its testbench runs
-# The ECOs' layout step on the routed top is not written yet.
-ECO_PATCHES := eco/eco1_round_robin.patch eco/eco2_threshold3.patch
-ECO_SOURCES := build/eco/sources
 
-.PHONY: eco-sources eco-bench
-eco-sources:
-	rm -rf $(ECO_SOURCES)
-	mkdir -p $(ECO_SOURCES)
-	tar --exclude=./build --exclude=./.git -cf - . | tar -x -C $(ECO_SOURCES)
-	for patch in $(ECO_PATCHES); do \
-	  echo "eco: applying $$patch"; \
-	  patch -d $(ECO_SOURCES) -p1 -F0 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+# Sources of stepping B: stepping A with the ECO patches applied in order, and their testbench runs
+# Revision eco1 carries ECO 1 alone, and eco2, with both ECOs, is stepping B. Each revision's sources stand in
+# ECO_ROOT/REVISION/sources.
+ECO_ROOT ?= build/eco
+ECO_REVISIONS := eco1 eco2
+eco1_PATCHES := eco/eco1_round_robin.patch
+eco2_PATCHES := $(eco1_PATCHES) eco/eco2_threshold3.patch
+
+.PHONY: eco-sources eco-bench eco-statistics $(addprefix eco-sources-,$(ECO_REVISIONS))
+eco-sources: $(addprefix eco-sources-,$(ECO_REVISIONS))
+
+$(addprefix eco-sources-,$(ECO_REVISIONS)): eco-sources-%:
+	rm -rf $(ECO_ROOT)/$*/sources
+	mkdir -p $(ECO_ROOT)/$*/sources
+	tar --exclude=./build --exclude=./.git -cf - . | tar -x -C $(ECO_ROOT)/$*/sources
+	for patch in $($*_PATCHES); do \
+	  echo "eco: $*: applying $$patch"; \
+	  patch -d $(ECO_ROOT)/$*/sources -p1 -F0 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
 	done
 
+# Bench runs of the revisions, two at a time, the longest first
+# Each revision runs every line of the top-level bench. Stepping B also runs the rate run at 8 and 4 banks, the
+# model's self-test and each unit bench whose files the patches change, the back-end bench also at stepping A's
+# threshold.
+ECO_UNITS := $(shell sed -n 's|^+++ b/tests/\([a-z_]*\)/.*|\1|p' $(eco2_PATCHES) 2>/dev/null | sort -u)
+ECO_ORDER := eco2.back_end eco2.rate_banks eco2.bench eco1.bench eco2.top_smoke eco2.back_end_threshold4 eco2.model \
+  eco2.bank eco2.front_end
+ECO_RUNS := $(filter eco1.bench eco2.bench eco2.rate_banks eco2.model $(addprefix eco2.,$(ECO_UNITS)) \
+  $(if $(filter back_end,$(ECO_UNITS)),eco2.back_end_threshold4),$(ECO_ORDER))
+ECO_UNLISTED := $(filter-out $(ECO_ORDER),$(addprefix eco2.,$(ECO_UNITS)))
+
 eco-bench: eco-sources
-	cd $(ECO_SOURCES) && tests/run_bench.sh
+	@if [ -n "$(ECO_UNLISTED)" ]; then echo "eco: FAIL, no bench run is set for $(ECO_UNLISTED)"; exit 1; fi
+	@start=$$(date +%s); $(MAKE) --no-print-directory -k -j 2 $(addprefix eco-run-,$(ECO_RUNS)); status=$$?; \
+	  echo "eco: $(words $(ECO_RUNS)) bench runs took $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
+
+.PHONY: $(addprefix eco-run-,$(ECO_ORDER))
+$(addprefix eco-run-,$(ECO_ORDER)): eco-run-%:
+	@cd $(ECO_ROOT)/$(basename $*)/sources && tests/run_eco_bench.sh $(basename $*) $(subst .,,$(suffix $*))
+
+# The reference model's record counts in the workload, lists and border runs of stepping A and each revision
+eco-statistics: eco-sources
+	mkdir -p $(ECO_ROOT)/stepping_a
+	tests/run_bench.sh --build $(ECO_ROOT)/stepping_a/verilator > $(ECO_ROOT)/stepping_a/bench.log 2>&1 || \
+	  (tail -5 $(ECO_ROOT)/stepping_a/bench.log; false)
+	for revision in $(ECO_REVISIONS); do \
+	  (cd $(ECO_ROOT)/$$revision/sources && tests/run_bench.sh > bench.log 2>&1) || \
+	    { tail -5 $(ECO_ROOT)/$$revision/sources/bench.log; exit 1; }; \
+	done
+	python3 scripts/eco_statistics.py A=$(ECO_ROOT)/stepping_a/verilator \
+	  $(foreach r,$(ECO_REVISIONS),$(r)=$(ECO_ROOT)/$(r)/sources/build/tb/verilator)
 
 include ci.mk
 include views.mk
+include eco.mk

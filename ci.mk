@@ -4,9 +4,10 @@ SIGNOFF_OUT := build/signoff
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 LAYOUT_CHECKS ?= placement,macros,grid,routing
 
-.PHONY: ci ci-function ci-units ci-banks ci-flow ci-stages ci-early ci-layout ci-floorplan ci-checks flat-timing signoff
+.PHONY: ci ci-function ci-units ci-banks ci-eco ci-flow ci-stages ci-early ci-layout ci-floorplan ci-checks flat-timing \
+  signoff
 
-ci: ci-function ci-units ci-banks ci-flow ci-stages ci-early ci-layout ci-floorplan ci-checks
+ci: ci-function ci-units ci-banks ci-eco ci-flow ci-stages ci-early ci-layout ci-floorplan ci-checks
 	@echo "CI PASS"
 
 # Bench, design, mutants and coverage of each level
@@ -14,8 +15,10 @@ ci-function:
 	signoff run signoff/fde_bank.toml --only $(FUNCTION_CHECKS) -j 4 --out $(SIGNOFF_OUT)/ci-function-fde_bank
 	signoff run signoff/fde.toml --only $(FUNCTION_CHECKS) -j 4 --out $(SIGNOFF_OUT)/ci-function-fde
 
-# Unit benches of the bank, the front end, the back end and the control units
+# The project's own runs of the testbench, with the tag count, and the unit benches of the bank, the front end, the
+# back end and the control units
 ci-units:
+	tests/run_bench.sh
 	tests/bank/run.sh
 	tests/front_end/run.sh verilator
 	tests/back_end/run.sh verilator 1
@@ -24,6 +27,10 @@ ci-units:
 # The bench at 4 and 8 banks
 ci-banks:
 	tests/run_banks.sh
+
+# Testbench runs of stepping B's revisions
+ci-eco:
+	$(MAKE) eco-bench
 
 # Layout of both levels at full size through detailed routing
 ci-flow:

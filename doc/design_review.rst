@@ -5,7 +5,9 @@ The design was checked against its requirements before any RTL was
 written, by working concrete cases through it step by step. Findings R1 to
 R13 concern the first plan. Findings S1 to S4 concern the match bank as it
 was then revised, and their fixes also replaced the earlier fixes of R3,
-R5 and R11. Every fix below is the one now given in the specification.
+R5 and R11. Findings B1 to B5 concern the first patches of stepping B's two
+ECOs, and their fixes are in the patches and in stepping B's documents.
+Every other fix below is the one now given in the specification.
 
 You select each test by its testbench run name. ``tests/run_banks.sh``
 runs the testbench at 4 and 8 banks, outside sign-off, which keeps
@@ -201,3 +203,67 @@ runs the testbench at 4 and 8 banks, outside sign-off, which keeps
        to the join's tag ring. The join sends the unmatched-feature
        records, and the record chain carries only the swath-end records.
      - rate
+   * - B1
+     - At a stop threshold of 3, the line with two features in every beat
+       (x mod 16 = 3, 6, 9 and 12) sends pairs to one bank in cycles d,
+       d + 1, d + 8 and d + 9 of the compactor's send decisions. The
+       bank's count reads 2 in d + 8, and after that pair 3 in d + 9
+       although a take arrives in that cycle, so the compactor stalls: the
+       line ran at 624.2 klps and the swath at 675.6 klps, against 680. At
+       4 banks the line of two lookups a beat (y = 16) gives each bank the
+       same pattern and held the compactor back in 1,020 cycles, which its
+       rate does not show, since the last line's features leave in FLUSH.
+       The bound of 3 lookups in 6 cycles was also wrong, since single
+       lookups in d and d + 1 and a pair in d + 2 give 4 in 3 cycles.
+     - high
+     - The compactor compares each bank's count less the take that its
+       take register holds for the same cycle with the threshold of 3, so a
+       queue still holds at most 4 of its 6 entries. One bank receives at
+       most min(2w, 4 + max(0, w - 6)) lookups in any w consecutive cycles.
+       Counting a lookup only from its arrival at the bank is not safe: a
+       bank stalled in stage D with 2 queued would read 2 for four
+       decisions and could receive 8 more.
+     - rate at 16, 8 and 4 banks (line rate, and no cycle held back by
+       the stop rule); backpressure (stalled bank); back-end bench (stop
+       rule, lookup windows and a stalled bank at thresholds 3 and 4);
+       bank bench at thresholds 3 and 4
+   * - B2
+     - The sticky backpressure bit was set in every swath. A source that
+       holds a beat from LOAD on offers it in the first three cycles of RUN,
+       while ``pix_tready`` is still low, and offers the next swath's beat
+       in the cycle after the skid beat, where the swath sequence has closed
+       the port.
+     - medium
+     - The bit is set only by a cycle of RUN in which a beat is offered
+       while the compactor FIFO holds ``pix_tready`` low, from the first
+       cycle of the swath with ``pix_tready`` high to the cycle after its
+       last beat. Two flops on the pixel input's clock mark that span. The
+       bit stays a ``clk`` flop that a write of 1 clears and a bus reset
+       leaves, and it raises no interrupt.
+     - backpressure (a swath without a record stall reads 0, the long
+       stall 1), every STATUS read of the testbench; front-end bench
+       against the FIFO's room
+   * - B3
+     - Stepping B's documents still gave stepping A's order: records of
+       unmatched features in detection order, and features sent lowest
+       lane first.
+     - medium
+     - The specification and the interface give the sending order: beat by
+       beat, and within a beat from the lane after the last lane served,
+       with an example.
+     - border (lane order case, its records listed from the interface)
+   * - B4
+     - The last lane served was set only by ``rst_n``, so the records of a
+       swath depended on the swaths before it, and the same swath run
+       twice gave different records.
+     - medium
+     - The last lane served returns to lane 7 at ``rst_n`` and at each
+       change to RUN, so every swath starts from lane 0 as in stepping A.
+     - border (lane order case run twice back to back, records compared)
+   * - B5
+     - The host could not tell stepping B from stepping A, since the ID
+       register read the same in both.
+     - low
+     - The revision field of ID (bits 15:8) reads 2 in stepping B and 1
+       in stepping A.
+     - every run's start and csr; control and top-level smoke benches

@@ -64,7 +64,7 @@ Records
 - ``top_route.rst``: the top's chains, clock tree, routing and sign-off runs
 - ``signoff_runs.rst``: the whole sign-off runs of both levels, and the
   drop, structure, crossing and gate-level fixes that they called for
-- ``eco_rtl.rst``: the RTL and testbench patches of the two ECOs, and the
-  rate miss at a stop threshold of 3
+- ``eco_rtl.rst``: the RTL and testbench patches of the two ECOs, their
+  bench results, and the record counts of each stepping
 - ``limits_and_resets.rst``: the tag ring at its limit, the index checks
   of the compactor and the record collector, and the reset coverage

@@ -1,0 +1,130 @@
+# ECO revisions of stepping B on the routed top
+#
+# Each revision is patched on the routed database of the revision before it: eco1 on stepping A, eco2 on eco1. Its
+# sources are stepping A's with the patches of eco/ applied (ECO_ROOT/REVISION/sources). Synthesis of the changed RTL
+# builds its operators as the revision before did, scripts/eco_patch.py turns the difference of the netlists into a
+# patch of the routed netlist, and flow/fde/eco.tcl applies it, places the new cells among the held ones and routes
+# the changed nets.
+
+ECO_THREADS ?= 8
+eco1_BEFORE := $(TOP)
+eco2_BEFORE := $(BUILD)/eco1
+eco1_BEFORE_SOURCES := .
+eco2_BEFORE_SOURCES := $(ECO_ROOT)/eco1/sources
+KIT_LIBERTY := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,\
+  $(firstword $(sort $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz)))) \
+  $(KIT)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+  $(foreach macro,fakeram_256x64 fakeram_256x128 fakeregfile_32x46,$(KIT)/lib/NLDM/$(macro).lib)
+
+# RTL files of a sources folder, the bank's aside for the generic netlist
+rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(sys.argv[2] + "/" + name for name in \
+  json.load(open(sys.argv[1]))["files"]))' $(1)/design.json $(1))
+
+.PHONY: eco eco-layout eco-checks $(addprefix eco-layout-,$(ECO_REVISIONS)) $(addprefix eco-checks-,$(ECO_REVISIONS))
+eco: eco-layout
+eco-layout: $(addprefix eco-layout-,$(ECO_REVISIONS))
+eco-checks: $(addprefix eco-checks-,$(ECO_REVISIONS))
+
+# Operators of stepping A as its synthesis built them
+# The flow's synthesis of stepping A writes no record of them, so it runs again here, and the netlist must come out
+# the same, or the record would describe another netlist.
+$(TOP)/choices.txt: $(TOP)/synth/synth.v
+	@mkdir -p $(BUILD)/eco_a/logs
+	SYNTH_RTL="$(TOP_RTL)" SYNTH_SDC=constraints/fde_func.sdc SYNTH_THREADS=$(THREADS) SYNTH_BLOCKS=fde_bank \
+	  SYNTH_BLOCK_LIBS=$(BANK)/fde_bank_SS.lib SYNTH_BLOCK_LEFS=$(BANK)/fde_bank.lef SYNTH_CHOICES=$@.next \
+	  $(call synthesize,fde,$(BUILD)/eco_a/synth) > $(BUILD)/eco_a/logs/synth.log 2>&1 \
+	  || (tail -20 $(BUILD)/eco_a/logs/synth.log; false)
+	cmp $(BUILD)/eco_a/synth/synth.v $(TOP)/synth/synth.v || (echo "eco: stepping A's synthesis did not repeat"; false)
+	mv $@.next $@
+
+# Generic netlist of stepping A
+$(TOP)/generic.v: $(TOP_RTL) scripts/generic_netlist.tcl $(BANK)/fde_bank_SS.lib
+	RTL_FILES="$(TOP_CHECK_RTL)" BANK_LIBERTY=$(BANK)/fde_bank_SS.lib GENERIC_NETLIST=$@ \
+	  yosys -q -c scripts/generic_netlist.tcl > $(TOP)/logs/generic.log 2>&1 || (tail -20 $(TOP)/logs/generic.log; false)
+
+# One revision: $(1) its name
+define eco_revision
+$(1)_DIR := $(BUILD)/$(1)
+$(1)_SOURCES := $(ECO_ROOT)/$(1)/sources
+$(1)_LAYOUT_ENV := RESULTS_DIR=$$($(1)_DIR) REPORTS_DIR=$$($(1)_DIR)/reports BANK_DIR=$(BANK) NUM_CORES=$(ECO_THREADS) \
+  LAYOUT_HOOKS=$(LAYOUT_HOOKS)
+
+eco-layout-$(1): $$($(1)_DIR)/final.gds $(ECO_ROOT)/$(1)/design.json
+
+# Design description of the revision for sign-off, with paths into its sources
+$(ECO_ROOT)/$(1)/design.json: $$($(1)_DIR)/synth.inputs scripts/revision_design.py
+	python3 scripts/revision_design.py $$($(1)_SOURCES) $$@
+
+$$($(1)_DIR)/synth.inputs: FORCE | eco-sources-$(1) $$($(1)_BEFORE)/choices.txt $(BANK_VIEWS)
+	@$(STAMP) $$@ $$(call rtl_files,$$($(1)_SOURCES)) $(TOP_SDC) $(BANK_VIEWS) $(SYNTHESIS_SCRIPT) \
+	  $$($(1)_BEFORE)/choices.txt "$(TOOL_VERSIONS)"
+
+# Synthesis of the changed RTL, with the operators of the revision before
+$$($(1)_DIR)/synth/synth.v: $$($(1)_DIR)/synth.inputs
+	@mkdir -p $$($(1)_DIR)/logs
+	SYNTH_RTL="$$(call rtl_files,$$($(1)_SOURCES))" SYNTH_SDC=constraints/fde_func.sdc SYNTH_THREADS=$(THREADS) \
+	  SYNTH_BLOCKS=fde_bank SYNTH_BLOCK_LIBS=$(BANK)/fde_bank_SS.lib SYNTH_BLOCK_LEFS=$(BANK)/fde_bank.lef \
+	  SYNTH_LIKE=$$($(1)_BEFORE)/choices.txt SYNTH_CHOICES=$$($(1)_DIR)/choices.txt \
+	  $$(call synthesize,fde,$$($(1)_DIR)/synth) > $$($(1)_DIR)/logs/synth.log 2>&1 \
+	  || (tail -20 $$($(1)_DIR)/logs/synth.log; false)
+	@grep -h "FLOW-063" $$($(1)_DIR)/logs/synth.log
+
+$$($(1)_DIR)/choices.txt: $$($(1)_DIR)/synth/synth.v
+
+# Generic netlist of the changed RTL, with its signal names
+$$($(1)_DIR)/generic.v: $$($(1)_DIR)/synth.inputs scripts/generic_netlist.tcl
+	RTL_FILES="$$(filter-out %/fde_bank.sv,$$(call rtl_files,$$($(1)_SOURCES)))" BANK_LIBERTY=$(BANK)/fde_bank_SS.lib \
+	  GENERIC_NETLIST=$$@ yosys -q -c scripts/generic_netlist.tcl > $$($(1)_DIR)/logs/generic.log 2>&1 \
+	  || (tail -20 $$($(1)_DIR)/logs/generic.log; false)
+
+# Patch of the routed netlist of the revision before
+$$($(1)_DIR)/eco.patch: $$($(1)_DIR)/synth/synth.v $$($(1)_DIR)/generic.v $$($(1)_BEFORE)/final.v \
+  $$($(1)_BEFORE)/generic.v scripts/eco_patch.py scripts/netlist.py
+	python3 scripts/eco_patch.py --pin-moves --old $$($(1)_BEFORE)/final.v --new $$($(1)_DIR)/synth/synth.v \
+	  --old-rtl $$($(1)_BEFORE)/generic.v --new-rtl $$($(1)_DIR)/generic.v \
+	  --liberty $(KIT_LIBERTY) $(BANK)/fde_bank_SS.lib --prefix $(1) --patch $$@ > $$($(1)_DIR)/logs/patch.log 2>&1 \
+	  || (tail -20 $$($(1)_DIR)/logs/patch.log; false)
+	@grep -h "added\|equals" $$($(1)_DIR)/logs/patch.log
+
+# Patch, placement and routing on the routed database of the revision before
+$$($(1)_DIR)/route.odb: $$($(1)_DIR)/eco.patch $$($(1)_BEFORE)/final.odb flow/fde/eco.tcl $(TOP_SDC) $(TOP_FLOW) \
+  $(BANK_VIEWS)
+	@mkdir -p $$($(1)_DIR)/logs
+	ECO_START=$$($(1)_BEFORE)/final.odb ECO_PATCH=$$($(1)_DIR)/eco.patch ECO_NAME=$(1) $$($(1)_LAYOUT_ENV) \
+	  $$(call lay_out,flow/fde/eco.tcl) > $$($(1)_DIR)/logs/eco.log 2>&1 || (tail -20 $$($(1)_DIR)/logs/eco.log; false)
+	@grep -h "^eco:\|^stage route:" $$($(1)_DIR)/logs/eco.log
+
+# Final database, netlist and parasitics, as for stepping A
+$$($(1)_DIR)/final.odb: $$($(1)_DIR)/route.odb flow/fde/final.tcl
+	$$($(1)_LAYOUT_ENV) $$(call lay_out,flow/fde/final.tcl) > $$($(1)_DIR)/logs/final.log 2>&1 \
+	  || (tail -20 $$($(1)_DIR)/logs/final.log; false)
+	@grep -h "^stage final:" $$($(1)_DIR)/logs/final.log
+
+$$($(1)_DIR)/final.def $$($(1)_DIR)/final.v $$($(1)_DIR)/final.spef: $$($(1)_DIR)/final.odb
+
+$$($(1)_DIR)/final.gds: $$($(1)_DIR)/final.odb $(BANK)/final.gds flow/common/gds_merge.py
+	klayout -zz -rd design_def=$$($(1)_DIR)/final.def -rd gds=$$@ -rd lefs="$(TOP_LEFS)" \
+	  -rd cells="$(KIT_GDS) $(BANK)/final.gds" -rd empty="fake*" -r flow/common/gds_merge.py \
+	  > $$($(1)_DIR)/logs/gds.log 2>&1 || (tail -20 $$($(1)_DIR)/logs/gds.log; false)
+	@grep -h "^gds:" $$($(1)_DIR)/logs/gds.log
+
+# The project's own checks on the revision's routed netlist: scan shift through every chain, the four-state run, flat
+# timing in both modes at both corners, and equivalence to the revision's RTL in functional mode
+eco-checks-$(1): $$($(1)_DIR)/final.odb
+	SCAN_BUILD=build/checks/$(1)/scan_sim TOP_NETLIST=$$($(1)_DIR)/final.v THREADS=$(CHECK_THREADS) \
+	  tests/scan_sim/run.sh top
+	FOUR_STATE_BUILD=build/checks/$(1)/four_state TOP_SYNTH=$$($(1)_DIR)/final.v tests/four_state/run.sh netlist
+	@for run in $(FLAT_RUNS); do \
+	  log=build/checks/$(1)/flat_timing_$$$${run%/*}_$$$${run#*/}.log; \
+	  TOP_DIR=$$($(1)_DIR) FLAT_REPORTS=build/checks/$(1)/flat_timing MODE=$$$${run%/*} CORNER=$$$${run#*/} \
+	    $(call lay_out,scripts/flat_timing.tcl) > $$$$log 2>&1; \
+	  grep -h "^flat timing" $$$$log || { tail -5 $$$$log; exit 1; }; \
+	  grep -q "^flat timing: PASS" $$$$log || exit 1; \
+	done
+	sed -E 's/\.scan_in\([^)]*\)/.scan_in(1'"'"'b0)/' $$($(1)_DIR)/final.v > build/checks/$(1)/fde_functional.v
+	$(TOP_EQUIVALENCE) EQUIV_REMOVE=scan_out EQUIV_HINTS=$$($(1)_DIR)/synth/stages \
+	  $$(call prove_equal,build/checks/$(1)/equivalence,fde,build/checks/$(1)/fde_functional.v,\
+	  $$(filter-out %/fde_bank.sv,$$(call rtl_files,$$($(1)_SOURCES))))
+endef
+
+$(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_revision,$(revision))))

@@ -1,0 +1,43 @@
+#!/bin/sh
+# One testbench run of an ECO revision
+#
+# Usage: tests/run_eco_bench.sh REVISION BENCH
+#   Run in the revision's sources. BENCH is bench (every line of the top-level
+#   bench), rate_banks (its rate run at 8 and 4 banks), model (the reference
+#   model's self-test), back_end (at 16 and 4 banks, 8 banks adding no case of
+#   its own), back_end_threshold4 (at 16 banks), bank, front_end or top_smoke
+#   (at 16 banks). The log goes to build/eco_bench.
+
+set -u
+cd "$(dirname "$0")/.."
+revision=$1
+bench=$2
+logs=build/eco_bench
+mkdir -p "$logs"
+log=$logs/$bench.log
+
+case "$bench" in
+  bench) set -- tests/run_bench.sh ;;
+  rate_banks) set -- tests/run_banks.sh rate ;;
+  model) set -- tests/run_bench.sh --model ;;
+  back_end) set -- env BANKS_LIST="16 4" tests/back_end/run.sh verilator 1 ;;
+  back_end_threshold4)
+    set -- env STOP_THRESHOLD=4 BANKS_LIST=16 BUILD="$PWD/build/back_end_threshold4" tests/back_end/run.sh verilator 1 ;;
+  bank) set -- tests/bank/run.sh ;;
+  front_end) set -- tests/front_end/run.sh verilator 1 ;;
+  top_smoke) set -- tests/top_smoke/run.sh 16 ;;
+  *) echo "$revision: FAIL, no bench named $bench"; exit 1 ;;
+esac
+
+echo "$revision: running $bench"
+start=$(date +%s)
+"$@" > "$log" 2>&1
+status=$?
+grep -h '^== \|^PASS \|^FAIL \|runs, .* failed\|passed, .* failed\|stalled bank .* single\|stalled queue' "$log" \
+  | sed "s/^ */$revision: $bench:   /"
+if [ "$status" = 0 ]; then
+  echo "$revision: PASS $bench ($(( $(date +%s) - start )) s)"
+else
+  echo "$revision: FAIL $bench ($(( $(date +%s) - start )) s), see $log"
+fi
+exit $status

@@ -67,7 +67,8 @@ make ci
 
 It runs the sign-off command's lock, design, bench, mutant and coverage
 checks at both levels; the unit benches of the bank, the front end, the back end and the
-control units; the testbench at 4 and 8 banks; the layout flow of both
+control units; the testbench at 4 and 8 banks; the benches of stepping B's
+two revisions (`make eco-bench`, about 6 minutes); the layout flow of both
 levels at full size through detailed routing; a check of each routed
 level's slack and router violations; the sign-off command's early check and
 its placement, macro, grid and routing checks on each level; the floorplan
@@ -114,11 +115,11 @@ run, flat timing, floorplan check and equivalence pass on the same build;
 the RTL is frozen and the outline is fixed.
 
 Open:
-- The ECOs of stepping B (round robin, stop threshold 3 with the sticky
-  backpressure bit) exist only as RTL and testbench patches in `eco/`
-  (`make eco-bench`). With both applied, the `rate` run fails: a line with
-  two features in every beat runs at 624.2 klps at a threshold of 3, and
-  the backpressure bit as specified is set at the start of every RUN
+- The ECOs of stepping B (round robin from the last lane served, stop
+  threshold 3 counting the take that arrives, the sticky backpressure bit
+  and revision 2 in ID) exist only as RTL and testbench patches in `eco/`.
+  `make eco-bench` passes on both revisions, and the line with two features
+  in every beat runs at the full 683.6 klps at 16, 8 and 4 banks
   (`runs/eco_rtl.rst`). The layout step, the ECOs' sign-off and stepping
   B's GDS are not written.
 - The macros of the kit have no layout, so DRC and LVS of the merged GDS
