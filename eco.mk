@@ -80,7 +80,7 @@ $$($(1)_DIR)/generic.v: $$($(1)_DIR)/synth.inputs scripts/generic_netlist.tcl
 # Patch of the routed netlist of the revision before
 $$($(1)_DIR)/eco.patch: $$($(1)_DIR)/synth/synth.v $$($(1)_DIR)/generic.v $$($(1)_BEFORE)/final.v \
   $$($(1)_BEFORE)/generic.v scripts/eco_patch.py scripts/netlist.py
-	python3 scripts/eco_patch.py --pin-moves --old $$($(1)_BEFORE)/final.v --new $$($(1)_DIR)/synth/synth.v \
+	python3 scripts/eco_patch.py --old $$($(1)_BEFORE)/final.v --new $$($(1)_DIR)/synth/synth.v \
 	  --old-rtl $$($(1)_BEFORE)/generic.v --new-rtl $$($(1)_DIR)/generic.v \
 	  --liberty $(KIT_LIBERTY) $(BANK)/fde_bank_SS.lib --prefix $(1) --patch $$@ > $$($(1)_DIR)/logs/patch.log 2>&1 \
 	  || (tail -20 $$($(1)_DIR)/logs/patch.log; false)

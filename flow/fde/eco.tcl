@@ -225,14 +225,11 @@ foreach register $added_registers {
   puts "eco: $eco_name: [$register getName] on [$leaf_net getName], in the chain after [$neighbour getName]"
 }
 
-# Legalize the new cells among the held ones
+# Place the new cells for timing among the held ones, and legalize them
+# Every cell of the start stays locked until the end, so neither placement nor repair moves one.
+global_placement -incremental -timing_driven -skip_io
 detailed_placement
 check_placement -verbose
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
 
 # Time the changed paths on estimated wires before routing
 global_route -start_incremental
@@ -258,10 +255,17 @@ foreach scene [expr {[info exists ::timing_scenes] ? $::timing_scenes : $::timin
 # Every cell of the start is untouchable, so repair can only size the new cells and buffer the nets between them.
 set_dont_touch [get_cells *]
 unset_dont_touch $new_cells
+# Sizes first, which add no cell, then buffers where sizes do not reach
 repair_design -slew_margin $slew_margin
+repair_timing -setup -setup_margin $setup_margin -skip_buffering
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
 detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
 
 # Route the changed nets
 global_route -end_incremental
