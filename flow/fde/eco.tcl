@@ -18,10 +18,16 @@ set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Record every cell of the start, with its master and place
+# Record every cell of the start, with its master and place, and the cells that the flow holds untouchable
+# The patch may rewire any cell, so the hold is lifted until repair, and given back at the end.
 set start_cells [dict create]
+set held_cells {}
 foreach inst [$block getInsts] {
   dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[$inst isDoNotTouch]} {
+    lappend held_cells [$inst getName]
+    $inst setDoNotTouch 0
+  }
 }
 
 # Return a net of the block by name, or fail
@@ -253,8 +259,12 @@ foreach scene [expr {[info exists ::timing_scenes] ? $::timing_scenes : $::timin
 
 # Mend setup, hold and slew on the new cells only
 # Every cell of the start is untouchable, so repair can only size the new cells and buffer the nets between them.
-set_dont_touch [get_cells *]
-unset_dont_touch $new_cells
+foreach name [dict keys $start_cells] {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setDoNotTouch 1
+  }
+}
 # Sizes first, which add no cell, then buffers where sizes do not reach
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -skip_buffering
@@ -264,6 +274,13 @@ detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
+  }
+  $inst setDoNotTouch 0
+}
+foreach name $held_cells {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setDoNotTouch 1
   }
 }
 
