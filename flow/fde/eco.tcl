@@ -21,9 +21,13 @@ set db [ord::get_db]
 # Record every cell of the start, with its master and place, and the cells that the flow holds untouchable
 # The patch may rewire any cell, so the hold is lifted until repair, and given back at the end.
 set start_cells [dict create]
+set start_fillers [dict create]
 set held_cells {}
 foreach inst [$block getInsts] {
   dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[string match FILLER* [$inst getName]]} {
+    dict set start_fillers [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
   if {[$inst isDoNotTouch]} {
     lappend held_cells [$inst getName]
     $inst setDoNotTouch 0
@@ -49,16 +53,20 @@ proc eco_inst {name} {
 }
 
 # Connect one pin of a cell to a net, leaving its old net
+# The nets on both sides are noted, since their old wires no longer fit their pins.
 proc eco_connect {inst pin net} {
   set iterm [$inst findITerm $pin]
   if {$iterm eq "NULL"} {
     error "eco: [$inst getName] has no pin $pin"
   }
   if {[$iterm getNet] ne "NULL"} {
+    lappend ::touched_nets [[$iterm getNet] getName]
     $iterm disconnect
   }
   $iterm connect $net
+  lappend ::touched_nets [$net getName]
 }
+set touched_nets {}
 
 # Read the patch
 set patch_lines {}
@@ -71,11 +79,12 @@ while {[gets $file line] >= 0} {
 }
 close $file
 
-# Take the fillers out, and hold every cell of the start where it stands
+# Take the fillers out, hold every cell of the start where it stands, and let global routing follow the edits
 remove_fillers
 foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
 }
+global_route -start_incremental
 
 # Make the patch's nets, gates and registers, and move the pins that it names
 # A register of the synthesized netlist becomes the scan flop of the same drive and threshold.
@@ -118,7 +127,13 @@ foreach line $patch_lines {
       eco_connect [eco_inst $name] $pin [eco_net $net_name]
     }
     remove {
-      odb::dbInst_destroy [eco_inst [lindex $words 1]]
+      set inst [eco_inst [lindex $words 1]]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          lappend touched_nets [[$iterm getNet] getName]
+        }
+      }
+      odb::dbInst_destroy $inst
       incr removed_cells
     }
     default {
@@ -224,6 +239,7 @@ foreach register $added_registers {
   }
   eco_connect $register SE [[$neighbour findITerm SE] getNet]
   eco_connect $register SI [[$neighbour findITerm QN] getNet]
+  lappend touched_nets [[$next getNet] getName]
   $next disconnect
   $next connect [[$register findITerm QN] getNet]
   lassign [$neighbour getLocation] x y
@@ -238,7 +254,6 @@ detailed_placement
 check_placement -verbose
 
 # Time the changed paths on estimated wires before routing
-global_route -start_incremental
 estimate_parasitics -placement
 set new_names [lmap inst [concat $added_cells $added_registers] {string map {[ \\[ ] \\]} [$inst getName]}]
 set new_cells [get_cells $new_names]
@@ -285,6 +300,26 @@ foreach name $held_cells {
 }
 
 # Route the changed nets
+# The wires of every net that the patch or the repair touched are taken out, so that the router draws them again to
+# all of their pins.
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        lappend touched_nets [[$iterm getNet] getName]
+      }
+    }
+  }
+}
+set rerouted 0
+foreach name [lsort -unique $touched_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL" && ![$net isSpecial]} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "eco: $eco_name: wires of $rerouted touched nets taken out for routing again"
 global_route -end_incremental
 fill_rows
 global_connect
@@ -327,13 +362,20 @@ dict for {name entry} $start_cells {
 }
 
 # List what the check of the frozen layout must pass over: the new registers, which join the clock tree's sinks, the
-# cells that moved, the gates that the patch swept and the fillers around the new cells
+# cells that moved, the gates that the patch swept and the fillers that changed around the new cells
 set file [open $results_dir/frozen_except.toml w]
 puts $file "# Cells that $eco_name changed in the start's layout, written by flow/fde/eco.tcl"
 puts $file "\[frozen\]"
 puts $file "except = \["
-puts $file "  \"FILLER*\","
-foreach name [concat [lmap inst $added_registers {$inst getName}] [lsort $moved_cells] [lsort $swept]] {
+set changed_fillers {}
+dict for {name entry} $start_fillers {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [list [[$inst getMaster] getName] {*}[$inst getLocation]] ne $entry} {
+    lappend changed_fillers $name
+  }
+}
+foreach name [concat [lmap inst $added_registers {$inst getName}] [lsort $moved_cells] [lsort $swept] \
+  [lsort $changed_fillers]] {
   puts $file "  \"[string map {\\ \\\\ \" \\\"} $name]\","
 }
 puts $file "\]"
