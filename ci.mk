@@ -5,7 +5,7 @@ FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 LAYOUT_CHECKS ?= placement,macros,grid,routing
 
 .PHONY: ci ci-function ci-units ci-banks ci-eco ci-flow ci-stages ci-early ci-layout ci-floorplan ci-checks flat-timing \
-  signoff
+  signoff signoff-build signoff-a signoff-b signoff-checks
 
 ci: ci-function ci-units ci-banks ci-eco ci-flow ci-stages ci-early ci-layout ci-floorplan ci-checks
 	@echo "CI PASS"
@@ -73,9 +73,23 @@ flat-timing:
 	  grep -q "^flat timing: PASS" $$log || exit 1; \
 	done
 
-# Every level from its sources to GDS, the sign-off command on each, and the project's own checks
-signoff:
-	$(MAKE) bank top
+# Every level and both revisions from their sources to GDS, the sign-off command on each, and the project's own
+# checks and views of both revisions
+# Each target below ends within a session on its own, so they can also run one after another from one checkout.
+signoff: signoff-build signoff-a signoff-b signoff-checks
+
+signoff-build:
+	$(MAKE) bank top eco-layout
+
+signoff-a: signoff-build
 	signoff run signoff/fde_bank.toml --out $(SIGNOFF_OUT)/fde_bank
 	signoff run signoff/fde.toml --out $(SIGNOFF_OUT)/fde
-	$(MAKE) flat-timing scan-sim four-state equivalence ci-floorplan bank-clocks top-clocks vt-share
+
+signoff-b: signoff-a
+	signoff run signoff/fde_eco1.toml --out $(SIGNOFF_OUT)/fde_eco1
+	signoff run signoff/fde_eco2.toml --out $(SIGNOFF_OUT)/fde_eco2
+
+signoff-checks: signoff-build
+	$(MAKE) flat-timing scan-sim four-state equivalence ci-floorplan bank-clocks top-clocks vt-share eco-checks
+	$(MAKE) views views-check
+	$(MAKE) views views-check REVISION=B VIEWS_TOP_DIR=$(BUILD)/eco2

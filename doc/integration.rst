@@ -31,7 +31,10 @@ and the rows stop 1 um short of it on its west and south sides. In the
 final layout of the build of commit 577f773 only the power straps of M6 to
 M9 cross it, and no signal wire enters it. The blockage leaves M6 and M7
 open to the block's router, so keep the monitor's own wiring on M5 and
-below inside the keep-out.
+below inside the keep-out. The LEF abstract of ``make views`` obstructs
+the whole outline on M1 to M9, the keep-out included, as abstracts of a
+hardened block usually do, so a chip's placer keeps out of the keep-out
+too. Cut the abstract's obstruction there before you place the monitor.
 
 Pins
 ----

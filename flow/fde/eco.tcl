@@ -21,13 +21,9 @@ set db [ord::get_db]
 # Record every cell of the start, with its master and place, and the cells that the flow holds untouchable
 # The patch may rewire any cell, so the hold is lifted until repair, and given back at the end.
 set start_cells [dict create]
-set start_fillers [dict create]
 set held_cells {}
 foreach inst [$block getInsts] {
   dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[string match FILLER* [$inst getName]]} {
-    dict set start_fillers [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  }
   if {[$inst isDoNotTouch]} {
     lappend held_cells [$inst getName]
     $inst setDoNotTouch 0
@@ -111,7 +107,8 @@ foreach line $patch_lines {
       if {$master eq "NULL"} {
         error "eco: no master $master_name"
       }
-      set inst [odb::dbInst_create $block $master $name]
+      # Brackets in a register's name are escaped, as the flow writes every hierarchical name.
+      set inst [odb::dbInst_create $block $master [string map {[ \\[ ] \\]} $name]]
       foreach connection [lrange $words 3 end] {
         lassign [split $connection =] pin net_name
         eco_connect $inst $pin [eco_net $net_name]
@@ -255,7 +252,7 @@ check_placement -verbose
 
 # Time the changed paths on estimated wires before routing
 estimate_parasitics -placement
-set new_names [lmap inst [concat $added_cells $added_registers] {string map {[ \\[ ] \\]} [$inst getName]}]
+set new_names [lmap inst [concat $added_cells $added_registers] {$inst getName}]
 set new_cells [get_cells $new_names]
 report_checks -path_delay max -through $new_cells -group_path_count 5 -format full_clock_expanded -digits 1
 report_checks -path_delay min -through $new_cells -group_path_count 5 -format full_clock_expanded -digits 1
@@ -362,20 +359,12 @@ dict for {name entry} $start_cells {
 }
 
 # List what the check of the frozen layout must pass over: the new registers, which join the clock tree's sinks, the
-# cells that moved, the gates that the patch swept and the fillers that changed around the new cells
+# cells that moved and the gates that the patch swept; the check does not judge fillers
 set file [open $results_dir/frozen_except.toml w]
 puts $file "# Cells that $eco_name changed in the start's layout, written by flow/fde/eco.tcl"
 puts $file "\[frozen\]"
 puts $file "except = \["
-set changed_fillers {}
-dict for {name entry} $start_fillers {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL" || [list [[$inst getMaster] getName] {*}[$inst getLocation]] ne $entry} {
-    lappend changed_fillers $name
-  }
-}
-foreach name [concat [lmap inst $added_registers {$inst getName}] [lsort $moved_cells] [lsort $swept] \
-  [lsort $changed_fillers]] {
+foreach name [concat [lmap inst $added_registers {$inst getName}] [lsort $moved_cells] [lsort $swept]] {
   puts $file "  \"[string map {\\ \\\\ \" \\\"} $name]\","
 }
 puts $file "\]"
