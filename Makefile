@@ -364,3 +364,4 @@ eco-statistics: eco-sources
 include ci.mk
 include views.mk
 include eco.mk
+include tests/formal/proofs.mk

@@ -1,0 +1,14 @@
+// Entry store cut for the proofs
+module fakeram_256x128 (
+  output logic [127:0] rd_out,
+  input  logic [7:0]   addr_in,
+  input  logic         we_in,
+  input  logic [127:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  // Read the miter's free word
+  assign rd_out = bank_miter.entry_read_free;
+
+endmodule
