@@ -113,7 +113,8 @@ $$($(1)_DIR)/final.gds: $$($(1)_DIR)/final.odb $(BANK)/final.gds flow/common/gds
 eco-checks-$(1): $$($(1)_DIR)/final.odb
 	SCAN_BUILD=build/checks/$(1)/scan_sim TOP_NETLIST=$$($(1)_DIR)/final.v THREADS=$(CHECK_THREADS) \
 	  tests/scan_sim/run.sh top
-	FOUR_STATE_BUILD=build/checks/$(1)/four_state TOP_SYNTH=$$($(1)_DIR)/final.v tests/four_state/run.sh netlist
+	python3 scripts/netlist.py $$($(1)_DIR)/final.v build/checks/$(1)/fde_logic.v
+	FOUR_STATE_BUILD=build/checks/$(1)/four_state TOP_SYNTH=build/checks/$(1)/fde_logic.v tests/four_state/run.sh netlist
 	@for run in $(FLAT_RUNS); do \
 	  log=build/checks/$(1)/flat_timing_$$$${run%/*}_$$$${run#*/}.log; \
 	  TOP_DIR=$$($(1)_DIR) FLAT_REPORTS=build/checks/$(1)/flat_timing MODE=$$$${run%/*} CORNER=$$$${run#*/} \
