@@ -44,5 +44,8 @@ if missing:
     print(f"gds: no layout for {len(missing)} cells, such as {', '.join(sorted(missing)[:5])}")
     sys.exit(1)
 
-layout.write(gds)
+# Write no dates into the library, so that the same layout gives the same bytes and its sign-off stays valid
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(gds, options)
 print(f"gds: wrote {gds}, top cell {layout.top_cell().name}")
