@@ -123,7 +123,7 @@ eco-checks-$(1): $$($(1)_DIR)/final.odb
 	  grep -q "^flat timing: PASS" $$$$log || exit 1; \
 	done
 	sed -E 's/\.scan_in\([^)]*\)/.scan_in(1'"'"'b0)/' $$($(1)_DIR)/final.v > build/checks/$(1)/fde_functional.v
-	$(TOP_EQUIVALENCE) EQUIV_REMOVE=scan_out EQUIV_HINTS=$$($(1)_DIR)/synth/stages \
+	$(TOP_EQUIVALENCE) EQUIV_REMOVE=scan_out EQUIV_HINTS= \
 	  $$(call prove_equal,build/checks/$(1)/equivalence,fde,build/checks/$(1)/fde_functional.v,\
 	  $$(filter-out %/fde_bank.sv,$$(call rtl_files,$$($(1)_SOURCES))))
 endef

@@ -1298,6 +1298,22 @@ def sweep(patcher):
     return [name for name in removed if name in patcher.old.instances]
 
 
+def clock_port(graph, name):
+    """The clock port that reaches a register of the new netlist through buffers alone"""
+    net = graph.instances[name][1].get("CLK")
+    while net is not None:
+        driver = graph.driver.get(net)
+        if driver is None:
+            break
+        if driver[0] == "port":
+            return driver[1]
+        if not is_buffer(graph, driver[0]) or graph.cell(driver[0])["functions"][driver[1]] != "A":
+            break
+        net = graph.instances[driver[0]][1]["A"]
+    raise PatchError(f"the new register {name} is not clocked from a port through buffers alone; the patch adds "
+                     f"no clock gate")
+
+
 def build_patch(args, old, new, old_rtl, new_rtl, held, masters):
     """One patch from the draws set now: moves at changed buses and signals, then new gates and copied cones"""
     old_values = simulate(old, held)
@@ -1443,7 +1459,8 @@ def main():
         for net in nets:
             handle.write(f"net {net}\n")
         for name, entry in sorted(patcher.registers.items()):
-            handle.write(f"register {name} {entry['master']} D={entry['D']} QN={entry['QN']}\n")
+            clock = clock_port(new, name)
+            handle.write(f"register {name} {entry['master']} D={entry['D']} QN={entry['QN']} clock={clock}\n")
         for name, master, pins in patcher.cells:
             text = " ".join(f"{pin}={net}" for pin, net in sorted(pins.items()))
             handle.write(f"cell {name} {master} {text}\n")

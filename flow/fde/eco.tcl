@@ -86,6 +86,7 @@ global_route -start_incremental
 # A register of the synthesized netlist becomes the scan flop of the same drive and threshold.
 set added_cells {}
 set added_registers {}
+set register_clocks [dict create]
 set removed_cells 0
 foreach line $patch_lines {
   set words [split $line]
@@ -111,6 +112,10 @@ foreach line $patch_lines {
       set inst [odb::dbInst_create $block $master [string map {[ \\[ ] \\]} $name]]
       foreach connection [lrange $words 3 end] {
         lassign [split $connection =] pin net_name
+        if {$pin eq "clock"} {
+          dict set register_clocks [$inst getName] $net_name
+          continue
+        }
         eco_connect $inst $pin [eco_net $net_name]
       }
       if {$kind eq "register"} {
@@ -197,12 +202,12 @@ if {[llength $unplaced]} {
   error "eco: [llength $unplaced] new cells connect to no placed cell"
 }
 
-# Clock each new register from the nearest leaf of the core clock's tree, and put it into the chain of a register of
-# that leaf, after that register
+# Clock each new register from the nearest leaf of its clock's tree, and put it into the chain of a register of that
+# leaf, after that register
 # The leaf buffers drive register clock pins directly, behind no clock gate, so the register gets no new gate or tree
 # buffer, and its chain neighbour shares its clock.
-set clock_root [[$block findBTerm clk] getNet]
 foreach register $added_registers {
+  set clock_root [[$block findBTerm [dict get $register_clocks [$register getName]]] getNet]
   lassign [$register getLocation] x y
   set leaf [nearest_leaf_buffer $clock_root $x $y]
   if {$leaf eq "NULL"} {
