@@ -272,9 +272,26 @@ they are. What differs at the ports and registers:
   last lane served resets to lane 7 at ``rst_n`` and at each change to
   RUN. The matching order and the order of unmatched-feature records
   follow.
-- The compactor's stop threshold is 3, in place of 4.
-- STATUS bit 2 is a sticky backpressure bit, reserved and read as 0 in
-  stepping A.
-- The revision field of the ID register tells the two steppings apart.
+- The compactor stops sending to a bank while its count of lookups less
+  the take arriving in that cycle reaches 3, in place of a count of 4. A
+  bank's queue then holds at most 4 of its 6 entries, and the line rate is
+  unchanged (683.6 klps in the workload run of both steppings).
+- STATUS bit 2 is a sticky backpressure bit, set in a cycle of RUN in which
+  a beat is offered while the compactor FIFO holds ``pix_tready`` low. A
+  write of 1 clears it, a bus reset leaves it, and it raises no interrupt.
+  It is reserved and reads 0 in stepping A.
+- The revision field of the ID register (bits 15:8) reads 2 in stepping B
+  and 1 in stepping A.
 
-Stepping B has not been laid out yet, so its figures are not given here.
+Stepping B is stepping A's routed layout with two ECOs, each applied by
+``make eco-layout`` to the routed database of the revision before
+(``runs/eco_layout.rst``). ECO 1 added 290 cells and ECO 2 168, and
+neither resized or moved a cell of its start, so every macro, pin, power
+strap and clock-tree cell stands where it does in stepping A. The ECOs'
+new registers hang on existing clock leaves and join existing scan chains,
+so chains grow by the new registers (three in ECO 1, six in ECO 2) and the
+scan ports are unchanged. Its flat timing after ECO 2 was func SS
++16.4 ps and FF hold +10.4 ps (``make eco-checks`` on the build of commit
+8652b30). Build stepping B's views with
+``make views REVISION=B VIEWS_TOP_DIR=build/flow/eco2``; its Liberty, LEF,
+SPEF and SDC take the place of stepping A's one for one.

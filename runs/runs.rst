@@ -34,6 +34,10 @@ mesh at 6.25 um          top    GDS              +17.9     0      +12.2  n/a    
 b8645ac with mesh        top    GDS              +23.7     0      +10.1  8         0    60,973
 sign-off, 32afbc9        bank   sign-off         +27.1     0      +11.1  1         0    2,274
 sign-off, 32afbc9        top    sign-off         +25.0     0      +10.0  8         0    60,973
+sign-off, 713ccee        bank   sign-off         +27.1     0      +11.1  1         0    2,274
+sign-off, 713ccee        top    sign-off         +25.0     0      +10.0  8         0    60,973
+ECO 1, 8652b30           top    GDS              +16.1     0      +10.4  n/a       0    60,993
+ECO 2, 8652b30           top    GDS              +16.4     0      +10.4  n/a       0    61,007
 =======================  =====  ===============  ========  =====  =====  ========  ===  ===========
 
 Sign-off rows give the sign-off command's worst setup at SS and hold at FF
@@ -41,7 +45,9 @@ over both modes, and the overflow and area of the flow's run behind them.
 The bank of 32afbc9 has the layout of b8645ac, and the top of 32afbc9 that
 of 65970b1: the last RTL change touched only assertions, and synthesis gave
 the same netlists. The runs with gated memory clocks and the mesh were made
-on the working tree on the way to b8645ac and 65970b1.
+on the working tree on the way to b8645ac and 65970b1. The ECO rows give
+the ECO step's route stage on the routed database of the revision before;
+incremental routing reports no overflow.
 
 The first synthesis, first placement, bank routing and top buffer runs were
 made on the working tree before the commits that hold their flows (see the
@@ -68,3 +74,6 @@ Records
   bench results, and the record counts of each stepping
 - ``limits_and_resets.rst``: the tag ring at its limit, the index checks
   of the compactor and the record collector, and the reset coverage
+- ``eco_layout.rst``: the ECO step on the routed top, the size and timing
+  of each ECO, and the sign-off runs of both
+- ``views.rst``: the hand-off views and the check of their port timing
