@@ -10,6 +10,10 @@ ECO_THREADS ?= 8
 eco1_BEFORE := $(TOP)
 eco2_BEFORE := $(BUILD)/eco1
 eco1_BEFORE_SOURCES := .
+
+# ECO 2's patch takes no fixes with don't cares: on the CSR block's read and clear logic they held on every random
+# state drawn and failed equivalence, so its wrong inputs get copied cones of the new netlist.
+eco2_PATCH_OPTIONS := --exact
 eco2_BEFORE_SOURCES := $(ECO_ROOT)/eco1/sources
 KIT_LIBERTY := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,\
   $(firstword $(sort $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz)))) \
@@ -80,7 +84,7 @@ $$($(1)_DIR)/generic.v: $$($(1)_DIR)/synth.inputs scripts/generic_netlist.tcl
 # Patch of the routed netlist of the revision before
 $$($(1)_DIR)/eco.patch: $$($(1)_DIR)/synth/synth.v $$($(1)_DIR)/generic.v $$($(1)_BEFORE)/final.v \
   $$($(1)_BEFORE)/generic.v scripts/eco_patch.py scripts/netlist.py
-	python3 scripts/eco_patch.py --old $$($(1)_BEFORE)/final.v --new $$($(1)_DIR)/synth/synth.v \
+	python3 scripts/eco_patch.py $$($(1)_PATCH_OPTIONS) --old $$($(1)_BEFORE)/final.v --new $$($(1)_DIR)/synth/synth.v \
 	  --old-rtl $$($(1)_BEFORE)/generic.v --new-rtl $$($(1)_DIR)/generic.v \
 	  --liberty $(KIT_LIBERTY) $(BANK)/fde_bank_SS.lib --prefix $(1) --patch $$@ > $$($(1)_DIR)/logs/patch.log 2>&1 \
 	  || (tail -20 $$($(1)_DIR)/logs/patch.log; false)

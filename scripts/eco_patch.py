@@ -1333,9 +1333,10 @@ def build_patch(args, old, new, old_rtl, new_rtl, held, masters):
             progress.start("bus moves")
             bus_moves(patcher, rtl, held)
             progress.report("bus moves")
-        progress.start("signal fixes")
-        frontier(patcher, rtl, old_values, held, args.depth)
-        progress.report("signal fixes")
+        if not args.exact:
+            progress.start("signal fixes")
+            frontier(patcher, rtl, old_values, held, args.depth)
+            progress.report("signal fixes")
         if args.pin_moves:
             progress.start("pin moves")
             pin_moves(patcher, held, new, new_values)
@@ -1365,9 +1366,12 @@ def build_patch(args, old, new, old_rtl, new_rtl, held, masters):
             roots.append((net, new_values[new_targets[key]], (key,)))
         return roots
 
-    progress.start("input fixes")
-    failed = rectify(patcher, held, find_roots, args.depth, "input fixes")
-    progress.report("input fixes")
+    if args.exact:
+        failed = [(net, keys) for net, value, keys in find_roots(simulate(patcher.graph, held))]
+    else:
+        progress.start("input fixes")
+        failed = rectify(patcher, held, find_roots, args.depth, "input fixes")
+        progress.report("input fixes")
     if failed:
         progress.start("copied cones")
         values = simulate(patcher.graph, held)
@@ -1407,6 +1411,9 @@ def main():
     parser.add_argument("--pin-moves", action="store_true", help="also move single gate inputs that read a changed signal")
     parser.add_argument("--no-bus-moves", dest="bus_moves", action="store_false",
                         help="leave out the moves at functions of changed RTL buses")
+    parser.add_argument("--exact", action="store_true",
+                        help="no fixes with don't cares: copy the new netlist's cones for every input that the moves "
+                             "leave wrong")
     parser.add_argument("--depth", type=int, default=4, help="gate levels a fix may reach below a wrong net")
     parser.add_argument("--limit", type=int, default=300, help="most cells the patch may add")
     args = parser.parse_args()
