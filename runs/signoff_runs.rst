@@ -133,6 +133,77 @@ because its trace stopped at a clock inverter (``CKINVDCx16``) that timing
 repair had put on the chain; the trace now counts those cells as
 inverters, and chain 1 shifts the pattern inverted, as traced.
 
+Runs with the outline in the lock, sources of 713ccee
+-----------------------------------------------------
+
+The locked top limits gained a goal on the die area, from 92,800 to
+93,300 um2, for the outline fixed at RTL freeze. Both levels were built
+again from an empty build folder (2.5 minutes on eight threads), and every
+routed netlist, DEF and Liberty view came out byte for byte as before.
+These sources differ from 32afbc9 in assertions only (the FIFO and join
+index checks of ``runs/limits_and_resets.rst``), which leave the
+synthesized netlists unchanged, and in the bench's four new runs, which
+stand in the top's configuration as an extra bench. The bank ran first and
+then the top, each the only whole run on the machine::
+
+    SIGNOFF PASS fde_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS fde: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS  goals        3 of 3 items passed
+            die_area_um2/min: 93071 (at least 92800)
+            die_area_um2/max: 93071 (at most 93300)
+            bench_line_rate_klps: 683.6 (at least 680)
+
+=================================  ==================  ==================
+Item                               fde_bank            fde
+=================================  ==================  ==================
+setup at SS, hold at FF            +27.1 / +11.1 ps    +25.0 / +10.0 ps
+power (TT, workload)               3.19 mW             128.2 mW
+drop VDD, VSS                      0.14%, 0.21%        0.65%, 0.63%
+coverage, lines and branches       99.4%, 98.4%        98.7%, 97.8%
+(the design's own bench alone)                         98.5%, 97.6%
+mutants, all and control           27 of 30, 19 of 20  29 of 30, 19 of 20
+bench runs                         15 of 15            16 of 16
+gate-level runs                    24 of 24            24 of 24
+DRC violations, LVS opens/shorts   0, 0/0              0, 0/0
+logic cells, all levels                                93,865
+=================================  ==================  ==================
+
+The record check found every main figure within 2% of ``runs/signoff.csv``,
+so the file was not written again. On the same build ``make signoff``'s
+own checks passed: flat timing (func SS +25.2 ps, FF hold +10.1 ps; shift
+SS +3,501.6 ps, FF hold +10.1 ps), the scan shift through the bank's chain
+and all 16 chains of the top with both bad chains found, the four-state
+run on the RTL and the synthesized netlist with the register without reset
+found, equivalence of the routed bank and of the synthesized and routed
+top, the floorplan check with its bad inputs, the clock reports and the
+SLVT share (routed top 11.85%, routed bank 3.53%).
+
+Runs of both revisions, commit 44b41d8
+--------------------------------------
+
+A rebuild for the ECOs merged the GDS of both levels again from unchanged
+layouts, and the merge wrote new dates into them, so the ECO runs' levels
+check found no run of the bank that had judged the bank's GDS. The merge
+now writes no dates (``flow/common/gds_merge.py``), and the bank,
+stepping A's top and ECO 1 ran whole, one after another, on commit
+44b41d8. ECO 2 ran on the layout of 8652b30, after its bench patch had
+moved the watches that reached inside the design into the bind file
+(3e77919), and was stopped to build ECO 2 again after 25 of its checks
+had passed. The verdicts of the first three runs and ECO 2's failures::
+
+    SIGNOFF PASS fde_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS fde: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS fde_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+    FAIL  equiv        5 of 6 items passed
+            fail registers: 4 of 10263 registers' next states differ from the synthesised netlist: u_csr.u_registers.clear_mask[2], u_csr.u_registers.clear_mask[3], u_csr.u_registers.csr_rdata[2], u_csr.u_registers.csr_rdata[8]
+    FAIL  gatesim      22 of 24 items passed
+
+The bank and stepping A gave the figures of 713ccee above. The ECO runs'
+figures, and ECO 2's second run, which also failed equivalence, are in
+``runs/eco_layout.rst``. ``--record`` wrote ECO 1's row of
+``runs/signoff.csv``, but the row was lost from the working tree before
+the commit, so neither ECO has a recorded row yet.
+
 Clock arrival at each level and flat
 ------------------------------------
 

@@ -1,0 +1,156 @@
+ECO layout of stepping B
+========================
+
+Each ECO of stepping B is applied to the routed top of the revision before
+it: ECO 1 (round robin from the last lane served) to stepping A's, and
+ECO 2 (stop threshold 3 with the arriving take, STATUS bit 2, revision 2
+in ID) to ECO 1's, which is then stepping B. ``make eco-layout`` runs the
+steps below for each, from the patches in ``eco/``:
+
+#. Synthesis of the revision's RTL, building its operators as the revision
+   before did (the choices file of that synthesis). Stepping A's synthesis
+   is run again to write its choices, and its netlist must come out byte
+   for byte the flow's.
+#. Generic netlists of both revisions' RTL with the signal names
+   (``scripts/generic_netlist.tcl``).
+#. The patch of the routed netlist (``scripts/eco_patch.py``): the
+   register, memory, block and port inputs whose function changes, found
+   by simulating both netlists on random states; loads moved from old nets
+   that carry a changed RTL bus or signal to nets of its new value; gates
+   fixed in place by the value their inputs need, with don't cares; the
+   cones of the new netlist copied for what is left, reusing every net of
+   the routed design that carries the same value; a sweep of the gates left
+   without loads. The patched netlist must equal the new one on fresh
+   random states.
+#. The layout step (``flow/fde/eco.tcl``) on the routed database: the
+   patch, each new register on the nearest leaf of the core clock's tree
+   and into the scan chain after a register of that leaf, timing-driven
+   placement of the new cells with every start cell locked, repair that
+   may size and buffer only the new cells, incremental global routing,
+   fill, detailed routing and extraction. It counts the cells added,
+   resized and moved against the start and writes the list that the
+   sign-off check of the frozen layout passes over.
+
+Patch size and timing
+---------------------
+
+The first patch copied the new netlist's cones with reuse of equal nets
+only. For ECO 1 it added 365 gates and 3 registers, because the routed
+netlist has no net for most of stepping A's lane choices: the lowest lane
+is the pending bit itself, the third lane's choice is merged into other
+gates, and no path leads lane 0 into the second feature. Placed, the paths
+from the last lane served into the window entries missed setup by
+404 ps, and repair took the count to 512.
+
+Bus moves (the old nets that are functions of ``first_lane`` and
+``second_lane`` get the same function of the new codes) and fixes with
+don't cares took the patch to 167 cells on the same RTL. On the revised
+ECO 1 (lane 7 at each change to RUN) the patch is 182 cells. The layout
+step then ran:
+
+==========================================  =======  =======  =====  ==========  ===========
+ECO 1 layout step                           Patch    Repair   Moved  Changed     SS setup
+==========================================  =======  =======  =====  ==========  ===========
+cone copy only, placed at the mean          368      141      3      512         -404 (before
+                                                                                 repair)
+bus moves and fixes, first RTL              167      105      0      272         +18.8
+revised RTL, start cells unlocked for       182      193      4      379         +8.7
+repair
+revised RTL, start cells locked, timing-    182      108      0      290         +16.9
+driven placement, sizes before buffers
+==========================================  =======  =======  =====  ==========  ===========
+
+Before routing, the paths through the new cells of ECO 1 missed setup by
+227.5 ps at SS (estimated wires), through 16 new gates from
+``last_lane_q`` to a window entry, and met hold by 22.5 ps at FF. Sizing
+the new cells and 108 buffers closed it. Four start cells had moved by
+one site in the run where they were free during repair; the start cells
+now stay locked until the end.
+
+ECO 2 added 130 gates and 6 registers; its paths missed setup by 672 ps at
+SS before routing, and repair added 32 cells.
+
+==============  ======  ======  =====  =======  ====  ===============  =========
+Revision        Added   Sized   Moved  Removed  Sum   Setup SS / hold  Router
+                                                      FF, ps           DRC
+==============  ======  ======  =====  =======  ====  ===============  =========
+ECO 1           290     0       0      65       290   +16.1 / +10.4    0
+ECO 2           168     0       0      30       168   +16.4 / +10.4    0
+==============  ======  ======  =====  =======  ====  ===============  =========
+
+The sum is what the ECO limit counts: cells added, resized and moved.
+Removed cells are the gates that the patch left without loads.
+
+Sign-off of the ECOs
+--------------------
+
+Each ECO has its own configuration (``signoff/fde_eco1.toml``,
+``signoff/fde_eco2.toml``) with the specification's limits, the frozen
+start (the routed DEF of the revision before, keeping ports, pins, pin
+order, outline, clock tree and placement, and the M8 and M9 grid) and a
+goal of at most 300 cells added, resized and moved. The first whole runs
+of ECO 1 failed, and each failure was mended in the ECO step:
+
+- ``parasitics`` found ten nets with no or partial parasitics, every one
+  on a new register: its D, SI or clock net. The ECO step had created the
+  registers with their names as the netlist spells them
+  (``u_compactor.last_lane_q[0]$_DFFE_PP_``), while the flow escapes the
+  brackets of every hierarchical name (``\[0\]``), so the DEF's nets named
+  pins that its components did not. The step now escapes them. It also now
+  starts incremental global routing before its edits, as the router
+  expects, and takes out the old wires of every net that the patch or the
+  repair touched, so that they are drawn again to all their pins.
+- ``frozen`` found the names in ``except`` that matched no change: the
+  fillers, which the check does not judge. The list now holds the new
+  registers, the moved cells (none) and the swept gates.
+- ``levels`` found that no run of the bank had judged the bank's GDS: the
+  merge had been run again on an unchanged layout and wrote new dates into
+  the GDS. The merge now writes no dates, so a rebuilt layout keeps its
+  bytes.
+- ``record`` has no row for a new configuration until a run with
+  ``--record`` writes one.
+
+With these, ECO 1's run passed every other check: equivalence of the ECO
+netlist to the patched RTL (``equiv`` and ``rtl``), the frozen layout,
+the bench and gate-level runs of the patched bench, slack in both modes,
+IR drop, DRC and LVS.
+
+ECO 1 then gave SIGNOFF PASS, 30 checks, on commit 44b41d8: setup +25.0 ps
+at SS and hold +10.2 ps at FF, 128.2 mW, 290 cells changed, coverage
+98.5% of lines and 97.6% of branches, and 29 of 30 mutants caught.
+
+ECO 2 is not signed off. Its whole run (layout of 8652b30, bench of
+3e77919) passed 25 checks and failed two::
+
+    FAIL  equiv        5 of 6 items passed
+            fail registers: 4 of 10263 registers' next states differ from the synthesised netlist: u_csr.u_registers.clear_mask[2], u_csr.u_registers.clear_mask[3], u_csr.u_registers.csr_rdata[2], u_csr.u_registers.csr_rdata[8]
+    FAIL  gatesim      22 of 24 items passed
+            fail final/test=backpressure,seed=2: ... ERROR STATUS 00000001: BACKPRESSURE clear after a beat was held off
+            fail final/test=csr,seed=3: ... ERROR RULE_DATA0: register 024 reads deadbfef, expected deadbeef under mask ffffffff
+
+The patch had passed its own check on 12,288 fresh random states, so the
+patch script's fixes with don't cares, which take the states that a
+sample never showed as free, are wrong in the CSR block's read and clear
+logic, where a state that matters (an address, a strobe, a clear) is rare
+among random values. An earlier run of the same ECO had also put the new
+``bus_clk`` register ``clear_mask[3]`` on a ``clk`` leaf; the ECO step now
+takes each new register's clock port from the new netlist. ECO 2 was then rebuilt with ``--exact``, which copies the new netlist's
+cones for every input that the moves leave wrong and takes no fix with don't
+cares: 135 gates and 6 registers, 180 cells changed, setup +16.2 ps at SS
+and hold +10.4 ps at FF after routing, and its own checks passed (scan
+shift through every chain, the four-state run, flat timing func SS
++16.2 ps and FF hold +10.4 ps). Its whole run (commit 68c6240) failed
+equivalence again on the same registers and one more::
+
+    FAIL  equiv        5 of 6 items passed
+            fail registers: 5 of 10263 registers' next states differ from the synthesised netlist: u_csr.u_registers.clear_mask[2], u_csr.u_registers.clear_mask[3], u_csr.u_registers.csr_rdata[2], u_csr.u_registers.csr_rdata[8], u_csr.u_registers.csr_rdata[9]
+
+So the fixes with don't cares are not the cause, or not the only one: the
+copied cones too equal the new netlist on every random state drawn and
+differ from it in the sign-off's proof. Every failing register lies in the
+``bus_clk`` domain of the CSR block, and the gate-level failure is common
+in the bench (a RULE_DATA0 read), not rare, so the random states do not
+model these registers' inputs as the netlist computes them. The cause is
+not found yet. What is left to do: compare the patched and the new
+netlist's cones of ``csr_rdata[8]`` in a directed state of a RULE_DATA0
+read, mend the patch script, rebuild ECO 2 and run it again.

@@ -11,49 +11,52 @@ match bank `fde_bank`, each with two more macros, 44 in all.
 
 ![Routed top level](doc/images/fde_routed.png)
 
-The routed top of commit 32afbc9, drawn by `make picture`
-(`scripts/layout_picture.tcl`): two rows of eight banks facing the middle
-band, the line-buffer and rule-table macros in pairs in the band, and the
-keep-out at the northeast corner.
+The routed top of stepping A, drawn by `make picture`
+(`scripts/layout_picture.tcl`; the layout has not changed since 32afbc9):
+two rows of eight banks facing the middle band, the line-buffer and
+rule-table macros in pairs in the band, and the keep-out at the northeast
+corner. Stepping B is the same layout with the cells of two ECOs.
 
-**Signed off at commit 32afbc9.** A whole `signoff run` in both modes gave
-SIGNOFF PASS on `fde_bank` and then on `fde`, and the project's own scan
-shift, four-state, flat timing, floorplan and equivalence checks passed on
-the same build, the scan shift with the chain trace of 5ba742e (see
-`runs/signoff_runs.rst`). The RTL is frozen at
-32afbc9. The ECOs of stepping B have RTL patches only.
+Two revisions are delivered. **Stepping A is signed off**: on the sources
+and layout of commit 44b41d8 a whole `signoff run` in both modes gave
+SIGNOFF PASS on `fde_bank` and then on `fde`, with the outline goal of the
+locked limits. **Stepping B is not signed off yet**: its two ECOs are
+applied to the routed top by a scripted ECO step, ECO 1 on stepping A and
+ECO 2 on ECO 1, and whole runs of `signoff/fde_eco1.toml` and
+`signoff/fde_eco2.toml` gave SIGNOFF PASS on ECO 1 and SIGNOFF FAIL on ECO 2, whose equivalence check finds the ECO 2 patch wrong in five CSR registers
+(`runs/signoff_runs.rst`, `runs/eco_layout.rst`). The RTL is frozen at
+32afbc9; the only change since is two index assertions, which leave the
+netlists unchanged.
 
 ## Targets and results
 
-Figures from the whole sign-off runs of commit 32afbc9 (sources of the
-RTL, constraints and flow as committed there), unless a row says
-otherwise.
+Figures from the whole sign-off runs on commit 44b41d8, unless a row says
+otherwise. Stepping B's figures are those of ECO 2's run, which failed (see below), with ECO 1's where a row says so.
 
-| Target | Specification | Measured | From |
-|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | bank PASS (27 checks), top PASS | `signoff run` whole, both modes |
-| Line rate in a swath | at least 680 klps | 683.6 klps | workload run, bench check |
-| Bench runs | all pass on RTL and netlists | 12 of 12 on RTL; 24 of 24 gate-level at each level | bench and gatesim checks |
-| Coverage | 90% of lines and branches | top 98.5% / 97.6%, bank 99.4% / 98.4% | coverage check |
-| Mutants caught, bank | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 control | mutants check |
-| Mutants caught, top | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 control | mutants check |
-| Cells, all levels | about 78,000 planned | 93,865 logic cells (top 33,769, bank 3,756), buffers and ties aside | levels and size checks |
-| Cells, top's own | at most 80,000 (limit) | 33,789 | size check |
-| Cells, bank | at most 5,000 (limit) | 3,758 | size check |
-| SLVT share | at most 25% | all levels 6.5% routed (top 11.9%, bank 3.5%) | `make vt-share` and the same count over 16 banks |
-| Setup slack, SS | at least 0 | top +25.0 ps, bank +27.1 ps | slack check, both modes |
-| Hold slack, FF | at least 0 | top +10.0 ps, bank +11.1 ps | slack check, both modes |
-| Flat timing | positive in both modes at SS and FF | func SS +25.2 / FF hold +10.1 ps, shift SS +3,501.6 / FF hold +10.1 ps | `make flat-timing` |
-| Port skew | within 5% or 30 ps | top 16.2 ps, bank 6.1 ps | clocks check |
-| Clock-pin slew at TT | at most 60 ps | top 24.8 ps, bank 27.1 ps | clocks check |
-| Static IR drop, top | at most 2.0% | VDD 0.65%, VSS 0.63% at 128.2 mW | ir check |
-| Static IR drop, bank | at most 1.0% | VDD 0.14%, VSS 0.21% at 3.19 mW | ir check |
-| DRC | no error beyond a stock block's | 0 at both levels | drc check |
-| LVS | clean | 0 opens, 0 shorts at both levels | lvs check |
-| Equivalence | proved | RTL to netlists in sign-off; routed bank, synthesized and routed top in `make equivalence` | equiv and rtl checks |
-| Die | 3:2 from 55%, keep-out W/6 | 373.464 x 249.210 um (93,071 um2), keep-out 62.262 um; 55.1% | floorplan stage, fixed at RTL freeze |
-| Scan | full scan, 16 chains | 16 chains of 1,660 or 1,661 flops through the banks | `make scan-sim` |
-| Router DRC violations | 0 | bank 0, top 0 | route stage |
+| Target | Specification | Stepping A | Stepping B | From |
+|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS at every level | bank PASS (28 checks), top PASS (30) | ECO 1 PASS (30 checks); ECO 2 FAIL: equiv (5 CSR registers), and in its first run gatesim | `signoff run` whole, both modes |
+| Line rate in a swath | at least 680 klps | 683.6 klps | 683.6 klps | workload run, bench check |
+| Bench runs | all pass on RTL and netlists | 16 of 16 on RTL; 24 of 24 gate-level at each level | 16 of 16 on RTL; gate-level ECO 1 24 of 24, ECO 2 22 of 24 in its first run | bench and gatesim checks |
+| Coverage | 90% of lines and branches | top 98.7% / 97.8%, bank 99.4% / 98.4% | ECO 1 top 98.5% / 97.6% | coverage check |
+| Mutants caught, bank | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 control | the bank of stepping A | mutants check |
+| Mutants caught, top | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 control | ECO 1 29 of 30, 19 of 20 control | mutants check |
+| ECO size | at most 300 cells added, resized or moved per ECO | | ECO 1: 290 added, 0 resized, 0 moved; ECO 2: 180 added, 0 resized, 0 moved | goals check of each ECO |
+| Frozen | macros, ports, power grid, clock tree | | kept by both ECOs (ports, pins, pin order, outline, clock tree, placement, M8 and M9) | frozen check |
+| Cells, all levels | about 78,000 planned | 93,865 logic cells (top 33,769, bank 3,756) | ECO 1 94,638 logic cells (top 34,542) | levels and size checks |
+| SLVT share | at most 25% | routed top 11.9%, bank 3.5% | routed top 12.3% (ECO 1 12.1%) | `make vt-share` |
+| Setup slack, SS | at least 0 | top +25.0 ps, bank +27.1 ps | +25.0 ps (ECO 1) | slack check, both modes |
+| Hold slack, FF | at least 0 | top +10.0 ps, bank +11.1 ps | +10.2 ps (ECO 1) | slack check, both modes |
+| Flat timing | positive in both modes at SS and FF | func SS +25.2 / FF hold +10.1 ps, shift SS +3,501.6 / FF hold +10.1 ps | ECO 2: func SS +16.2 / FF hold +10.4 ps; ECO 1: shift SS +3,501.6 / FF hold +10.4 ps | `make flat-timing`, `make eco-checks` |
+| Port skew | within 5% or 30 ps | top 16.2 ps, bank 6.1 ps | within the limit in both ECO runs (clocks check) | clocks check |
+| Static IR drop, top | at most 2.0% | VDD 0.65%, VSS 0.63% at 128.2 mW | VDD 0.65%, VSS 0.63% (ECO 1, at 128.2 mW) | ir check |
+| Static IR drop, bank | at most 1.0% | VDD 0.14%, VSS 0.21% at 3.19 mW | the bank of stepping A | ir check |
+| DRC | no error beyond a stock block's | 0 at both levels | 0 (ECO 1) | drc check |
+| LVS | clean | 0 opens, 0 shorts at both levels | 0 opens, 0 shorts (ECO 1 and ECO 2) | lvs check |
+| Equivalence | proved | RTL to netlists in sign-off; routed bank, synthesized and routed top in `make equivalence` | each ECO netlist to its patched RTL in sign-off | equiv and rtl checks |
+| Die | 3:2 from 55%, keep-out W/6 | 373.464 x 249.210 um (93,071 um2), keep-out 62.262 um; 55.1% | the same | goals check, fixed at RTL freeze |
+| Scan | full scan, 16 chains | 16 chains through the banks | the same, with the ECOs' new flops on existing chains | `make scan-sim`, `make eco-checks` |
+| Router DRC violations | 0 | bank 0, top 0 | 0 | route stage, ECO step |
 
 Power and drop rest on the kit's abstract memory views, which have typical
 timing only, so the paths through the memories, the power and the drop are
@@ -74,10 +77,15 @@ level's slack and router violations; the sign-off command's early check and
 its placement, macro, grid and routing checks on each level; the floorplan
 check with its own bad inputs; equivalence of the last netlists; a scan
 shift through every chain; and the four-state run. `.ci/run` calls it from
-a clean checkout; on a clean checkout of commit fe79e65 it passed in 35
-minutes. `make signoff` builds both levels to GDS and runs the
-whole sign-off command on each, then the project's own checks and flat
-timing; it runs outside CI.
+a clean checkout; on a clean checkout of commit 6bf0fdc it passed in 55 minutes while four whole sign-off runs shared the machine (35 minutes alone before the ECO benches were added). The commits after it change the ECO step, the GDS merge, the second ECO's bench patch and documents; `make eco-bench`, which CI runs, passed on the last of them.
+
+`make signoff` builds the bank, stepping A and both ECOs to GDS, runs the
+whole sign-off command on the four configurations (`signoff/fde_bank.toml`,
+`fde.toml`, `fde_eco1.toml`, `fde_eco2.toml`), then the project's own
+checks of both revisions and their hand-off views. It runs outside CI. Its
+parts `signoff-build`, `signoff-a`, `signoff-b` and `signoff-checks` each
+end within a session and can run one after another from one checkout.
+`make proofs` runs the formal proofs of `tests/formal/` (7 minutes).
 
 ## What you need
 
@@ -88,6 +96,7 @@ timing; it runs outside CI.
   `tools/` names them.
 - Verilator, Yosys, OpenROAD, KLayout and ImageMagick, and Python 3 with
   networkx for `scripts/list_capacity.py`.
+- SymbiYosys with Yices for `make proofs` (`tests/formal/`).
 - The ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 ## Where things are
@@ -103,37 +112,58 @@ timing; it runs outside CI.
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, floorplan, integration notes, design review |
-| `eco/` | the RTL and testbench patches of stepping B's ECOs |
+| `eco/` | the RTL and testbench patches of stepping B's ECOs; `eco.mk` builds their layouts |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names the tools |
 
 ## What is closed and what is open
 
-Closed at 32afbc9: both levels reach GDS and pass a whole sign-off run in
-both modes; the project's scan shift through all 16 chains, four-state
-run, flat timing, floorplan check and equivalence pass on the same build;
-the RTL is frozen and the outline is fixed.
+Closed at 44b41d8:
+- Stepping A: both levels pass a whole sign-off run in both modes with the
+  outline goal, and `make signoff`'s own checks pass on the same build
+  (scan shift through all 16 chains, four-state run, flat timing,
+  equivalence, floorplan check, clock reports, SLVT share).
+- The tag ring at its limit, the FIFO and join index assertions, and each
+  reset at its edges are covered by the bench (`runs/limits_and_resets.rst`).
+- Five of the six mutant survivors are proved harmless by k-induction
+  miters of their units (`make proofs`, `runs/mutants.rst`).
+- Stepping B: both ECOs specified, benched at 16, 8 and 4 banks
+  (`make eco-bench`), laid out by the ECO step within 300 changed cells
+  each, and ECO 1 signed off (whole run, commit 44b41d8 sources).
+- Hand-off views of both revisions (`make views REVISION=A` and
+  `make views REVISION=B VIEWS_TOP_DIR=build/flow/eco2`), with the port
+  timing of each Liberty checked against the routed top (`runs/views.rst`).
 
 Open:
-- The ECOs of stepping B (round robin from the last lane served, stop
-  threshold 3 counting the take that arrives, the sticky backpressure bit
-  and revision 2 in ID) exist only as RTL and testbench patches in `eco/`.
-  `make eco-bench` passes on both revisions, and the line with two features
-  in every beat runs at the full 683.6 klps at 16, 8 and 4 banks
-  (`runs/eco_rtl.rst`). The layout step, the ECOs' sign-off and stepping
-  B's GDS are not written.
+- ECO 2 is not signed off. Two whole runs failed equivalence, the second
+  on the layout of 68c6240: the next state of
+  `u_csr.u_registers.clear_mask[2]` and `[3]` and of `csr_rdata[2]`, `[8]`
+  and `[9]` differs from the patched RTL, and the first run's gate-level
+  runs failed too (`csr`: bit 8 of RULE_DATA0 reads 1). The patch had
+  passed its own check on 12,288 random states, with fixes that take don't
+  cares and again with copied cones only, so the patch script's random
+  states do not model these `bus_clk` registers' inputs as the netlist
+  computes them; the cause is not found (`runs/eco_layout.rst`). The other
+  checks of ECO 2 passed, with 180 cells changed. Stepping B's GDS
+  (`build/flow/eco2/final.gds`) is therefore not a deliverable yet.
+- Release 1.0: `signoff run --release` has not been run on the four
+  configurations, and no release commit is named.
+- The bank's mutant survivor with `d_candidate_q` stuck at 1 is neither
+  killed nor proved: it delays an outcome whose timing the specification
+  leaves free.
+- The join of the three `busy` proofs, and of the two halves of the
+  crossbar tag proof, is argued in `runs/mutants.rst`, not proved.
 - The macros of the kit have no layout, so DRC and LVS of the merged GDS
   cannot see inside them, and the top's DRC deck ran on 190 of its 950
   windows.
-- The top's equivalence proof lets an unknown value of the RTL take any
-  value, because the compactor's FIFO and the collector's conflict window
-  are read past their ends.
-- Mutant survivors, thought unreachable by reasoning and not by proof: in
-  the bank, the input-and-queue term of `busy`, a claim value bit of the
-  stage D view, and the write gate of the claim store clocked on the other
-  edge (the stage D bypass hides a write half a cycle early); at the top,
-  a crossbar tag bit of an empty slot and a handshake flag that every
-  answer rewrites (`runs/mutants.rst`).
-- The tag ring runs one tag from its limit at two features a clock.
+- The top's equivalence proof in `make equivalence` still lets an unknown
+  value of the RTL take any value. The index assertions show that the reads
+  past the ends are unreachable in every bench run; they are not proved
+  unreachable.
+- The ECO 1 patch leaves 10 cells of the 300 unused; its new paths missed
+  setup by 227.5 ps before repair, and repair added 108 buffers to close
+  them.
+- The LEF abstract obstructs the keep-out on M1 to M9 with the rest of the
+  outline; the chip must cut that obstruction to place its monitor there.
 - The logic column of the bank is 86% full after hold repair, which leaves
   little routing margin.
