@@ -148,9 +148,15 @@ equivalence again on the same registers and one more::
 So the fixes with don't cares are not the cause, or not the only one: the
 copied cones too equal the new netlist on every random state drawn and
 differ from it in the sign-off's proof. Every failing register lies in the
-``bus_clk`` domain of the CSR block, and the gate-level failure is common
-in the bench (a RULE_DATA0 read), not rare, so the random states do not
-model these registers' inputs as the netlist computes them. The cause is
-not found yet. What is left to do: compare the patched and the new
-netlist's cones of ``csr_rdata[8]`` in a directed state of a RULE_DATA0
-read, mend the patch script, rebuild ECO 2 and run it again.
+CSR block. A simulation of the routed ECO 2 netlist against the new
+netlist on 6,144 further random states (even, dense and sparse) found no
+difference at any register input, while the sign-off's proof wrote a
+counterexample (``equiv/abc.cases``) in which nearly every input is 0 and
+only a few are 1. So the two differ only in states that random values
+almost never reach, as the CSR block's address decode makes likely: a read
+of one address under a few more conditions. The patch reuses any net whose
+value equals the one it needs on every state drawn, and takes such a net
+for one that differs in those states. Neither more states nor the copied
+cones mend that: a reused net must be proved equal, for example by a SAT
+check of each candidate against the net it stands for, before the patch
+takes it. That, a rebuild of ECO 2 and its sign-off run are the work left.

@@ -141,9 +141,10 @@ Open:
   and `[9]` differs from the patched RTL, and the first run's gate-level
   runs failed too (`csr`: bit 8 of RULE_DATA0 reads 1). The patch had
   passed its own check on 12,288 random states, with fixes that take don't
-  cares and again with copied cones only, so the patch script's random
-  states do not model these `bus_clk` registers' inputs as the netlist
-  computes them; the cause is not found (`runs/eco_layout.rst`). The other
+  cares and again with copied cones only, and the proof's counterexample
+  is a state that random values almost never reach: the patch script takes
+  a net that equals the one it needs on every state drawn, and must prove
+  such a net equal before it reuses it (`runs/eco_layout.rst`). The other
   checks of ECO 2 passed, with 180 cells changed. Stepping B's GDS
   (`build/flow/eco2/final.gds`) is therefore not a deliverable yet.
 - Release 1.0: `signoff run --release` has not been run on the four
