@@ -285,13 +285,13 @@ they are. What differs at the ports and registers:
 
 Stepping B is stepping A's routed layout with two ECOs, each applied by
 ``make eco-layout`` to the routed database of the revision before
-(``runs/eco_layout.rst``). ECO 1 added 290 cells and ECO 2 168, and
+(``runs/eco_layout.rst``). ECO 1 added 290 cells and ECO 2 250, and
 neither resized or moved a cell of its start, so every macro, pin, power
 strap and clock-tree cell stands where it does in stepping A. The ECOs'
 new registers hang on existing clock leaves and join existing scan chains,
 so chains grow by the new registers (three in ECO 1, six in ECO 2) and the
 scan ports are unchanged. Its flat timing after ECO 2 was func SS
-+16.4 ps and FF hold +10.4 ps (``make eco-checks`` on the build of commit
-8652b30). Build stepping B's views with
++14.9 ps and FF hold +10.4 ps (``make eco-checks`` on the build of commit
+d4065bc), and both ECOs passed a whole sign-off run. Build stepping B's views with
 ``make views REVISION=B VIEWS_TOP_DIR=build/flow/eco2``; its Liberty, LEF,
 SPEF and SDC take the place of stepping A's one for one.

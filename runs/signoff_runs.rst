@@ -178,8 +178,8 @@ found, equivalence of the routed bank and of the synthesized and routed
 top, the floorplan check with its bad inputs, the clock reports and the
 SLVT share (routed top 11.85%, routed bank 3.53%).
 
-Runs of both revisions, commit 44b41d8
---------------------------------------
+Runs of both revisions, commits 44b41d8 and d4065bc
+---------------------------------------------------
 
 A rebuild for the ECOs merged the GDS of both levels again from unchanged
 layouts, and the merge wrote new dates into them, so the ECO runs' levels
@@ -198,11 +198,17 @@ had passed. The verdicts of the first three runs and ECO 2's failures::
             fail registers: 4 of 10263 registers' next states differ from the synthesised netlist: u_csr.u_registers.clear_mask[2], u_csr.u_registers.clear_mask[3], u_csr.u_registers.csr_rdata[2], u_csr.u_registers.csr_rdata[8]
     FAIL  gatesim      22 of 24 items passed
 
+ECO 2's third run, on d4065bc, where the CSR registers that it redefines
+get whole copied cones, passed::
+
+    SIGNOFF PASS fde_eco2: 30 passed; not applicable: antenna, rebuilt, faults, record
+
 The bank and stepping A gave the figures of 713ccee above. The ECO runs'
 figures, and ECO 2's second run, which also failed equivalence, are in
 ``runs/eco_layout.rst``. ``--record`` wrote ECO 1's row of
 ``runs/signoff.csv``, but the row was lost from the working tree before
-the commit, so neither ECO has a recorded row yet.
+the commit; ECO 2's passing run wrote its row, and ECO 1 ran again with
+``--record`` on the same layout.
 
 Clock arrival at each level and flat
 ------------------------------------

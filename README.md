@@ -20,39 +20,41 @@ corner. Stepping B is the same layout with the cells of two ECOs.
 Two revisions are delivered. **Stepping A is signed off**: on the sources
 and layout of commit 44b41d8 a whole `signoff run` in both modes gave
 SIGNOFF PASS on `fde_bank` and then on `fde`, with the outline goal of the
-locked limits. **Stepping B is not signed off yet**: its two ECOs are
+locked limits. **Stepping B is signed off**: its two ECOs are
 applied to the routed top by a scripted ECO step, ECO 1 on stepping A and
 ECO 2 on ECO 1, and whole runs of `signoff/fde_eco1.toml` and
-`signoff/fde_eco2.toml` gave SIGNOFF PASS on ECO 1 and SIGNOFF FAIL on ECO 2, whose equivalence check finds the ECO 2 patch wrong in five CSR registers
-(`runs/signoff_runs.rst`, `runs/eco_layout.rst`). The RTL is frozen at
+`signoff/fde_eco2.toml` gave SIGNOFF PASS on ECO 1 (layout unchanged
+since 44b41d8) and on ECO 2 (commit d4065bc), each with equivalence of
+its netlist to its patched RTL (`runs/signoff_runs.rst`,
+`runs/eco_layout.rst`). The RTL is frozen at
 32afbc9; the only change since is two index assertions, which leave the
 netlists unchanged.
 
 ## Targets and results
 
 Figures from the whole sign-off runs on commit 44b41d8, unless a row says
-otherwise. Stepping B's figures are those of ECO 2's run, which failed (see below), with ECO 1's where a row says so.
+otherwise. Stepping B's figures are those of ECO 2's run on commit d4065bc.
 
 | Target | Specification | Stepping A | Stepping B | From |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | bank PASS (28 checks), top PASS (30) | ECO 1 PASS (30 checks); ECO 2 FAIL: equiv (5 CSR registers), and in its first run gatesim | `signoff run` whole, both modes |
+| Sign-off verdict | SIGNOFF PASS at every level | bank PASS (28 checks), top PASS (30) | ECO 1 PASS (30 checks), ECO 2 PASS (30 checks) | `signoff run` whole, both modes |
 | Line rate in a swath | at least 680 klps | 683.6 klps | 683.6 klps | workload run, bench check |
-| Bench runs | all pass on RTL and netlists | 16 of 16 on RTL; 24 of 24 gate-level at each level | 16 of 16 on RTL; gate-level ECO 1 24 of 24, ECO 2 22 of 24 in its first run | bench and gatesim checks |
-| Coverage | 90% of lines and branches | top 98.7% / 97.8%, bank 99.4% / 98.4% | ECO 1 top 98.5% / 97.6% | coverage check |
+| Bench runs | all pass on RTL and netlists | 16 of 16 on RTL; 24 of 24 gate-level at each level | 16 of 16 on RTL; 24 of 24 gate-level in each ECO | bench and gatesim checks |
+| Coverage | 90% of lines and branches | top 98.7% / 97.8%, bank 99.4% / 98.4% | top 98.6% / 97.7% | coverage check |
 | Mutants caught, bank | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 control | the bank of stepping A | mutants check |
-| Mutants caught, top | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 control | ECO 1 29 of 30, 19 of 20 control | mutants check |
-| ECO size | at most 300 cells added, resized or moved per ECO | | ECO 1: 290 added, 0 resized, 0 moved; ECO 2: 180 added, 0 resized, 0 moved | goals check of each ECO |
+| Mutants caught, top | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 control | 29 of 30, 19 of 20 control | mutants check |
+| ECO size | at most 300 cells added, resized or moved per ECO | | ECO 1: 290 added, 0 resized, 0 moved; ECO 2: 250 added, 0 resized, 0 moved | goals check of each ECO |
 | Frozen | macros, ports, power grid, clock tree | | kept by both ECOs (ports, pins, pin order, outline, clock tree, placement, M8 and M9) | frozen check |
-| Cells, all levels | about 78,000 planned | 93,865 logic cells (top 33,769, bank 3,756) | ECO 1 94,638 logic cells (top 34,542) | levels and size checks |
-| SLVT share | at most 25% | routed top 11.9%, bank 3.5% | routed top 12.3% (ECO 1 12.1%) | `make vt-share` |
-| Setup slack, SS | at least 0 | top +25.0 ps, bank +27.1 ps | +25.0 ps (ECO 1) | slack check, both modes |
-| Hold slack, FF | at least 0 | top +10.0 ps, bank +11.1 ps | +10.2 ps (ECO 1) | slack check, both modes |
-| Flat timing | positive in both modes at SS and FF | func SS +25.2 / FF hold +10.1 ps, shift SS +3,501.6 / FF hold +10.1 ps | ECO 2: func SS +16.2 / FF hold +10.4 ps; ECO 1: shift SS +3,501.6 / FF hold +10.4 ps | `make flat-timing`, `make eco-checks` |
+| Cells, all levels | about 78,000 planned | 93,865 logic cells (top 33,769, bank 3,756) | 94,603 logic cells (top 34,507) | levels and size checks |
+| SLVT share | at most 25% | routed top 11.9%, bank 3.5% | routed top 12.2% | `make vt-share` |
+| Setup slack, SS | at least 0 | top +25.0 ps, bank +27.1 ps | +25.9 ps | slack check, both modes |
+| Hold slack, FF | at least 0 | top +10.0 ps, bank +11.1 ps | +10.2 ps | slack check, both modes |
+| Flat timing | positive in both modes at SS and FF | func SS +25.2 / FF hold +10.1 ps, shift SS +3,501.6 / FF hold +10.1 ps | func SS +14.9 / FF hold +10.4 ps, shift SS +3,501.5 / FF hold +10.4 ps | `make flat-timing`, `make eco-checks` |
 | Port skew | within 5% or 30 ps | top 16.2 ps, bank 6.1 ps | within the limit in both ECO runs (clocks check) | clocks check |
-| Static IR drop, top | at most 2.0% | VDD 0.65%, VSS 0.63% at 128.2 mW | VDD 0.65%, VSS 0.63% (ECO 1, at 128.2 mW) | ir check |
+| Static IR drop, top | at most 2.0% | VDD 0.65%, VSS 0.63% at 128.2 mW | VDD 0.65%, VSS 0.63% at 128.2 mW | ir check |
 | Static IR drop, bank | at most 1.0% | VDD 0.14%, VSS 0.21% at 3.19 mW | the bank of stepping A | ir check |
-| DRC | no error beyond a stock block's | 0 at both levels | 0 (ECO 1) | drc check |
-| LVS | clean | 0 opens, 0 shorts at both levels | 0 opens, 0 shorts (ECO 1 and ECO 2) | lvs check |
+| DRC | no error beyond a stock block's | 0 at both levels | 0 | drc check |
+| LVS | clean | 0 opens, 0 shorts at both levels | 0 opens, 0 shorts | lvs check |
 | Equivalence | proved | RTL to netlists in sign-off; routed bank, synthesized and routed top in `make equivalence` | each ECO netlist to its patched RTL in sign-off | equiv and rtl checks |
 | Die | 3:2 from 55%, keep-out W/6 | 373.464 x 249.210 um (93,071 um2), keep-out 62.262 um; 55.1% | the same | goals check, fixed at RTL freeze |
 | Scan | full scan, 16 chains | 16 chains through the banks | the same, with the ECOs' new flops on existing chains | `make scan-sim`, `make eco-checks` |
@@ -129,24 +131,17 @@ Closed at 44b41d8:
   miters of their units (`make proofs`, `runs/mutants.rst`).
 - Stepping B: both ECOs specified, benched at 16, 8 and 4 banks
   (`make eco-bench`), laid out by the ECO step within 300 changed cells
-  each, and ECO 1 signed off (whole run, commit 44b41d8 sources).
+  each, and both signed off.
 - Hand-off views of both revisions (`make views REVISION=A` and
   `make views REVISION=B VIEWS_TOP_DIR=build/flow/eco2`), with the port
   timing of each Liberty checked against the routed top (`runs/views.rst`).
 
 Open:
-- ECO 2 is not signed off. Two whole runs failed equivalence, the second
-  on the layout of 68c6240: the next state of
-  `u_csr.u_registers.clear_mask[2]` and `[3]` and of `csr_rdata[2]`, `[8]`
-  and `[9]` differs from the patched RTL, and the first run's gate-level
-  runs failed too (`csr`: bit 8 of RULE_DATA0 reads 1). The patch had
-  passed its own check on 12,288 random states, with fixes that take don't
-  cares and again with copied cones only, and the proof's counterexample
-  is a state that random values almost never reach: the patch script takes
-  a net that equals the one it needs on every state drawn, and must prove
-  such a net equal before it reuses it (`runs/eco_layout.rst`). The other
-  checks of ECO 2 passed, with 180 cells changed. Stepping B's GDS
-  (`build/flow/eco2/final.gds`) is therefore not a deliverable yet.
+- The patch script reuses a net whose value equals the one it needs on
+  every random state drawn, without a proof. ECO 2 first failed equivalence
+  in five CSR registers for that reason; the registers that it redefines
+  there now get whole copied cones (`runs/eco_layout.rst`). A SAT check of
+  each reused net is not written.
 - Release 1.0: `signoff run --release` has not been run on the four
   configurations, and no release commit is named.
 - The bank's mutant survivor with `d_candidate_q` stuck at 1 is neither
@@ -161,7 +156,7 @@ Open:
   value of the RTL take any value. The index assertions show that the reads
   past the ends are unreachable in every bench run; they are not proved
   unreachable.
-- The ECO 1 patch leaves 10 cells of the 300 unused; its new paths missed
+- ECO 1 uses 290 of its 300 cells; its new paths missed
   setup by 227.5 ps before repair, and repair added 108 buffers to close
   them.
 - The LEF abstract obstructs the keep-out on M1 to M9 with the rest of the
