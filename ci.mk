@@ -75,7 +75,7 @@ flat-timing:
 
 # Every level and both revisions from their sources to GDS, the sign-off command on each, and the project's own
 # checks and views of both revisions
-# Each target below ends within a session on its own, so they can also run one after another from one checkout.
+# Each target below also runs on its own, so they can run one after another from one checkout.
 signoff: signoff-build signoff-a signoff-b signoff-checks
 
 signoff-build:

@@ -27,7 +27,7 @@ ECO 2 on ECO 1, and whole runs of `signoff/fde_eco1.toml` and
 since 44b41d8) and on ECO 2 (commit d4065bc), each with equivalence of
 its netlist to its patched RTL (`runs/signoff_runs.rst`,
 `runs/eco_layout.rst`). The RTL is frozen at
-32afbc9; the only change since is two index assertions, which leave the
+32afbc9; the only change since is index assertions in two units, which leave the
 netlists unchanged.
 
 ## Targets and results
@@ -79,14 +79,15 @@ level's slack and router violations; the sign-off command's early check and
 its placement, macro, grid and routing checks on each level; the floorplan
 check with its own bad inputs; equivalence of the last netlists; a scan
 shift through every chain; and the four-state run. `.ci/run` calls it from
-a clean checkout; on a clean checkout of commit 6bf0fdc it passed in 55 minutes while four whole sign-off runs shared the machine (35 minutes alone before the ECO benches were added). The commits after it change the ECO step, the GDS merge, the second ECO's bench patch and documents; `make eco-bench`, which CI runs, passed on the last of them.
+a clean checkout; on a clean checkout of commit 6bf0fdc it passed in 55 minutes while four whole sign-off runs shared the machine (35 minutes alone before the ECO benches were added). The commits after it change the ECO step, the GDS merge, the second ECO's bench patch and documents; `make eco-bench`, which CI runs, passed on the bench patch of 3e77919, the last change to it.
 
 `make signoff` builds the bank, stepping A and both ECOs to GDS, runs the
 whole sign-off command on the four configurations (`signoff/fde_bank.toml`,
 `fde.toml`, `fde_eco1.toml`, `fde_eco2.toml`), then the project's own
 checks of both revisions and their hand-off views. It runs outside CI. Its
-parts `signoff-build`, `signoff-a`, `signoff-b` and `signoff-checks` each
-end within a session and can run one after another from one checkout.
+parts `signoff-build`, `signoff-a`, `signoff-b` and `signoff-checks` also
+run on their own, one after another from one checkout; on this machine the
+four whole runs took 6.5, 16, 16 and 16 minutes.
 `make proofs` runs the formal proofs of `tests/formal/` (7 minutes).
 
 ## What you need
