@@ -87,7 +87,7 @@ whole sign-off command on the four configurations (`signoff/fde_bank.toml`,
 checks of both revisions and their hand-off views. It runs outside CI. Its
 parts `signoff-build`, `signoff-a`, `signoff-b` and `signoff-checks` also
 run on their own, one after another from one checkout; on this machine the
-four whole runs took 6.5, 16, 16 and 16 minutes.
+four whole runs took 6.5, 16 to 17, 16 and 14.5 minutes.
 `make proofs` runs the formal proofs of `tests/formal/` (7 minutes).
 
 ## What you need
