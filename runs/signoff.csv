@@ -25,3 +25,32 @@ fde_bank,setup_slack_ns,0.027072
 fde_bank,synth_cells,3758
 fde_bank,timed_endpoints,5737
 fde_bank,wire_length_um,34325.3
+fde_eco1,bench_line_rate_klps,683.6
+fde_eco1,cell_area_um2,7478.18
+fde_eco1,core_area_um2,91730.7
+fde_eco1,die_area_um2,93071
+fde_eco1,eco_cells_changed,290
+fde_eco1,excepted_endpoints,0
+fde_eco1,exceptions,1
+fde_eco1,hold_slack_ns,0.010237
+fde_eco1,period_ns,0.714
+fde_eco1,power_mw,128.172
+fde_eco1,setup_slack_ns,0.02497
+fde_eco1,synth_cells,34562
+fde_eco1,timed_endpoints,61399
+fde_eco1,wire_length_um,776402
+fde_eco2,bench_dense_line_klps,683.6
+fde_eco2,bench_line_rate_klps,683.6
+fde_eco2,cell_area_um2,7496.55
+fde_eco2,core_area_um2,91730.7
+fde_eco2,die_area_um2,93071
+fde_eco2,eco_cells_changed,250
+fde_eco2,excepted_endpoints,0
+fde_eco2,exceptions,1
+fde_eco2,hold_slack_ns,0.010237
+fde_eco2,period_ns,0.714
+fde_eco2,power_mw,128.186
+fde_eco2,setup_slack_ns,0.025852
+fde_eco2,synth_cells,34527
+fde_eco2,timed_endpoints,61429
+fde_eco2,wire_length_um,779511
