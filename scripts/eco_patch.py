@@ -1413,28 +1413,6 @@ def build_patch(args, old, new, old_rtl, new_rtl, held, masters):
     return patcher, removed
 
 
-def cone_registers(graph, net):
-    """The registers, memories, blocks and ports that a net's cone reads"""
-    leaves = set()
-    seen = set()
-    stack = [net]
-    while stack:
-        net = stack.pop()
-        if net in seen:
-            continue
-        seen.add(net)
-        driver = graph.driver.get(net)
-        if driver is None:
-            continue
-        if driver[0] == "port" or graph.is_cut(driver[0]):
-            leaves.add(driver[0])
-            continue
-        for pin, input_net in graph.instances[driver[0]][1].items():
-            if graph.direction(driver[0], pin) == "input":
-                stack.append(input_net)
-    return leaves
-
-
 def copy_whole(patcher, net, copies):
     """A copy of a net's whole cone in the new netlist, back to ports, registers, memories and blocks"""
     if net.startswith("1'b"):
