@@ -135,8 +135,8 @@ $(VIEWS_CHECK)/sdc_views.tsv: $(VIEWS)/fde_SS.spef $(VIEWS)/fde_func.sdc $(VIEWS
 	  || (tail -20 $(VIEWS_CHECK)/sdc_views.log; false)
 	@grep -h "^sdc:" $(VIEWS_CHECK)/sdc_views.log
 
-# An abstract with the keep-out open on M1, a model with one setup arc 20 ps late and written constraints with one
-# budget 50 ps wider, which must each fail
+# An abstract with the keep-out blocked on M1, one with M1 open south of it, a model with one setup arc 20 ps late
+# and written constraints with one budget 50 ps wider, which must each fail
 VIEWS_FAULT := $(VIEWS_CHECK)/fault
 VIEWS_KEEPOUT := $(shell sed -n 's/^set keepout //p' flow/fde/setup.tcl)
 expect_fault = $(1); status=$$?; if [ $$status -eq 1 ]; then echo "views: the $(2) was found, as expected"; \
@@ -145,9 +145,14 @@ expect_fault = $(1); status=$$?; if [ $$status -eq 1 ]; then echo "views: the $(
 views-check-fault: $(VIEWS)/fde.lef $(VIEWS_CHECK)/layout_SS.tsv $(VIEWS_CHECK)/fde_model.v \
   $(VIEWS_CHECK)/sdc_project.tsv
 	@mkdir -p $(VIEWS_FAULT)
-	python3 scripts/check_views.py fault-lef $(VIEWS)/fde.lef $(VIEWS_FAULT)/fde.lef --keepout $(VIEWS_KEEPOUT)
-	$(call expect_fault,python3 scripts/check_views.py lef $(VIEWS_FAULT)/fde.lef --netlist $(VIEWS)/fde.v \
-	  --setup flow/fde/setup.tcl,open keep-out)
+	python3 scripts/check_views.py fault-lef $(VIEWS)/fde.lef $(VIEWS_FAULT)/fde_blocked.lef \
+	  --keepout $(VIEWS_KEEPOUT) --kind blocked
+	$(call expect_fault,python3 scripts/check_views.py lef $(VIEWS_FAULT)/fde_blocked.lef --netlist $(VIEWS)/fde.v \
+	  --setup flow/fde/setup.tcl,blocked keep-out)
+	python3 scripts/check_views.py fault-lef $(VIEWS)/fde.lef $(VIEWS_FAULT)/fde_open.lef \
+	  --keepout $(VIEWS_KEEPOUT) --kind open
+	$(call expect_fault,python3 scripts/check_views.py lef $(VIEWS_FAULT)/fde_open.lef --netlist $(VIEWS)/fde.v \
+	  --setup flow/fde/setup.tcl,open strip beside the keep-out)
 	python3 scripts/check_views.py fault-liberty $(VIEWS)/fde_SS.lib $(VIEWS_FAULT)/fde_SS.lib --pin pix_tvalid --ps 20
 	$(call port_timing,model,SS,0,$(VIEWS_FAULT)/model_SS.tsv,$(VIEWS_FAULT)/fde_SS.lib)
 	$(call expect_fault,python3 scripts/check_views.py liberty --netlist $(VIEWS)/fde.v --tolerance $(VIEWS_TOLERANCE) \

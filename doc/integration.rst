@@ -32,9 +32,11 @@ final layout of the build of commit 577f773 only the power straps of M6 to
 M9 cross it, and no signal wire enters it. The blockage leaves M6 and M7
 open to the block's router, so keep the monitor's own wiring on M5 and
 below inside the keep-out. The LEF abstract of ``make views`` obstructs
-the whole outline on M1 to M9, the keep-out included, as abstracts of a
-hardened block usually do, so a chip's placer keeps out of the keep-out
-too. Cut the abstract's obstruction there before you place the monitor.
+every layer that the block uses over the whole outline, except the
+keep-out on M1 to M5 and on the implant layers, which stays open for the
+monitor. M6 to M9 stay obstructed over the keep-out as well, because the
+block's straps cross it there. The abstract step stops with an error if
+the routed block has a cell, a signal wire or a via in the keep-out.
 
 Pins
 ----

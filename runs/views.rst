@@ -105,15 +105,26 @@ Abstract
 --------
 
 The abstract is written with every layer in use blocked over the whole
-outline, as the bank's is. It has 354 signal pins, 13 on the west edge
-(``pix_*``, ``clk``), 131 on the north edge (``load_*``) and 210 on the
-south edge, and ``VDD`` and ``VSS`` as 59 M9 straps each. The keep-out at
-the northeast corner (x 311.202 to 373.464 um, y 186.948 to 249.210 um) is
-inside the obstruction of each of M1 to M9 and is not written apart. Written
-from the shapes instead, the abstract showed the keep-out as one
-obstruction on M1 to M5 and the block's straps across it on M6 to M9, but it
-left gaps between the block's own shapes on every layer, which the chip
-must not route through.
+outline, as the bank's is, and the top's keep-out is then opened again.
+It has 354 signal pins, 13 on the west edge (``pix_*``, ``clk``), 131 on
+the north edge (``load_*``) and 210 on the south edge, and ``VDD`` and
+``VSS`` as 59 M9 straps each. The keep-out at the northeast corner
+(x 311.202 to 373.464 um, y 186.948 to 249.210 um) holds no cell and no
+signal wire or via of the routed top, and only power straps on M6 to M9,
+which the abstract session counts in the database before it edits the
+file. On M1 to M5 and on the six implant layers the whole-outline
+obstruction is split into two rectangles that leave the keep-out open for
+the chip's monitor; M6 to M9 keep one rectangle over the whole outline::
+
+    views: keep-out opened on LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP, M1, M2, M3, M4, M5, kept blocked on M6, M7, M8, M9 for the straps
+
+The first trial of this step counted the routed nets whose bounding box
+reached into the keep-out, and stopped on one (``net46675``, whose wires
+run below and west of the corner). The step now counts each wire and via
+shape. Written from the shapes instead, the abstract showed the keep-out
+as one obstruction on M1 to M5 and the block's straps across it on M6 to
+M9, but it left gaps between the block's own shapes on every layer, which
+the chip must not route through.
 
 Constraints
 -----------
@@ -140,9 +151,9 @@ Checks
 ``views-check-lef`` reads the abstract and checks the outline against the
 die in ``flow/fde/setup.tcl``, one signal pin for each port of ``fde.v``,
 each pin on the edge that the floorplan gives its interface, no pin in the
-keep-out, ``VDD`` and ``VSS`` on M9, an obstruction over the whole outline
-on M1 to M9, and an obstruction over the keep-out on M1 to M5. Every item
-passed.
+keep-out, ``VDD`` and ``VSS`` on M9, obstructions over the outline less
+the keep-out on M1 to M9, no obstruction reaching into the keep-out on M1
+to M5, and one over the keep-out on M6 to M9. Every item passed.
 
 ``views-check-liberty`` times every port of the top twice at each corner:
 the routed top with the corner's SPEF, and the corner's model alone in a
@@ -202,9 +213,12 @@ took 8 s:
 ====================================  ==================================================
 Bad input                             What the check reported
 ====================================  ==================================================
-the abstract with its M1 obstruction  ``obstruction-M1`` and ``keepout-M1`` failed
-ending at x = 311.202 um, the
-keep-out open on M1
+the abstract with M1 blocked over     ``keepout-M1`` failed: one obstruction on M1
+the whole outline, as the tool        reaches into the keep-out
+writes it
+the abstract with its M1 obstruction  ``obstruction-M1`` failed: the outline less the
+ending at x = 311.202 um, the strip   keep-out is open on M1
+south of the keep-out open
 ``fde_SS.lib`` with 20 ps added to    one fault: model -172.07 ps, layout -192.07 ps,
 the setup tables of ``pix_tvalid``    +20.00 ps for ``pix_tvalid`` rising at ``clk``
 ``fde_func.sdc`` with the late        five slacks moved, among them the late slack from

@@ -251,36 +251,47 @@ def lef(args):
         item(f"supply-{name}", name in pins and pins[name][0] == use and layers == ["M9"],
              f"{len(shapes)} shapes on {layers}")
 
-    # Obstructions over the outline and the keep-out
+    # Obstructions over the outline, with the keep-out open below the straps
     outline = (0.0, 0.0, width, height)
+    rest = [(0.0, 0.0, keepout[0], height), (keepout[0], 0.0, width, keepout[1])]
     for index in range(1, 10):
         layer = f"M{index}"
         boxes = obstructions.get(layer, [])
-        whole = any(covers(box, outline) for box in boxes)
-        item(f"obstruction-{layer}", whole, f"{len(boxes)} rectangles, whole outline {'covered' if whole else 'open'}")
-    for index in range(1, 6):
-        layer = f"M{index}"
-        item(f"keepout-{layer}", any(covers(box, keepout) for box in obstructions.get(layer, [])),
-             f"keep-out {keepout} against the obstructions on {layer}")
+        covered = all(any(covers(box, part) for box in boxes) for part in rest)
+        item(f"obstruction-{layer}", covered, f"{len(boxes)} rectangles, outline less the keep-out "
+             f"{'covered' if covered else 'open'}")
+        crossing = [box for box in boxes if box[2] > keepout[0] + 0.001 and box[3] > keepout[1] + 0.001]
+        if index <= 5:
+            item(f"keepout-{layer}", not crossing, f"keep-out {keepout} against {len(crossing)} obstructions on "
+                 f"{layer} that reach into it")
+        else:
+            whole = any(covers(box, outline) for box in boxes)
+            item(f"keepout-{layer}", whole, f"keep-out {keepout} {'blocked' if whole else 'open'} on {layer}, "
+                 f"where the straps cross it")
     print(f"views-check lef: {'FAIL' if faults else 'PASS'}, {len(faults)} faults")
     return 1 if faults else 0
 
 
 def fault_lef(args):
-    """Open the keep-out on M1, as an abstract written from shapes without the floorplan's blockage would."""
+    """Block the keep-out on M1 again, as the abstract stood before it was opened, or open the strip south of it."""
     text = open(args.lef).read()
     size, _, obstructions = lef_abstract(args.lef)
-    boxes = obstructions.get("M1", [])
-    whole = next((box for box in boxes if covers(box, (0.0, 0.0) + size)), None)
-    if whole is None:
-        print(f"check: {args.lef} has no M1 obstruction over the outline")
-        return 1
     block = re.search(r"^\s*OBS\n", text, re.M)
-    layer = re.compile(r"(LAYER M1 ;\n\s*RECT\s+)[-\d.]+ [-\d.]+ [-\d.]+ [-\d.]+")
+    layer = re.compile(r"(LAYER M1 ;\n)((?:\s*RECT\s+[-\d.]+ [-\d.]+ [-\d.]+ [-\d.]+ ;\n)+)")
+    found = layer.search(text, block.start()) if block and size else None
+    if found is None:
+        print(f"check: {args.lef} has no M1 obstruction")
+        return 1
     west = size[0] - args.keepout
-    edited = layer.sub(lambda match: f"{match.group(1)}0 0 {west:g} {size[1]:g}", text[block.start():], count=1)
-    open(args.output, "w").write(text[:block.start()] + edited)
-    print(f"check: wrote {args.output} with the M1 obstruction ending at x = {west:g} um")
+    if args.kind == "blocked":
+        rectangles = f"     RECT 0 0 {size[0]:g} {size[1]:g} ;\n"
+        text = f"M1 blocked over the whole outline, keep-out included"
+    else:
+        rectangles = f"     RECT 0 0 {west:g} {size[1]:g} ;\n"
+        text = f"the M1 obstruction ending at x = {west:g} um"
+    source = open(args.lef).read()
+    open(args.output, "w").write(source[:found.start(2)] + rectangles + source[found.end(2):])
+    print(f"check: wrote {args.output} with {text}")
     return 0
 
 
@@ -362,10 +373,11 @@ def main():
     command.add_argument("--netlist", required=True)
     command.add_argument("--setup", required=True, help="the top's settings, for the outline and keep-out")
     command.set_defaults(run=lef)
-    command = commands.add_parser("fault-lef", help="abstract with the keep-out open on M1")
+    command = commands.add_parser("fault-lef", help="abstract with the keep-out blocked on M1, or M1 open beside it")
     command.add_argument("lef")
     command.add_argument("output")
     command.add_argument("--keepout", type=float, required=True, help="side of the keep-out, um")
+    command.add_argument("--kind", choices=("blocked", "open"), required=True)
     command.set_defaults(run=fault_lef)
     command = commands.add_parser("sdc", help="written constraints against the project's")
     command.add_argument("reference")

@@ -152,6 +152,84 @@ proc write_constraints {mode source file_name} {
   puts "views: wrote [file tail $file_name] from $source, [dict size $lines] commands"
 }
 
+proc in_keepout {box west south} {
+  expr {[$box xMax] > $west && [$box yMax] > $south}
+}
+
+# Open the abstract's obstructions over the keep-out on every layer that the block leaves empty there
+proc open_keepout {lef} {
+  global die_width die_height keepout
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set west [expr {round(($die_width - $keepout) * $dbu)}]
+  set south [expr {round(($die_height - $keepout) * $dbu)}]
+
+  # Find the block's shapes in the keep-out
+  set cells [llength [lmap inst [$block getInsts] {
+    if {![in_keepout [$inst getBBox] $west $south]} continue
+    set inst
+  }]]
+  set wires 0
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$wire getBBox] eq "NULL" || ![in_keepout [$wire getBBox] $west $south]} continue
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {[in_keepout $shape $west $south]} {
+        incr wires
+        puts "views: [$net getName] has a wire in the keep-out"
+      }
+    }
+  }
+  set strap_layers {}
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box getTechLayer] ne "NULL" && [in_keepout $box $west $south]} {
+          lappend strap_layers [[$box getTechLayer] getName]
+        }
+      }
+    }
+  }
+  set strap_layers [lsort -unique $strap_layers]
+  if {$cells || $wires} {
+    error "views: the keep-out holds $cells cells and $wires signal wires and vias, so the abstract cannot leave it open"
+  }
+
+  # Split each whole-outline obstruction around the keep-out
+  set width [format %g $die_width]
+  set height [format %g $die_height]
+  set file [open $lef]
+  set text [read $file]
+  close $file
+  set opened {}
+  set pattern "(\\n\\s*LAYER (\\S+) ;\\n)(\\s*)RECT\\s+0 0 $width $height ;"
+  set start 0
+  while {[regexp -indices -start $start $pattern $text match head layer indent]} {
+    set name [string range $text {*}$layer]
+    set start [expr {[lindex $match 1] + 1}]
+    if {$name in $strap_layers} {
+      continue
+    }
+    set lead [string range $text {*}$head][string range $text {*}$indent]
+    set split "${lead}RECT 0 0 [format %g [expr {$die_width - $keepout}]] $height ;\n"
+    append split "[string range $text {*}$indent]RECT [format %g [expr {$die_width - $keepout}]] 0 $width\
+      [format %g [expr {$die_height - $keepout}]] ;"
+    set text [string replace $text {*}$match $split]
+    set start [expr {[lindex $match 0] + [string length $split]}]
+    lappend opened $name
+  }
+  if {![llength $opened]} {
+    error "views: $lef has no obstruction over the whole outline to open"
+  }
+  set file [open $lef w]
+  puts -nonewline $file $text
+  close $file
+  puts "views: keep-out opened on [join $opened {, }], kept blocked on [join $strap_layers {, }] for the straps"
+}
+
 if {$::env(VIEW) eq "timing"} {
 
   # Timing model and parasitics of one corner
@@ -192,9 +270,10 @@ if {$::env(VIEW) eq "timing"} {
   read_db $results_dir/final.odb
 
   # Write the abstract
-  # Every layer in use is blocked over the whole outline. The keep-out is blocked with the rest: M1 to M5 as in the
-  # floorplan, and M6 to M9 because the block's own straps and wires cross it.
+  # Every layer in use is blocked over the whole outline, and then opened again over the keep-out wherever the block
+  # has nothing there, so that the chip can place its monitor in the corner. Only the straps of M6 to M9 cross it.
   write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+  open_keepout $views_dir/$design.lef
 
   # Write each mode's constraints as the timer took them
   # The budgets' reference pins are taken once the tree is built, as in the flow.
