@@ -75,19 +75,21 @@ flat-timing:
 
 # Every level and both revisions from their sources to GDS, the sign-off command on each, and the project's own
 # checks and views of both revisions
-# Each target below also runs on its own, so they can run one after another from one checkout.
+# Each target below also runs on its own, so they can run one after another from one checkout. A release gives
+# SIGNOFF_FLAGS=--release, under which nothing may stay open.
+SIGNOFF_FLAGS ?=
 signoff: signoff-build signoff-a signoff-b signoff-checks
 
 signoff-build:
 	$(MAKE) bank top eco-layout
 
 signoff-a: signoff-build
-	signoff run signoff/fde_bank.toml --out $(SIGNOFF_OUT)/fde_bank
-	signoff run signoff/fde.toml --out $(SIGNOFF_OUT)/fde
+	signoff run signoff/fde_bank.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/fde_bank
+	signoff run signoff/fde.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/fde
 
 signoff-b: signoff-a
-	signoff run signoff/fde_eco1.toml --out $(SIGNOFF_OUT)/fde_eco1
-	signoff run signoff/fde_eco2.toml --out $(SIGNOFF_OUT)/fde_eco2
+	signoff run signoff/fde_eco1.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/fde_eco1
+	signoff run signoff/fde_eco2.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/fde_eco2
 
 signoff-checks: signoff-build
 	$(MAKE) flat-timing scan-sim four-state equivalence ci-floorplan bank-clocks top-clocks vt-share eco-checks
