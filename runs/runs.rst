@@ -38,6 +38,10 @@ sign-off, 713ccee        bank   sign-off         +27.1     0      +11.1  1      
 sign-off, 713ccee        top    sign-off         +25.0     0      +10.0  8         0    60,973
 ECO 1, 8652b30           top    GDS              +16.1     0      +10.4  n/a       0    60,993
 ECO 2, 8652b30           top    GDS              +16.4     0      +10.4  n/a       0    61,007
+release 1.0, 7fd5838     bank   sign-off         +27.1     0      +11.1  1         0    2,274
+release 1.0, 7fd5838     top    sign-off         +25.0     0      +10.0  8         0    60,973
+release 1.0, 7fd5838     ECO 1  sign-off         +25.0     0      +10.2  n/a       0    60,993
+release 1.0, 7fd5838     ECO 2  sign-off         +25.9     0      +10.2  n/a       0    61,007
 =======================  =====  ===============  ========  =====  =====  ========  ===  ===========
 
 Sign-off rows give the sign-off command's worst setup at SS and hold at FF
@@ -47,7 +51,9 @@ of 65970b1: the last RTL change touched only assertions, and synthesis gave
 the same netlists. The runs with gated memory clocks and the mesh were made
 on the working tree on the way to b8645ac and 65970b1. The ECO rows give
 the ECO step's route stage on the routed database of the revision before;
-incremental routing reports no overflow.
+incremental routing reports no overflow. The release rows come from one
+``make signoff`` with the release bars on a clean checkout, whose layouts
+are byte for byte those of the earlier sign-off and ECO rows.
 
 The first synthesis, first placement, bank routing and top buffer runs were
 made on the working tree before the commits that hold their flows (see the
@@ -77,3 +83,5 @@ Records
 - ``eco_layout.rst``: the ECO step on the routed top, the size and timing
   of each ECO, and the sign-off runs of both
 - ``views.rst``: the hand-off views and the check of their port timing
+- ``release.rst``: the release run of all four configurations and both
+  revisions' own checks and views

@@ -17,40 +17,42 @@ two rows of eight banks facing the middle band, the line-buffer and
 rule-table macros in pairs in the band, and the keep-out at the northeast
 corner. Stepping B is the same layout with the cells of two ECOs.
 
-Two revisions are delivered. **Stepping A is signed off**: on the sources
-and layout of commit 44b41d8 a whole `signoff run` in both modes gave
-SIGNOFF PASS on `fde_bank` and then on `fde`, with the outline goal of the
-locked limits. **Stepping B is signed off**: its two ECOs are
-applied to the routed top by a scripted ECO step, ECO 1 on stepping A and
-ECO 2 on ECO 1, and whole runs of `signoff/fde_eco1.toml` and
-`signoff/fde_eco2.toml` gave SIGNOFF PASS on ECO 1 (layout unchanged
-since 44b41d8) and on ECO 2 (commit d4065bc), each with equivalence of
-its netlist to its patched RTL (`runs/signoff_runs.rst`,
-`runs/eco_layout.rst`). The RTL is frozen at
-32afbc9; the only change since is index assertions in two units, which leave the
-netlists unchanged.
+Two revisions are delivered, and both are signed off. **Release 1.0 is
+commit 7fd5838**, and the commits after it change documents only. One `make signoff SIGNOFF_FLAGS=--release` on a clean
+checkout of it built the bank, stepping A and the two ECOs of stepping B
+to GDS, gave SIGNOFF PASS with the release bars on `fde_bank`, `fde`,
+`fde_eco1` and `fde_eco2`, with nothing reported open, and passed the
+project's own checks and the hand-off views of both revisions
+(`runs/release.rst`). Stepping B applies its two ECOs to the routed top by
+a scripted ECO step, ECO 1 on stepping A and ECO 2 on ECO 1, and each ECO
+netlist is proved equivalent to its patched RTL in sign-off
+(`runs/eco_layout.rst`). The RTL is frozen at 32afbc9; the only change
+since is index assertions in two units, which leave the netlists
+unchanged.
 
 ## Targets and results
 
-Figures from the whole sign-off runs on commit 44b41d8, unless a row says
-otherwise. Stepping B's figures are those of ECO 2's run on commit d4065bc.
+Figures from the release run of commit 7fd5838, unless a row says
+otherwise. Stepping B's figures are those of its last ECO, ECO 2. The
+layouts are byte for byte those of the earlier whole runs on 44b41d8
+(stepping A) and d4065bc (ECO 2).
 
 | Target | Specification | Stepping A | Stepping B | From |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | bank PASS (28 checks), top PASS (30) | ECO 1 PASS (30 checks), ECO 2 PASS (30 checks) | `signoff run` whole, both modes |
+| Sign-off verdict | SIGNOFF PASS at every level | bank PASS (28 checks), top PASS (30) | ECO 1 PASS (31 checks), ECO 2 PASS (31 checks) | `signoff run --release`, both modes |
 | Line rate in a swath | at least 680 klps | 683.6 klps | 683.6 klps | workload run, bench check |
 | Bench runs | all pass on RTL and netlists | 16 of 16 on RTL; 24 of 24 gate-level at each level | 16 of 16 on RTL; 24 of 24 gate-level in each ECO | bench and gatesim checks |
-| Coverage | 90% of lines and branches | top 98.7% / 97.8%, bank 99.4% / 98.4% | top 98.6% / 97.7% | coverage check |
+| Coverage | 90% of lines and branches | top 98.5% / 97.6%, bank 99.4% / 98.4% | top 98.6% / 97.7% | coverage check, design bench alone at a release |
 | Mutants caught, bank | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 control | the bank of stepping A | mutants check |
 | Mutants caught, top | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 control | 29 of 30, 19 of 20 control | mutants check |
 | ECO size | at most 300 cells added, resized or moved per ECO | | ECO 1: 290 added, 0 resized, 0 moved; ECO 2: 250 added, 0 resized, 0 moved | goals check of each ECO |
 | Frozen | macros, ports, power grid, clock tree | | kept by both ECOs (ports, pins, pin order, outline, clock tree, placement, M8 and M9) | frozen check |
 | Cells, all levels | about 78,000 planned | 93,865 logic cells (top 33,769, bank 3,756) | 94,603 logic cells (top 34,507) | levels and size checks |
-| SLVT share | at most 25% | routed top 11.9%, bank 3.5% | routed top 12.2% | `make vt-share` |
+| SLVT share | at most 25% | routed top 11.9%, bank 3.5% | routed top 12.2% (ECO checks on d4065bc, same layout) | `make vt-share` |
 | Setup slack, SS | at least 0 | top +25.0 ps, bank +27.1 ps | +25.9 ps | slack check, both modes |
 | Hold slack, FF | at least 0 | top +10.0 ps, bank +11.1 ps | +10.2 ps | slack check, both modes |
 | Flat timing | positive in both modes at SS and FF | func SS +25.2 / FF hold +10.1 ps, shift SS +3,501.6 / FF hold +10.1 ps | func SS +14.9 / FF hold +10.4 ps, shift SS +3,501.5 / FF hold +10.4 ps | `make flat-timing`, `make eco-checks` |
-| Port skew | within 5% or 30 ps | top 16.2 ps, bank 6.1 ps | within the limit in both ECO runs (clocks check) | clocks check |
+| Port skew | within 5% or 30 ps | top 16.2 ps, bank 6.1 ps | 16.3 ps | clocks check |
 | Static IR drop, top | at most 2.0% | VDD 0.65%, VSS 0.63% at 128.2 mW | VDD 0.65%, VSS 0.63% at 128.2 mW | ir check |
 | Static IR drop, bank | at most 1.0% | VDD 0.14%, VSS 0.21% at 3.19 mW | the bank of stepping A | ir check |
 | DRC | no error beyond a stock block's | 0 at both levels | 0 | drc check |
@@ -79,15 +81,20 @@ level's slack and router violations; the sign-off command's early check and
 its placement, macro, grid and routing checks on each level; the floorplan
 check with its own bad inputs; equivalence of the last netlists; a scan
 shift through every chain; and the four-state run. `.ci/run` calls it from
-a clean checkout; on a clean checkout of commit 6bf0fdc it passed in 55 minutes while four whole sign-off runs shared the machine (35 minutes alone before the ECO benches were added). The commits after it change the ECO step, the GDS merge, the second ECO's bench patch and documents; `make eco-bench`, which CI runs, passed on the bench patch of 3e77919, the last change to it.
+a clean checkout; on a clean checkout of commit 7fd5838 it passed in 47
+minutes while sign-off runs shared the machine.
 
 `make signoff` builds the bank, stepping A and both ECOs to GDS, runs the
 whole sign-off command on the four configurations (`signoff/fde_bank.toml`,
 `fde.toml`, `fde_eco1.toml`, `fde_eco2.toml`), then the project's own
-checks of both revisions and their hand-off views. It runs outside CI. Its
-parts `signoff-build`, `signoff-a`, `signoff-b` and `signoff-checks` also
-run on their own, one after another from one checkout; on this machine the
-four whole runs took 6.5, 16 to 17, 16 and 14.5 minutes.
+checks of both revisions and their hand-off views. It runs outside CI.
+`make signoff SIGNOFF_FLAGS=--release` runs the sign-off command with the
+release bars, under which nothing may stay open. On a clean checkout of
+7fd5838 that took 68.5 minutes: 7 for the build, 5.5, 13.5, 13.7 and 14.1
+for the four sign-off runs and 14.7 for the own checks and views
+(`runs/release.rst`). Its parts `signoff-build`, `signoff-a`, `signoff-b`
+and `signoff-checks` also run on their own, one after another from one
+checkout.
 `make proofs` runs the formal proofs of `tests/formal/` (7 minutes).
 
 ## What you need
@@ -121,11 +128,12 @@ four whole runs took 6.5, 16 to 17, 16 and 14.5 minutes.
 
 ## What is closed and what is open
 
-Closed at 44b41d8:
-- Stepping A: both levels pass a whole sign-off run in both modes with the
-  outline goal, and `make signoff`'s own checks pass on the same build
-  (scan shift through all 16 chains, four-state run, flat timing,
-  equivalence, floorplan check, clock reports, SLVT share).
+Closed at release 1.0 (7fd5838):
+- Both revisions: one `make signoff SIGNOFF_FLAGS=--release` on a clean
+  checkout gave SIGNOFF PASS on the bank, stepping A, ECO 1 and ECO 2 with
+  nothing open, and its own checks passed: flat timing of both revisions,
+  scan shift through all 16 chains, the four-state run, equivalence,
+  the floorplan check, clock reports and SLVT share (`runs/release.rst`).
 - The tag ring at its limit, the FIFO and join index assertions, and each
   reset at its edges are covered by the bench (`runs/limits_and_resets.rst`).
 - Five of the six mutant survivors are proved harmless by k-induction
@@ -135,16 +143,16 @@ Closed at 44b41d8:
   each, and both signed off.
 - Hand-off views of both revisions (`make views REVISION=A` and
   `make views REVISION=B VIEWS_TOP_DIR=build/flow/eco2`), with the port
-  timing of each Liberty checked against the routed top (`runs/views.rst`).
+  timing of each Liberty checked against the routed top, and the keep-out
+  left open in the LEF abstract on M1 to M5 (`runs/views.rst`).
 
 Open:
 - The patch script reuses a net whose value equals the one it needs on
   every random state drawn, without a proof. ECO 2 first failed equivalence
   in five CSR registers for that reason; the registers that it redefines
   there now get whole copied cones (`runs/eco_layout.rst`). A SAT check of
-  each reused net is not written.
-- Release 1.0: `signoff run --release` has not been run on the four
-  configurations, and no release commit is named.
+  each reused net is not written, so only sign-off's equivalence check
+  catches a wrong reuse.
 - The bank's mutant survivor with `d_candidate_q` stuck at 1 is neither
   killed nor proved: it delays an outcome whose timing the specification
   leaves free.
@@ -160,7 +168,10 @@ Open:
 - ECO 1 uses 290 of its 300 cells; its new paths missed
   setup by 227.5 ps before repair, and repair added 108 buffers to close
   them.
-- The LEF abstract obstructs the keep-out on M1 to M9 with the rest of the
-  outline; the chip must cut that obstruction to place its monitor there.
+- In stepping B the port budgets count from another reference register
+  at FF: the register nearest the mean clock arrival changed with the
+  ECOs' new registers, and the new one's early arrival is 8.3 ps
+  earlier. The pixel inputs' hold slack under B's budgets at FF is 8 ps
+  smaller than under A's, on the same paths (`runs/release.rst`).
 - The logic column of the bank is 86% full after hold repair, which leaves
   little routing margin.
