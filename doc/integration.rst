@@ -10,7 +10,9 @@ chains. The block is built in ASAP7 for 1.40 GHz at the SS corner (0.63 V,
 100 C), with hold closed at FF.
 
 There are two revisions. Stepping A was signed off at commit 32afbc9, and
-every figure below is of stepping A unless it says otherwise. Stepping B
+both revisions again in the release run of release 1.0 (commit 7fd5838),
+on layouts that are byte for byte the same. Every figure below is of
+stepping A unless it says otherwise. Stepping B
 adds two functional ECOs to the top and is described at the end. The
 ports and registers that you drive are given in *Sualocin-FDE
 interface*, and the outline, the rows and the power grid are derived in
@@ -148,10 +150,13 @@ scan enable        ``scan_en``                 south               held at 0
 =================  ==========================  =====  ===========  ==================
 
 In ``shift`` every port, ``scan_en`` included, has 5 ns of the 10 ns
-period. The whole sign-off run of commit 32afbc9 passed with these budgets
-at +25.0 ps of setup at SS and +10.0 ps of hold at FF over both modes, and
-flat timing of that build gave +25.2 ps and +10.1 ps in ``func`` and
-+3,501.6 ps and +10.1 ps in ``shift``.
+period. The release run of commit 7fd5838 signed off both revisions with
+these budgets: stepping A at +25.0 ps of setup at SS and +10.0 ps of hold
+at FF over both modes, and stepping B at +25.9 ps and +10.2 ps. Flat
+timing of the same build gave +25.2 ps and +10.1 ps in ``func`` and
++3,501.6 ps and +10.1 ps in ``shift`` for stepping A, and +14.9 ps and
++10.4 ps in ``func`` and +3,501.5 ps and +10.4 ps in ``shift`` for
+stepping B.
 
 Power
 -----
@@ -294,6 +299,7 @@ new registers hang on existing clock leaves and join existing scan chains,
 so chains grow by the new registers (three in ECO 1, six in ECO 2) and the
 scan ports are unchanged. Its flat timing after ECO 2 was func SS
 +14.9 ps and FF hold +10.4 ps (``make eco-checks`` on the build of commit
-d4065bc), and both ECOs passed a whole sign-off run. Build stepping B's views with
+d4065bc), and both ECOs passed a whole sign-off run there and again in
+the release run. Build stepping B's views with
 ``make views REVISION=B VIEWS_TOP_DIR=build/flow/eco2``; its Liberty, LEF,
 SPEF and SDC take the place of stepping A's one for one.
