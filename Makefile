@@ -14,7 +14,7 @@ SDC_COMMON := constraints/fde_common.sdc /opt/signoff/sdc.tcl
 
 .PHONY: all bank bank-synth bank-floorplan bank-pdn bank-place bank-cts bank-grt bank-route bank-final bank-gds bank-views \
   bank-early top top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-final top-gds top-chains top-clocks \
-  top-buffers bank-clocks bank-holds picture vt-share clean-flow FORCE
+  top-buffers bank-clocks bank-holds picture picture-eco vt-share clean-flow FORCE
 all: bank top
 
 # Match bank
@@ -207,6 +207,20 @@ $(TOP)/layout.png: scripts/layout_picture.tcl $(wildcard $(TOP)/*.def $(BANK)/fd
 	  || (tail -20 $(TOP)/logs/picture.log; false)
 	convert $(TOP)/layout_full.png -resize 1000x $@
 	@grep -h "^picture:" $(TOP)/logs/picture.log
+
+# Picture of stepping B with the cells of each ECO marked
+# The image tool's policy refuses drawing files, so the marks are passed as one argument. It writes its output even
+# when a drawing fails, so the picture takes its name only once the tool has succeeded.
+picture-eco: $(BUILD)/eco2/layout.png
+
+$(BUILD)/eco2/layout.png: scripts/layout_picture.tcl $(BUILD)/eco2/final.def $(BUILD)/eco1/final.def $(TOP)/final.def
+	@mkdir -p $(BUILD)/eco2/logs
+	PICTURE_TOP_DIR=$(BUILD)/eco2 PICTURE_BEFORE="$(TOP)/final.def $(BUILD)/eco1/final.def" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit scripts/layout_picture.tcl > $(BUILD)/eco2/logs/picture.log 2>&1 \
+	  || (tail -20 $(BUILD)/eco2/logs/picture.log; false)
+	convert $(BUILD)/eco2/layout_full.png -draw "$$(cat $(BUILD)/eco2/layout_marks.mvg)" -resize 1000x $@.part
+	mv $@.part $@
+	@grep -h "^picture:" $(BUILD)/eco2/logs/picture.log
 
 # Buffer trees of the placed top, by the registers before and after them
 top-buffers: $(TOP)/reports/place_buffers.tsv

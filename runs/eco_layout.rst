@@ -81,6 +81,24 @@ ECO 2           168     0       0      30       168   +16.4 / +10.4    0
 The sum is what the ECO limit counts: cells added, resized and moved.
 Removed cells are the gates that the patch left without loads.
 
+Where the new cells stand
+-------------------------
+
+.. image:: ../doc/images/fde_eco_cells.png
+   :width: 100%
+
+``make picture-eco`` draws stepping B's routed top and marks each cell
+that is not in the revision before it: ECO 1's 290 cells in orange and
+ECO 2's 250 in blue (the signed-off layouts of the release run; the counts
+equal the ECO goals' figures). Both ECOs' logic stands in the compactor's
+area at the east end of the band (x 247 to 347 um, y 142 to 180 um for
+most of the compactor's cells), where ``last_lane_q``, the window entries
+and the stop counts are. ECO 2 also has cells in the column east of the
+south row, where the CSR registers stand, for the ID revision and STATUS
+bit 2. The marks spread along the band and the bank channels are mostly
+hold buffers: 57 of ECO 1's 70 cells west of x = 290 um are
+``HB1xp67_ASAP7_75t_R``. No mark lies in the keep-out.
+
 Sign-off of the ECOs
 --------------------
 

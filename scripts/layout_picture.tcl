@@ -2,21 +2,70 @@
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build build/flow
-set output [file normalize $build/fde/layout_full.png]
+set top_dir [expr {[info exists ::env(PICTURE_TOP_DIR)] ? $::env(PICTURE_TOP_DIR) : "$build/fde"}]
+set output [file normalize $top_dir/layout_full.png]
 
 # Take the latest stage that has a DEF
 set def ""
 foreach stage {final route cts place pdn floorplan} {
-  if {[file exists $build/fde/$stage.def]} {
-    set def $build/fde/$stage.def
+  if {[file exists $top_dir/$stage.def]} {
+    set def $top_dir/$stage.def
     break
   }
 }
 if {$def eq ""} {
-  puts stderr "picture: no DEF of the top in $build/fde"
+  puts stderr "picture: no DEF of the top in $top_dir"
   exit 1
 }
 puts "picture: drawing $def"
+
+# Return the instance names of a DEF
+proc def_instances {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set section [string range $text [string first "\nCOMPONENTS " $text] [string first "END COMPONENTS" $text]]
+  set names [dict create]
+  foreach {- name} [regexp -all -inline -line {^\s*-\s+(\S+)\s} $section] {
+    dict set names $name 1
+  }
+  return $names
+}
+
+# Mark the cells that each later revision added, as circles for the image
+# The viewer cannot highlight without its window, so the marks are drawn on the saved image afterwards. Fill and
+# tap cells are left out.
+proc mark_changes {befores resolution marks} {
+  set colours {#ff8c00 #00c8ff #ff3cff}
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set top [[$block getDieArea] yMax]
+  set lists [lmap path $befores {def_instances $path}]
+  set counts [lrepeat [llength $befores] 0]
+  set file [open $marks w]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match FILLER* $name] || [string match TAP* $name] || [dict exists [lindex $lists 0] $name]} {
+      continue
+    }
+    set revision [llength $befores]
+    for {set index 1} {$index < [llength $befores]} {incr index} {
+      if {[dict exists [lindex $lists $index] $name]} {
+        set revision $index
+        break
+      }
+    }
+    lset counts $revision-1 [expr {[lindex $counts $revision-1] + 1}]
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu / $resolution}]
+    set y [expr {($top - ([$box yMin] + [$box yMax]) / 2.0) / $dbu / $resolution}]
+    puts $file [format "fill %s circle %.0f,%.0f %.0f,%.0f" [lindex $colours $revision-1] $x $y [expr {$x + 12}] $y]
+  }
+  close $file
+  foreach path $befores count $counts colour [lrange $colours 0 [llength $befores]-1] {
+    puts "picture: $count cells added after [file tail [file dirname $path]], marked $colour"
+  }
+}
 
 # Read the technology, cells, memories and the bank abstract
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -39,7 +88,16 @@ foreach control {Blockages/Placement Blockages/Routing} {
   lappend options -display_option [list $control true]
 }
 file delete $output
-save_image -resolution 0.1 {*}$options $output
+set resolution 0.1
+if {![info exists ::env(PICTURE_BEFORE)]} {
+  save_image -resolution $resolution {*}$options $output
+} else {
+  mark_changes [split $::env(PICTURE_BEFORE)] $resolution [file normalize $top_dir/layout_marks.mvg]
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_block] getDefUnits]
+  set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $dbu}}]
+  save_image -area $area -resolution $resolution {*}$options $output
+}
 if {![file exists $output]} {
   puts stderr "picture: no image written"
   exit 1
