@@ -1,10 +1,11 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 7fd5838. Its sources, constraints, flow and ECO
-patches are those that both revisions were signed off on before, with two
-changes: the top's LEF abstract now leaves the keep-out open on M1 to M5,
-and ``make signoff`` passes ``SIGNOFF_FLAGS`` to the sign-off command.
+Release 1.0 is commit 7fd5838. Since ECO 2's whole run on d4065bc its
+RTL, constraints, layout flow and ECO patches are unchanged. What changed
+in files that build or check: an unused cone walk was taken out of the
+patch script, the top's LEF abstract now leaves the keep-out open on M1 to
+M5, and ``make signoff`` passes ``SIGNOFF_FLAGS`` to the sign-off command.
 
 The release run
 ---------------
