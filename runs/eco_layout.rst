@@ -75,7 +75,7 @@ Revision        Added   Sized   Moved  Removed  Sum   Setup SS / hold  Router
                                                       FF, ps           DRC
 ==============  ======  ======  =====  =======  ====  ===============  =========
 ECO 1           290     0       0      65       290   +16.1 / +10.4    0
-ECO 2           168     0       0      30       168   +16.4 / +10.4    0
+ECO 2, first    168     0       0      30       168   +16.4 / +10.4    0
 ==============  ======  ======  =====  =======  ====  ===============  =========
 
 The sum is what the ECO limit counts: cells added, resized and moved.
@@ -137,8 +137,8 @@ ECO 1 then gave SIGNOFF PASS, 30 checks, on commit 44b41d8: setup +25.0 ps
 at SS and hold +10.2 ps at FF, 128.2 mW, 290 cells changed, coverage
 98.5% of lines and 97.6% of branches, and 29 of 30 mutants caught.
 
-ECO 2 is not signed off. Its whole run (layout of 8652b30, bench of
-3e77919) passed 25 checks and failed two::
+ECO 2's first whole run (layout of 8652b30, bench of 3e77919) passed 25
+checks and failed two::
 
     FAIL  equiv        5 of 6 items passed
             fail registers: 4 of 10263 registers' next states differ from the synthesised netlist: u_csr.u_registers.clear_mask[2], u_csr.u_registers.clear_mask[3], u_csr.u_registers.csr_rdata[2], u_csr.u_registers.csr_rdata[8]
@@ -201,3 +201,7 @@ Revision        Added   Sized   Moved  Removed  Sum   Setup SS / hold  Router
 ==============  ======  ======  =====  =======  ====  ===============  =========
 ECO 2, final    250     0       0      47       250   +14.9 / +10.4    0
 ==============  ======  ======  =====  =======  ====  ===============  =========
+
+The release run of commit 7fd5838 built both ECOs again from a clean
+checkout, byte for byte the same, and signed both off with the release
+bars (``runs/release.rst``).
