@@ -275,7 +275,7 @@ def lef(args):
 def fault_lef(args):
     """Block the keep-out on M1 again, as the abstract stood before it was opened, or open the strip south of it."""
     text = open(args.lef).read()
-    size, _, obstructions = lef_abstract(args.lef)
+    size = lef_abstract(args.lef)[0]
     block = re.search(r"^\s*OBS\n", text, re.M)
     layer = re.compile(r"(LAYER M1 ;\n)((?:\s*RECT\s+[-\d.]+ [-\d.]+ [-\d.]+ [-\d.]+ ;\n)+)")
     found = layer.search(text, block.start()) if block and size else None
@@ -285,13 +285,12 @@ def fault_lef(args):
     west = size[0] - args.keepout
     if args.kind == "blocked":
         rectangles = f"     RECT 0 0 {size[0]:g} {size[1]:g} ;\n"
-        text = f"M1 blocked over the whole outline, keep-out included"
+        change = "M1 blocked over the whole outline, keep-out included"
     else:
         rectangles = f"     RECT 0 0 {west:g} {size[1]:g} ;\n"
-        text = f"the M1 obstruction ending at x = {west:g} um"
-    source = open(args.lef).read()
-    open(args.output, "w").write(source[:found.start(2)] + rectangles + source[found.end(2):])
-    print(f"check: wrote {args.output} with {text}")
+        change = f"the M1 obstruction ending at x = {west:g} um"
+    open(args.output, "w").write(text[:found.start(2)] + rectangles + text[found.end(2):])
+    print(f"check: wrote {args.output} with {change}")
     return 0
 
 

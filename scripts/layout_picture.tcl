@@ -37,6 +37,9 @@ proc def_instances {path} {
 # tap cells are left out.
 proc mark_changes {befores resolution marks} {
   set colours {#ff8c00 #00c8ff #ff3cff}
+  if {[llength $befores] > [llength $colours]} {
+    error "picture: [llength $befores] earlier layouts, colours for [llength $colours]"
+  }
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
   set top [[$block getDieArea] yMax]
@@ -93,9 +96,12 @@ if {![info exists ::env(PICTURE_BEFORE)]} {
   save_image -resolution $resolution {*}$options $output
 } else {
   mark_changes [split $::env(PICTURE_BEFORE)] $resolution [file normalize $top_dir/layout_marks.mvg]
+
+  # Draw exactly the die, so that the marks' pixels fall on their cells
   set die [[ord::get_db_block] getDieArea]
-  set dbu [[ord::get_db_block] getDefUnits]
-  set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $dbu}}]
+  set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {
+    expr {double($value) / [[ord::get_db_block] getDefUnits]}
+  }]
   save_image -area $area -resolution $resolution {*}$options $output
 }
 if {![file exists $output]} {

@@ -170,9 +170,17 @@ proc open_keepout {lef} {
     set inst
   }]]
   set wires 0
+  set strap_layers {}
   set shape [odb::dbShape]
   set shapes [odb::dbWireShapeItr]
   foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box getTechLayer] ne "NULL" && [in_keepout $box $west $south]} {
+          lappend strap_layers [[$box getTechLayer] getName]
+        }
+      }
+    }
     set wire [$net getWire]
     if {$wire eq "NULL" || [$wire getBBox] eq "NULL" || ![in_keepout [$wire getBBox] $west $south]} continue
     $shapes begin $wire
@@ -180,16 +188,6 @@ proc open_keepout {lef} {
       if {[in_keepout $shape $west $south]} {
         incr wires
         puts "views: [$net getName] has a wire in the keep-out"
-      }
-    }
-  }
-  set strap_layers {}
-  foreach net [$block getNets] {
-    foreach swire [$net getSWires] {
-      foreach box [$swire getWires] {
-        if {[$box getTechLayer] ne "NULL" && [in_keepout $box $west $south]} {
-          lappend strap_layers [[$box getTechLayer] getName]
-        }
       }
     }
   }
@@ -201,6 +199,8 @@ proc open_keepout {lef} {
   # Split each whole-outline obstruction around the keep-out
   set width [format %g $die_width]
   set height [format %g $die_height]
+  set keepout_west [format %g [expr {$die_width - $keepout}]]
+  set keepout_south [format %g [expr {$die_height - $keepout}]]
   set file [open $lef]
   set text [read $file]
   close $file
@@ -214,9 +214,8 @@ proc open_keepout {lef} {
       continue
     }
     set lead [string range $text {*}$head][string range $text {*}$indent]
-    set split "${lead}RECT 0 0 [format %g [expr {$die_width - $keepout}]] $height ;\n"
-    append split "[string range $text {*}$indent]RECT [format %g [expr {$die_width - $keepout}]] 0 $width\
-      [format %g [expr {$die_height - $keepout}]] ;"
+    set split "${lead}RECT 0 0 $keepout_west $height ;\n"
+    append split "[string range $text {*}$indent]RECT $keepout_west 0 $width $keepout_south ;"
     set text [string replace $text {*}$match $split]
     set start [expr {[lindex $match 0] + [string length $split]}]
     lappend opened $name

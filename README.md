@@ -18,8 +18,9 @@ rule-table macros in pairs in the band, and the keep-out at the northeast
 corner. Stepping B is the same layout with the cells of two ECOs.
 
 Two revisions are delivered, and both are signed off. **Release 1.0 is
-commit 7fd5838**; the commits after it change documents and add a picture
-of the ECO cells (`make picture-eco`). One `make signoff SIGNOFF_FLAGS=--release` on a clean
+commit 7fd5838**; the commits after it change documents, add a picture
+of the ECO cells (`make picture-eco`) and tidy the abstract and its check,
+whose files came out byte for byte the same. One `make signoff SIGNOFF_FLAGS=--release` on a clean
 checkout of it built the bank, stepping A and the two ECOs of stepping B
 to GDS, gave SIGNOFF PASS with the release bars on `fde_bank`, `fde`,
 `fde_eco1` and `fde_eco2`, with nothing reported open, and passed the
