@@ -14,7 +14,7 @@ SDC_COMMON := constraints/fde_common.sdc /opt/signoff/sdc.tcl
 
 .PHONY: all bank bank-synth bank-floorplan bank-pdn bank-place bank-cts bank-grt bank-route bank-final bank-gds bank-views \
   bank-early top top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-final top-gds top-chains top-clocks \
-  top-buffers bank-clocks bank-holds picture picture-eco vt-share clean-flow FORCE
+  top-buffers bank-clocks bank-holds top-holds picture picture-eco vt-share clean-flow FORCE
 all: bank top
 
 # Match bank
@@ -193,9 +193,20 @@ bank-holds: $(BANK)/reports/hold_cells.rpt
 
 $(BANK)/reports/hold_cells.rpt: scripts/hold_cells.tcl $(BANK)/final.odb $(BANK_SDC)
 	@mkdir -p $(BANK)/logs $(BANK)/reports
-	HOLD_CELLS_DB=$(BANK)/final.odb HOLD_CELLS_REPORT=$@ $(call lay_out,scripts/hold_cells.tcl) > $(BANK)/logs/hold_cells.log 2>&1 \
-	  || (tail -20 $(BANK)/logs/hold_cells.log; false)
+	HOLD_CELLS_LEVEL=fde_bank HOLD_CELLS_DB=$(BANK)/final.odb HOLD_CELLS_REPORT=$@ $(call lay_out,scripts/hold_cells.tcl) \
+	  > $(BANK)/logs/hold_cells.log 2>&1 || (tail -20 $(BANK)/logs/hold_cells.log; false)
 	@grep -h "^hold cells:" $(BANK)/logs/hold_cells.log
+
+# Hold cells of the routed top, with the banks read as their timing views
+top-holds: $(TOP)/reports/hold_cells.rpt
+
+$(TOP)/reports/hold_cells.rpt: scripts/hold_cells.tcl $(TOP)/final.odb $(TOP_SDC) \
+  $(BANK)/fde_bank_SS.lib $(BANK)/fde_bank_FF.lib
+	@mkdir -p $(TOP)/logs $(TOP)/reports
+	HOLD_CELLS_LEVEL=fde HOLD_CELLS_DB=$(TOP)/final.odb HOLD_CELLS_BANK_DIR=$(BANK) HOLD_CELLS_REPORT=$@ \
+	  $(call lay_out,scripts/hold_cells.tcl) > $(TOP)/logs/hold_cells.log 2>&1 \
+	  || (tail -20 $(TOP)/logs/hold_cells.log; false)
+	@grep -h "^hold cells:" $(TOP)/logs/hold_cells.log
 
 # Picture of the latest top stage
 # The viewer draws at 0.1 um a pixel, where every cell shows, and the picture is then scaled to 1000 pixels wide.
