@@ -14,7 +14,7 @@ SDC_COMMON := constraints/fde_common.sdc /opt/signoff/sdc.tcl
 
 .PHONY: all bank bank-synth bank-floorplan bank-pdn bank-place bank-cts bank-grt bank-route bank-final bank-gds bank-views \
   bank-early top top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-final top-gds top-chains top-clocks \
-  top-buffers bank-clocks bank-holds top-holds picture picture-eco vt-share clean-flow FORCE
+  top-buffers bank-clocks bank-holds top-holds clock-segments picture picture-eco vt-share clean-flow FORCE
 all: bank top
 
 # Match bank
@@ -207,6 +207,16 @@ $(TOP)/reports/hold_cells.rpt: scripts/hold_cells.tcl $(TOP)/final.odb $(TOP_SDC
 	  $(call lay_out,scripts/hold_cells.tcl) > $(TOP)/logs/hold_cells.log 2>&1 \
 	  || (tail -20 $(TOP)/logs/hold_cells.log; false)
 	@grep -h "^hold cells:" $(TOP)/logs/hold_cells.log
+
+# Clock insertion of the routed top by segment, at the slow and fast corners
+clock-segments: $(TOP)/reports/clock_segments_SS.rpt $(TOP)/reports/clock_segments_FF.rpt
+
+$(TOP)/reports/clock_segments_%.rpt: scripts/clock_segments.tcl flow/fde/clock_trunk.tcl $(TOP)/final.odb $(BANK_VIEWS)
+	@mkdir -p $(TOP)/logs $(TOP)/reports
+	CORNER=$* CLOCK_REPORT=$@ CLOCK_TOP_DIR=$(TOP) CLOCK_BANK_DIR=$(BANK) \
+	  openroad -no_init -exit scripts/clock_segments.tcl > $(TOP)/logs/clock_segments_$*.log 2>&1 \
+	  || (tail -20 $(TOP)/logs/clock_segments_$*.log; false)
+	@grep -h "^clock segments:" $(TOP)/logs/clock_segments_$*.log
 
 # Picture of the latest top stage
 # The viewer draws at 0.1 um a pixel, where every cell shows, and the picture is then scaled to 1000 pixels wide.
