@@ -14,7 +14,7 @@ SDC_COMMON := constraints/fde_common.sdc /opt/signoff/sdc.tcl
 
 .PHONY: all bank bank-synth bank-floorplan bank-pdn bank-place bank-cts bank-grt bank-route bank-final bank-gds bank-views \
   bank-early top top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-final top-gds top-chains top-clocks \
-  top-buffers bank-clocks bank-holds top-holds clock-segments picture picture-eco vt-share clean-flow FORCE
+  top-buffers bank-clocks bank-holds top-holds clock-segments power-split picture picture-eco vt-share clean-flow FORCE
 all: bank top
 
 # Match bank
@@ -217,6 +217,11 @@ $(TOP)/reports/clock_segments_%.rpt: scripts/clock_segments.tcl flow/fde/clock_t
 	  openroad -no_init -exit scripts/clock_segments.tcl > $(TOP)/logs/clock_segments_$*.log 2>&1 \
 	  || (tail -20 $(TOP)/logs/clock_segments_$*.log; false)
 	@grep -h "^clock segments:" $(TOP)/logs/clock_segments_$*.log
+
+# Power of each signed-off level at the workload, with the shares of its hold cells and clock tree cells
+power-split: $(BANK)/reports/hold_cells.rpt $(TOP)/reports/hold_cells.rpt
+	python3 scripts/power_split.py fde_bank
+	python3 scripts/power_split.py fde
 
 # Picture of the latest top stage
 # The viewer draws at 0.1 um a pixel, where every cell shows, and the picture is then scaled to 1000 pixels wide.
