@@ -85,3 +85,5 @@ Records
 - ``views.rst``: the hand-off views and the check of their port timing
 - ``release.rst``: the release run of all four configurations and both
   revisions' own checks and views
+- ``recovery.rst``: the area and power that hold repair and the clock
+  tree take at release 1.0, before their recovery
