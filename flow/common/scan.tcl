@@ -141,3 +141,132 @@ proc add_lockup_latch {name clock_net x y} {
   $latch setPlacementStatus PLACED
   return $latch
 }
+
+# Return the scan input pins and scan output ports that a net reaches through buffers and inverters
+proc reached_scan_inputs {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+        lappend found [list port $bterm]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq [lindex [scan_link_pins $inst] 0] && ([string match SDFH* [[$inst getMaster] getName]]
+          || [string match scan_lockup* [$inst getName]] || [[$inst getMaster] isBlock])} {
+        lappend found [list pin $iterm]
+      } elseif {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
+        foreach next [$inst getITerms] {
+          if {[$next isOutputSignal] && [$next getNet] ne "NULL"} {
+            lappend pending [$next getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Return the elements of one chain in order, traced from its input port
+proc trace_scan_chain {input_port} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $input_port] getNet]
+  set elements {}
+  while {1} {
+    set found [reached_scan_inputs $net]
+    if {[llength $found] != 1} {
+      error "scan: $input_port reaches [llength $found] scan inputs after [llength $elements] elements"
+    }
+    lassign [lindex $found 0] kind target
+    if {$kind eq "port"} {
+      return $elements
+    }
+    set inst [$target getInst]
+    lappend elements $inst
+    set net [[$inst findITerm [lindex [scan_link_pins $inst] 1]] getNet]
+  }
+}
+
+# Order flops by the clock net at their clock pins, the latest net first and each net's flops in their first order
+# A shift path from a later net to an earlier one gains the skew for hold, so only the joins between nets of nearly
+# equal arrival can need hold cells. The clocks must be propagated.
+proc order_by_clock_leaf {flops} {
+  set groups [dict create]
+  foreach flop $flops {
+    dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+  }
+  set arrivals {}
+  dict for {leaf members} $groups {
+    set pin [get_pins [[lindex $members 0] getName]/CLK]
+    lappend arrivals [list $leaf [get_property $pin arrival_max_rise]]
+  }
+  set order {}
+  foreach entry [lsort -real -decreasing -index 1 $arrivals] {
+    lappend order {*}[dict get $groups [lindex $entry 0]]
+  }
+  return $order
+}
+
+# Remove buffers and inverters that drive nothing, and their nets, until none is left
+proc remove_idle_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst getFirstOutput] getNet]
+      if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]])} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      incr removed
+      set again 1
+    }
+  }
+  return $removed
+}
+
+# Reorder the flops of a chain by their clock leaves and stitch them again
+# Neighbours on one leaf share their clock up to it, so a shift path between them needs no hold cells. Each run of
+# flops between the chain's first flop, its lockup latches, its blocks and its last flop keeps its place in the chain.
+proc reorder_chain_by_leaf {input_port} {
+  set moved 0
+  set elements [trace_scan_chain $input_port]
+  set order [list [lindex $elements 0]]
+  set run {}
+  foreach element [lrange $elements 1 end-1] {
+    if {[string match SDFH* [[$element getMaster] getName]] && ![string match scan_lockup* [$element getName]]} {
+      lappend run $element
+      continue
+    }
+    lappend order {*}[order_by_clock_leaf $run] $element
+    set run {}
+  }
+  lappend order {*}[order_by_clock_leaf $run] [lindex $elements end]
+  foreach previous [lrange $order 0 end-1] element [lrange $order 1 end] {
+    set input [$element findITerm [lindex [scan_link_pins $element] 0]]
+    set output [[$previous findITerm [lindex [scan_link_pins $previous] 1]] getNet]
+    if {[$input getNet] ne $output} {
+      $input disconnect
+      $input connect $output
+      incr moved
+    }
+  }
+  puts "scan: reconnected $moved scan inputs of the chain from $input_port in clock leaf order"
+  return $moved
+}
