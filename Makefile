@@ -14,14 +14,14 @@ SDC_COMMON := constraints/fde_common.sdc /opt/signoff/sdc.tcl
 
 .PHONY: all bank bank-synth bank-floorplan bank-pdn bank-place bank-cts bank-grt bank-route bank-final bank-gds bank-views \
   bank-early top top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-final top-gds top-chains top-clocks \
-  top-buffers bank-clocks bank-holds top-holds clock-segments power-split picture picture-eco vt-share clean-flow FORCE
+  top-buffers bank-clocks bank-holds top-holds bank-budgets clock-segments power-split picture picture-eco vt-share clean-flow FORCE
 all: bank top
 
 # Match bank
 
 BANK := $(BUILD)/fde_bank
 BANK_RTL := $(call design_files,designs/fde_bank.json)
-BANK_SDC := constraints/fde_bank_func.sdc constraints/fde_bank_shift.sdc $(SDC_COMMON)
+BANK_SDC := constraints/fde_bank_func.sdc constraints/fde_bank_shift.sdc constraints/fde_bank_minimums.sdc $(SDC_COMMON)
 BANK_FLOW := $(FLOW_COMMON) flow/fde_bank/setup.tcl
 BANK_LAYOUT_ENV := RESULTS_DIR=$(BANK) REPORTS_DIR=$(BANK)/reports NUM_CORES=$(THREADS)
 
@@ -207,6 +207,21 @@ $(TOP)/reports/hold_cells.rpt: scripts/hold_cells.tcl $(TOP)/final.odb $(TOP_SDC
 	  $(call lay_out,scripts/hold_cells.tcl) > $(TOP)/logs/hold_cells.log 2>&1 \
 	  || (tail -20 $(TOP)/logs/hold_cells.log; false)
 	@grep -h "^hold cells:" $(TOP)/logs/hold_cells.log
+
+# Earliest arrival of each bank input group in the routed top, and the minimum input delay that it allows the bank
+bank-budgets: $(TOP)/reports/bank_budgets.rpt
+
+$(TOP)/reports/bank_budgets.rpt: scripts/bank_input_budgets.tcl $(BANK)/final.odb $(TOP)/final.odb $(BANK_SDC) $(TOP_SDC) \
+  $(BANK_VIEWS)
+	@mkdir -p $(TOP)/logs $(TOP)/reports
+	BUDGET_LEVEL=fde_bank BUDGET_BANK_DIR=$(BANK) BUDGET_TABLE=$(BANK)/reports/input_slacks.tsv \
+	  $(call lay_out,scripts/bank_input_budgets.tcl) > $(BANK)/logs/input_slacks.log 2>&1 \
+	  || (tail -20 $(BANK)/logs/input_slacks.log; false)
+	BUDGET_LEVEL=fde BUDGET_BANK_DIR=$(BANK) BUDGET_TOP_DIR=$(TOP) BUDGET_TABLE=$(BANK)/reports/input_slacks.tsv \
+	  BUDGET_REPORT=$@ $(call lay_out,scripts/bank_input_budgets.tcl) > $(TOP)/logs/bank_budgets.log 2>&1 \
+	  || (tail -20 $(TOP)/logs/bank_budgets.log; false)
+	@grep -h "^budgets:" $(BANK)/logs/input_slacks.log $(TOP)/logs/bank_budgets.log
+	@cat $@
 
 # Clock insertion of the routed top by segment, at the slow and fast corners
 clock-segments: $(TOP)/reports/clock_segments_SS.rpt $(TOP)/reports/clock_segments_FF.rpt

@@ -46,3 +46,6 @@ port_budget $clk_reference $top_share rst_n
 
 # Scan
 port_budget $clk_reference $top_share {scan_en scan_in scan_out}
+
+# Minimum input delays from the routed top
+source [file join [file dirname [info script]] fde_bank_minimums.sdc]

@@ -22,3 +22,8 @@ set clk_reference [at_mean_arrival clk]
 
 # Every port and the scan enable, half the shift period
 port_budget $clk_reference 5000 {lk_* res_* ld_* scan_* rec_* rst_n take busy oc_*}
+
+# Minimum input delays from the routed top
+# The scan enable keeps a minimum of 0, since the bank's views, written in the functional mode, give the top no check
+# on it. Flat timing in shift times it.
+source [file join [file dirname [info script]] fde_bank_minimums.sdc]

@@ -16,6 +16,162 @@ name = "shift"
 sdc = ["constraints/fde_bank_shift.sdc"]
 
 # port budgets of the bank, derived in the bank's SDC from the top's registers
+# Each input group's least minimum delay is its earliest arrival in the routed top less 10 ps, in both modes; every
+# other port keeps a minimum of 0.
+[[timing.port]]
+name = "ld_data*"
+modes = ["func"]
+input_ns = [0.030, 0.428]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "lk_data*"
+modes = ["func"]
+input_ns = [0.040, 0.428]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "ld_we"
+modes = ["func"]
+input_ns = [0.045, 0.428]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "ld_word*"
+modes = ["func"]
+input_ns = [0.035, 0.428]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "lk_valid*"
+modes = ["func"]
+input_ns = [0.050, 0.428]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.070, 0.428]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_start"
+modes = ["func"]
+input_ns = [0.035, 0.428]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rec_ready"
+modes = ["func"]
+input_ns = [0.050, 0.428]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "res_valid"
+modes = ["func"]
+input_ns = [0.055, 0.428]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "res_commit"
+modes = ["func"]
+input_ns = [0.050, 0.428]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in"
+modes = ["func"]
+input_ns = [0.030, 0.428]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "ld_data*"
+modes = ["shift"]
+input_ns = [0.030, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "lk_data*"
+modes = ["shift"]
+input_ns = [0.040, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "ld_we"
+modes = ["shift"]
+input_ns = [0.045, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "ld_word*"
+modes = ["shift"]
+input_ns = [0.035, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "lk_valid*"
+modes = ["shift"]
+input_ns = [0.050, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.070, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_start"
+modes = ["shift"]
+input_ns = [0.035, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rec_ready"
+modes = ["shift"]
+input_ns = [0.050, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "res_valid"
+modes = ["shift"]
+input_ns = [0.055, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "res_commit"
+modes = ["shift"]
+input_ns = [0.050, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in"
+modes = ["shift"]
+input_ns = [0.030, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[timing.port]]
 name = "*"
 modes = ["func"]
