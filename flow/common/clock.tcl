@@ -73,8 +73,9 @@ proc memory_clock_gate {net} {
 # Hang each memory's clock pins on the register tree
 # Each memory gets a buffer of the same cell as the nearest leaf buffer of its own clock, driven from the same net, so
 # that the memory is clocked with the registers around it. A memory's own clock gate takes the place of that buffer,
-# as a cell strong enough to drive the memory's clock pin.
-proc hang_memory_clocks {pins {gate_master ""}} {
+# as a cell strong enough to drive the memory's clock pin. A memory or gate whose name matches a pattern of early
+# hangs that many tree levels above the leaf instead, given as a list of patterns and levels.
+proc hang_memory_clocks {pins {gate_master ""} {early {}}} {
   set block [ord::get_db_block]
   set memories [dict create]
   foreach entry $pins {
@@ -89,13 +90,17 @@ proc hang_memory_clocks {pins {gate_master ""}} {
       error "clock: no leaf buffer of [$net getName] for $name"
     }
     if {$kind eq "gate"} {
+      set gate [$iterm getInst]
       if {$gate_master ne ""} {
-        [$iterm getInst] swapMaster [[ord::get_db] findMaster $gate_master]
+        $gate swapMaster [[ord::get_db] findMaster $gate_master]
       }
-      $iterm connect [input_net $leaf]
-      puts "clock: gate $name hangs beside [$leaf getName]"
+      set levels [early_levels $early [$gate getName]]
+      set source [tree_net_above $leaf $levels]
+      $iterm connect $source
+      puts "clock: gate $name hangs on [$source getName], $levels levels above the leaf beside [$leaf getName]"
       continue
     }
+    set levels [early_levels $early $name]
 
     # Name the buffer and its net apart, since a parasitics file cannot tell a net from a cell of the same name
     set suffix "memory_[regsub -all {[^A-Za-z0-9]} $name _]"
@@ -108,7 +113,7 @@ proc hang_memory_clocks {pins {gate_master ""}} {
         continue
       }
       if {[$mterm getIoType] eq "INPUT"} {
-        $other connect [input_net $leaf]
+        $other connect [tree_net_above $leaf $levels]
       } else {
         $other connect $output
       }
@@ -118,8 +123,36 @@ proc hang_memory_clocks {pins {gate_master ""}} {
     }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    puts "clock: $name hangs on [$buffer getName] beside [$leaf getName]"
+    puts "clock: $name hangs on [$buffer getName], $levels levels above the leaf beside [$leaf getName]"
   }
+}
+
+# Return the levels above the leaf that the first matching pattern gives a name, or 0
+proc early_levels {early name} {
+  foreach {pattern levels} $early {
+    if {[string match $pattern $name]} {
+      return $levels
+    }
+  }
+  return 0
+}
+
+# Return the net that a number of tree levels above a buffer's input drives, up to the clock's root net
+proc tree_net_above {buffer levels} {
+  set net [input_net $buffer]
+  for {set level 0} {$level < $levels} {incr level} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^(BUF|CKINV|INV)} [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [input_net $driver]
+  }
+  return $net
 }
 
 # Return the input net of a buffer
@@ -173,4 +206,38 @@ proc nearest_leaf_buffer {root x y} {
     }
   }
   return $best
+}
+
+# Move each clock gate to the middle of the registers that it clocks
+# Placement puts a gate beside the logic of its enable, which can lie far from its registers, and the gated tree then
+# runs out to them and back. At the top that made gated trees up to 220 ps deep at SS, and every other register was
+# delayed to meet them. The enable is a data path with the gate's setup to meet, which timing repair buffers.
+proc place_clock_gates_at_sinks {} {
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL" || [$inst isFixed]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set box [[$iterm getInst] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {![llength $xs]} {
+      continue
+    }
+    $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  puts "clock: moved $moved clock gates to the middle of their registers"
 }

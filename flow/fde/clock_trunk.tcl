@@ -72,12 +72,21 @@ proc add_trunk_buffer {name x y input} {
 
 # Build a balanced tree of trunk buffers over taps along a line, and return the taps' output nets, west to east
 # Each buffer stands in the middle of the taps it serves and drives the middles of their two halves, so that every
-# tap lies at the same wire length from the centre.
+# tap lies at the same wire length from the centre. A buffer over no more than trunk_group taps drives a buffer at
+# each tap directly, which saves a level where the taps are close.
 proc add_trunk_level {name taps_x y input} {
+  global trunk_group
   set middle [expr {([lindex $taps_x 0] + [lindex $taps_x end]) / 2.0}]
   set output [add_trunk_buffer $name $middle $y $input]
   if {[llength $taps_x] == 1} {
     return [list $output]
+  }
+  if {[llength $taps_x] <= $trunk_group} {
+    set taps {}
+    foreach x $taps_x {
+      lappend taps [add_trunk_buffer ${name}_[llength $taps] $x $y $output]
+    }
+    return $taps
   }
   set half [expr {[llength $taps_x] / 2}]
   return [concat [add_trunk_level ${name}_0 [lrange $taps_x 0 [expr {$half - 1}]] $y $output] \
@@ -344,4 +353,65 @@ proc balance_taps {tap_nets buffer_cell} {
     lappend added $count
   }
   puts "clock: delay buffers before the taps, west to east: $added, to meet [format %.1f $target] ps"
+}
+
+# Give each clock gate a copy in every other column that holds registers of its own
+# A gate whose registers spread over several columns drives a gated tree across the band, up to 229 ps deep at SS
+# behind the gate, and every other register of the die was delayed to meet it. Each copy takes the registers of one
+# column, with the gate's clock, enable and test enable, so that every gated tree stays inside its column.
+proc clone_clock_gates_by_column {column_left column_pitch columns} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set copies 0
+  set gates 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} {
+      continue
+    }
+    set groups [dict create]
+    foreach iterm [$gated getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set box [[$iterm getInst] getBBox]
+      set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+      set column [expr {max(0, min($columns - 1, int(floor(($x - $column_left) / $column_pitch))))}]
+      dict lappend groups $column $iterm
+    }
+    if {[dict size $groups] < 2} {
+      continue
+    }
+
+    # Keep the largest group on the gate itself
+    set largest [lindex [lsort -integer -decreasing -stride 2 -index 1 [dict map {column loads} $groups {llength $loads}]] 0]
+    incr gates
+    dict for {column loads} $groups {
+      if {$column == $largest} {
+        continue
+      }
+      set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_column$column]
+      foreach pin {CLK ENA SE} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net ne "NULL"} {
+          [$copy findITerm $pin] connect $net
+        }
+      }
+      set net [odb::dbNet_create $block [$gated getName]_column$column]
+      $net setSigType [$gated getSigType]
+      [$copy findITerm GCLK] connect $net
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $copy setLocation [[$inst getBBox] xMin] [[$inst getBBox] yMin]
+      $copy setPlacementStatus PLACED
+      incr copies
+    }
+  }
+  global_connect
+  puts "clock: $copies copies of $gates clock gates whose registers lie in several columns"
 }

@@ -17,14 +17,21 @@ set memory_clock_pins [disconnect_memory_clocks fakeram*]
 # Find the bank columns and the middle of the band
 lassign [bank_columns] column_left column_pitch taps_x spine_y
 
+# Give every column its own copy of each clock gate, and move each gate to the middle of its registers
+clone_clock_gates_by_column {*}[clock_columns]
+place_clock_gates_at_sinks
+detailed_placement
+
 # Build the trunk along the spine, with one more tap for the east end past the last column
-# The east tap hangs on the trunk buffer that feeds the last two columns, so that it starts level with them.
+# The east tap hangs on the trunk buffer that feeds the last column's tap, so that it starts level with the columns.
 set tap_nets [build_clock_trunk clk $taps_x $spine_y $trunk_stage_length]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set east_end [expr {$column_left + [llength $taps_x] * $column_pitch}]
 set east_x [expr {($east_end + double([[$block getCoreArea] xMax]) / $dbu) / 2}]
-lappend tap_nets [add_trunk_buffer east $east_x $spine_y [$block findNet clknet_trunk_centre_1_1]]
+set last_tap [lindex [lmap iterm [[lindex $tap_nets end] getITerms] {
+  expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+lappend tap_nets [add_trunk_buffer east $east_x $spine_y [input_net $last_tap]]
 
 # Hang each column's sinks, the banks among them, on its tap
 assign_clock_sinks clk $tap_nets $column_left $column_pitch
@@ -35,7 +42,7 @@ detailed_placement
 clock_tree_synthesis -clk_nets [gated_clock_nets] {*}$tree_options
 clock_tree_synthesis -clk_nets [lmap net $tap_nets {$net getName}] {*}$tree_options
 clock_tree_synthesis -clk_nets bus_clk {*}$tree_options
-hang_memory_clocks $memory_clock_pins
+hang_memory_clocks $memory_clock_pins "" $early_memories
 detailed_placement
 
 # Delay the early taps to meet the latest one

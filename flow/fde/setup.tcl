@@ -105,13 +105,21 @@ set placement_density 0.50
 
 # Clock tree
 # A trunk of strong buffers runs along the middle of the band with a tap at each bank column, and the tree builder
-# makes each column's tree below its tap. Clock wires are estimated on M5, and the trees route on M4 to M7.
+# makes each column's tree below its tap. Clock wires are estimated on M5, and the trees route on M4 to M7. Each of
+# the two branch buffers drives the taps of its four columns, one level fewer than a binary trunk, which saved about
+# 30 ps of insertion at SS.
 set trunk_buffer BUFx12_ASAP7_75t_SL
 set trunk_stage_length 80.0
+set trunk_group 4
 set tree_options {-root_buf BUFx12_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
   -max_skew 20}
 set clock_layer M5
 set clock_routing_layers M4-M7
+
+# The front-end memories ask 50 ps of hold at every input, and clocked with the registers around them they took 1,816
+# hold cells. Every input path into them has over 140 ps of setup slack at SS, and every read path over 120 ps, so each
+# memory's clock buffer hangs three levels above its leaf and the memory is clocked before the registers that write it.
+set early_memories {u_front_end.* 3}
 
 # bus_clk is delayed at its root to meet clk at the CSR block, taken as the clk flops within this distance of the
 # bus_clk flops' centre.

@@ -13,13 +13,18 @@ set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 set memory_clock_pins [disconnect_memory_clocks]
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
   -max_skew 15
-hang_memory_clocks $memory_clock_pins $memory_gate_cell
+hang_memory_clocks $memory_clock_pins $memory_gate_cell $early_memory_gates
 detailed_placement
 
 # Budget the ports from the built tree
 read_sdc_with_tree $sdc_file $shift_sdc_file
 estimate_parasitics -placement
 report_clock_skew
+
+# Order the chain by clock leaf now that the leaves are known
+reorder_chain_by_leaf scan_in
+puts "scan: removed [remove_idle_buffers] idle buffers"
+estimate_parasitics -placement
 
 # Repair setup at SS, then hold at FF with a margin in both modes
 repair_timing -setup

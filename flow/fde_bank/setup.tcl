@@ -60,7 +60,12 @@ set clock_layer M5
 
 # Memory clock gates
 # Each macro's clock gate drives a clock pin of about 26 fF, where the smallest gate gave slews of 384 to 407 ps at SS.
+# The macros ask 50 ps of hold at every input, and a gate hung beside a leaf buffer clocked its macro 21 to 24 ps after
+# the registers that write it. The claim store's write gate therefore hangs two levels up, since every write path has
+# over 200 ps of setup slack at SS. The entry store's gate hangs one level up, where its address path keeps 30 ps,
+# and the claim store's read gate stays at the leaf, because its read address path has the least slack of the bank.
 set memory_gate_cell ICGx4_ASAP7_75t_SL
+set early_memory_gates {u_entry_store.* 1 u_claim_store.u_write_gate.* 2}
 
 # Timing repair
 # Hold is repaired to a margin at FF, because a bank's hold reads a few ps worse in the top's flat timing.
