@@ -1533,7 +1533,7 @@ def main():
                     connects.append((name, pin, net))
         for name, pin, net in connects:
             handle.write(f"connect {name} {pin} {net}\n")
-        for name in removed:
+        for name in sorted(removed):
             handle.write(f"remove {name}\n")
     added = len(patcher.cells) + len(patcher.registers)
     kept = Counter(patcher.phase_of[name] for name, _, _ in patcher.cells)
