@@ -89,7 +89,7 @@ $$($(1)_DIR)/eco.patch: $$($(1)_DIR)/synth/synth.v $$($(1)_DIR)/generic.v $$($(1
 	  --old-rtl $$($(1)_BEFORE)/generic.v --new-rtl $$($(1)_DIR)/generic.v \
 	  --liberty $(KIT_LIBERTY) $(BANK)/fde_bank_SS.lib --prefix $(1) --patch $$@ > $$($(1)_DIR)/logs/patch.log 2>&1 \
 	  || (tail -20 $$($(1)_DIR)/logs/patch.log; false)
-	@grep -h "added\|equals" $$($(1)_DIR)/logs/patch.log
+	@grep -h "added\|equals\|proofs" $$($(1)_DIR)/logs/patch.log
 
 # Patch, placement and routing on the routed database of the revision before
 $$($(1)_DIR)/route.odb: $$($(1)_DIR)/eco.patch $$($(1)_BEFORE)/final.odb flow/fde/eco.tcl $(TOP_SDC) $(TOP_FLOW) \

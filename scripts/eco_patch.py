@@ -3,11 +3,15 @@
 
 import argparse
 import gzip
+import hashlib
 import itertools
 import os
 import random
 import re
+import subprocess
 import sys
+import tempfile
+import time
 from collections import Counter
 
 sys.path.insert(0, __file__.rsplit("/", 1)[0])
@@ -22,6 +26,8 @@ OUTER_LIMIT = 12
 SCAN_PINS = {"SI", "SE"}
 SKIPPED_PORTS = re.compile(r"scan_out\[")
 SKIPPED_BANK_PINS = {"scan_in"}
+PROOF_CONFLICTS = 1000000
+PROOF_CANDIDATES = 8
 
 
 class PatchError(Exception):
@@ -384,6 +390,174 @@ def targets(graph):
 
 # Patch
 
+# Proofs of reused nets
+
+class Prover:
+    """Miters of nets of the patched design and the nets of the new netlist that they stand for, solved by ABC's cec.
+    Ports, registers, memories and blocks are free inputs that both sides share under the keys that the simulation
+    gives them; a held port is its constant."""
+
+    def __init__(self, command, held, seconds, folder):
+        self.command = command
+        self.held = held
+        self.seconds = seconds
+        self.folder = folder
+        self.answers = {}
+        self.covers = {}
+        self.new_cones = {}
+        self.proved = 0
+        self.refused = 0
+        self.runs = 0
+        self.time = 0.0
+
+    def counts(self):
+        return (self.proved, self.refused, self.runs, self.time)
+
+    def cover(self, graph, name, pin, inputs):
+        """Rows of a gate output's truth table that give 1, as BLIF input patterns"""
+        master = graph.instances[name][0]
+        key = (master, pin, tuple(inputs))
+        if key not in self.covers:
+            table = truth_table(graph.cell(name)["functions"][pin], inputs)
+            if table is None:
+                raise PatchError(f"{graph.path}: {name}/{pin} reads a pin that is not connected")
+            self.covers[key] = [format(row, f"0{len(inputs)}b")[::-1] if inputs else ""
+                                for row in range(1 << len(inputs)) if table >> row & 1]
+        return self.covers[key]
+
+    def cone(self, graph, nets, driver_of):
+        """Gates of the nets' cones as (output, inputs, cover), and their leaves as (key, inverted) by net"""
+        gates = []
+        leaves = {}
+        seen = set()
+        stack = list(nets)
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            if current in ("1'b0", "1'b1"):
+                continue
+            if current.startswith("1'b"):
+                raise PatchError(f"{graph.path}: a proof meets the constant {current}")
+            driver = driver_of(current)
+            if driver is None:
+                raise PatchError(f"{graph.path}: net {current} has no driver")
+            name, pin = driver
+            if name == "port":
+                if pin in self.held:
+                    gates.append((current, [], [""] if self.held[pin] else []))
+                else:
+                    leaves[current] = ("port:" + pin, False)
+                continue
+            if graph.is_cut(name):
+                leaves[current] = graph.leaf(name, pin, current)
+                continue
+            pins = graph.instances[name][1]
+            inputs = sorted(input_pin for input_pin in pins if graph.direction(name, input_pin) == "input")
+            gates.append((current, [pins[input_pin] for input_pin in inputs], self.cover(graph, name, pin, inputs)))
+            stack.extend(pins[input_pin] for input_pin in inputs)
+        return gates, leaves
+
+    def blif(self, model, outputs, gates, leaves, order):
+        """One side of the miter as BLIF: the outputs as (name, net), the shared inputs in the given order"""
+        names = {"1'b0": "zero", "1'b1": "one"}
+        lines = [f".model {model}", ".inputs " + " ".join(f"x{index}" for index in range(len(order))),
+                 ".outputs " + " ".join(name for name, _ in outputs), ".names zero", ".names one", "1"]
+        for leaf, (key, inverted) in sorted(leaves.items()):
+            names[leaf] = f"n{len(names)}"
+            lines.append(f".names x{order[key]} {names[leaf]}")
+            lines.append("0 1" if inverted else "1 1")
+        for output, _, _ in gates:
+            names[output] = f"n{len(names)}"
+        for output, inputs, cover in gates:
+            lines.append(".names " + " ".join([names[input_net] for input_net in inputs] + [names[output]]))
+            lines.extend(f"{row} 1" if row else "1" for row in cover)
+        for name, net in outputs:
+            lines += [f".names {names[net]} {name}", "1 1"]
+        lines += [".end", ""]
+        return "\n".join(lines)
+
+    def equal(self, graph, net, driver_of, new, new_net):
+        """Whether the net of the patched design equals the net of the new netlist in every state"""
+        start = time.perf_counter()
+        if new_net not in self.new_cones:
+            self.new_cones[new_net] = self.cone(new, [new_net], new.driver.get)
+        new_gates, new_leaves = self.new_cones[new_net]
+        gates, leaves = self.cone(graph, [net], driver_of)
+        if not gates and not new_gates and net in leaves and new_net in new_leaves:
+            answer = leaves[net] == new_leaves[new_net]
+        else:
+            answer = not self.differing(gates, leaves, [("out", net)], new_gates, new_leaves, [("out", new_net)])
+        self.time += time.perf_counter() - start
+        if answer:
+            self.proved += 1
+        else:
+            self.refused += 1
+            detail(f"proof: {net} differs from {new_net} of the new netlist")
+        return answer
+
+    def inputs(self, graph, driver_of, new, pairs):
+        """The keys of the (key, net, new net) pairs whose nets differ in some state, by one miter of all of them"""
+        start = time.perf_counter()
+        gates, leaves = self.cone(graph, [net for _, net, _ in pairs], driver_of)
+        new_gates, new_leaves = self.cone(new, [new_net for _, _, new_net in pairs], new.driver.get)
+        names = {f"o{index}": key for index, (key, _, _) in enumerate(pairs)}
+        failed = self.differing(gates, leaves, [(f"o{index}", net) for index, (_, net, _) in enumerate(pairs)],
+                                new_gates, new_leaves,
+                                [(f"o{index}", new_net) for index, (_, _, new_net) in enumerate(pairs)])
+        self.time += time.perf_counter() - start
+        return sorted(names[name] for name in failed)
+
+    def differing(self, gates, leaves, outputs, new_gates, new_leaves, new_outputs):
+        """Names of the outputs that differ between the two sides; each run of the solver names some, which are then
+        left out until the rest are proved equal"""
+        keys = sorted({key for key, _ in leaves.values()} | {key for key, _ in new_leaves.values()})
+        order = {key: index for index, key in enumerate(keys)}
+        failed = set()
+        while True:
+            left = [(name, net) for name, net in outputs if name not in failed]
+            new_left = [(name, net) for name, net in new_outputs if name not in failed]
+            if not left:
+                return failed
+            found = self.solve(self.blif("patched", left, gates, leaves, order),
+                               self.blif("new", new_left, new_gates, new_leaves, order))
+            if not found:
+                return failed
+            if not found - failed or not found <= {name for name, _ in outputs}:
+                raise PatchError(f"a proof names outputs that it had not been given or had already failed: "
+                                 f"{sorted(found)[:5]}")
+            failed |= found
+
+    def solve(self, first, second):
+        """Names of outputs that differ, none when the solver proves the two sides equal"""
+        key = hashlib.sha256((first + second).encode()).hexdigest()
+        if key in self.answers:
+            return self.answers[key]
+        paths = [os.path.join(self.folder, name) for name in ("patched.blif", "new.blif")]
+        for path, text in zip(paths, (first, second)):
+            with open(path, "w") as handle:
+                handle.write(text)
+        command = [self.command, "-q", f"cec -T {self.seconds} -C {PROOF_CONFLICTS} {paths[0]} {paths[1]}"]
+        self.runs += 1
+        try:
+            result = subprocess.run(command, capture_output=True, text=True, timeout=self.seconds + 60)
+        except (OSError, subprocess.SubprocessError) as error:
+            raise PatchError(f"a proof did not run: {error}")
+        output = result.stdout + result.stderr
+        failed = re.search(r"^Verification failed for at least \d+ outputs:(.*)$", output, re.M)
+        if result.returncode == 0 and re.search(r"^Networks are equivalent", output, re.M):
+            answer = set()
+        elif result.returncode == 0 and re.search(r"^Networks are NOT EQUIVALENT", output, re.M) and failed \
+                and failed.group(1).split():
+            answer = set(failed.group(1).split())
+        else:
+            message = " ".join(output.split())[:300] or f"exit {result.returncode} and no output"
+            raise PatchError(f"a proof ended undecided or failed: {message}")
+        self.answers[key] = answer
+        return answer
+
+
 def is_buffer(graph, name):
     functions = graph.cell(name)["functions"]
     return len(functions) == 1 and list(functions.values())[0] in ("A", "!A") and not graph.is_cut(name)
@@ -617,8 +791,10 @@ def resubstitute(value, care, divisors, kinds):
 
 
 class Patcher:
-    def __init__(self, old, new, new_values, prefix, masters):
+    def __init__(self, old, new, new_values, prefix, masters, prover):
         self.graph = old.copy()
+        self.prover = prover
+        self.added = {}
         self.old = old
         self.new = new
         self.new_values = new_values
@@ -668,17 +844,30 @@ class Patcher:
         self.pool += [(net, self.new_values[net], True) for net in sorted(new_pool)
                       if net in self.new.driver and self.new.driver[net][0] != "port"]
 
+    def rank(self, net):
+        name = self.graph.driver[net][0]
+        buffered = name != "port" and is_buffer(self.graph, name)
+        return (1 if buffered else 0, len(self.graph.loads.get(net, [])), net)
+
     def reuse(self, value):
         if value in self.created:
             return self.created[value]
         choices = self.index.get(value)
         if not choices:
             return None
-        def rank(net):
-            name = self.graph.driver[net][0]
-            buffered = name != "port" and is_buffer(self.graph, name)
-            return (1 if buffered else 0, len(self.graph.loads.get(net, [])), net)
-        return min(choices, key=rank)
+        return min(choices, key=self.rank)
+
+    def candidates(self, value):
+        """Nets of the patched design with the value on every state drawn, best first"""
+        # A value that the states drawn rarely or never change is carried by many nets, so only the first few are
+        # tried before the cone is copied.
+        found = [self.created[value]] if value in self.created else []
+        found += [net for net in sorted(self.index.get(value, []), key=self.rank) if net not in found]
+        return found[:PROOF_CANDIDATES]
+
+    def driver_of(self, net):
+        return self.graph.driver.get(net) or self.added.get(net)
+
 
     def new_net(self, kind):
         self.serial += 1
@@ -690,6 +879,9 @@ class Patcher:
         self.phase_of[name] = self.phase
         self.cells.append((name, master, pins))
         self.graph.instances[name] = (master, pins)
+        for pin, net in pins.items():
+            if self.graph.direction_of(master, pin) == "output":
+                self.added[net] = (name, pin)
         return name
 
     def register(self, name):
@@ -699,6 +891,7 @@ class Patcher:
             output = f"{self.prefix}_{name.split('$_')[0]}_qn".replace(".", "_").replace("[", "_").replace("]", "")
             self.registers[name] = {"master": master, "QN": output, "D": None}
             self.graph.instances[name] = (master, {"QN": output})
+            self.added[output] = (name, "QN")
         return self.registers[name]["QN"]
 
     def realize(self, net):
@@ -706,10 +899,10 @@ class Patcher:
         if net in self.made:
             return self.made[net]
         value = self.new_values[net]
-        found = self.reuse(value)
-        if found is not None:
-            self.made[net] = found
-            return found
+        for found in self.candidates(value):
+            if self.prover.equal(self.graph, found, self.driver_of, self.new, net):
+                self.made[net] = found
+                return found
         driver = self.new.driver.get(net)
         if driver is None:
             raise PatchError(f"new netlist: net {net} has no driver")
@@ -1314,8 +1507,9 @@ def clock_port(graph, name):
                      f"no clock gate")
 
 
-def build_patch(args, old, new, old_rtl, new_rtl, held, masters):
+def build_patch(args, old, new, old_rtl, new_rtl, held, masters, prover):
     """One patch from the draws set now: moves at changed buses and signals, then new gates and copied cones"""
+    start = prover.counts()
     old_values = simulate(old, held)
     new_values = simulate(new, held)
     print(f"eco patch: simulated {WIDTH * len(DRAWS)} random states in each netlist")
@@ -1323,7 +1517,7 @@ def build_patch(args, old, new, old_rtl, new_rtl, held, masters):
     changed = compare(old, old_values, new, new_values)
     print(f"eco patch: {len(changed)} register, memory, block and port inputs differ before the patch")
 
-    patcher = Patcher(old, new, new_values, args.prefix, masters)
+    patcher = Patcher(old, new, new_values, args.prefix, masters, prover)
     progress = Progress(patcher, held, changed)
     if old_rtl is not None:
         rtl = Rtl(old_rtl, new_rtl, held)
@@ -1403,12 +1597,50 @@ def build_patch(args, old, new, old_rtl, new_rtl, held, masters):
                 patcher.connect(name, pin, net)
         patcher.graph.rebuild()
         print(f"eco patch: whole cones: {len(whole)} inputs, {len(copies)} gates copied")
+
+    # prove every input of the patched design equal to the new netlist's, and copy the cones of those that differ
+    # An input whose function changes only in states that random values miss keeps its old net, and a move or fix
+    # can break an input in such states, so the inputs are proved too, not only the reused nets.
+    start_inputs = prover.time
+    for attempt in range(3):
+        ours = targets(patcher.graph)
+        pairs = [(key, ours[key], net) for key, net in sorted(new_targets.items()) if key in ours]
+        differing = prover.inputs(patcher.graph, patcher.driver_of, new, pairs)
+        print(f"eco patch: proofs: {len(pairs) - len(differing)} of {len(pairs)} inputs proved equal to the new "
+              f"netlist's" + (f", {len(differing)} differ, first {differing[0]}" if differing else ""))
+        if not differing:
+            break
+        ports = [key for key in differing if key[0] == "port"]
+        if ports:
+            raise PatchError(f"output port {ports[0][1]} differs from the new netlist's; the patch does not rewire "
+                             f"ports")
+        progress.start("proved inputs")
+        count = len(patcher.cells) + len(patcher.registers)
+        values = simulate(patcher.graph, held)
+        pool, new_pool = patcher.pools(values, differing)
+        patcher.set_index(values, (), pool, new_pool)
+        for name, pin in differing:
+            net = patcher.realize(new_targets[(name, pin)])
+            if name in patcher.registers:
+                patcher.registers[name]["D"] = net
+                patcher.graph.instances[name][1]["D"] = net
+            else:
+                patcher.connect(name, pin, net)
+        patcher.graph.rebuild()
+        print(f"eco patch: proved inputs: {len(differing)} inputs given copied cones, "
+              f"{len(patcher.cells) + len(patcher.registers) - count} cells added")
+    else:
+        raise PatchError("inputs still differ from the new netlist's after their cones were copied")
     values = simulate(patcher.graph, held)
     wrong = compare(patcher.graph, values, new, new_values)
     if wrong:
         raise PatchError(f"the patch leaves {len(wrong)} inputs wrong, first {wrong[:3]}")
     removed = sweep(patcher)
     patcher.graph.rebuild()
+
+    proved, refused, runs, seconds = (now - before for now, before in zip(prover.counts(), start))
+    print(f"eco patch: proofs: {proved} reused nets proved equal, {refused} refused; {runs} solver runs, "
+          f"{seconds:.1f} s, of which {prover.time - start_inputs:.1f} s for the inputs")
 
     return patcher, removed
 
@@ -1468,8 +1700,14 @@ def main():
     parser.add_argument("--whole-cones", help="cells whose inputs all get whole copied cones (a regular expression)")
     parser.add_argument("--depth", type=int, default=4, help="gate levels a fix may reach below a wrong net")
     parser.add_argument("--limit", type=int, default=300, help="most cells the patch may add")
+    parser.add_argument("--prover", default="yosys-abc", help="ABC command that runs the proofs")
+    parser.add_argument("--proof-seconds", type=int, default=120, help="time limit of one run of the solver")
     args = parser.parse_args()
+    with tempfile.TemporaryDirectory(prefix="eco_proof_") as folder:
+        return make_patch(args, folder)
 
+
+def make_patch(args, folder):
     library = read_liberty(args.liberty)
     library.update(generic_cells())
     print(f"eco patch: {len(library)} cells read")
@@ -1477,6 +1715,7 @@ def main():
     for item in args.hold:
         port, value = item.split("=")
         held[port] = value == "1"
+    prover = Prover(args.prover, held, args.proof_seconds, folder)
     old = Graph(args.old, args.top, library)
     new = Graph(args.new, args.top, library)
     masters = choose_masters(library, old)
@@ -1495,7 +1734,7 @@ def main():
     draws = ["even:0", "dense:0", "sparse:0"]
     for round_number in range(1, 7):
         set_draws(draws)
-        patcher, removed = build_patch(args, old, new, old_rtl, new_rtl, held, masters)
+        patcher, removed = build_patch(args, old, new, old_rtl, new_rtl, held, masters, prover)
         fresh = [f"{kind}:{round_number}:{batch}" for batch in range(2) for kind in ("even", "dense", "sparse")]
         set_draws(fresh)
         values = simulate(patcher.graph, held)
@@ -1510,6 +1749,7 @@ def main():
         raise PatchError("fresh random states still find differences after six rounds")
     print(f"eco patch: the patched netlist equals the new one at every register, memory, block and port input, "
           f"built on {WIDTH * len(draws)} random states and checked on {WIDTH * len(fresh)} fresh ones")
+    print(f"eco patch: proofs of all builds: {prover.runs} solver runs, {prover.time:.1f} s")
 
     with open(args.patch, "w") as handle:
         handle.write(f"# generated by scripts/eco_patch.py from {args.old} and {args.new}\n")
