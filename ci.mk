@@ -28,9 +28,9 @@ ci-units:
 ci-banks:
 	tests/run_banks.sh
 
-# Testbench runs of stepping B's revisions
+# The ECO patch's proofs on their bad inputs, and testbench runs of stepping B's revisions
 ci-eco:
-	$(MAKE) eco-bench
+	$(MAKE) eco-reuse-fault eco-bench
 
 # Layout of both levels at full size through detailed routing
 ci-flow:

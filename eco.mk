@@ -132,3 +132,8 @@ eco-checks-$(1): $$($(1)_DIR)/final.odb
 endef
 
 $(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_revision,$(revision))))
+
+# The patch script's proofs on a reused net and a register input whose changes random states miss
+.PHONY: eco-reuse-fault
+eco-reuse-fault:
+	tests/eco_reuse/run.sh
