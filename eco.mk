@@ -11,10 +11,8 @@ eco1_BEFORE := $(TOP)
 eco2_BEFORE := $(BUILD)/eco1
 eco1_BEFORE_SOURCES := .
 
-# ECO 2's patch takes no fixes with don't cares, and the registers that it redefines in the CSR block (STATUS bit 2,
-# its clear and the ID's revision bits) get whole copied cones: nets reused there on equal random values failed
-# equivalence in states that random values almost never reach.
-eco2_PATCH_OPTIONS := --exact --whole-cones 'u_csr\.u_registers\.(clear_mask\[[23]\]|csr_rdata\[[289]\])|u_csr\.u_handshake\.status_clear\[[23]\]'
+# ECO 2's patch takes no fixes with don't cares.
+eco2_PATCH_OPTIONS := --exact
 eco2_BEFORE_SOURCES := $(ECO_ROOT)/eco1/sources
 KIT_LIBERTY := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,\
   $(firstword $(sort $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz)))) \

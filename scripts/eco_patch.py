@@ -1581,22 +1581,6 @@ def build_patch(args, old, new, old_rtl, new_rtl, held, masters, prover):
                 patcher.connect(name, pin, net)
         patcher.graph.rebuild()
         progress.report("copied cones")
-    # copy the whole cones of the inputs that the change touches in the named units, reusing no net on random values
-    if args.whole_cones:
-        pattern = re.compile(args.whole_cones)
-        copies = {}
-        # every input of a matching cell, changed or not: random values can miss the few states in which a CSR
-        # register's new next state differs from its old one
-        whole = sorted(key for key in new_targets if key[0] != "port" and pattern.match(key[0]))
-        for name, pin in whole:
-            net = copy_whole(patcher, new_targets[(name, pin)], copies)
-            if name in patcher.registers:
-                patcher.registers[name]["D"] = net
-                patcher.graph.instances[name][1]["D"] = net
-            else:
-                patcher.connect(name, pin, net)
-        patcher.graph.rebuild()
-        print(f"eco patch: whole cones: {len(whole)} inputs, {len(copies)} gates copied")
 
     # prove every input of the patched design equal to the new netlist's, and copy the cones of those that differ
     # An input whose function changes only in states that random values miss keeps its old net, and a move or fix
@@ -1645,41 +1629,6 @@ def build_patch(args, old, new, old_rtl, new_rtl, held, masters, prover):
     return patcher, removed
 
 
-def copy_whole(patcher, net, copies):
-    """A copy of a net's whole cone in the new netlist, back to ports, registers, memories and blocks"""
-    if net.startswith("1'b"):
-        raise PatchError(f"a whole cone reads the constant {net}")
-    new = patcher.new
-    driver = new.driver.get(net)
-    if driver is None:
-        raise PatchError(f"new netlist: net {net} has no driver")
-    name, pin = driver
-    if name == "port":
-        return patcher.old.find(pin)
-    if new.is_cut(name):
-        if name in patcher.old.instances:
-            return patcher.old.instances[name][1][pin]
-        base = name.split("$_")[0]
-        for old_name in patcher.old.instances:
-            if "$_" in old_name and old_name.split("$_")[0] == base and patcher.old.is_cut(old_name):
-                return patcher.old.instances[old_name][1][pin]
-        return patcher.register(name)
-    if (name, pin) in copies:
-        return copies[(name, pin)]
-    master, pins = new.instances[name]
-    for output_pin in pins:
-        if new.direction(name, output_pin) == "output":
-            copies[(name, output_pin)] = patcher.new_net("net")
-    connections = {}
-    for input_pin, input_net in pins.items():
-        if new.direction(name, input_pin) == "output":
-            connections[input_pin] = copies[(name, input_pin)]
-        else:
-            connections[input_pin] = copy_whole(patcher, input_net, copies)
-    patcher.add_cell(master, connections)
-    return copies[(name, pin)]
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--old", required=True, help="routed netlist of the revision before")
@@ -1697,7 +1646,6 @@ def main():
     parser.add_argument("--exact", action="store_true",
                         help="no fixes with don't cares: copy the new netlist's cones for every input that the moves "
                              "leave wrong")
-    parser.add_argument("--whole-cones", help="cells whose inputs all get whole copied cones (a regular expression)")
     parser.add_argument("--depth", type=int, default=4, help="gate levels a fix may reach below a wrong net")
     parser.add_argument("--limit", type=int, default=300, help="most cells the patch may add")
     parser.add_argument("--prover", default="yosys-abc", help="ABC command that runs the proofs")
