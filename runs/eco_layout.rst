@@ -18,10 +18,12 @@ steps below for each, from the patches in ``eco/``:
    by simulating both netlists on random states; loads moved from old nets
    that carry a changed RTL bus or signal to nets of its new value; gates
    fixed in place by the value their inputs need, with don't cares; the
-   cones of the new netlist copied for what is left, reusing every net of
-   the routed design that carries the same value; a sweep of the gates left
-   without loads. The patched netlist must equal the new one on fresh
-   random states.
+   cones of the new netlist copied for what is left, reusing a net of the
+   routed design that carries the same value only where a proof shows it
+   equal; a proof of every register, memory, block and port input of the
+   patched netlist against the new one, with copied cones for the inputs
+   that differ; a sweep of the gates left without loads. The patched
+   netlist must also equal the new one on fresh random states.
 #. The layout step (``flow/fde/eco.tcl``) on the routed database: the
    patch, each new register on the nearest leaf of the core clock's tree
    and into the scan chain after a register of that leaf, timing-driven
@@ -177,11 +179,11 @@ value equals the one it needs on every state drawn, and takes such a net
 for one that differs in those states. Neither more states nor the copied
 cones mend that in general: a reused net must be proved equal, for example
 by a SAT check of each candidate against the net it stands for, before the
-patch takes it. That is not written yet.
+patch takes it. That was not written then (see `Proofs of the patch`_).
 
 For ECO 2 the registers that it redefines in the CSR block, STATUS bit 2
 (``csr_rdata[2]``, ``clear_mask[2]`` and ``[3]``, ``status_clear[2]`` and
-``[3]``) and the ID's revision bits (``csr_rdata[8]`` and ``[9]``), now get
+``[3]``) and the ID's revision bits (``csr_rdata[8]`` and ``[9]``), then got
 whole copied cones of the new netlist back to its registers and ports
 (``--whole-cones`` in ``eco.mk``), which reuse no net on random values: 86
 gates for the seven inputs. ECO 2 then took 211 gates and 6 registers, 250
@@ -205,3 +207,114 @@ ECO 2, final    250     0       0      47       250   +14.9 / +10.4    0
 The release run of commit 7fd5838 built both ECOs again from a clean
 checkout, byte for byte the same, and signed both off with the release
 bars (``runs/release.rst``).
+
+Proofs of the patch
+-------------------
+
+The patch script now proves what it had taken from random values. A net
+of the routed design that carries the value of a net of the new netlist on
+every state drawn is only a candidate for it. Before a copied cone takes
+the candidate, the two nets' gate cones are put in a miter and solved by
+the combinational equivalence check of ABC (``cec`` of ``yosys-abc``, at
+most 120 s and 1,000,000 conflicts a run). The cones end at ports,
+registers, memories and blocks, which are free inputs shared by both sides
+under the names by which the simulation matches them: a register by its
+name, with QN as the complement, and a memory or block output by instance
+and pin. ``scan_en`` is held at 0, as in the simulation. A refused
+candidate is passed over for the next, at most eight are tried, and when
+none is proved the gate of the new netlist is copied and its inputs are
+found the same way.
+
+An input whose function changes only in states that random values miss
+shows no change, so the patch would keep its old net, and a move or a fix
+could break an input in such states. So when the patch is built, every
+register, memory, block and port input of the patched netlist is proved
+equal to the new netlist's in one miter. An input that differs gets the
+copied cone of its new net, with proved reuse, and the miter is solved
+again. A solver that does not run, and a proof that ends undecided, stop
+the ECO step. The patch logs give the counts (``make eco-layout`` at
+four threads, on commit 875d433 with ECO 2's whole-cone list and on
+decc1a1 without it):
+
+========================  ======  =======  ========  ===========  ======  ===========
+ECO                       Reuses  Reuses   Inputs    Inputs that  Solver  Proof time,
+                          proved  refused  proved    differed     runs    s (inputs)
+========================  ======  =======  ========  ===========  ======  ===========
+ECO 1                     102     0        15,273    0            68      20.9 (16.0)
+ECO 2, whole-cone list    181     13       15,279    0            68      16.4 (13.7)
+ECO 2, no list            202     37       15,279    2            83      52.7 (49.7)
+========================  ======  =======  ========  ===========  ======  ===========
+
+The times vary with the load of the machine: ECO 1's proofs took from
+16.3 to 22.5 s in three runs. The whole patch step took 65 s for ECO 1,
+and 52 s and 95 s for the two forms of ECO 2, in three runs side by side,
+against 46 s and 63 s before the proofs in two runs one after the other.
+
+With the whole-cone list, both patches hold the same lines as in release
+1.0, and the routed netlists, DEF, parasitics and GDS of both ECOs came
+out byte for byte those of the release. Only the order of the removed
+cells in the patch changed: it had followed Python's string hashing, and
+the script now writes them sorted. ECO 2's refused candidates include nets
+that the release's first build had taken. Fresh states then found
+``u_front_end.pixel_input.opened_q`` wrong, and the release built the
+patch again on 18,432 states. With the proofs the first build already
+gives the patch of that second one.
+
+Without the list, random states show 66 inputs changed, and neither
+``clear_mask[2]`` nor ``csr_rdata[2]`` is among them. The proof of the
+inputs found both, and their copied cones took 7 cells. The other three
+registers that had failed, ``clear_mask[3]``, ``csr_rdata[8]`` and
+``[9]``, came out right from the proved reuses alone. ECO 2 then needs no
+hand-written list, and ``eco.mk`` no longer has one:
+
+==========================  ===========  ======  ======  =====  =======  ====  ===============  ======
+ECO 2                       Patch gates  Added   Sized   Moved  Removed  Sum   Setup SS / hold  Router
+                            + registers                                        FF, ps           DRC
+==========================  ===========  ======  ======  =====  =======  ====  ===============  ======
+whole-cone list (release)   211 + 6      250     0       0      47       250   +14.9 / +10.4    0
+proofs, no list             142 + 6      178     0       0      40       178   +16.7 / +10.4    0
+==========================  ===========  ======  ======  =====  =======  ====  ===============  ======
+
+The sign-off command's equivalence, RTL, frozen-layout and goal checks
+then ran on the ECO 2 layout without the list (``--only
+equiv,rtl,frozen,goals``)::
+
+    PASS  equiv        6 of 6 items passed, 90 s
+    PASS  rtl          6 of 6 items passed, 99 s
+    PASS  frozen       9 of 9 items passed, 102 s
+    ERROR goals        1 of 3 items passed, 0 s
+    figures: eco_cells_changed=178
+
+``equiv`` proved 10,263 of 10,263 registers' next states and 4,852 of
+4,852 macro inputs equal to the synthesized netlist. The two goal items
+that failed need figures of the bench and placement checks, which this run
+left out; the ECO limit passed with 178 of 300. A second run
+(``--only gatesim,slack,structure``) passed all three::
+
+    PASS  structure    7 of 7 items passed, 18 s
+    PASS  slack        36 of 36 items passed, 267 s
+    PASS  gatesim      24 of 24 items passed, 420 s
+    figures: period_ns=0.714 setup_slack_ns=0.025703 hold_slack_ns=0.010237
+
+Its own checks (``make eco-checks-eco2``) passed too: scan shift through
+all 16 chains, the four-state run, and flat timing func SS +16.7 ps and
+FF hold +10.4 ps, shift SS +3,499.4 ps and FF hold +10.4 ps.
+
+No whole sign-off run has judged this layout of ECO 2 yet, so stepping B
+as the current commit builds it is not signed off. Release 1.0's stepping
+B, with the list, stays the signed-off one.
+
+The proofs have their own bad inputs. You run them with ``make
+eco-reuse-fault`` (``tests/eco_reuse/``, 2 s). In its two small netlists,
+the new input of ``r_bad`` is c AND d, which the old net ``bad`` equals in
+every state but one in 2^24 (all twelve ``a`` high and all twelve ``b``
+low), and the new input of ``r_rare`` is g OR that state, which random
+states cannot tell from its old input g. The test passes only when the
+proof refuses ``bad`` and ``r_bad`` reads a new AND of c and d, a NOR of
+the complements of e and f is proved and reused for ``r_good``, the proof
+of the inputs finds ``r_rare`` and gives it a new OR, and the patch script
+stops with a solver that does not exist and with one that decides nothing.
+It passed on commit decc1a1. With the miter of a reused net made to pass
+every candidate, the test failed (the input proof still found ``r_bad``,
+and the script stopped), and with the input proof made to find nothing, it
+failed on ``r_rare``.

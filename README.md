@@ -20,7 +20,9 @@ corner. Stepping B is the same layout with the cells of two ECOs.
 Two revisions are delivered, and both are signed off. **Release 1.0 is
 commit 7fd5838**; the commits after it change documents, add a picture
 of the ECO cells (`make picture-eco`) and tidy the abstract and its check,
-whose files came out byte for byte the same. One `make signoff SIGNOFF_FLAGS=--release` on a clean
+whose files came out byte for byte the same, and prove the ECO patch,
+which gives ECO 2 a smaller layout that is not yet signed off (see the
+open list). One `make signoff SIGNOFF_FLAGS=--release` on a clean
 checkout of it built the bank, stepping A and the two ECOs of stepping B
 to GDS, gave SIGNOFF PASS with the release bars on `fde_bank`, `fde`,
 `fde_eco1` and `fde_eco2`, with nothing reported open, and passed the
@@ -76,7 +78,8 @@ make ci
 
 It runs the sign-off command's lock, design, bench, mutant and coverage
 checks at both levels; the unit benches of the bank, the front end, the back end and the
-control units; the testbench at 4 and 8 banks; the benches of stepping B's
+control units; the testbench at 4 and 8 banks; the proofs of the ECO patch
+on their bad inputs (`make eco-reuse-fault`) and the benches of stepping B's
 two revisions (`make eco-bench`, about 6 minutes); the layout flow of both
 levels at full size through detailed routing; a check of each routed
 level's slack and router violations; the sign-off command's early check and
@@ -107,7 +110,8 @@ checkout.
   `tools/README.rst` names, with the step each one runs. Nothing outside
   `tools/` names them.
 - Verilator, Yosys, OpenROAD, KLayout and ImageMagick, and Python 3 with
-  networkx for `scripts/list_capacity.py`.
+  networkx for `scripts/list_capacity.py`. The ECO patch is proved with
+  Yosys's `yosys-abc`.
 - SymbiYosys with Yices for `make proofs` (`tests/formal/`).
 - The ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
@@ -148,13 +152,20 @@ Closed at release 1.0 (7fd5838):
   timing of each Liberty checked against the routed top, and the keep-out
   left open in the LEF abstract on M1 to M5 (`runs/views.rst`).
 
+Closed since release 1.0:
+- The ECO patch script proves each net that it reuses, and every register,
+  memory, block and port input of the patched netlist, equal to the new
+  netlist's, and copies the cone where a proof fails (`make
+  eco-reuse-fault` shows it refusing a net that differs in one state in
+  2^24). ECO 2 no longer needs the hand-written list of whole cones for its
+  CSR registers: it changes 178 cells instead of 250, and sign-off's
+  equivalence, RTL, frozen, gate-level, slack and structure checks passed
+  on it (`runs/eco_layout.rst`).
+
 Open:
-- The patch script reuses a net whose value equals the one it needs on
-  every random state drawn, without a proof. ECO 2 first failed equivalence
-  in five CSR registers for that reason; the registers that it redefines
-  there now get whole copied cones (`runs/eco_layout.rst`). A SAT check of
-  each reused net is not written, so only sign-off's equivalence check
-  catches a wrong reuse.
+- Stepping B as the current commit builds it, with the smaller ECO 2, has
+  had no whole sign-off run; the figures of stepping B in the table above
+  are those of release 1.0, whose ECO 2 has the whole cones.
 - The bank's mutant survivor with `d_candidate_q` stuck at 1 is neither
   killed nor proved: it delays an outcome whose timing the specification
   leaves free.
