@@ -11,10 +11,8 @@ eco1_BEFORE := $(TOP)
 eco2_BEFORE := $(BUILD)/eco1
 eco1_BEFORE_SOURCES := .
 
-# ECO 2's patch takes no fixes with don't cares, and the registers that it redefines in the CSR block (STATUS bit 2,
-# its clear and the ID's revision bits) get whole copied cones: nets reused there on equal random values failed
-# equivalence in states that random values almost never reach.
-eco2_PATCH_OPTIONS := --exact --whole-cones 'u_csr\.u_registers\.(clear_mask\[[23]\]|csr_rdata\[[289]\])|u_csr\.u_handshake\.status_clear\[[23]\]'
+# ECO 2's patch takes no fixes with don't cares.
+eco2_PATCH_OPTIONS := --exact
 eco2_BEFORE_SOURCES := $(ECO_ROOT)/eco1/sources
 KIT_LIBERTY := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,\
   $(firstword $(sort $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz)))) \
@@ -82,14 +80,18 @@ $$($(1)_DIR)/generic.v: $$($(1)_DIR)/synth.inputs scripts/generic_netlist.tcl
 	  GENERIC_NETLIST=$$@ yosys -q -c scripts/generic_netlist.tcl > $$($(1)_DIR)/logs/generic.log 2>&1 \
 	  || (tail -20 $$($(1)_DIR)/logs/generic.log; false)
 
+# Options of the patch, so that a change of them makes it again
+$$($(1)_DIR)/patch.inputs: FORCE
+	@$(STAMP) $$@ "$$($(1)_PATCH_OPTIONS)"
+
 # Patch of the routed netlist of the revision before
 $$($(1)_DIR)/eco.patch: $$($(1)_DIR)/synth/synth.v $$($(1)_DIR)/generic.v $$($(1)_BEFORE)/final.v \
-  $$($(1)_BEFORE)/generic.v scripts/eco_patch.py scripts/netlist.py
+  $$($(1)_BEFORE)/generic.v scripts/eco_patch.py scripts/netlist.py $$($(1)_DIR)/patch.inputs
 	python3 scripts/eco_patch.py $$($(1)_PATCH_OPTIONS) --old $$($(1)_BEFORE)/final.v --new $$($(1)_DIR)/synth/synth.v \
 	  --old-rtl $$($(1)_BEFORE)/generic.v --new-rtl $$($(1)_DIR)/generic.v \
 	  --liberty $(KIT_LIBERTY) $(BANK)/fde_bank_SS.lib --prefix $(1) --patch $$@ > $$($(1)_DIR)/logs/patch.log 2>&1 \
 	  || (tail -20 $$($(1)_DIR)/logs/patch.log; false)
-	@grep -h "added\|equals" $$($(1)_DIR)/logs/patch.log
+	@grep -h "added\|equals\|proofs" $$($(1)_DIR)/logs/patch.log
 
 # Patch, placement and routing on the routed database of the revision before
 $$($(1)_DIR)/route.odb: $$($(1)_DIR)/eco.patch $$($(1)_BEFORE)/final.odb flow/fde/eco.tcl $(TOP_SDC) $(TOP_FLOW) \
@@ -132,3 +134,8 @@ eco-checks-$(1): $$($(1)_DIR)/final.odb
 endef
 
 $(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_revision,$(revision))))
+
+# The patch script's proofs on a reused net and a register input whose changes random states miss
+.PHONY: eco-reuse-fault
+eco-reuse-fault:
+	tests/eco_reuse/run.sh
