@@ -11,8 +11,7 @@ set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 
 # Build the register tree without the memories
 set memory_clock_pins [disconnect_memory_clocks]
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
-  -max_skew 15
+clock_tree_synthesis {*}$tree_options
 hang_memory_clocks $memory_clock_pins $memory_gate_cell $early_memory_gates
 detailed_placement
 

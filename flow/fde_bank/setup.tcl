@@ -58,6 +58,10 @@ set routing_layers M2-M5
 set clock_routing_layers M4-M5
 set clock_layer M5
 
+# Clock tree
+set tree_options {-root_buf BUFx12_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+  -max_skew 15}
+
 # Memory clock gates
 # Each macro's clock gate drives a clock pin of about 26 fF, where the smallest gate gave slews of 384 to 407 ps at SS.
 # The macros ask 50 ps of hold at every input, and a gate hung beside a leaf buffer clocked its macro 21 to 24 ps after
