@@ -320,37 +320,83 @@ proc reached_flop_pins {net} {
   return $pins
 }
 
-# Delay the early taps of a trunk until their flops meet those of the latest tap
-# Each tap's flops are taken at their mean late arrival; buffers of one cell go in front of a tap, one at a time,
-# until the next would overshoot. The tap's banks and memories move with its flops.
-proc balance_taps {tap_nets buffer_cell} {
-  set block [ord::get_db_block]
-  set flops {}
-  foreach net $tap_nets {
-    lappend flops [reached_flop_pins $net]
+# Return the registers that a tap clocks, as pins with the delay behind each and the registers it stands for
+# A bank's clock pin stands for the bank's registers, clocked the bank's insertion delay after it.
+proc tap_registers {net insertion} {
+  global bank_registers
+  set registers {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master]} {
+        lappend registers [list [get_pins [$inst getName]/CLK] 0.0 1]
+      } elseif {$master eq "fde_bank"} {
+        lappend registers [list [get_pins [$inst getName]/[[$iterm getMTerm] getName]] $insertion $bank_registers]
+      } elseif {[regexp {^(BUF|INV|CKINV|ICG)} $master]} {
+        foreach next [$inst getITerms] {
+          if {[$next isOutputSignal] && [$next getNet] ne "NULL"} {
+            lappend pending [$next getNet]
+          }
+        }
+      }
+    }
   }
+  return $registers
+}
+
+# Return the mean late arrival at a tap's registers, each bank's weighed by its count
+proc register_mean_arrival {registers} {
+  set total 0.0
+  set count 0
+  foreach register $registers {
+    lassign $register pin delay weight
+    set total [expr {$total + $weight * ([get_property $pin arrival_max_rise] + $delay)}]
+    incr count $weight
+  }
+  return [expr {$total / $count}]
+}
+
+# Delay the early taps of a trunk until their registers meet those of the latest tap
+# Each tap's registers, the banks' among them, are taken at their mean late arrival. A column's few top flops alone
+# had set the target for every other column, 28 ps after the column's banks. Buffers of one cell go in front of a
+# tap, one at a time, while a whole buffer's delay still fits below the latest tap. Padding past it made that column
+# the latest and moved every register 10 to 15 ps later. The taps are taken from the earliest, whose first buffer
+# surely fits, so that the buffer's delay is known for the rest.
+proc balance_taps {tap_nets buffer_cell bank_liberty} {
+  set insertion [block_insertion_delay $bank_liberty]
+  set registers [lmap net $tap_nets {tap_registers $net $insertion}]
   estimate_parasitics -placement
-  set means [lmap pins $flops {mean_arrival $pins}]
+  set means [lmap list $registers {register_mean_arrival $list}]
   set target [tcl::mathfunc::max {*}$means]
-  set added {}
-  foreach net $tap_nets pins $flops mean $means {
-    set count 0
-    set step 0.0
+  puts "clock: mean register arrival of the taps, west to east: [lmap mean $means {format %.1f $mean}]"
+  set order [lsort -real -indices $means]
+  set added [lrepeat [llength $tap_nets] 0]
+  set step 0.0
+  foreach index $order {
+    set net [lindex $tap_nets $index]
+    set list [lindex $registers $index]
+    set mean [lindex $means $index]
     set tap [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
-    while {$target - $mean > $step / 2.0 && $target - $mean > 2.0} {
+    while {$target - $mean > max($step, 2.0)} {
       set input [get_pins [$tap getName]/A]
       insert_buffer -buffer_cell $buffer_cell -load_pins $input -buffer_name clkdelay_[$tap getName] \
         -net_name clknet_delay_[$tap getName]
-      incr count
+      lset added $index [expr {[lindex $added $index] + 1}]
       estimate_parasitics -placement
       set before $mean
-      set mean [mean_arrival $pins]
-      set step [expr {$mean - $before}]
-      if {$step <= 0} {
+      set mean [register_mean_arrival $list]
+      if {$mean <= $before} {
         error "clock: a delay buffer before [$tap getName] made it no later"
       }
+      set step [expr {max($step, $mean - $before)}]
     }
-    lappend added $count
   }
   puts "clock: delay buffers before the taps, west to east: $added, to meet [format %.1f $target] ps"
 }

@@ -46,9 +46,9 @@ hang_memory_clocks $memory_clock_pins "" $early_memories
 detailed_placement
 
 # Delay the early taps to meet the latest one
-# The column trees differ in depth with their counts of flops and gates, by up to 55 ps.
+# The column trees differ in depth with their counts of flops and gates, by up to 45 ps.
 set_propagated_clock [all_clocks]
-balance_taps $tap_nets $delay_buffer
+balance_taps $tap_nets $delay_buffer $bank_dir/fde_bank_SS.lib
 detailed_placement
 
 # Order the chains by clock leaf now that the leaves are known

@@ -122,9 +122,12 @@ set clock_routing_layers M4-M7
 set early_memories {u_front_end.* 3}
 
 # bus_clk is delayed at its root to meet clk at the CSR block, taken as the clk flops within this distance of the
-# bus_clk flops' centre.
+# bus_clk flops' centre. The early taps and bus_clk are delayed in steps of the smallest buffer, about 15 ps at SS.
+# Steps of a BUFx4, about 23 ps, left the columns up to a step apart and the port registers 31.6 ps from their mean.
+# A bank's clock pin counts in its column for the bank's 1,020 registers.
 set bus_clock_radius 40.0
-set delay_buffer BUFx4_ASAP7_75t_SL
+set bank_registers 1020
+set delay_buffer BUFx2_ASAP7_75t_SL
 
 # Routing
 # The global router takes a quarter off the capacity of M2 to M4 for what the detailed router loses to vias and pin
