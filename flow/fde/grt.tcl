@@ -43,10 +43,13 @@ if {$over_tracks || $into_reserve > $reserve_overflow_limit} {
 }
 
 # Repair on the routes' parasitics, setup at SS and hold at FF in both modes
+# Setup is repaired to its margin here as well. The load port paths take hold cells at FF and then lose setup on the
+# extracted wires, and from -36.8 ps there the route stage brought one back only to +2.8 ps, which sign-off read as
+# -2.7 ps.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports_dir/congestion_repaired.rpt -verbose
