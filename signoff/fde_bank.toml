@@ -16,8 +16,8 @@ name = "shift"
 sdc = ["constraints/fde_bank_shift.sdc"]
 
 # port budgets of the bank, derived in the bank's SDC from the top's registers
-# Each input group's least minimum delay is its earliest arrival in the routed top less 10 ps, in both modes; every
-# other port keeps a minimum of 0.
+# Each listed input group's minimum delay is at most its least arrival in the routed top less 10 ps, in both
+# modes. Every other port keeps a minimum of 0.
 [[timing.port]]
 name = "ld_data*"
 modes = ["func"]
@@ -28,14 +28,14 @@ load_ff = 10
 [[timing.port]]
 name = "lk_data*"
 modes = ["func"]
-input_ns = [0.040, 0.428]
+input_ns = [0.030, 0.428]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "ld_we"
 modes = ["func"]
-input_ns = [0.045, 0.428]
+input_ns = [0.040, 0.428]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
@@ -49,28 +49,21 @@ load_ff = 10
 [[timing.port]]
 name = "lk_valid*"
 modes = ["func"]
-input_ns = [0.050, 0.428]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
-
-[[timing.port]]
-name = "rst_n"
-modes = ["func"]
-input_ns = [0.070, 0.428]
+input_ns = [0.040, 0.428]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "scan_start"
 modes = ["func"]
-input_ns = [0.035, 0.428]
+input_ns = [0.030, 0.428]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "rec_ready"
 modes = ["func"]
-input_ns = [0.050, 0.428]
+input_ns = [0.045, 0.428]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
@@ -105,14 +98,14 @@ load_ff = 10
 [[timing.port]]
 name = "lk_data*"
 modes = ["shift"]
-input_ns = [0.040, 5.0]
+input_ns = [0.030, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "ld_we"
 modes = ["shift"]
-input_ns = [0.045, 5.0]
+input_ns = [0.040, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
@@ -126,28 +119,21 @@ load_ff = 10
 [[timing.port]]
 name = "lk_valid*"
 modes = ["shift"]
-input_ns = [0.050, 5.0]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
-
-[[timing.port]]
-name = "rst_n"
-modes = ["shift"]
-input_ns = [0.070, 5.0]
+input_ns = [0.040, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "scan_start"
 modes = ["shift"]
-input_ns = [0.035, 5.0]
+input_ns = [0.030, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "rec_ready"
 modes = ["shift"]
-input_ns = [0.050, 5.0]
+input_ns = [0.045, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
