@@ -28,6 +28,9 @@ set file [open $report w]
 puts $file "registers: [clock_arrivals $registers]"
 puts $file "clock gates: [clock_arrivals $gates]"
 puts $file "memories: [clock_arrivals $memories]"
+foreach pin $memories {
+  puts $file [format "memory %s %.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+}
 close $file
 report_clock_latency -include_internal_latency -digits 1 >> $report
 puts "clock: registers [clock_arrivals $registers]; memories [clock_arrivals $memories]"
