@@ -17,8 +17,7 @@ set memory_clock_pins [disconnect_memory_clocks fakeram*]
 # Find the bank columns and the middle of the band
 lassign [bank_columns] column_left column_pitch taps_x spine_y
 
-# Give every column its own copy of each clock gate, and move each gate to the middle of its registers
-clone_clock_gates_by_column {*}[clock_columns]
+# Move each clock gate to the middle of its registers, so that it joins their column
 place_clock_gates_at_sinks
 detailed_placement
 
