@@ -920,9 +920,18 @@ class Patcher:
         output = self.new_net("net")
         self.made[net] = output
         connections = {}
+        siblings = []
         for input_pin, input_net in pins.items():
-            if self.new.direction(name, input_pin) == "output":
+            if input_pin == pin:
                 connections[input_pin] = output
+            elif self.new.direction(name, input_pin) == "output":
+                # Give each other output of a cell with several (a full adder's sum and carry) a net of its own, which
+                # a later copy of that output then takes.
+                sibling = self.new_net("net")
+                connections[input_pin] = sibling
+                if input_net not in self.made:
+                    self.made[input_net] = sibling
+                siblings.append((sibling, input_net))
             elif input_net.startswith("1'b"):
                 connections[input_pin] = input_net
             else:
@@ -930,6 +939,9 @@ class Patcher:
         self.add_cell(master, connections)
         self.values[output] = value
         self.created.setdefault(value, output)
+        for sibling, sibling_net in siblings:
+            self.values[sibling] = self.new_values[sibling_net]
+            self.created.setdefault(self.values[sibling], sibling)
         return output
 
     def copy_cost(self, net):
@@ -1082,8 +1094,12 @@ class Patcher:
             return net
         master, pins = self.graph.instances[name]
         output = self.new_net("net")
-        copy = {input_pin: (replacement if input_pin == pin else input_net) for input_pin, input_net in pins.items()}
-        copy = {input_pin: (output if input_net == net else input_net) for input_pin, input_net in copy.items()}
+        copy = {}
+        for input_pin, input_net in pins.items():
+            if self.graph.direction(name, input_pin) != "output":
+                copy[input_pin] = replacement if input_pin == pin else input_net
+            else:
+                copy[input_pin] = output if input_net == net else self.new_net("net")
         self.add_cell(master, copy)
         return output
 
