@@ -1336,7 +1336,9 @@ def mutable_nets(graph, net, depth):
 
 
 def levels(graph, nets):
-    """Depth of each net in gates from the registers, memories, blocks and ports"""
+    """Depth of each net in logic gates from the registers, memories, blocks and ports
+    Buffers and inverters are not counted: timing repair of the routed netlist adds and removes them, and a count with
+    them would order alike nets by where repair had buffered them."""
     level = {}
     for start in nets:
         stack = [start]
@@ -1356,7 +1358,8 @@ def levels(graph, nets):
             if waiting:
                 stack.extend(waiting)
             else:
-                level[net] = 1 + max((level[input_net] for input_net in inputs), default=0)
+                step = 0 if is_buffer(graph, driver[0]) else 1
+                level[net] = step + max((level[input_net] for input_net in inputs), default=0)
                 stack.pop()
     return {net: level[net] for net in nets}
 
