@@ -282,12 +282,35 @@ foreach name [dict keys $start_cells] {
     $inst setDoNotTouch 1
   }
 }
+# Hold every net that no new cell reads or drives
+# Repair otherwise also buffers start paths within the setup margin that the patch never reached. Those keep the
+# start's slack, and each buffer there would count against the ECO limit.
+set patched_nets [dict create]
+foreach inst [concat $added_cells $added_registers] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      dict set patched_nets [[$iterm getNet] getName] 1
+    }
+  }
+}
+set locked_nets {}
+foreach net [$block getNets] {
+  if {![$net isDoNotTouch] && ![$net isSpecial] && ![dict exists $patched_nets [$net getName]]} {
+    $net setDoNotTouch 1
+    lappend locked_nets $net
+  }
+}
+puts "eco: $eco_name: [llength $locked_nets] nets without a new cell held for repair, [dict size $patched_nets] free"
+
 # Sizes first, which add no cell, then buffers where sizes do not reach
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -skip_buffering
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
 detailed_placement
+foreach net $locked_nets {
+  $net setDoNotTouch 0
+}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
