@@ -578,8 +578,10 @@ class Prover:
         if result.returncode == 0 and re.search(r"^Networks are equivalent", output, re.M):
             answer = set()
         elif result.returncode == 0 and re.search(r"^Networks are NOT EQUIVALENT", output, re.M) and failed \
-                and failed.group(1).split():
-            answer = set(failed.group(1).split())
+                and set(failed.group(1).split()) - {"..."}:
+            # The solver names the first few outputs that fail and an ellipsis for the rest, which the next run of the
+            # miter without the named ones then finds.
+            answer = set(failed.group(1).split()) - {"..."}
         else:
             message = " ".join(output.split())[:300] or f"exit {result.returncode} and no output"
             raise PatchError(f"a proof ended undecided or failed: {message}")
