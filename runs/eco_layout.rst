@@ -318,3 +318,86 @@ It passed on commit decc1a1. With the miter of a reused net made to pass
 every candidate, the test failed (the input proof still found ``r_bad``,
 and the script stopped), and with the input proof made to find nothing, it
 failed on ``r_rare``.
+
+ECOs on the reworked stepping A
+-------------------------------
+
+Stepping A's new layout copies each clock gate per column
+(``<gate>_column<k>``) and places the copy at its registers, and its
+timing repair buffers and rebuilds more of the logic. On it, ``make
+eco-layout`` first gave ECO 1 346 changed cells (273 patch cells and 73
+of repair), and stopped in ECO 2's patch script with ``KeyError:
+'eco2_net421'``. Four causes were found and mended in the ECO step:
+
+- The fixes of the patch were ordered by logic depth counted with buffers
+  and inverters. Window 2's entry inputs came one level below those of the
+  other windows, so their fixes ran before the fix of ``entry_q[36]``,
+  whose new net the others reuse, and copied 3 to 4 gates each instead
+  of one. Depth now counts logic gates only: ECO 1's input fixes take
+  122 cells instead of 149.
+- Repair buffered every path within the setup margin, the start's own
+  paths included. 26 of ECO 1's repair cells stood on nets of start cells
+  only (``u_list_loader``, bank inputs, ``pix_tready``), and more in
+  chains of such buffers. The ECO step now holds every net without a new
+  cell during repair, and ECO 1's repair adds 10 cells.
+- A copied cell with two outputs (a full adder's ``CON`` and ``SN``) got
+  one net on both, and a gate copied for a fix kept the old net on its
+  other output. The simulation counted that net twice, which was the
+  crash. Each other output now gets a net of its own.
+- The copies of each clock gate are in the routed netlist only, so their
+  enables were neither compared nor proved. Each copy's inputs now stand
+  for the gate's own, and ECO 1's proof covers 15,382 inputs instead of
+  15,273.
+
+The solver also lists only the first outputs that fail, then an ellipsis,
+which the proofs had taken for a name. They now solve again for the rest.
+
+With these, ``make eco-layout THREADS=6 ECO_THREADS=6`` on commit
+a4d8909 gave the figures below. The first run is the one described above,
+at eight threads.
+
+==========================  ===========  ======  ======  =====  =======  ====  ===============
+Revision                    Patch gates  Added   Sized   Moved  Removed  Sum   Setup SS / hold
+                            + registers                                        FF, ps
+==========================  ===========  ======  ======  =====  =======  ====  ===============
+ECO 1, first run            270 + 3      346     0       0      217      346   not judged
+ECO 1                       235 + 3      248     0       0      218      248   +10.4 / +12.2
+ECO 2                       252 + 6      386     0       0      179      386   -26.6 / +12.2
+==========================  ===========  ======  ======  =====  =======  ====  ===============
+
+ECO 1's layout of commit c3142d4, which a4d8909 repeats with the same
+netlist and figures, passed its own checks (``make eco-checks-eco1``):
+scan shift through all 16 chains, the four-state run, and flat timing
+func SS +1.0 ps and FF hold +12.2 ps, shift SS +3,076.2 ps and FF hold
++12.2 ps. Sign-off with
+``--only equiv,rtl,frozen,goals,slack`` passed equivalence, RTL, the
+frozen layout and slack (setup +6.7 ps, hold +12.1 ps), and the ECO limit
+with 248 of 300. The two other goal items need figures of checks that the
+run left out, as before.
+
+ECO 2 is not mended. Its patch proves all 15,388 inputs, but it is larger
+than on release 1.0's stepping A (142 gates and 6 registers): the bus
+moves take 65 cells, the copied cones 143 for 39 inputs, and the proof of
+the inputs finds 13 that the moves break in states that random values
+miss (``u_compactor.bank_count_q`` first), whose cones take 44 more. Its
+worst path runs from ``window_head_q`` through the cells of a bus move
+into the old adder of ``tag_next_q`` and missed setup by 377 ps before
+routing, and repair added 128 cells and left -26.6 ps. Two other forms of
+the patch were built and not kept: fixes with don't cares in place of
+``--exact`` gave 243 patch cells, 286 changed in all but -40.3 ps at SS
+after routing, and no bus moves gave 351 (``--exact``) and 338 patch cells.
+
+The narrow sign-off run of ECO 2 on a4d8909 (``--only
+equiv,rtl,frozen,goals,slack``) proved it equal to its RTL and kept the
+frozen layout, and failed on the two misses above::
+
+    PASS  frozen       9 of 9 items passed, 107 s
+    PASS  equiv        6 of 6 items passed, 146 s
+    PASS  rtl          6 of 6 items passed, 179 s
+    FAIL  slack        35 of 36 items passed, 264 s
+            fail setup/func/SS: -0.0164 ns (at least 0), u_compactor.window_head_q[0]$_DFF_P_/QN to u_compactor.tag_next_q[4]$_DFF_P_/D; 7 of 25519 endpoints miss, by 0.07838 ns in all
+    FAIL  goals        0 of 3 items passed, 0 s
+            fail eco_cells_changed: 386 (at most 300)
+
+Stepping B as this commit builds it is therefore not signed off, and
+release 1.0's stepping B stays the signed-off one.
