@@ -4,15 +4,28 @@ SIGNOFF_OUT := build/signoff
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 LAYOUT_CHECKS ?= placement,macros,grid,routing
 
-.PHONY: ci ci-function ci-units ci-banks ci-eco ci-flow ci-stages ci-early ci-layout ci-floorplan ci-checks flat-timing \
-  signoff signoff-build signoff-a signoff-b signoff-checks
+.PHONY: ci ci-parts ci-function ci-function-bank ci-function-top ci-units ci-banks ci-eco ci-flow ci-stages ci-early \
+  ci-layout ci-floorplan ci-checks flat-timing signoff signoff-build signoff-a signoff-b signoff-checks
 
-ci: ci-function ci-units ci-banks ci-eco ci-flow ci-stages ci-early ci-layout ci-floorplan ci-checks
+# Run the independent parts side by side
+# The two sign-off runs of the bench, mutants and coverage take four threads each and most of the time, so they run
+# beside the unit benches, the benches of stepping B and the layout flow, whose checks follow it. Each part writes
+# its own folders, and each part's output is printed when it ends.
+CI_JOBS ?= 6
+
+ci:
+	$(MAKE) -j $(CI_JOBS) --output-sync=target ci-parts
 	@echo "CI PASS"
 
+ci-parts: ci-function ci-units ci-banks ci-eco ci-flow ci-stages ci-early ci-layout ci-floorplan ci-checks
+
 # Bench, design, mutants and coverage of each level
-ci-function:
+ci-function: ci-function-bank ci-function-top
+
+ci-function-bank:
 	signoff run signoff/fde_bank.toml --only $(FUNCTION_CHECKS) -j 4 --out $(SIGNOFF_OUT)/ci-function-fde_bank
+
+ci-function-top:
 	signoff run signoff/fde.toml --only $(FUNCTION_CHECKS) -j 4 --out $(SIGNOFF_OUT)/ci-function-fde
 
 # The project's own runs of the testbench, with the tag count, and the unit benches of the bank, the front end, the
