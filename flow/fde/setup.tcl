@@ -108,10 +108,12 @@ set placement_density 0.50
 # makes each column's tree below its tap. Clock wires are estimated on M5, and the trees route on M4 to M7. Each of
 # the two branch buffers drives the taps of its four columns, one level fewer than a binary trunk, which saved about
 # 30 ps of insertion at SS.
-set trunk_buffer BUFx12_ASAP7_75t_SL
+# The trunk's stages and the trees' roots drive long wires and many loads, and BUFx16f cells there, in place of
+# BUFx12, brought the mean arrival at the registers from 434 to 396 ps at SS in the flow's estimate.
+set trunk_buffer BUFx16f_ASAP7_75t_SL
 set trunk_stage_length 80.0
 set trunk_group 4
-set tree_options {-root_buf BUFx12_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set tree_options {-root_buf BUFx16f_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
   -max_skew 20}
 set clock_layer M5
 set clock_routing_layers M4-M7
