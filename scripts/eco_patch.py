@@ -26,7 +26,6 @@ OUTER_LIMIT = 12
 SCAN_PINS = {"SI", "SE"}
 SKIPPED_PORTS = re.compile(r"scan_out\[")
 SKIPPED_BANK_PINS = {"scan_in"}
-COLUMN_COPY = re.compile(r"^(.*)_column\d+$")
 PROOF_CONFLICTS = 1000000
 PROOF_CANDIDATES = 8
 
@@ -386,34 +385,6 @@ def targets(graph):
     for bit in graph.outputs:
         if not SKIPPED_PORTS.match(bit):
             result[("port", bit)] = graph.find(bit)
-    return result
-
-
-def counterpart(key, reference):
-    """The input of the reference netlist that an input stands for: itself, or for a clock gate that clock tree
-    synthesis copied per column (<gate>_column<k>), the same input of the gate it copies"""
-    name, pin = key
-    if name == "port" or name in reference.instances:
-        return key
-    match = COLUMN_COPY.match(name)
-    if match and match.group(1) in reference.instances:
-        return (match.group(1), pin)
-    return key
-
-
-def matched_targets(graph, reference):
-    """Pairs of an input of the graph and the reference netlist's input that it must equal, by the graph's key
-    The copies of a clock gate are matched to the gate's own input, so that a change of its enable reaches them too."""
-    ours = targets(graph)
-    theirs = targets(reference)
-    result = {}
-    for key, net in theirs.items():
-        result[key] = (ours.get(key), net)
-    for key, net in ours.items():
-        if key not in theirs:
-            other = counterpart(key, reference)
-            if other in theirs:
-                result[key] = (net, theirs[other])
     return result
 
 
@@ -1207,18 +1178,20 @@ class Patcher:
 
     def mismatches(self, values):
         """States in which each input of the new netlist differs in the patched design, by input"""
+        ours = targets(self.graph)
         result = {}
-        for key, (ours, net) in matched_targets(self.graph, self.new).items():
+        for key, net in targets(self.new).items():
             reference = self.new_values[net]
-            result[key] = (values.get(ours) ^ reference).bit_count() if ours is not None else reference.bit_count() + 1
+            result[key] = (values.get(ours[key]) ^ reference).bit_count() if key in ours else reference.bit_count() + 1
         return result
 
     def pools(self, values, keys):
         """Nets of the patched design and of the new netlist in the fan-in of the given inputs"""
-        pairs = matched_targets(self.graph, self.new)
-        pool = cone_nets(self.graph, [pairs[key][0] for key in keys if pairs[key][0] is not None])
+        ours = targets(self.graph)
+        theirs = targets(self.new)
+        pool = cone_nets(self.graph, [ours[key] for key in keys if key in ours])
         new_pool = set()
-        for net in cone_nets(self.new, [pairs[key][1] for key in keys]):
+        for net in cone_nets(self.new, [theirs[key] for key in keys]):
             driver = self.new.driver.get(net)
             if driver is not None and driver[0] != "port" and not self.new.is_cut(driver[0]):
                 new_pool.add(net)
@@ -1502,8 +1475,9 @@ def pin_moves(patcher, held, new, new_values):
 
 def compare(graph, values, reference, reference_values):
     mismatched = []
-    for key, (ours, net) in sorted(matched_targets(graph, reference).items()):
-        if ours is None or values.get(ours) != reference_values[net]:
+    ours = targets(graph)
+    for key, net in sorted(targets(reference).items()):
+        if key not in ours or values.get(ours[key]) != reference_values[net]:
             mismatched.append(key)
     return mismatched
 
@@ -1569,7 +1543,7 @@ def build_patch(args, old, new, old_rtl, new_rtl, held, masters, prover):
     if old_rtl is not None:
         rtl = Rtl(old_rtl, new_rtl, held)
         patcher.pairs = rtl.signals
-        unchanged = set(matched_targets(old, new)) - set(changed)
+        unchanged = set(targets(new)) - set(changed)
         if args.bus_moves:
             progress.start("bus moves")
             bus_moves(patcher, rtl, held)
@@ -1597,9 +1571,6 @@ def build_patch(args, old, new, old_rtl, new_rtl, held, masters, prover):
     # fix the inputs that still differ, and copy the new netlist's cones where no fix is found
     new_targets = targets(new)
 
-    def new_target(key):
-        return new_targets[counterpart(key, new)]
-
     def find_roots(values):
         ours = targets(patcher.graph)
         roots = []
@@ -1607,7 +1578,7 @@ def build_patch(args, old, new, old_rtl, new_rtl, held, masters, prover):
             if key[0] == "port":
                 raise PatchError(f"output port {key[1]} changes its function; the patch does not rewire ports")
             net = ours.get(key, "1'b0")
-            roots.append((net, new_values[new_target(key)], (key,)))
+            roots.append((net, new_values[new_targets[key]], (key,)))
         return roots
 
     if args.exact:
@@ -1622,7 +1593,7 @@ def build_patch(args, old, new, old_rtl, new_rtl, held, masters, prover):
         pool, new_pool = patcher.pools(values, [key for _, (key,) in failed])
         patcher.set_index(values, (), pool, new_pool)
         for _, ((name, pin),) in sorted(failed):
-            net = patcher.realize(new_target((name, pin)))
+            net = patcher.realize(new_targets[(name, pin)])
             if name in new.instances and name not in patcher.old.instances:
                 patcher.register(name)
                 patcher.registers[name]["D"] = net
@@ -1637,8 +1608,8 @@ def build_patch(args, old, new, old_rtl, new_rtl, held, masters, prover):
     # can break an input in such states, so the inputs are proved too, not only the reused nets.
     start_inputs = prover.time
     for attempt in range(3):
-        pairs = [(key, ours, net) for key, (ours, net) in sorted(matched_targets(patcher.graph, new).items())
-                 if ours is not None]
+        ours = targets(patcher.graph)
+        pairs = [(key, ours[key], net) for key, net in sorted(new_targets.items()) if key in ours]
         differing = prover.inputs(patcher.graph, patcher.driver_of, new, pairs)
         print(f"eco patch: proofs: {len(pairs) - len(differing)} of {len(pairs)} inputs proved equal to the new "
               f"netlist's" + (f", {len(differing)} differ, first {differing[0]}" if differing else ""))
@@ -1654,7 +1625,7 @@ def build_patch(args, old, new, old_rtl, new_rtl, held, masters, prover):
         pool, new_pool = patcher.pools(values, differing)
         patcher.set_index(values, (), pool, new_pool)
         for name, pin in differing:
-            net = patcher.realize(new_target((name, pin)))
+            net = patcher.realize(new_targets[(name, pin)])
             if name in patcher.registers:
                 patcher.registers[name]["D"] = net
                 patcher.graph.instances[name][1]["D"] = net
