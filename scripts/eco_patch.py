@@ -565,6 +565,22 @@ def is_buffer(graph, name):
     return len(functions) == 1 and list(functions.values())[0] in ("A", "!A") and not graph.is_cut(name)
 
 
+def buffer_stages(graph, net):
+    """Buffers and inverters between a net and the gate, register or port that drives its value"""
+    stages = 0
+    while stages < 64:
+        driver = graph.driver.get(net)
+        if driver is None or driver[0] == "port" or not is_buffer(graph, driver[0]):
+            break
+        name = driver[0]
+        inputs = [source for pin, source in graph.instances[name][1].items() if graph.direction(name, pin) == "input"]
+        if len(inputs) != 1:
+            break
+        net = inputs[0]
+        stages += 1
+    return stages
+
+
 def outputs_of(graph, name):
     return [net for pin, net in graph.instances[name][1].items() if graph.direction(name, pin) == "output"]
 
@@ -847,9 +863,11 @@ class Patcher:
                       if net in self.new.driver and self.new.driver[net][0] != "port"]
 
     def rank(self, net):
+        # Take the net nearest its source first, and only then the one with the fewest loads. Ranked by loads alone,
+        # a value read through the start's buffer tree came from its last one-load inverter, four stages down.
         name = self.graph.driver[net][0]
         buffered = name != "port" and is_buffer(self.graph, name)
-        return (1 if buffered else 0, len(self.graph.loads.get(net, [])), net)
+        return (1 if buffered else 0, buffer_stages(self.graph, net), len(self.graph.loads.get(net, [])), net)
 
     def reuse(self, value):
         if value in self.created:
