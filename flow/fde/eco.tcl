@@ -274,55 +274,68 @@ foreach scene [expr {[info exists ::timing_scenes] ? $::timing_scenes : $::timin
     hold [lindex $figures 1] ps"
 }
 
-# Mend setup, hold and slew on the new cells only
-# Every cell of the start is untouchable, so repair can only size the new cells and buffer the nets between them.
-foreach name [dict keys $start_cells] {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL"} {
-    $inst setDoNotTouch 1
-  }
-}
-# Hold every net that no new cell reads or drives
+# Hold every cell of the start where it stands and as it is, and every net that no new cell reads or drives
 # Repair otherwise also buffers start paths within the setup margin that the patch never reached. Those keep the
 # start's slack, and each buffer there would count against the ECO limit.
-set patched_nets [dict create]
-foreach inst [concat $added_cells $added_registers] {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL"} {
-      dict set patched_nets [[$iterm getNet] getName] 1
+proc hold_start {start_cells} {
+  set block [ord::get_db_block]
+  foreach name [dict keys $start_cells] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setPlacementStatus LOCKED
+      $inst setDoNotTouch 1
+    }
+  }
+  set free_nets [dict create]
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        dict set free_nets [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  set ::locked_nets {}
+  foreach net [$block getNets] {
+    if {![$net isDoNotTouch] && ![$net isSpecial] && ![dict exists $free_nets [$net getName]]} {
+      $net setDoNotTouch 1
+      lappend ::locked_nets $net
+    }
+  }
+  puts "eco: $::eco_name: [llength $::locked_nets] nets without a new cell held for repair, [dict size $free_nets] free"
+}
+
+# Free the cells and nets again, and give the flow's untouchable cells back their hold
+proc release_start {held_cells} {
+  set block [ord::get_db_block]
+  foreach net $::locked_nets {
+    $net setDoNotTouch 0
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+    $inst setDoNotTouch 0
+  }
+  foreach name $held_cells {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setDoNotTouch 1
     }
   }
 }
-set locked_nets {}
-foreach net [$block getNets] {
-  if {![$net isDoNotTouch] && ![$net isSpecial] && ![dict exists $patched_nets [$net getName]]} {
-    $net setDoNotTouch 1
-    lappend locked_nets $net
-  }
-}
-puts "eco: $eco_name: [llength $locked_nets] nets without a new cell held for repair, [dict size $patched_nets] free"
 
-# Sizes first, which add no cell, then buffers where sizes do not reach
+# Mend setup, hold and slew on the new cells only, sizes first, which add no cell, then buffers where sizes do not
+# reach
+hold_start $start_cells
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -skip_buffering
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
 detailed_placement
-foreach net $locked_nets {
-  $net setDoNotTouch 0
-}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-  $inst setDoNotTouch 0
-}
-foreach name $held_cells {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL"} {
-    $inst setDoNotTouch 1
-  }
-}
+release_start $held_cells
 
 # Route the changed nets
 # The wires of every net that the patch or the repair touched are taken out, so that the router draws them again to
@@ -350,6 +363,28 @@ fill_rows
 global_connect
 route_in_detail
 time_extracted
+
+# Mend on the extracted wires what the estimates missed, on the new cells only, and route the changes
+# The estimates take every start net from its placement, and its routed wire can be slower: ECO 1's repair ended at
+# +11.5 ps on estimates and its paths read -17.0 ps once routed.
+set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "eco: $eco_name: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps,\
+  $limit_misses slew and load misses on extracted wires"
+if {[worst_slack -min] < $hold_margin / 2.0 || [worst_slack -max] < $setup_margin || $limit_misses} {
+  remove_fillers
+  global_route -start_incremental
+  hold_start $start_cells
+  repair_design -slew_margin $slew_margin
+  repair_timing -setup -setup_margin $setup_margin
+  repair_hold $hold_margin
+  detailed_placement
+  release_start $held_cells
+  global_route -end_incremental
+  fill_rows
+  global_connect
+  route_in_detail
+  time_extracted
+}
 
 # Count what changed against the start
 set added 0
