@@ -401,3 +401,84 @@ frozen layout, and failed on the two misses above::
 
 Stepping B as this commit builds it is therefore not signed off, and
 release 1.0's stepping B stays the signed-off one.
+
+Timing of both ECOs on the current stepping A
+---------------------------------------------
+
+Stepping A no longer copies its clock gates per column, so the patch
+script no longer matches ``<gate>_column<k>`` to its gate. Without that
+code both patches came out byte for byte as before: ECO 1 with 177 gates
+and 3 registers and 15,273 inputs proved, ECO 2 with 165 gates and
+6 registers.
+
+The first ``make eco-layout THREADS=8 ECO_THREADS=8`` on this stepping A
+routed ECO 1 with 189 cells at -17.1 ps at SS and ECO 2 with 265 cells at
+-81.5 ps. The route report of ECO 1 begins with
+``u_swath_control.state[1]`` to ``u_csr.u_registers.write_error``, but
+that is the worst path of the ``bus_clk`` group, which the report lists
+first, and it reads +138.7 ps there, as in stepping A's own route report.
+No path without a new cell lost slack. The worst path, at -17.0 ps, runs
+from ``u_compactor.head_pending_q[4]`` through 13 new cells to
+``g_window[2].entry_q[65]``::
+
+    547.1 ^ u_compactor.head_pending_q[4]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+    617.6 v _39172_/Y (INVx1_ASAP7_75t_R)
+    656.4 v eco1_cell141/Y (AND2x2_ASAP7_75t_SL)
+    ...
+    -17.0   slack (VIOLATED)
+
+Repair had closed that path to +11.5 ps before routing. Its timing takes
+every net from placement estimates, the start's routed nets included, and
+those nets are slower once extracted. The ECO step now checks setup, hold
+and the slew and load limits on the extracted wires, as the flow's route
+stage does. When one misses its margin it repairs the new cells again,
+with the same holds on the start's cells and nets, and routes the changes.
+
+ECO 2's worst path ran from ``u_compactor.window_head_q[1]`` through
+stepping A's buffer tree. The patch reused the tree's last net, behind a
+one-load ``INVx1`` four stages below the register, because reuse
+candidates were ranked by their loads. It hung 21 new inputs on that
+inverter, which repair may not size: before routing, the inverter took
+244.5 ps and the first new gate 197.8 ps, and repair's buffers left
+-81.5 ps after routing. Candidates are now ranked first by the buffers
+and inverters between them and their source, so ECO 2 reads the tree's
+first inverter (``INVx2``, one stage). Every reuse is still proved, and
+both patches keep their sizes.
+
+``make eco-layout THREADS=6 ECO_THREADS=6`` on commit 227234f gave the
+figures below. The rows marked first are from the run at eight threads
+described above. Sign-off gives the worst setup and hold of every mode
+and corner.
+
+============  ===========  ===========  =====  =====  =====  =======  =============  ============
+Revision      Patch gates  Before       Added  Sized  Moved  Removed  Route stage    Sign-off
+              + registers  routing, SS                                setup SS /     setup /
+                           setup, ps                                  hold FF, ps    hold, ps
+============  ===========  ===========  =====  =====  =====  =======  =============  ============
+ECO 1, first  177 + 3      -271.6       189    0      0      64       -17.1 / +10.6  not run
+ECO 1         177 + 3      -273.2       268    0      0      64       +10.3 / +10.6  +20.9 / +6.7
+ECO 2, first  165 + 6      -518.1       265    0      0      37       -81.5 / +10.6  not run
+ECO 2         165 + 6      -172.3       188    0      0      37       +10.4 / +10.6  +21.1 / +7.1
+============  ===========  ===========  =====  =====  =====  =======  =============  ============
+
+ECO 1 read -9.3 ps on the extracted wires, and its second repair added
+69 buffers and 2 hold buffers. ECO 2 read +10.4 ps there and needed no
+second repair. The router left no violation in either. A trial that sized
+before buffering in the second repair gave 267 cells and +7.8 ps for
+ECO 1, so it was not kept. The patch of ECO 1 came out byte for byte the
+same in two runs.
+
+The narrow sign-off runs (``--only equiv,rtl,frozen,goals,slack``) passed
+equivalence, RTL, the frozen layout and slack for both ECOs, and the ECO
+limit with 268 and 188 of 300. The two other goal items need figures of
+checks that these runs left out. ``make eco-reuse-fault`` passed.
+
+The own checks of ECO 1 passed scan shift through all 16 chains, the
+four-state run and flat timing at SS (func setup +10.3 ps and hold
++20.9 ps, shift setup +3,500.8 ps). Flat timing at FF failed on hold in
+both modes at -2.0 ps, from ``scan_in[7]`` to
+``u_collector.u_output.skid_data_q[14]`` SI, and on four more input port
+paths (``scan_in[12]``, ``load_tdata[64]``, ``[117]`` and ``[119]``).
+Stepping A's own layout reads the same -2.0 ps on the same path in that
+check, while sign-off's slack passes it. This is a miss of stepping A,
+which the ECOs hold as it stands, and it stays open.
