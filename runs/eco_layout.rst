@@ -473,12 +473,14 @@ equivalence, RTL, the frozen layout and slack for both ECOs, and the ECO
 limit with 268 and 188 of 300. The two other goal items need figures of
 checks that these runs left out. ``make eco-reuse-fault`` passed.
 
-The own checks of ECO 1 passed scan shift through all 16 chains, the
-four-state run and flat timing at SS (func setup +10.3 ps and hold
-+20.9 ps, shift setup +3,500.8 ps). Flat timing at FF failed on hold in
-both modes at -2.0 ps, from ``scan_in[7]`` to
-``u_collector.u_output.skid_data_q[14]`` SI, and on four more input port
-paths (``scan_in[12]``, ``load_tdata[64]``, ``[117]`` and ``[119]``).
-Stepping A's own layout reads the same -2.0 ps on the same path in that
-check, while sign-off's slack passes it. This is a miss of stepping A,
-which the ECOs hold as it stands, and it stays open.
+The project's own checks passed scan shift through all 16 chains and the
+four-state run for both ECOs, and flat timing at SS: func setup +10.3 ps
+and hold +20.9 ps for ECO 1, +10.4 ps and +20.9 ps for ECO 2, shift setup
++3,500.8 ps and +3,500.6 ps. Flat timing at FF failed on hold in both
+modes, at -2.0 ps for ECO 1 and -2.1 ps for ECO 2, from ``scan_in[7]`` to
+the SI pin of ``u_collector.u_output.skid_data_q[14]``, with four more
+input port paths (``scan_in[12]``, ``load_tdata[64]``, ``[117]`` and
+``[119]``). Stepping A's own layout reads the same -2.0 ps on the same
+path in that check, while sign-off's slack passes all three layouts. It
+is a miss of stepping A, whose nets the ECOs hold as they stand, and it
+stays open.
