@@ -7,6 +7,10 @@ R13 concern the first plan. Findings S1 to S4 concern the match bank as it
 was then revised, and their fixes also replaced the earlier fixes of R3,
 R5 and R11. Findings B1 to B5 concern the first patches of stepping B's two
 ECOs, and their fixes are in the patches and in stepping B's documents.
+Findings C1 to C8 concern the change of the clock plan and the bank's port
+budgets of release 1.1, reviewed before its first layout run from the
+requirements and the change alone, and their fixes are in the floorplan and
+clocking document.
 Every other fix below is the one now given in the specification.
 
 You select each test by its testbench run name. ``tests/run_banks.sh``
@@ -267,3 +271,89 @@ runs the testbench at 4 and 8 banks, outside sign-off, which keeps
      - The revision field of ID (bits 15:8) reads 2 in stepping B and 1
        in stepping A.
      - every run's start and csr; control and top-level smoke benches
+   * - C1
+     - The bank's minimum input delays were first taken from the routed top
+       of release 1.0, counted from the bank clock pin's early arrival,
+       with 10 ps to spare. Flat hold compares a late capture clock, the top
+       that they came from was then rebuilt with a new tree, and the bank's
+       reference register is not the minimum clock path. On lk_data that
+       could leave 26.8 ps against a budget of 45 ps, and the top would have
+       repaired about 5,400 bank-input nets.
+     - high
+     - Each group's earliest arrival is the top's hold slack at the bank
+       pin less the bank's own slack from that input with no minimum
+       delay, so the late capture clock, pessimism removal and the bank's
+       reference are those of the timing itself. The budgets were taken
+       again on the top rebuilt with the new tree and the new bank, and
+       each is at most that arrival.
+     - ``make bank-budgets`` on the release layout (every group's arrival
+       at or above its budget); flat timing at FF in both modes; the top's
+       hold cells on bank input pins (``make top-holds``)
+   * - C2
+     - Clocking the entry store 15 to 30 ps before the registers that write
+       it moves its address path, at +48.5 ps, by 36 to 54 ps at FF and
+       nearly twice that at SS.
+     - high
+     - The entry store's gate hangs one level above its leaf, where its
+       address keeps about 30 ps at SS after the tree. The claim store's
+       write gate, whose paths keep over 200 ps, hangs two levels up, and
+       its read gate stays at the leaf.
+     - setup at SS of each memory's address, data and enable paths, and
+       of each gate's enable, in the floorplan and clocking document; sign-off
+       slack at SS
+   * - C3
+     - Lowering the bank's insertion delay does not lower the top's
+       registers, which then arrived later than the banks' flops, and it
+       adds skew between the banks and the top.
+     - medium
+     - The bank's insertion stays as built. The top's registers were
+       brought down at their own cause, the gated trees. Once the banks
+       were about as late as the top's registers, faster bank trees were
+       tried and gained at most 4 ps, so none was taken.
+     - clock insertion by segment (``make clock-segments``), flat timing
+       in both modes
+   * - C4
+     - Skew targets of 30 ps between column means and 20 ps within a column
+       would allow port registers 40 to 50 ps apart, against the sign-off
+       limit of 30 ps.
+     - medium
+     - Columns are padded to the latest column to within half a delay
+       buffer, and the port registers' skew is held to the sign-off limit
+       at every corner, as before.
+     - sign-off clocks check (port skew) at SS, TT and FF in both modes
+   * - C5
+     - The slew target named clock pins at TT only, while the new branch
+       buffers drive four taps and the moved gates drive longer wires.
+     - medium
+     - The tree is built to the kit's slew limits at SS. The sign-off
+       electrical check holds every pin, clock pins included, to Liberty's
+       limits at every corner and mode, and its clocks check holds clock
+       pins to 60 ps at TT. The constraints set no clock-path slew limit
+       of their own.
+     - sign-off electrical and clocks checks; worst clock slew in the
+       release record
+   * - C6
+     - One tree level above the leaf cannot move a gated macro clock by
+       36 to 54 ps, since the gate itself takes 21 to 24 ps at FF.
+     - low
+     - The levels are chosen by the measured arrival at each macro clock
+       pin, within the setup limit of C2.
+     - ``make bank-clocks`` (each macro's clock pin against the registers)
+   * - C7
+     - Ordering the chain by leaf keeps hold cells on joins into flops
+       behind clock gates, which arrive 21 to 22 ps after the ungated flops
+       of the same leaf, and the order of the leaves was not stated.
+     - low
+     - Flops are grouped by the net at their clock pins, gated ones apart,
+       and the groups run from the latest arrival to the earliest, at both
+       levels.
+     - hold cells on scan inputs (``make bank-holds``, ``make top-holds``);
+       scan shift through every chain (``make scan-sim``)
+   * - C8
+     - The scan enable's minimum of 140 ps did not follow the stated rule
+       (155.6 less 10 ps gives 145 ps).
+     - low
+     - The scan enable keeps a minimum of 0 ps, because the bank's views,
+       written in the functional mode, give the top no check on it.
+     - flat timing in shift at FF
+

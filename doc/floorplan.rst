@@ -265,6 +265,114 @@ the west end of the south stretch, next to the cells of the southeast
 corner, because the chains are stitched after placement. The east and
 north sides of the keep-out lie on the die edge and carry no pins.
 
+Clock tree
+----------
+
+The ``clk`` pin is at the west end of the band. A trunk of BUFx16f buffers
+runs from it along the middle of the band: two repeaters to the trunk's
+centre, at most 80 um apart, then two branch buffers, each of which drives
+the tap buffers of four bank columns, and a tap for the east end beside the
+last column's. Every sink is hung on the tap of the column that it stands
+in, the banks among them, and the tree builder makes each column's tree
+below its tap. It builds the trees behind the clock gates first, and then
+the column's own, balanced against those trees and against the banks'
+insertion delay from their timing views. Every tree's root is a BUFx16f,
+like the trunk's stages, which drive long wires and many loads. Against
+BUFx12 cells there, they brought the flow's mean arrival at the registers
+from 434 to 396 ps at SS. The early taps are then delayed
+by BUFx2 buffers in front of them, about 15 ps each at SS, each only while
+a whole buffer still fits below the latest column's mean arrival. A
+column's mean counts each bank's clock pin plus its insertion delay for the
+bank's 1,020 registers, since a few top flops of one column otherwise set
+the target for every other column.
+
+A clock gate is placed by its enable logic, which can lie far from its
+registers, and its gated tree then ran out to them and back, up to 229 ps
+deep at SS behind the gate. Every other register was delayed to meet it.
+Each gate is therefore moved to the middle of its registers before the
+trunk is built, so that it hangs on the tap of their column. Copies of the
+gates in each further column of their registers brought sign-off's mean
+arrival from 405.3 to 395.7 ps on otherwise equal builds, but the
+equivalence of the routed top to its RTL found no relation between its
+registers through the copies in 39 minutes, where it proves the top in
+9 s without them, so no gate is copied.
+
+The memories' clock pins are taken off the clock before the tree is built
+and hung on it afterwards, so that the tree builder does not clock them
+apart from the registers. Each memory asks for 50 ps of hold at every input
+at every corner, and clocked with the registers that write it, it needs
+about two delay cells on each input. A memory is therefore hung higher in
+the tree than the leaf beside it, by as many levels as its paths allow:
+
+=======================================  ======  ===========================================
+Memory clock                             Levels  Setup of the paths it moves, at SS
+=======================================  ======  ===========================================
+front-end memories (12), top             3       every input over 140 ps, every read over 120 ps
+claim store write port, bank             2       write address, data and mask over 200 ps
+entry store, bank                        1       address about 30 ps after the tree
+claim store read port, bank              0       read address about 25 ps, the bank's least
+=======================================  ======  ===========================================
+
+``bus_clk`` is delayed at its root to meet the ``clk`` flops within 40 um
+of the ``bus_clk`` flops, at the CSR block.
+
+The tree's targets are:
+
+=================================================  =========================================
+Item                                               Target
+=================================================  =========================================
+mean ``clk`` arrival at the top's registers, SS    at most 400 ps, by the sign-off measure
+skew within a column, SS                           20 ps, the tree builder's limit
+column means after the taps are delayed            within one delay buffer (about 15 ps at SS)
+port registers                                     within the sign-off limit of their mean,
+                                                   5% of the period (35.7 ps), at every corner
+clock slew                                         the kit's limits at SS, 60 ps at clock pins
+                                                   at TT
+=================================================  =========================================
+
+Port budgets of the bank
+------------------------
+
+Every input and output of the bank has a maximum delay of 428 ps in
+``func`` (60% of the period, for the top's side of the path across the
+band) and 5 ns in ``shift``, and every output a minimum delay of 0 ps, all
+counted from the bank's clock reference, the register nearest the bank's
+mean clock arrival. The minimum delay of each input group comes from the
+routed top. In the routed top, the top's hold slack at a bank pin, timed
+against the bank's views, less the bank's own hold slack from that input
+with no minimum delay, is the most that the input's minimum delay can be,
+because the bank's internal paths, its hold requirement and the clock tree
+below its clock pin are the same in both and cancel. The top's launch
+clock, the late capture clock and pessimism removal are those of the
+timing itself. Each group's minimum delay is the least of these figures
+over its pins and the 16 banks, less 10 ps, rounded down to 5 ps, and the
+same in both modes. ``make bank-budgets`` (``scripts/bank_input_budgets.tcl``)
+gives the figures of a build.
+
+The arrivals move with each build of the top, since the top is
+synthesized against the bank's views and placed again. Over the first five
+builds with the reworked clock tree they moved by up to 22 ps, and
+``rst_n``'s from 46 to 156 ps. Each group's minimum is therefore the least
+arrival over those builds less 10 ps, rounded down to 5 ps, and ``rst_n``,
+one pin, keeps a minimum of 0 ps. The outputs keep 0 ps, and no hold cell
+of the bank serves an output.
+
+=================  =============  ===============  =============
+Input group        Least arrival  Minimum delay    Release 1.1
+=================  =============  ===============  =============
+``ld_data``        41.8           30
+``lk_data``        43.0           30
+``scan_in``        43.6           30
+``scan_start``     43.1           30
+``ld_word``        49.1           35
+``ld_we``          52.7           40
+``lk_valid``       54.4           40
+``rec_ready``      55.4           45
+``res_commit``     60.0           50
+``res_valid``      68.2           55
+``rst_n``          45.5           0
+=================  =============  ===============  =============
+
 Routing layers and power grid
 -----------------------------
 
