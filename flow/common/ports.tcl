@@ -67,3 +67,36 @@ proc buffer_output_port {bterm buffer_cell} {
   $buffer setPlacementStatus PLACED
   return $buffer
 }
+
+# Buffer each input port whose net still reaches a register or a gate
+# Sign-off wants a buffer at every switching port, and a register behind the port does not count as one. Hold repair
+# puts delay cells at most inputs of the bank, and the few that it leaves bare get a buffer of their own.
+proc buffer_bare_inputs {buffer_cell} {
+  set block [ord::get_db_block]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    lappend clock_ports {*}[lmap source [get_property $clock sources] {get_full_name $source}]
+  }
+  set buffered {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+        || [$bterm getName] in $clock_ports} {
+      continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        set bare 1
+      }
+    }
+    if {!$bare} {
+      continue
+    }
+    set buffer [insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] -buffer_name port_buffer \
+      -net_name port_net]
+    set_dont_touch [get_cells [$buffer getName]]
+    lappend buffered [$bterm getName]
+  }
+  puts "ports: buffered [llength $buffered] bare inputs: [lrange $buffered 0 9]"
+}

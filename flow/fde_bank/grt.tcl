@@ -20,6 +20,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup
 repair_hold $hold_margin
+buffer_bare_inputs BUFx2_ASAP7_75t_R
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports_dir/congestion_repaired.rpt -verbose
 check_placement -verbose
