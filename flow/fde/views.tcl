@@ -156,6 +156,18 @@ proc in_keepout {box west south} {
   expr {[$box xMax] > $west && [$box yMax] > $south}
 }
 
+# Return the layers of a wire shape, both of a via's
+proc shape_layers {shape} {
+  if {![$shape isVia]} {
+    return [list [[$shape getTechLayer] getName]]
+  }
+  set via [$shape getTechVia]
+  if {$via eq "NULL"} {
+    set via [$shape getVia]
+  }
+  return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+}
+
 # Open the abstract's obstructions over the keep-out on every layer that the block leaves empty there
 proc open_keepout {lef} {
   global die_width die_height keepout
@@ -169,8 +181,8 @@ proc open_keepout {lef} {
     if {![in_keepout [$inst getBBox] $west $south]} continue
     set inst
   }]]
-  set wires 0
   set strap_layers {}
+  set signal_shapes {}
   set shape [odb::dbShape]
   set shapes [odb::dbWireShapeItr]
   foreach net [$block getNets] {
@@ -186,14 +198,27 @@ proc open_keepout {lef} {
     $shapes begin $wire
     while {[$shapes next $shape]} {
       if {[in_keepout $shape $west $south]} {
-        incr wires
-        puts "views: [$net getName] has a wire in the keep-out"
+        lappend signal_shapes [list [$net getName] [shape_layers $shape]]
       }
     }
   }
   set strap_layers [lsort -unique $strap_layers]
+
+  # Stop on a cell, or on a signal wire or via on a layer that the abstract would open
+  # Signal wires may cross the keep-out on the layers that carry straps there, whose obstructions stay.
+  set wires 0
+  foreach entry $signal_shapes {
+    lassign $entry name layers
+    if {[llength [lmap layer $layers {expr {$layer in $strap_layers ? [continue] : $layer}}]]} {
+      incr wires
+      puts "views: $name has a wire or via on [join $layers {, }] in the keep-out"
+    }
+  }
   if {$cells || $wires} {
     error "views: the keep-out holds $cells cells and $wires signal wires and vias, so the abstract cannot leave it open"
+  }
+  if {[llength $signal_shapes]} {
+    puts "views: [llength $signal_shapes] signal wires and vias cross the keep-out on strap layers, which stay blocked"
   }
 
   # Split each whole-outline obstruction around the keep-out
