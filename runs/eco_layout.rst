@@ -484,3 +484,30 @@ input port paths (``scan_in[12]``, ``load_tdata[64]``, ``[117]`` and
 path in that check, while sign-off's slack passes all three layouts. It
 is a miss of stepping A, whose nets the ECOs hold as they stand, and it
 stays open.
+
+The ECOs of release 1.1
+-----------------------
+
+The sections above were run on working builds of stepping A on the way to
+release 1.1. The released stepping A differs from the last of them in its
+trunk and tree roots (BUFx16f) and in seven port buffers of the bank,
+and the ECO step runs on it unchanged. ``make eco-layout THREADS=8
+ECO_THREADS=8`` on commit 00e6644 gave:
+
+=========  ===========  ===========  =====  =====  =====  =======  =============
+Revision   Patch gates  Before       Added  Sized  Moved  Removed  Route stage
+           + registers  routing, SS                                setup SS /
+                        setup, ps                                  hold FF, ps
+=========  ===========  ===========  =====  =====  =====  =======  =============
+ECO 1      180 + 3      -234.5       240    0      0      69       +11.6 / +7.1
+ECO 2      148 + 6      -161.5       169    0      0      44       +10.0 / +7.1
+=========  ===========  ===========  =====  =====  =====  =======  =============
+
+ECO 1 read -1.9 ps on the extracted wires and was repaired and routed
+again. ECO 1's patch proved 116 reused nets and refused none, ECO 2's
+proved 194 and refused 30, and both proved every input of the patched
+netlist (15,273 and 15,279). ECO 2 needs no hand-written list of cones.
+``make eco-checks`` passed on both: scan shift through all 16 chains, the
+four-state run, and flat timing, func SS +11.6 and +10.0 ps, FF hold
++4.1 ps for both, shift SS +3,465.8 and +3,465.7 ps. The whole sign-off
+runs of both revisions are in the release record.

@@ -231,6 +231,23 @@ port figures passed the check within 0.41 ps, but its minimum periods were
 the SS ones (660.2 ps for ``clk`` and 875.1 ps for ``bus_clk``, against
 507.9 and 469.7 ps), which the check does not read.
 
+Release 1.1
+-----------
+
+The routed top of release 1.1 has one net with three wires and vias over
+the keep-out, on the strap layers, where the specification allows
+routing, and the abstract step stopped on them. The step now counts
+signal shapes on the layers that carry straps over the keep-out apart,
+since their obstructions stay there, and stops only on a cell or on a
+shape of a layer that it opens. From the abstract's log of stepping A::
+
+    views: 3 signal wires and vias cross the keep-out on strap layers, which stay blocked
+    views: keep-out opened on LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP, M1, M2, M3, M4, M5, kept blocked on M6, M7, M8, M9 for the straps
+
+The views of both revisions then passed ``make views-check``. The step's
+stop was seen on this net before the change; after it, its stop on a
+shape of a layer that it opens was not seen on a bad layout.
+
 What was not checked
 --------------------
 
