@@ -317,9 +317,9 @@ runs the testbench at 4 and 8 banks, outside sign-off, which keeps
        would allow port registers 40 to 50 ps apart, against the sign-off
        limit of 30 ps.
      - medium
-     - Columns are padded to the latest column to within half a delay
-       buffer, and the port registers' skew is held to the sign-off limit
-       at every corner, as before.
+     - Early columns are delayed in steps of the smallest buffer, about
+       15 ps at SS, never past the latest column, and the port registers'
+       skew is held to the sign-off limit of 35.7 ps at every corner.
      - sign-off clocks check (port skew) at SS, TT and FF in both modes
    * - C5
      - The slew target named clock pins at TT only, while the new branch

@@ -105,15 +105,15 @@ entry store, 256 x 128, FN    x 0.540 to 17.260, y 0.576 to 84.576
 claim store, 32 x 46, N       x 25.758 to 31.838, y 0.576 to 17.376
 signal pins                   north edge, x 17.82 to 31.32
 synthesized cells             3,758 (568 um2)
-routed cells                  4,022 and 1,017 hold cells, besides
+routed cells                  4,027 and 514 hold cells, besides
                               taps and fillers
-routed area                   2,274 um2, 86% of the core
-area in the timing view       2,207.91 um2
+routed area                   2,238 um2, 84% of the core
+area in the timing view       2,171.36 um2
 ============================  =========================================
 
 The bank is wider than the 30 um of the first estimate, because its logic
-column must hold about 3,800 cells and about 1,000 hold cells beside the
-entry store. The core ends 1.08 um below the north edge, twice the margin
+column had to hold about 3,800 cells and about 1,000 hold cells beside the
+entry store. Since release 1.1 it holds about 500 hold cells. The core ends 1.08 um below the north edge, twice the margin
 of the other edges, to leave room above the ring for the pin wires.
 
 A bank routes on M5 and below and leaves M6 and M7 to the top,
@@ -355,22 +355,25 @@ builds with the reworked clock tree they moved by up to 22 ps, and
 ``rst_n``'s from 46 to 156 ps. Each group's minimum is therefore the least
 arrival over those builds less 10 ps, rounded down to 5 ps, and ``rst_n``,
 one pin, keeps a minimum of 0 ps. The outputs keep 0 ps, and no hold cell
-of the bank serves an output.
+of the bank serves an output. On the release's layouts ``make
+bank-budgets`` gives each group's arrival in the last column, every one
+at or above its minimum, ``scan_in`` by the least (4.6 ps).
 
 =================  =============  ===============  =============
 Input group        Least arrival  Minimum delay    Release 1.1
+                   (ps)           (ps)             arrival (ps)
 =================  =============  ===============  =============
-``ld_data``        41.8           30
-``lk_data``        43.0           30
-``scan_in``        43.6           30
-``scan_start``     43.1           30
-``ld_word``        49.1           35
-``ld_we``          52.7           40
-``lk_valid``       54.4           40
-``rec_ready``      55.4           45
-``res_commit``     60.0           50
-``res_valid``      68.2           55
-``rst_n``          45.5           0
+``ld_data``        41.8           30               46.1
+``lk_data``        43.0           30               40.1
+``scan_in``        43.6           30               34.6
+``scan_start``     43.1           30               44.6
+``ld_word``        49.1           35               57.8
+``ld_we``          52.7           40               57.5
+``lk_valid``       54.4           40               66.5
+``rec_ready``      55.4           45               73.6
+``res_commit``     60.0           50               69.4
+``res_valid``      68.2           55               80.3
+``rst_n``          45.5           0                52.8
 =================  =============  ===============  =============
 
 Routing layers and power grid

@@ -119,17 +119,20 @@ Clock tree and scan
 -------------------
 
 The ``clk`` tree has one trunk along the spine, from the ``clk`` pin at the
-west end of the band, with a branch to each bank column. Each branch is
-balanced against the bank's own insertion delay, which the bank's Liberty
-views give. The macros' clock pins are leaves of the same tree as the
-registers. In each bank the entry store and both ports of the claim store
+west end of the band, with a tap for each bank column. Each column's tree
+is balanced against the bank's own insertion delay, which the bank's
+Liberty views give, and each clock gate stands among the registers that it
+clocks. In each bank the entry store and both ports of the claim store
 are clocked through clock gates that open only in cycles that access
 them, because a macro's clock pin costs the same energy in every cycle,
-and a bank uses its macros in about 2% of the cycles of a swath. These
-gates stand at the leaves of the bank's register tree. The ``bus_clk`` tree is small and serves the CSR block at the
-southeast. It is built to the insertion delay of the ``clk`` leaves there,
-so that the paths between the two clocks see no more skew than paths
-within one clock.
+and a bank uses its macros in about 2% of the cycles of a swath. Each
+macro's clock pin hangs on the register tree, above the leaves where its
+paths allow, so that the macro is clocked before the registers that write
+it: the claim store's write gate two levels up, the entry store's one, and
+the front-end memories three. The ``bus_clk`` tree is small and serves the
+CSR block at the southeast. It is built to the insertion delay of the
+``clk`` leaves there, so that the paths between the two clocks see no more
+skew than paths within one clock.
 
 Every clock gate is an instance of ``fde_clock_gate``. Its test enable is
 driven by ``scan_en``, so every gate is open in ``shift``. ``scan_en`` has
@@ -141,7 +144,10 @@ the top flops of that bank's column, and begins and ends at a top flop
 next to the scan pins. The ``bus_clk`` flops form a segment of their own,
 with a lockup latch where it meets a ``clk`` segment. The top's flops are
 shared out among the chains by location, to keep the chains close in
-length.
+length. Once the clock tree is built, the flops of each chain, the bank's
+own chain among them, follow one another by clock leaf, from the latest
+leaf to the earliest, so that a shift path runs to a flop clocked no later
+than its own.
 
 Data formats
 ------------

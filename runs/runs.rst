@@ -42,6 +42,15 @@ release 1.0, 7fd5838     bank   sign-off         +27.1     0      +11.1  1      
 release 1.0, 7fd5838     top    sign-off         +25.0     0      +10.0  8         0    60,973
 release 1.0, 7fd5838     ECO 1  sign-off         +25.0     0      +10.2  n/a       0    60,993
 release 1.0, 7fd5838     ECO 2  sign-off         +25.9     0      +10.2  n/a       0    61,007
+recovery run 1           top    sign-off timing  +13.8     0      +11.8  n/a       n/a  n/a
+recovery run 2           top    sign-off timing  +6.3      0      +12.1  n/a       n/a  n/a
+recovery run 3           top    sign-off timing  +16.4     0      +6.3   n/a       n/a  n/a
+recovery run 4           top    sign-off timing  -2.7      -2.7   +12.1  n/a       n/a  n/a
+recovery run 6           top    sign-off timing  +27.5     0      +11.7  n/a       n/a  n/a
+recovery run 7           top    sign-off timing  +31.8     0      +5.4   n/a       n/a  n/a
+recovery run 8           top    sign-off timing  +20.1     0      +12.3  n/a       n/a  n/a
+recovery run 9, 00e6644  bank   sign-off timing  +28.7     0      +10.8  n/a       n/a  2,238
+recovery run 9, 00e6644  top    sign-off timing  +17.4     0      +6.7   n/a       n/a  60,739
 =======================  =====  ===============  ========  =====  =====  ========  ===  ===========
 
 Sign-off rows give the sign-off command's worst setup at SS and hold at FF
@@ -86,4 +95,5 @@ Records
 - ``release.rst``: the release run of all four configurations and both
   revisions' own checks and views
 - ``recovery.rst``: the area and power that hold repair and the clock
-  tree take at release 1.0, before their recovery
+  tree take at release 1.0 and at release 1.1, and the runs of the
+  recovery
