@@ -406,7 +406,7 @@ only the trunk, so the timer takes each side's column tree early at
 launch and late at capture, less the pessimism removal of the trunk. The
 ``load_*`` group (381 to 354) starts at ports whose budgets count from the
 register nearest the mean arrival, and at FF the list loader's registers
-are clocked about 33 ps after it (see the integration notes).
+are clocked about 36 ps after it (see the integration notes).
 
 Clock insertion by segment
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,5 +1,103 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is commit bc0278c. It recovers the area and power that hold
+repair and the clock tree took in release 1.0 (``recovery.rst``): the
+bank's minimum input delays, its memory clock gates and its chain order,
+and the top's clock gates, trunk, tap delays and memory clocks changed,
+and the ECO step proves what it reuses. The RTL, the testbench and the
+patches of stepping B are those of release 1.0. The figures of
+``runs/signoff.csv`` were recorded by whole runs of the four
+configurations on the same layouts before the release run, since the
+recovery moved them past the record check's 2%.
+
+The release run
+~~~~~~~~~~~~~~~
+
+A clean checkout of bc0278c was made in a folder beside the locked limits,
+with ``build`` linked to an empty folder, and one command was run::
+
+    make signoff SIGNOFF_FLAGS=--release
+
+It ended with exit 0 after 73.0 minutes on 15 cores, while a clean CI
+run of the same commit shared the machine for its first 16 minutes.
+
+==============================  =======  ========================================
+Part                            Minutes  Result
+==============================  =======  ========================================
+``signoff-build``               10.0     bank, stepping A, ECO 1, ECO 2 to GDS
+``signoff run`` fde_bank        5.6      SIGNOFF PASS, 28 checks
+``signoff run`` fde             13.8     SIGNOFF PASS, 30 checks
+``signoff run`` fde_eco1        13.5     SIGNOFF PASS, 31 checks
+``signoff run`` fde_eco2        14.8     SIGNOFF PASS, 31 checks
+``signoff-checks``              15.3     every own check and both views passed
+==============================  =======  ========================================
+
+The last line of each run::
+
+    SIGNOFF PASS fde_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS fde: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS fde_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS fde_eco2: 31 passed; not applicable: antenna, rebuilt, faults
+
+Each ``report.json`` has ``release`` true, verdict PASS and an empty list
+of checks not run, and there is no ``signoff/pending`` or ``tb/pending``.
+The checks that had nothing to judge are those of release 1.0. The final
+DEF and GDS of every level and revision equal, byte for byte, those of the
+working build on which the record runs and ``runs/recovery.rst`` were made.
+
+=========================  ============  ============  ============  ============
+Figure                     fde_bank      fde           fde_eco1      fde_eco2
+=========================  ============  ============  ============  ============
+Setup slack, SS            +28.7 ps      +17.4 ps      +17.4 ps      +15.9 ps
+Hold slack, FF             +10.8 ps      +6.7 ps       +6.7 ps       +6.7 ps
+Mean clk arrival, SS       141.7 ps      386.2 ps      386.2 ps      386.3 ps
+Power                      3.20 mW       128.51 mW     128.52 mW     128.53 mW
+Clock power                0.431 mW      10.32 mW      10.32 mW      10.33 mW
+Worst static IR drop       0.21%         0.66%         0.68%         0.68%
+Port skew                  7.4 ps        30.9 ps       30.9 ps       30.9 ps
+Lines, branches covered    99.4%, 98.4%  98.5%, 97.6%  98.5%, 97.6%  98.6%, 97.7%
+Mutants, control mutants   90%, 95%      96.7%, 95%    96.7%, 95%    96.7%, 95%
+Placed cells               4,541         42,423        42,594        42,719
+Logic cells, all levels    3,756         93,848        94,647        94,760
+Cells changed by the ECO                                240           169
+Line rate                  683.6 klps    683.6 klps    683.6 klps    683.6 klps
+DRC violations             0             0             0             0
+=========================  ============  ============  ============  ============
+
+The port skew is the largest over both modes, which in ``shift`` counts
+every register; in ``func`` the port registers lie at most 21.8 ps from
+their mean. The record check compared every figure with ``runs/signoff.csv``
+and passed in all four runs.
+
+The project's own checks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every own check passed on the same build. Flat timing of stepping A read
+func SS +11.6 ps and FF hold +4.1 ps, shift SS +3,465.8 ps and FF hold
++4.1 ps, and of ECO 2 func SS +10.0 ps and FF hold +4.1 ps, shift SS
++3,465.7 ps and FF hold +4.1 ps. The scan shift passed through the bank's
+chain and all 16 top chains of each revision (1,660 to 1,664 flops a
+chain; 26,574 scan flops in stepping A, 26,577 after ECO 1 and 26,583
+after ECO 2) and found both bad netlists; the four-state run passed on the RTL and the
+netlists and found the bad register; equivalence proved the routed bank
+(1 s) and the synthesized and routed top (7 s each); the floorplan check
+and its bad inputs passed; the SLVT share is 11.35% of the routed top and
+7.99% of the bank, 11.88% of ECO 2's top; and the views of both revisions
+passed their LEF, Liberty and SDC checks, with the keep-out open on M1 to
+M5 and three signal wires and vias of one net crossing it on the strap
+layers (``views.rst``).
+
+The flat timing's clock report gives the top's ``clk`` flops at 382.5 to
+440.8 ps at SS (mean 414.0 ps) and the banks' flops at 385.7 to
+412.2 ps, with the flow's own wire figures; sign-off's mean of 386.2 ps is
+its own measure.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is commit 7fd5838. Since ECO 2's whole run on d4065bc its
 RTL, constraints, layout flow and ECO patches are unchanged. What changed
@@ -8,7 +106,7 @@ patch script, the top's LEF abstract now leaves the keep-out open on M1 to
 M5, and ``make signoff`` passes ``SIGNOFF_FLAGS`` to the sign-off command.
 
 The release run
----------------
+~~~~~~~~~~~~~~~
 
 A clean checkout of 7fd5838 was made in a folder beside the locked limits,
 with ``build`` linked to an empty folder, and one command was run::
@@ -77,7 +175,7 @@ The record check compared every figure with ``runs/signoff.csv`` and
 passed in all four runs.
 
 The build
----------
+~~~~~~~~~
 
 The netlists, DEF and GDS of the bank, stepping A, ECO 1 and ECO 2 from
 the clean checkout are byte for byte those of the working build that the
@@ -85,7 +183,7 @@ earlier whole runs read (SHA-256 compared, for example ``a39b4f3843be``
 for the top's ``final.v`` and ``3c8d068b6bf6`` for stepping B's GDS).
 
 The project's own checks
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff-checks`` ran on the same build:
 
@@ -110,7 +208,7 @@ The project's own checks
   with port drivers at SS.
 
 The first attempt
------------------
+~~~~~~~~~~~~~~~~~
 
 The first clean checkout was made in a folder with no locked limits
 beside it. Its bank run passed with the lock check not applicable, since
@@ -118,7 +216,7 @@ there was nothing to compare, and the run was stopped there and started
 again beside the limits, where the lock check passed.
 
 Seen in the views
------------------
+~~~~~~~~~~~~~~~~~
 
 The FF timing session of revision B's views reads its worst hold slack as
 +1.3 ps (``u_front_end.pixel_input.data_q[5]``, from ``pix_tdata[5]``),

@@ -51,6 +51,10 @@ recovery run 7           top    sign-off timing  +31.8     0      +5.4   n/a    
 recovery run 8           top    sign-off timing  +20.1     0      +12.3  n/a       n/a  n/a
 recovery run 9, 00e6644  bank   sign-off timing  +28.7     0      +10.8  n/a       n/a  2,238
 recovery run 9, 00e6644  top    sign-off timing  +17.4     0      +6.7   n/a       n/a  60,739
+release 1.1, bc0278c     bank   sign-off         +28.7     0      +10.8  4         0    2,238
+release 1.1, bc0278c     top    sign-off         +17.4     0      +6.7   25        0    60,739
+release 1.1, bc0278c     ECO 1  sign-off         +17.4     0      +6.7   n/a       0    n/a
+release 1.1, bc0278c     ECO 2  sign-off         +15.9     0      +6.7   n/a       0    n/a
 =======================  =====  ===============  ========  =====  =====  ========  ===  ===========
 
 Sign-off rows give the sign-off command's worst setup at SS and hold at FF
@@ -63,6 +67,12 @@ the ECO step's route stage on the routed database of the revision before;
 incremental routing reports no overflow. The release rows come from one
 ``make signoff`` with the release bars on a clean checkout, whose layouts
 are byte for byte those of the earlier sign-off and ECO rows.
+
+The recovery rows are the builds of ``recovery.rst`` (runs toward the clock
+target), made in the working folder and judged by ``signoff run --only
+timing``. The release 1.1 rows come from the release run of bc0278c;
+the overflow there is the global router's last count before repair for
+the bank, and the top's gcell edges into its reserve after repair.
 
 The first synthesis, first placement, bank routing and top buffer runs were
 made on the working tree before the commits that hold their flows (see the
