@@ -9,10 +9,10 @@ nothing, and each has its own ports, clocks, resets, supplies and scan
 chains. The block is built in ASAP7 for 1.40 GHz at the SS corner (0.63 V,
 100 C), with hold closed at FF.
 
-There are two revisions. Stepping A was signed off at commit 32afbc9, and
-both revisions again in the release run of release 1.0 (commit 7fd5838),
-on layouts that are byte for byte the same. Every figure below is of
-stepping A unless it says otherwise. Stepping B
+There are two revisions, and both were signed off in the release run of
+release 1.1 (commit bc0278c), whose layouts recover the hold cells and
+part of the clock insertion of release 1.0 (commit 7fd5838). Every figure
+below is of release 1.1's stepping A unless it says otherwise. Stepping B
 adds two functional ECOs to the top and is described at the end. The
 ports and registers that you drive are given in *Sualocin-FDE
 interface*, and the outline, the rows and the power grid are derived in
@@ -86,20 +86,25 @@ must fit into it. In ``shift`` both clocks run at 100 MHz in phase. There
 are no asynchronous inputs.
 
 The block builds its own trees. It delays the root of ``bus_clk`` so that
-the ``bus_clk`` flops meet the ``clk`` flops at the CSR block. The whole
-sign-off run of commit 32afbc9 gave a ``clk`` latency of 474 ps with
-61.2 ps of skew at SS. Flat timing of the same build, with every bank
-read from its own routed netlist and parasitics, gave these late arrivals
-at the clock pins:
+the ``bus_clk`` flops meet the ``clk`` flops at the CSR block. The release
+run of release 1.1 gave a mean ``clk`` arrival at the registers of
+386.2 ps at SS and 257.0 ps at FF, a latency of 386.9 ps and a skew of
+54.7 ps at SS (release 1.0: 467.9 ps, 474.2 ps and 61.2 ps). Flat timing
+of the same build, with every bank read from its own routed netlist and
+parasitics, gave these late arrivals at the clock pins:
 
 ==========================  ==================  ==================
 Clock pins                  SS (ps)             FF (ps)
 ==========================  ==================  ==================
-10,033 top ``clk`` flops    471.2 to 513.9      308.6 to 335.5
-16,320 bank flops           456.0 to 495.5      293.9 to 327.6
-60 memory clock pins        477.1 to 511.9      310.8 to 336.3
-223 ``bus_clk`` flops       496.1 to 502.6      316.4 to 320.8
+10,033 top ``clk`` flops    382.5 to 440.8      253.5 to 304.2
+16,320 bank flops           385.7 to 412.2      251.0 to 280.8
+60 memory clock pins        313.3 to 426.1      210.5 to 285.6
+223 ``bus_clk`` flops       404.6 to 411.8      244.1 to 249.4
 ==========================  ==================  ==================
+
+The memories are clocked before the registers that write them, by design:
+their clock pins hang higher in the tree, because each asks 50 ps of hold
+at every input.
 
 Resets
 ------
@@ -150,12 +155,17 @@ scan enable        ``scan_en``                 south               held at 0
 =================  ==========================  =====  ===========  ==================
 
 In ``shift`` every port, ``scan_en`` included, has 5 ns of the 10 ns
-period. The release run of commit 7fd5838 signed off both revisions with
-these budgets: stepping A at +25.0 ps of setup at SS and +10.0 ps of hold
-at FF over both modes, and stepping B at +25.9 ps and +10.2 ps. Flat
-timing of the same build gave +25.2 ps and +10.1 ps in ``func`` and
-+3,501.6 ps and +10.1 ps in ``shift`` for stepping A, and +14.9 ps and
-+10.4 ps in ``func`` and +3,501.5 ps and +10.4 ps in ``shift`` for
+period. The release run of release 1.1 signed off both revisions with
+these budgets: stepping A at +17.4 ps of setup at SS and +6.7 ps of hold
+at FF over both modes, and stepping B at +15.9 ps and +6.7 ps. At FF the
+least hold slack of a port path is that of an input, +6.7 ps
+(``csr_wdata[11]`` to its register), and that of an output +60.9 ps (``skid_data_q[3]`` to ``scan_out[4]``). The
+budgets count from the register nearest the mean arrival, which at FF is
+clocked about 36 ps before the list loader's registers, so the
+``load_*`` inputs carry delay cells to meet hold at FF. Flat timing of
+the same build gave +11.6 ps of setup and +4.1 ps of hold in ``func`` and
++3,465.8 ps and +4.1 ps in ``shift`` for stepping A, and +10.0 ps and
++4.1 ps in ``func`` and +3,465.7 ps and +4.1 ps in ``shift`` for
 stepping B.
 
 Power
@@ -190,15 +200,18 @@ chip's grid belongs to the chip's own budget.
 
 Static IR drop is limited to 3% per rail from the feed points to every
 cell's rails, shared as 2.0% for the top and 1.0% for each bank, because
-the drops of the two levels add. The whole sign-off runs of commit 32afbc9
-gave, with the power at the testbench's sustained workload at TT:
+the drops of the two levels add. The release run of release 1.1 gave,
+with the power at the testbench's sustained workload at TT:
 
 =========  =====  ============  ============  ==========
 Level      Share  Drop VDD      Drop VSS      Power
 =========  =====  ============  ============  ==========
-``fde``    2.0%   0.65%         0.63%         128.2 mW
-bank       1.0%   0.14%         0.21%         3.19 mW
+``fde``    2.0%   0.66%         0.64%         128.5 mW
+bank       1.0%   0.15%         0.21%         3.20 mW
 =========  =====  ============  ============  ==========
+
+Of the top's power, 10.3 mW is its clock network and 108.8 mW the
+memories and banks by their views and the figures that the analysis adds.
 
 The top's power includes its 16 banks. The memory macros have abstract
 views with typical timing only, so the power, the drop and every path
@@ -292,14 +305,13 @@ they are. What differs at the ports and registers:
 
 Stepping B is stepping A's routed layout with two ECOs, each applied by
 ``make eco-layout`` to the routed database of the revision before
-(``runs/eco_layout.rst``). ECO 1 added 290 cells and ECO 2 250, and
+(``runs/eco_layout.rst``). ECO 1 added 240 cells and ECO 2 169, and
 neither resized or moved a cell of its start, so every macro, pin, power
 strap and clock-tree cell stands where it does in stepping A. The ECOs'
 new registers hang on existing clock leaves and join existing scan chains,
 so chains grow by the new registers (three in ECO 1, six in ECO 2) and the
 scan ports are unchanged. Its flat timing after ECO 2 was func SS
-+14.9 ps and FF hold +10.4 ps (``make eco-checks`` on the build of commit
-d4065bc), and both ECOs passed a whole sign-off run there and again in
-the release run. Build stepping B's views with
++10.0 ps and FF hold +4.1 ps (``make eco-checks`` in the release run of
+release 1.1), and both ECOs passed their sign-off runs there. Build stepping B's views with
 ``make views REVISION=B VIEWS_TOP_DIR=build/flow/eco2``; its Liberty, LEF,
 SPEF and SDC take the place of stepping A's one for one.
