@@ -5,16 +5,28 @@ proc port_side_cell {inst} {
   return [regexp {^(BUF|HB|SDF|DFF)} [[$inst getMaster] getName]]
 }
 
+# Return the names of the ports that the clocks are defined on
+proc clock_port_names {} {
+  set names {}
+  foreach clock [all_clocks] {
+    lappend names {*}[lmap source [get_property $clock sources] {get_full_name $source}]
+  }
+  return $names
+}
+
+# Put a buffer after an input port, kept from later repairs, which would otherwise remove or resize it
+proc buffer_input_port {net buffer_cell} {
+  set buffer [insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] -buffer_name port_buffer \
+    -net_name port_net]
+  set_dont_touch [get_cells [$buffer getName]]
+}
+
 # Buffer each port whose net reaches logic directly
 # Sign-off wants a buffer or a register between a switching port and the logic behind it. A buffer on every port
 # crowded the rows under the bank's pins, so ports whose nets hold only registers and buffers are left as they are.
-# The new buffers are kept from later repairs, which would otherwise remove or resize them.
 proc buffer_logic_ports {buffer_cell} {
   set block [ord::get_db_block]
-  set clock_ports {}
-  foreach clock [all_clocks] {
-    lappend clock_ports {*}[lmap source [get_property $clock sources] {get_full_name $source}]
-  }
+  set clock_ports [clock_port_names]
   set buffered {}
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
@@ -31,12 +43,10 @@ proc buffer_logic_ports {buffer_cell} {
       continue
     }
     if {[$bterm getIoType] eq "INPUT"} {
-      set buffer [insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] -buffer_name port_buffer \
-        -net_name port_net]
+      buffer_input_port $net $buffer_cell
     } else {
-      set buffer [buffer_output_port $bterm $buffer_cell]
+      set_dont_touch [get_cells [[buffer_output_port $bterm $buffer_cell] getName]]
     }
-    set_dont_touch [get_cells [$buffer getName]]
     lappend buffered [$bterm getName]
   }
   puts "ports: buffered [llength $buffered] ports that meet logic: [lrange $buffered 0 9]"
@@ -73,10 +83,7 @@ proc buffer_output_port {bterm buffer_cell} {
 # puts delay cells at most inputs of the bank, and the few that it leaves bare get a buffer of their own.
 proc buffer_bare_inputs {buffer_cell} {
   set block [ord::get_db_block]
-  set clock_ports {}
-  foreach clock [all_clocks] {
-    lappend clock_ports {*}[lmap source [get_property $clock sources] {get_full_name $source}]
-  }
+  set clock_ports [clock_port_names]
   set buffered {}
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
@@ -93,9 +100,7 @@ proc buffer_bare_inputs {buffer_cell} {
     if {!$bare} {
       continue
     }
-    set buffer [insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] -buffer_name port_buffer \
-      -net_name port_net]
-    set_dont_touch [get_cells [$buffer getName]]
+    buffer_input_port $net $buffer_cell
     lappend buffered [$bterm getName]
   }
   puts "ports: buffered [llength $buffered] bare inputs: [lrange $buffered 0 9]"

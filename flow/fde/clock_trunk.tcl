@@ -293,33 +293,6 @@ proc report_clock_columns {file_name column_left column_pitch columns bank_liber
     [format %.1f [expr {[tcl::mathop::+ {*}$bus] / [llength $bus]}]] ps"
 }
 
-# Return the clock pins of the flops that a clock net reaches through buffers, inverters and clock gates
-proc reached_flop_pins {net} {
-  set pins {}
-  set pending [list $net]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match SDFH* $master]} {
-        lappend pins [get_pins [$inst getName]/CLK]
-      } elseif {[regexp {^(BUF|INV|CKINV|ICG)} $master]} {
-        foreach next [$inst getITerms] {
-          if {[$next isOutputSignal] && [$next getNet] ne "NULL"} {
-            lappend pending [$next getNet]
-          }
-        }
-      }
-    }
-  }
-  return $pins
-}
-
 # Return the registers that a tap clocks, as pins with the delay behind each and the registers it stands for
 # A bank's clock pin stands for the bank's registers, clocked the bank's insertion delay after it.
 proc tap_registers {net insertion} {
