@@ -29,3 +29,14 @@ proc time_extracted {} {
   write_spef $results_dir/route.spef
   read_spef $results_dir/route.spef
 }
+
+# Report the extracted slack and limit misses, and return whether they call for a repair
+# A hold slack under half its margin, a setup slack under its margin or a slew or load over its limit is mended.
+proc extracted_misses {label} {
+  global hold_margin setup_margin
+  set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts "$label: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps, $limit_misses slew\
+    and load misses on extracted wires"
+  return [expr {[worst_slack -min] < $hold_margin / 2.0 || [worst_slack -max] < $setup_margin || $limit_misses}]
+}
+

@@ -367,10 +367,7 @@ time_extracted
 # Mend on the extracted wires what the estimates missed, on the new cells only, and route the changes
 # The estimates take every start net from its placement, and its routed wire can be slower: ECO 1's repair ended at
 # +11.5 ps on estimates and its paths read -17.0 ps once routed.
-set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts "eco: $eco_name: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps,\
-  $limit_misses slew and load misses on extracted wires"
-if {[worst_slack -min] < $hold_margin / 2.0 || [worst_slack -max] < $setup_margin || $limit_misses} {
+if {[extracted_misses "eco: $eco_name"]} {
   remove_fillers
   global_route -start_incremental
   hold_start $start_cells

@@ -17,13 +17,9 @@ route_in_detail
 time_extracted
 
 # Repair what the routed wires broke, and route the changes
-# A hold slack under half its margin, a setup slack under its margin or a slew or load over its limit is mended here,
-# with the fillers taken out and put back around the new cells. Slew is repaired with a margin, because one hold cell
+# The fillers are taken out and put back around the new cells. Slew is repaired with a margin, because one hold cell
 # on a long wire ended 2.9% over its limit on the extracted wires.
-set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts "route: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps, $limit_misses slew\
-  and load misses on extracted wires"
-if {[worst_slack -min] < $hold_margin / 2.0 || [worst_slack -max] < $setup_margin || $limit_misses} {
+if {[extracted_misses route]} {
   remove_fillers
   global_route -start_incremental
   repair_design -slew_margin $slew_margin
