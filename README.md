@@ -18,7 +18,9 @@ keep-out at the northeast corner. Stepping B is the same layout with the
 cells of two ECOs.
 
 Two revisions are delivered, and both are signed off. **Release 1.1 is
-commit bc0278c**. It recovers the area and power that hold repair and the
+commit bc0278c**; the commits after it change records and documents, and
+share repeated steps of the layout scripts, after which the bank, stepping
+A and both ECOs came out byte for byte the same. It recovers the area and power that hold repair and the
 clock tree took in release 1.0: the bank's inputs take minimum delays from
 the routed top, the memories are clocked before the registers that write
 them, the chains follow the clock leaves, and the top's clock gates stand
