@@ -364,18 +364,21 @@ equivalence-fault:
 	$(call expect_difference,$(TOP_EQUIVALENCE) $(call prove_equal,$(CHECKS)/equivalence/fault_top,fde,\
 	  $(CHECKS)/equivalence/fault_top.v,$(TOP_CHECK_RTL)))
 
-# Sources of stepping B: stepping A with the ECO patches applied in order, and their testbench runs
+# Sources of stepping B and B1: stepping A with the ECO patches applied in order, and their testbench runs
 # Revision eco1 carries ECO 1 alone, and eco2, with both ECOs, is stepping B. Each revision's sources stand in
 # ECO_ROOT/REVISION/sources.
+# Revision eco3, stepping B1, adds ECO 3 on top of both and is made by a metal-only step of its own.
 ECO_ROOT ?= build/eco
 ECO_REVISIONS := eco1 eco2
+SOURCE_REVISIONS := $(ECO_REVISIONS) eco3
 eco1_PATCHES := eco/eco1_round_robin.patch
 eco2_PATCHES := $(eco1_PATCHES) eco/eco2_threshold3.patch
+eco3_PATCHES := $(eco2_PATCHES) eco/eco3_backpressure_irq.patch
 
-.PHONY: eco-sources eco-bench eco-statistics $(addprefix eco-sources-,$(ECO_REVISIONS))
-eco-sources: $(addprefix eco-sources-,$(ECO_REVISIONS))
+.PHONY: eco-sources eco-bench eco-statistics $(addprefix eco-sources-,$(SOURCE_REVISIONS))
+eco-sources: $(addprefix eco-sources-,$(SOURCE_REVISIONS))
 
-$(addprefix eco-sources-,$(ECO_REVISIONS)): eco-sources-%:
+$(addprefix eco-sources-,$(SOURCE_REVISIONS)): eco-sources-%:
 	rm -rf $(ECO_ROOT)/$*/sources
 	mkdir -p $(ECO_ROOT)/$*/sources
 	tar --exclude=./build --exclude=./.git -cf - . | tar -x -C $(ECO_ROOT)/$*/sources
