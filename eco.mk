@@ -139,3 +139,9 @@ $(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_revision,$(revision))))
 .PHONY: eco-reuse-fault
 eco-reuse-fault:
 	tests/eco_reuse/run.sh
+
+# Stepping B1: ECO 3 on stepping B's routed top, in metal and via layers only
+
+# Design description of stepping B1 for sign-off, with paths into its sources
+$(ECO_ROOT)/eco3/design.json: eco-sources-eco3 scripts/revision_design.py
+	python3 scripts/revision_design.py $(ECO_ROOT)/eco3/sources $@
