@@ -14,7 +14,8 @@ SDC_COMMON := constraints/fde_common.sdc /opt/signoff/sdc.tcl
 
 .PHONY: all bank bank-synth bank-floorplan bank-pdn bank-place bank-cts bank-grt bank-route bank-final bank-gds bank-views \
   bank-early top top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-final top-gds top-chains top-clocks \
-  top-buffers bank-clocks bank-holds top-holds bank-budgets clock-segments power-split picture picture-eco vt-share clean-flow FORCE
+  top-buffers bank-clocks bank-holds top-holds bank-budgets bank-budgets-revisions bank-budgets-fault clock-segments \
+  power-split picture picture-eco vt-share clean-flow FORCE
 all: bank top
 
 # Match bank
@@ -208,20 +209,50 @@ $(TOP)/reports/hold_cells.rpt: scripts/hold_cells.tcl $(TOP)/final.odb $(TOP_SDC
 	  || (tail -20 $(TOP)/logs/hold_cells.log; false)
 	@grep -h "^hold cells:" $(TOP)/logs/hold_cells.log
 
-# Earliest arrival of each bank input group in the routed top, and the minimum input delay that it allows the bank
-bank-budgets: $(TOP)/reports/bank_budgets.rpt
+# Earliest arrival of each bank input group in a routed top, against the bank's minimum input delays
+# BUDGET_TOP_DIR names the revision's routed top, stepping A's by default. It is made absolute, as for the views, so
+# that make takes the routed top as it stands and never reruns a revision's stages for it.
+BUDGET_TOP_DIR ?= $(TOP)
+BUDGET_TOP := $(abspath $(BUDGET_TOP_DIR))
+BUDGET_MINIMUMS := constraints/fde_bank_minimums.sdc
+BUDGET_REVISIONS = $(TOP) $(addprefix $(BUILD)/,$(ECO_REVISIONS))
 
-$(TOP)/reports/bank_budgets.rpt: scripts/bank_input_budgets.tcl $(BANK)/final.odb $(TOP)/final.odb $(BANK_SDC) $(TOP_SDC) \
-  $(BANK_VIEWS)
-	@mkdir -p $(TOP)/logs $(TOP)/reports
-	BUDGET_LEVEL=fde_bank BUDGET_BANK_DIR=$(BANK) BUDGET_TABLE=$(BANK)/reports/input_slacks.tsv \
+bank-budgets: $(BUDGET_TOP)/reports/bank_budgets.rpt
+	python3 scripts/check_bank_budgets.py check $< $(BUDGET_MINIMUMS)
+
+$(BANK)/reports/input_slacks.tsv: scripts/bank_input_budgets.tcl $(BANK)/final.odb $(BANK_SDC)
+	@mkdir -p $(BANK)/logs $(BANK)/reports
+	BUDGET_LEVEL=fde_bank BUDGET_BANK_DIR=$(BANK) BUDGET_TABLE=$@ \
 	  $(call lay_out,scripts/bank_input_budgets.tcl) > $(BANK)/logs/input_slacks.log 2>&1 \
 	  || (tail -20 $(BANK)/logs/input_slacks.log; false)
-	BUDGET_LEVEL=fde BUDGET_BANK_DIR=$(BANK) BUDGET_TOP_DIR=$(TOP) BUDGET_TABLE=$(BANK)/reports/input_slacks.tsv \
-	  BUDGET_REPORT=$@ $(call lay_out,scripts/bank_input_budgets.tcl) > $(TOP)/logs/bank_budgets.log 2>&1 \
-	  || (tail -20 $(TOP)/logs/bank_budgets.log; false)
-	@grep -h "^budgets:" $(BANK)/logs/input_slacks.log $(TOP)/logs/bank_budgets.log
-	@cat $@
+	@grep -h "^budgets:" $(BANK)/logs/input_slacks.log
+
+$(BUDGET_TOP)/reports/bank_budgets.rpt: scripts/bank_input_budgets.tcl $(BANK)/reports/input_slacks.tsv \
+  $(BUDGET_TOP)/final.def $(BUDGET_TOP)/final.spef $(TOP_SDC) $(BANK_VIEWS)
+	@mkdir -p $(BUDGET_TOP)/logs $(BUDGET_TOP)/reports
+	BUDGET_LEVEL=fde BUDGET_BANK_DIR=$(BANK) BUDGET_TOP_DIR=$(BUDGET_TOP) BUDGET_TABLE=$(BANK)/reports/input_slacks.tsv \
+	  BUDGET_REPORT=$@ $(call lay_out,scripts/bank_input_budgets.tcl) > $(BUDGET_TOP)/logs/bank_budgets.log 2>&1 \
+	  || (rm -f $@; tail -20 $(BUDGET_TOP)/logs/bank_budgets.log; false)
+	@grep -h "^budgets:" $(BUDGET_TOP)/logs/bank_budgets.log
+
+# Every revision's routed top, each checked even when one before it fails
+bank-budgets-revisions:
+	@status=0; for top in $(BUDGET_REVISIONS); do \
+	  echo "budgets: routed top $$top"; \
+	  $(MAKE) --no-print-directory bank-budgets BUDGET_TOP_DIR=$$top || status=1; \
+	done; exit $$status
+
+# The check on a copy of the minimums that raises scan_in's above its earliest arrival, which must fail
+BUDGET_FAULT := build/checks/bank_budgets
+
+bank-budgets-fault: $(BUDGET_TOP)/reports/bank_budgets.rpt
+	@mkdir -p $(BUDGET_FAULT)
+	python3 scripts/check_bank_budgets.py fault $< $(BUDGET_MINIMUMS) $(BUDGET_FAULT)/minimums.sdc --group scan_in
+	@python3 scripts/check_bank_budgets.py check $< $(BUDGET_FAULT)/minimums.sdc > $(BUDGET_FAULT)/check.log; \
+	  status=$$?; grep "FAIL" $(BUDGET_FAULT)/check.log; \
+	  if [ $$status -eq 1 ] && grep -q "^budgets: FAIL, [a-z]* scan_in arrives" $(BUDGET_FAULT)/check.log; then \
+	    echo "budgets: the raised minimum of scan_in was found, as expected"; \
+	  else echo "budgets: FAIL, the raised minimum of scan_in gave exit $$status, not 1 on scan_in"; false; fi
 
 # Clock insertion of the routed top by segment, at the slow and fast corners
 clock-segments: $(TOP)/reports/clock_segments_SS.rpt $(TOP)/reports/clock_segments_FF.rpt

@@ -49,10 +49,12 @@ ci-eco:
 ci-flow:
 	$(MAKE) bank-final bank-views top-final
 
-# Slack and router violations of each routed level
+# Slack and router violations of each routed level, and the bank's input arrivals in the top against its minimums,
+# with the check's bad input
 ci-stages: ci-flow
 	python3 scripts/check_stages.py fde_bank
 	python3 scripts/check_stages.py fde
+	$(MAKE) bank-budgets bank-budgets-fault
 
 # Constraints and taps of each placed level
 ci-early: ci-flow
@@ -106,5 +108,6 @@ signoff-b: signoff-a
 
 signoff-checks: signoff-build
 	$(MAKE) flat-timing scan-sim four-state equivalence ci-floorplan bank-clocks top-clocks vt-share eco-checks
+	$(MAKE) bank-budgets-revisions bank-budgets-fault
 	$(MAKE) views views-check
 	$(MAKE) views views-check REVISION=B VIEWS_TOP_DIR=$(BUILD)/eco2

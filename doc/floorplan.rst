@@ -347,7 +347,12 @@ clock, the late capture clock and pessimism removal are those of the
 timing itself. Each group's minimum delay is the least of these figures
 over its pins and the 16 banks, less 10 ps, rounded down to 5 ps, and the
 same in both modes. ``make bank-budgets`` (``scripts/bank_input_budgets.tcl``)
-gives the figures of a build.
+gives the figures of a build and fails where a group arrives below its
+minimum. Set ``BUDGET_TOP_DIR`` to check another revision's routed top
+(``build/flow/eco1``, for instance). ``make signoff`` checks stepping A and
+every ECO revision, and ``make bank-budgets-fault`` shows that the check
+fails on a copy of the minimums that raises ``scan_in``'s to the next 5 ps
+above its arrival.
 
 The arrivals move with each build of the top, since the top is
 synthesized against the bank's views and placed again. Over the first five
