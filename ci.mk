@@ -49,12 +49,12 @@ ci-eco:
 ci-flow:
 	$(MAKE) bank-final bank-views top-final
 
-# Slack and router violations of each routed level, and the bank's input arrivals in the top against its minimums,
-# with the check's bad input
+# Slack and router violations of each routed level, the bank's input arrivals in the top against its minimums, and
+# the bad inputs of the budget check and of the abstract step's keep-out stop
 ci-stages: ci-flow
 	python3 scripts/check_stages.py fde_bank
 	python3 scripts/check_stages.py fde
-	$(MAKE) bank-budgets bank-budgets-fault
+	$(MAKE) bank-budgets bank-budgets-fault views-check-fault-keepout
 
 # Constraints and taps of each placed level
 ci-early: ci-flow
@@ -109,5 +109,5 @@ signoff-b: signoff-a
 signoff-checks: signoff-build
 	$(MAKE) flat-timing scan-sim four-state equivalence ci-floorplan bank-clocks top-clocks vt-share eco-checks
 	$(MAKE) bank-budgets-revisions bank-budgets-fault
-	$(MAKE) views views-check
-	$(MAKE) views views-check REVISION=B VIEWS_TOP_DIR=$(BUILD)/eco2
+	$(MAKE) views views-check views-check-fault
+	$(MAKE) views views-check views-check-fault REVISION=B VIEWS_TOP_DIR=$(BUILD)/eco2

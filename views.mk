@@ -23,7 +23,8 @@ VIEWS_INPUTS := $(VIEWS_TOP)/final.odb $(foreach corner,$(CORNERS),$(VIEWS_BANK)
 VIEWS_LAYOUT_ENV := REVISION=$(REVISION) RESULTS_DIR=$(VIEWS_TOP) REPORTS_DIR=$(VIEWS)/reports BANK_DIR=$(VIEWS_BANK) \
   VIEWS_DIR=$(VIEWS) NUM_CORES=$(VIEWS_THREADS)
 
-.PHONY: views views-check views-check-lef views-check-liberty views-check-sdc views-check-fault
+.PHONY: views views-check views-check-lef views-check-liberty views-check-sdc views-check-fault \
+  views-check-fault-keepout
 views: $(VIEWS)/MANIFEST
 
 # List the views with their sizes and checksums
@@ -142,7 +143,7 @@ VIEWS_KEEPOUT := $(shell sed -n 's/^set keepout //p' flow/fde/setup.tcl)
 expect_fault = $(1); status=$$?; if [ $$status -eq 1 ]; then echo "views: the $(2) was found, as expected"; \
   else echo "views: FAIL, the $(2) gave exit $$status, not 1"; false; fi
 
-views-check-fault: $(VIEWS)/fde.lef $(VIEWS_CHECK)/layout_SS.tsv $(VIEWS_CHECK)/fde_model.v \
+views-check-fault: views-check-fault-keepout $(VIEWS)/fde.lef $(VIEWS_CHECK)/layout_SS.tsv $(VIEWS_CHECK)/fde_model.v \
   $(VIEWS_CHECK)/sdc_project.tsv
 	@mkdir -p $(VIEWS_FAULT)
 	python3 scripts/check_views.py fault-lef $(VIEWS)/fde.lef $(VIEWS_FAULT)/fde_blocked.lef \
@@ -163,3 +164,22 @@ views-check-fault: $(VIEWS)/fde.lef $(VIEWS_CHECK)/layout_SS.tsv $(VIEWS_CHECK)/
 	  > $(VIEWS_FAULT)/sdc_views.log 2>&1 || (tail -20 $(VIEWS_FAULT)/sdc_views.log; false)
 	$(call expect_fault,python3 scripts/check_views.py sdc --tolerance $(VIEWS_SDC_TOLERANCE) \
 	  $(VIEWS_CHECK)/sdc_project.tsv $(VIEWS_FAULT)/sdc_views.tsv,wider budget)
+
+# The abstract step on a copy of the routed top with a signal wire on M4 in the keep-out, where it must stop
+VIEWS_KEEPOUT_FAULT := $(abspath $(VIEWS_FAULT))/keepout
+VIEWS_KEEPOUT_ENV := RESULTS_DIR=$(VIEWS_KEEPOUT_FAULT) REPORTS_DIR=$(VIEWS_KEEPOUT_FAULT)/reports \
+  BANK_DIR=$(VIEWS_BANK) NUM_CORES=$(VIEWS_THREADS)
+
+views-check-fault-keepout: $(VIEWS_INPUTS) scripts/keepout_fault.tcl
+	@rm -rf $(VIEWS_KEEPOUT_FAULT)
+	@mkdir -p $(VIEWS_KEEPOUT_FAULT)
+	KEEPOUT_SOURCE=$(VIEWS_TOP)/final.odb $(VIEWS_KEEPOUT_ENV) $(call lay_out,scripts/keepout_fault.tcl) \
+	  > $(VIEWS_KEEPOUT_FAULT)/fault.log 2>&1 || (tail -20 $(VIEWS_KEEPOUT_FAULT)/fault.log; false)
+	@grep -h "^keep-out fault:" $(VIEWS_KEEPOUT_FAULT)/fault.log
+	@VIEW=abstract REVISION=$(REVISION) VIEWS_DIR=$(VIEWS_KEEPOUT_FAULT)/views $(VIEWS_KEEPOUT_ENV) \
+	  $(call lay_out,flow/fde/views.tcl) > $(VIEWS_KEEPOUT_FAULT)/abstract.log 2>&1; status=$$?; \
+	  grep -h "keepout_fault\|keep-out holds" $(VIEWS_KEEPOUT_FAULT)/abstract.log; \
+	  if [ $$status -ne 0 ] && grep -q "^views: keepout_fault has a wire or via on M4 in the keep-out" \
+	    $(VIEWS_KEEPOUT_FAULT)/abstract.log && [ ! -e $(VIEWS_KEEPOUT_FAULT)/views/fde_func.sdc ]; then \
+	    echo "views: the abstract step stopped on the signal wire in the keep-out, as expected"; \
+	  else echo "views: FAIL, the abstract step gave exit $$status on a signal wire in the keep-out"; false; fi

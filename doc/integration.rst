@@ -38,7 +38,10 @@ every layer that the block uses over the whole outline, except the
 keep-out on M1 to M5 and on the implant layers, which stays open for the
 monitor. M6 to M9 stay obstructed over the keep-out as well, because the
 block's straps cross it there. The abstract step stops with an error if
-the routed block has a cell, a signal wire or a via in the keep-out.
+the routed block has a cell in the keep-out, or a signal wire or via there
+on a layer that the abstract opens. Signal wires on the strap layers may
+cross it. ``make views-check-fault`` shows the stop on a copy of the
+routed top with a signal wire on M4 across the keep-out.
 
 Pins
 ----
