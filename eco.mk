@@ -86,7 +86,7 @@ $$($(1)_DIR)/patch.inputs: FORCE
 
 # Patch of the routed netlist of the revision before
 $$($(1)_DIR)/eco.patch: $$($(1)_DIR)/synth/synth.v $$($(1)_DIR)/generic.v $$($(1)_BEFORE)/final.v \
-  $$($(1)_BEFORE)/generic.v scripts/eco_patch.py scripts/netlist.py $$($(1)_DIR)/patch.inputs
+  $$($(1)_BEFORE)/generic.v scripts/eco_patch.py scripts/netlist.py $(CONE_PROVER) $$($(1)_DIR)/patch.inputs
 	python3 scripts/eco_patch.py $$($(1)_PATCH_OPTIONS) --old $$($(1)_BEFORE)/final.v --new $$($(1)_DIR)/synth/synth.v \
 	  --old-rtl $$($(1)_BEFORE)/generic.v --new-rtl $$($(1)_DIR)/generic.v \
 	  --liberty $(KIT_LIBERTY) $(BANK)/fde_bank_SS.lib --prefix $(1) --patch $$@ > $$($(1)_DIR)/logs/patch.log 2>&1 \

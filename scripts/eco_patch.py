@@ -26,7 +26,6 @@ OUTER_LIMIT = 12
 SCAN_PINS = {"SI", "SE"}
 SKIPPED_PORTS = re.compile(r"scan_out\[")
 SKIPPED_BANK_PINS = {"scan_in"}
-PROOF_CONFLICTS = 1000000
 PROOF_CANDIDATES = 8
 
 
@@ -393,11 +392,13 @@ def targets(graph):
 # Proofs of reused nets
 
 class Prover:
-    """Miters of nets of the patched design and the nets of the new netlist that they stand for, solved by ABC's cec.
-    Ports, registers, memories and blocks are free inputs that both sides share under the keys that the simulation
-    gives them; a held port is its constant."""
+    """Cones of nets of the patched design and of the nets of the new netlist that they stand for, proved equal by the
+    prover command. Ports, registers, memories and blocks are free inputs that both sides share under the keys that
+    the simulation gives them; a held port is its constant."""
 
     def __init__(self, command, held, seconds, folder):
+        if not command:
+            raise PatchError("a proof did not run: no prover command is given (--prover or ECO_PROVER)")
         self.command = command
         self.held = held
         self.seconds = seconds
@@ -459,23 +460,27 @@ class Prover:
             stack.extend(pins[input_pin] for input_pin in inputs)
         return gates, leaves
 
-    def blif(self, model, outputs, gates, leaves, order):
-        """One side of the miter as BLIF: the outputs as (name, net), the shared inputs in the given order"""
-        names = {"1'b0": "zero", "1'b1": "one"}
-        lines = [f".model {model}", ".inputs " + " ".join(f"x{index}" for index in range(len(order))),
-                 ".outputs " + " ".join(name for name, _ in outputs), ".names zero", ".names one", "1"]
-        for leaf, (key, inverted) in sorted(leaves.items()):
+    def verilog(self, outputs, gates, leaves, order):
+        """One side as a Verilog module: the outputs as (name, net), the shared inputs in the given order"""
+        names = {"1'b0": "1'b0", "1'b1": "1'b1"}
+        for leaf in sorted(leaves):
             names[leaf] = f"n{len(names)}"
-            lines.append(f".names x{order[key]} {names[leaf]}")
-            lines.append("0 1" if inverted else "1 1")
         for output, _, _ in gates:
             names[output] = f"n{len(names)}"
+        ports = [f"x{index}" for index in range(len(order))] + [name for name, _ in outputs]
+        lines = [f"module cone ({', '.join(ports)});"]
+        lines += [f"  input x{index};" for index in range(len(order))]
+        lines += [f"  output {name};" for name, _ in outputs]
+        lines += [f"  wire {name};" for net, name in names.items() if not net.startswith("1'b")]
+        for leaf, (key, inverted) in sorted(leaves.items()):
+            lines.append(f"  assign {names[leaf]} = {'~' if inverted else ''}x{order[key]};")
         for output, inputs, cover in gates:
-            lines.append(".names " + " ".join([names[input_net] for input_net in inputs] + [names[output]]))
-            lines.extend(f"{row} 1" if row else "1" for row in cover)
-        for name, net in outputs:
-            lines += [f".names {names[net]} {name}", "1 1"]
-        lines += [".end", ""]
+            terms = [" & ".join(names[net] if bit == "1" else f"~{names[net]}" for bit, net in zip(row, inputs))
+                     for row in cover]
+            value = " | ".join(f"({term})" if term else "1'b1" for term in terms) or "1'b0"
+            lines.append(f"  assign {names[output]} = {value};")
+        lines += [f"  assign {name} = {names[net]};" for name, net in outputs]
+        lines += ["endmodule", ""]
         return "\n".join(lines)
 
     def equal(self, graph, net, driver_of, new, new_net):
@@ -520,8 +525,8 @@ class Prover:
             new_left = [(name, net) for name, net in new_outputs if name not in failed]
             if not left:
                 return failed
-            found = self.solve(self.blif("patched", left, gates, leaves, order),
-                               self.blif("new", new_left, new_gates, new_leaves, order))
+            found = self.solve(self.verilog(new_left, new_gates, new_leaves, order),
+                               self.verilog(left, gates, leaves, order))
             if not found:
                 return failed
             if not found - failed or not found <= {name for name, _ in outputs}:
@@ -529,30 +534,28 @@ class Prover:
                                  f"{sorted(found)[:5]}")
             failed |= found
 
-    def solve(self, first, second):
-        """Names of outputs that differ, none when the solver proves the two sides equal"""
-        key = hashlib.sha256((first + second).encode()).hexdigest()
+    def solve(self, golden, candidate):
+        """Names of outputs that differ, none when the prover proves the two sides equal"""
+        key = hashlib.sha256((golden + candidate).encode()).hexdigest()
         if key in self.answers:
             return self.answers[key]
-        paths = [os.path.join(self.folder, name) for name in ("patched.blif", "new.blif")]
-        for path, text in zip(paths, (first, second)):
+        paths = [os.path.join(self.folder, name) for name in ("new.v", "patched.v")]
+        for path, text in zip(paths, (golden, candidate)):
             with open(path, "w") as handle:
                 handle.write(text)
-        command = [self.command, "-q", f"cec -T {self.seconds} -C {PROOF_CONFLICTS} {paths[0]} {paths[1]}"]
+        command = [self.command, os.path.join(self.folder, "proof"), *paths, "cone", str(self.seconds)]
         self.runs += 1
         try:
             result = subprocess.run(command, capture_output=True, text=True, timeout=self.seconds + 60)
         except (OSError, subprocess.SubprocessError) as error:
             raise PatchError(f"a proof did not run: {error}")
         output = result.stdout + result.stderr
-        failed = re.search(r"^Verification failed for at least \d+ outputs:(.*)$", output, re.M)
-        if result.returncode == 0 and re.search(r"^Networks are equivalent", output, re.M):
+        failed = set(re.findall(r"^cone: differs (\S+)$", output, re.M))
+        if result.returncode == 0 and re.search(r"^cone: equal", output, re.M):
             answer = set()
-        elif result.returncode == 0 and re.search(r"^Networks are NOT EQUIVALENT", output, re.M) and failed \
-                and set(failed.group(1).split()) - {"..."}:
-            # The solver names the first few outputs that fail and an ellipsis for the rest, which the next run of the
-            # miter without the named ones then finds.
-            answer = set(failed.group(1).split()) - {"..."}
+        elif result.returncode == 1 and failed:
+            # The prover may name only the first few outputs that differ, and the next run without them finds the rest.
+            answer = failed
         else:
             message = " ".join(output.split())[:300] or f"exit {result.returncode} and no output"
             raise PatchError(f"a proof ended undecided or failed: {message}")
@@ -1687,7 +1690,8 @@ def main():
                              "leave wrong")
     parser.add_argument("--depth", type=int, default=4, help="gate levels a fix may reach below a wrong net")
     parser.add_argument("--limit", type=int, default=300, help="most cells the patch may add")
-    parser.add_argument("--prover", default="yosys-abc", help="ABC command that runs the proofs")
+    parser.add_argument("--prover", default=os.environ.get("ECO_PROVER"),
+                        help="command that proves two cones equal (default: ECO_PROVER of the environment)")
     parser.add_argument("--proof-seconds", type=int, default=120, help="time limit of one run of the solver")
     args = parser.parse_args()
     with tempfile.TemporaryDirectory(prefix="eco_proof_") as folder:

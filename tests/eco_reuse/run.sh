@@ -20,6 +20,9 @@ fail() {
   exit 1
 }
 
+# take the prover of the make include
+[ -n "${ECO_PROVER:-}" ] || fail "ECO_PROVER names no prover; run make eco-reuse-fault"
+
 # build a patch of the fault netlists; $1 label, the rest extra options
 patch_run() {
   local label=$1
@@ -60,24 +63,31 @@ grep -q "^eco patch: proofs: 8 of 8 inputs proved equal to the new netlist's$" "
   || fail "the finished patch is not proved at every input"
 echo "eco reuse fault: the change of r_rare that random states miss is found, and r_rare reads a new OR of g and rare"
 
-# stop when the solver cannot run
-echo "eco reuse fault: patching again with a solver that does not exist"
+# stop when the prover cannot run
+echo "eco reuse fault: patching again with a prover that does not exist"
 if patch_run no_solver --prover "$work/no_such_solver"; then
-  fail "the patch script passed without its solver"
+  fail "the patch script passed without its prover"
 fi
 grep -q "^eco patch: FAIL, a proof did not run" "$work/no_solver.log" \
-  || fail "the patch script failed without its solver, but not on the proof"
+  || fail "the patch script failed without its prover, but not on the proof"
 echo "eco reuse fault: the patch script stops when its proofs cannot run"
 
-# stop when the solver leaves a proof undecided
-printf '#!/bin/sh\necho "Networks are UNDECIDED."\n' > "$work/undecided_solver"
-chmod +x "$work/undecided_solver"
-echo "eco reuse fault: patching again with a solver that decides nothing"
+# stop when the prover leaves a proof undecided, or passes with no verdict
+printf '#!/bin/sh\necho "cone: no answer, budget spent"\nexit 2\n' > "$work/undecided_solver"
+printf '#!/bin/sh\nexit 0\n' > "$work/silent_solver"
+chmod +x "$work/undecided_solver" "$work/silent_solver"
+echo "eco reuse fault: patching again with a prover that decides nothing"
 if patch_run undecided --prover "$work/undecided_solver"; then
   fail "the patch script passed with no proof decided"
 fi
-grep -q "^eco patch: FAIL, a proof ended undecided or failed: Networks are UNDECIDED" "$work/undecided.log" \
+grep -q "^eco patch: FAIL, a proof ended undecided or failed: cone: no answer, budget spent" "$work/undecided.log" \
   || fail "the patch script failed with no proof decided, but not on the proof"
-echo "eco reuse fault: the patch script stops when a proof is undecided"
+echo "eco reuse fault: patching again with a prover that exits 0 and says nothing"
+if patch_run silent --prover "$work/silent_solver"; then
+  fail "the patch script passed on a prover's exit alone"
+fi
+grep -q "^eco patch: FAIL, a proof ended undecided or failed: exit 0 and no output" "$work/silent.log" \
+  || fail "the patch script failed with a silent prover, but not on the proof"
+echo "eco reuse fault: the patch script stops when a proof is undecided or has no verdict"
 
 echo "eco reuse fault: PASS"
