@@ -336,7 +336,8 @@ proc register_mean_arrival {registers} {
   return [expr {$total / $count}]
 }
 
-# Delay the early taps of a trunk until their registers meet those of the latest tap
+# Delay the early taps of a trunk until their registers meet those of the latest tap, and return that target and the
+# delay of one buffer
 # Each tap's registers, the banks' among them, are taken at their mean late arrival. A column's few top flops alone
 # had set the target for every other column, 28 ps after the column's banks. Buffers of one cell go in front of a
 # tap, one at a time, while a whole buffer's delay still fits below the latest tap. Padding past it made that column
@@ -347,8 +348,23 @@ proc balance_taps {tap_nets buffer_cell bank_liberty} {
   set registers [lmap net $tap_nets {tap_registers $net $insertion}]
   estimate_parasitics -placement
   set means [lmap list $registers {register_mean_arrival $list}]
-  set target [tcl::mathfunc::max {*}$means]
   puts "clock: mean register arrival of the taps, west to east: [lmap mean $means {format %.1f $mean}]"
+
+  # Feed the late taps one trunk stage earlier
+  # A column tree came out one or two levels deeper than the rest with small changes of placement, 25 to 50 ps, and
+  # every other tap was padded to meet it. A tap more than a level later than the median is fed from the trunk net
+  # above its branch instead, and padded like the rest.
+  global tree_level_delay
+  set median [lindex [lsort -real $means] [expr {[llength $means] / 2}]]
+  set target [tcl::mathfunc::max {*}[lmap mean $means {expr {$mean <= $median + $tree_level_delay ? $mean : [continue]}}]]
+  foreach net $tap_nets list $registers mean $means {
+    if {$mean > $median + $tree_level_delay} {
+      set tap [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+      lassign [feed_from_trunk [$tap findITerm A] $net 1 $list $target [regsub {^clktrunk_} [$tap getName] early_]] level mean
+      puts [format "clock: %s fed from %d trunk levels above it, registers at %.1f ps" [$tap getName] $level $mean]
+    }
+  }
+  set means [lmap list $registers {register_mean_arrival $list}]
   set order [lsort -real -indices $means]
   set added [lrepeat [llength $tap_nets] 0]
   set step 0.0
@@ -372,4 +388,168 @@ proc balance_taps {tap_nets buffer_cell bank_liberty} {
     }
   }
   puts "clock: delay buffers before the taps, west to east: $added, to meet [format %.1f $target] ps"
+  return [list $target $step]
+}
+
+# Return the registers behind a clock gate
+proc gate_registers {gate} {
+  set registers {}
+  set pending [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master]} {
+        lappend registers $inst
+      } elseif {[regexp {^(BUF|INV|CKINV|ICG)} $master]} {
+        foreach next [$inst getITerms] {
+          if {[$next isOutputSignal]} {
+            lappend pending [$next getNet]
+          }
+        }
+      }
+    }
+  }
+  return $registers
+}
+
+# Take off the taps every clock gate whose registers spread wider than a limit, and return the gates with their taps
+# The column tree under a tap is balanced against the deepest gated tree on it. A gate whose registers placement
+# spreads over the die has a tree of 140 to 200 ps, whose depth moved by up to 66 ps with small changes of placement,
+# and its column and then every padded tap followed it. Such gates are fed from the trunk instead. They are found by
+# their registers' places alone, because timing the gated trees before the column trees are built changed the tree
+# builder's columns by up to 25 ps.
+proc take_spread_clock_gates {tap_nets limit} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set gates {}
+  foreach net $tap_nets {
+    foreach iterm [$net getITerms] {
+      set gate [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![string match ICG* [[$gate getMaster] getName]]} {
+        continue
+      }
+      set xs [lmap register [gate_registers $gate] {lindex [$register getLocation] 0}]
+      if {![llength $xs]} {
+        continue
+      }
+      set west [expr {[tcl::mathfunc::min {*}$xs] / double($dbu)}]
+      set east [expr {[tcl::mathfunc::max {*}$xs] / double($dbu)}]
+      if {$east - $west <= $limit} {
+        continue
+      }
+      puts [format "clock: gate %s has %d registers over x %.0f to %.0f um" [$gate getName] [llength $xs] $west $east]
+      lappend gates [list $gate $net]
+    }
+  }
+  foreach entry $gates {
+    [[lindex $entry 0] findITerm CLK] disconnect
+  }
+  puts "clock: took [llength $gates] clock gates spread over more than [format %.1f $limit] um off the taps"
+  return $gates
+}
+
+# Return the trunk nets above a tap, the nearest first
+proc trunk_nets_above {tap_net} {
+  set nets {}
+  set net $tap_net
+  while {1} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set net [input_net $driver]
+    if {$net eq "NULL"} {
+      break
+    }
+    set source NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set source [$iterm getInst]
+      }
+    }
+    if {$source ne "NULL" && [string match clktrunk_* [$source getName]]} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Feed a clock pin from the trunk through a buffer of its own, and return the level above the tap and the registers'
+# mean arrival
+# The buffer hangs on the nearest trunk net above the tap, from the given level on, from which the registers arrive by
+# the target. It stands beside the trunk buffer that drives that net and drives the long wire to the pin itself, so
+# that the trunk net keeps its load.
+proc feed_from_trunk {iterm tap_net first_level registers target name} {
+  set feeds [lrange [trunk_nets_above $tap_net] $first_level end]
+  $iterm disconnect
+  $iterm connect [add_trunk_buffer $name 0.0 0.0 [lindex $feeds 0]]
+  set buffer [[ord::get_db_block] findInst clktrunk_$name]
+
+  # Climb the trunk until the registers meet the target
+  set level 0
+  foreach net $feeds {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $net
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        $buffer setLocation {*}[[$driver getInst] getLocation]
+      }
+    }
+    estimate_parasitics -placement
+    set mean [register_mean_arrival $registers]
+    if {$mean <= $target || $level == [llength $feeds] - 1} {
+      break
+    }
+    incr level
+  }
+  return [list [expr {$first_level + $level}] $mean]
+}
+
+# Feed each spread clock gate from the trunk, and pad it to meet the taps
+# Buffers of one cell go in front of the gate's trunk buffer while a whole buffer's delay still fits below the target.
+proc feed_spread_clock_gates {gates target step buffer_cell} {
+  set levels {}
+  set added {}
+  foreach entry $gates {
+    lassign $entry gate tap_net
+    set registers [tap_registers [[$gate findITerm GCLK] getNet] 0.0]
+    set name gate_[llength $levels]
+    lassign [feed_from_trunk [$gate findITerm CLK] $tap_net 0 $registers $target $name] level mean
+
+    # Pad up to the target
+    set count 0
+    while {$target - $mean > max($step, 2.0)} {
+      insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins clktrunk_$name/A] \
+        -buffer_name clkdelay_clktrunk_$name -net_name clknet_delay_clktrunk_$name
+      incr count
+      estimate_parasitics -placement
+      set before $mean
+      set mean [register_mean_arrival $registers]
+      if {$mean <= $before} {
+        error "clock: a delay buffer before clktrunk_$name made it no later"
+      }
+      set step [expr {max($step, $mean - $before)}]
+    }
+    lappend levels $level
+    lappend added $count
+  }
+  puts "clock: spread clock gates fed from trunk levels $levels above their taps, with delay buffers $added"
+
+  # Report the gates with every feed in place
+  estimate_parasitics -placement
+  set means [lmap entry $gates {register_mean_arrival [tap_registers [[[lindex $entry 0] findITerm GCLK] getNet] 0.0]}]
+  puts "clock: registers of the spread clock gates arrive at [lmap mean $means {format %.1f $mean}] ps"
 }

@@ -39,15 +39,20 @@ detailed_placement
 # Build the trees behind the clock gates first
 # The column trees then balance the gates by the delay behind them, and the banks by their own insertion delay.
 clock_tree_synthesis -clk_nets [gated_clock_nets] {*}$tree_options
+set spread_gates [take_spread_clock_gates $tap_nets [expr {$gate_spread_columns * $column_pitch}]]
 clock_tree_synthesis -clk_nets [lmap net $tap_nets {$net getName}] {*}$tree_options
 clock_tree_synthesis -clk_nets bus_clk {*}$tree_options
 hang_memory_clocks $memory_clock_pins "" $early_memories
 detailed_placement
 
 # Delay the early taps to meet the latest one
-# The column trees differ in depth with their counts of flops and gates, by up to 45 ps.
+# The column trees differ in depth with their counts of flops and gates, by up to 45 ps. A tap a tree level later
+# than the median is fed from the trunk one stage earlier first.
 set_propagated_clock [all_clocks]
-balance_taps $tap_nets $delay_buffer $bank_dir/fde_bank_SS.lib
+lassign [balance_taps $tap_nets $delay_buffer $bank_dir/fde_bank_SS.lib] tap_target delay_step
+
+# Feed the spread clock gates from the trunk to meet the taps
+feed_spread_clock_gates $spread_gates $tap_target $delay_step $delay_buffer
 detailed_placement
 
 # Order the chains by clock leaf now that the leaves are known

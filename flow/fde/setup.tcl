@@ -123,6 +123,12 @@ set clock_routing_layers M4-M7
 # memory's clock buffer hangs three levels above its leaf and the memory is clocked before the registers that write it.
 set early_memories {u_front_end.* 3}
 
+# A clock gate whose registers spread over more than three bank columns is fed from the trunk ahead of the taps and
+# padded to meet them, so that the column trees are set by the banks and their own registers. A tap whose registers
+# arrive more than a tree level (about 25 ps at SS) after the median tap is fed from the trunk one stage earlier.
+set gate_spread_columns 3
+set tree_level_delay 20.0
+
 # bus_clk is delayed at its root to meet clk at the CSR block, taken as the clk flops within this distance of the
 # bus_clk flops' centre. The early taps and bus_clk are delayed in steps of the smallest buffer, about 15 ps at SS.
 # Steps of a BUFx4, about 23 ps, left the columns up to a step apart and the port registers 31.6 ps from their mean.
