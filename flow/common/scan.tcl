@@ -216,6 +216,7 @@ proc order_by_clock_leaf {flops} {
 }
 
 # Remove buffers and inverters that drive nothing, and their nets, until none is left
+# Cells held untouchable stay, since the spare buffers and inverters drive nothing by design.
 proc remove_idle_buffers {} {
   set block [ord::get_db_block]
   set removed 0
@@ -223,7 +224,7 @@ proc remove_idle_buffers {} {
   while {$again} {
     set again 0
     foreach inst [$block getInsts] {
-      if {![regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
+      if {![regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
         continue
       }
       set output [[$inst getFirstOutput] getNet]

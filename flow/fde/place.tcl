@@ -24,6 +24,9 @@ for {set k 0} {$k < $scan_chains} {incr k} {
 report_top_chains $chains $reports_dir/scan_chains.rpt
 global_connect
 
+# Insert the spare clusters, out of the chains
+insert_spares $spare_clusters $spare_rules
+
 # Buffer the ports that meet logic, then repair slew, load and fanout, then setup
 buffer_logic_ports BUFx2_ASAP7_75t_R
 estimate_parasitics -placement
@@ -40,6 +43,7 @@ repair_timing -setup
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+record_spares $results_dir/spares.tsv
 
 estimate_parasitics -placement
 write_stage place

@@ -5,6 +5,7 @@ source flow/common/scan.tcl
 source flow/common/reports.tcl
 source flow/common/clock.tcl
 source flow/common/ports.tcl
+source flow/common/spares.tcl
 source flow/fde/scan_chains.tcl
 source flow/fde/clock_trunk.tcl
 
@@ -102,6 +103,12 @@ set m8_pitch $mesh_pitch
 # At 0.65 the placer packed the band to 60 to 80% and left the southeast corner empty, and global routing overflowed
 # along the band. At 0.50 the cells spread into the channels and the east end.
 set placement_density 0.50
+
+# Spare cells
+# 1.5% of the 34,592 synthesized cells is 519 cells, 24.7 clusters of 21. The CSR block and the southeast corner, east
+# of the south bank row and south of the band, hold at least three each, since a later metal-only ECO falls there.
+set spare_clusters 24
+set spare_rules {u_csr 3 {302.256 0 373.464 87.48} 3}
 
 # Clock tree
 # A trunk of strong buffers runs along the middle of the band with a tap at each bank column, and the tree builder

@@ -5,6 +5,7 @@ source flow/common/scan.tcl
 source flow/common/reports.tcl
 source flow/common/clock.tcl
 source flow/common/ports.tcl
+source flow/common/spares.tcl
 
 set design fde_bank
 set results_dir $::env(RESULTS_DIR)
@@ -51,6 +52,12 @@ set ring_offset 0.084
 
 # Placement
 set placement_density 0.60
+
+# Spare cells
+# 1.5% of the 3,760 synthesized cells is 56 cells, 2.7 clusters of 21. Four clusters (84 cells, 2.2%) give the 85 um
+# logic column one every 21 um. The bank's registers form one unit.
+set spare_clusters 4
+set spare_rules {}
 
 # Routing
 # The bank routes on M2 to M5 and leaves M6 and M7 to the top. Clock wires are estimated on M5, where the tree runs.
