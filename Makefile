@@ -364,6 +364,35 @@ equivalence-fault:
 	$(call expect_difference,$(TOP_EQUIVALENCE) $(call prove_equal,$(CHECKS)/equivalence/fault_top,fde,\
 	  $(CHECKS)/equivalence/fault_top.v,$(TOP_CHECK_RTL)))
 
+# Spares of each routed level and revision, each found at the master, place and ties that the place stage recorded
+# Both ECO revisions must keep every spare of stepping A's top.
+SPARE_CHECKS := $(CHECKS)/spares
+
+.PHONY: spares-check spares-check-bank spares-check-top spares-check-eco1 spares-check-eco2 spares-check-fault
+spares-check: spares-check-bank spares-check-top spares-check-eco1 spares-check-eco2
+
+spares-check-bank:
+	python3 scripts/check_spares.py check --record $(BANK)/spares.tsv --def $(BANK)/final.def
+
+spares-check-top:
+	python3 scripts/check_spares.py check --record $(TOP)/spares.tsv --def $(TOP)/final.def
+
+spares-check-eco1 spares-check-eco2: spares-check-%:
+	python3 scripts/check_spares.py check --record $(TOP)/spares.tsv --def $(BUILD)/$*/final.def
+
+# A copy of the routed top with one spare flop moved by a site and one with a spare inverter removed, which must
+# each fail
+spare_fault = python3 scripts/check_spares.py fault --record $(TOP)/spares.tsv --def $(TOP)/final.def \
+  --out $(SPARE_CHECKS)/$(1).def --kind $(1) --name $(2) && \
+  { python3 scripts/check_spares.py check --record $(TOP)/spares.tsv --def $(SPARE_CHECKS)/$(1).def; \
+  status=$$?; if [ $$status -eq 1 ]; then echo "spares: the $(1) spare was found, as expected"; \
+  else echo "spares: FAIL, the $(1) spare gave exit $$status, not 1"; false; fi; }
+
+spares-check-fault:
+	@mkdir -p $(SPARE_CHECKS)
+	$(call spare_fault,moved,spare_05_flop_1)
+	$(call spare_fault,removed,spare_11_inv_2)
+
 # Sources of stepping B: stepping A with the ECO patches applied in order, and their testbench runs
 # Revision eco1 carries ECO 1 alone, and eco2, with both ECOs, is stepping B. Each revision's sources stand in
 # ECO_ROOT/REVISION/sources.

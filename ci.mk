@@ -71,9 +71,10 @@ ci-floorplan: ci-flow
 	  --setup flow/fde/setup.tcl --lef $(BANK)/fde_bank.lef --bank-lib $(BANK)/fde_bank_SS.lib
 	tests/floorplan_check/run.sh
 
-# Equivalence of the last netlists, scan shift through every chain, and the four-state run
+# Equivalence of the last netlists, scan shift through every chain, the four-state run, and the spares of each
+# routed level with the spare check's own bad inputs
 ci-checks: ci-flow
-	$(MAKE) equivalence scan-sim four-state
+	$(MAKE) equivalence scan-sim four-state spares-check-bank spares-check-top spares-check-fault
 
 # Flat timing of the routed levels, each bank instance with its own parasitics, in both modes at both corners
 FLAT_RUNS := func/SS func/FF shift/SS shift/FF
@@ -105,6 +106,7 @@ signoff-b: signoff-a
 	signoff run signoff/fde_eco2.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/fde_eco2
 
 signoff-checks: signoff-build
-	$(MAKE) flat-timing scan-sim four-state equivalence ci-floorplan bank-clocks top-clocks vt-share eco-checks
+	$(MAKE) flat-timing scan-sim four-state equivalence ci-floorplan bank-clocks top-clocks vt-share eco-checks \
+	  spares-check spares-check-fault
 	$(MAKE) views views-check
 	$(MAKE) views views-check REVISION=B VIEWS_TOP_DIR=$(BUILD)/eco2
