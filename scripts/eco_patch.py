@@ -26,6 +26,7 @@ OUTER_LIMIT = 12
 SCAN_PINS = {"SI", "SE"}
 SKIPPED_PORTS = re.compile(r"scan_out\[")
 SKIPPED_BANK_PINS = {"scan_in"}
+SPARE_CELL = re.compile(r"spare_\d+_")
 PROOF_CONFLICTS = 1000000
 PROOF_CANDIDATES = 8
 
@@ -1509,7 +1510,9 @@ def sweep(patcher):
     queue += [name for name, _, _ in patcher.cells]
     while queue:
         name = queue.pop()
-        if name not in graph.instances or graph.is_cut(name):
+
+        # Leave every spare, though it drives nothing, for a later metal-only ECO
+        if name not in graph.instances or graph.is_cut(name) or SPARE_CELL.match(name):
             continue
         master, pins = graph.instances[name]
         outputs = [net for pin, net in pins.items() if graph.direction(name, pin) == "output"]

@@ -82,6 +82,17 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# Refuse a patch that touches a spare
+# The spares stay as the place stage inserted them, for a later metal-only ECO, so neither the patch nor the repair
+# may take one.
+foreach line $patch_lines {
+  set words [split $line]
+  set nets [lmap word [lrange $words 2 end] {lindex [split $word =] end}]
+  if {[string match spare_* [lindex $words 1]] || [lsearch -glob $nets spare_*] >= 0} {
+    error "eco: the patch touches a spare: $line"
+  }
+}
+
 # Make the patch's nets, gates and registers, and move the pins that it names
 # A register of the synthesized netlist becomes the scan flop of the same drive and threshold.
 set added_cells {}
