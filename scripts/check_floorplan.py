@@ -254,8 +254,8 @@ def main():
     high_pins = [name for name, x, y, layer in pins if layer and int(layer[1:]) > TOP_LAYER[args.level]]
     item("layers-pins", not high_pins, f"{len(high_pins)} pins above M{TOP_LAYER[args.level]}")
 
-    # Scan
-    flops = [c for c in cells if re.match(r"(DFF|SDF|ASYNC_DFF)", c[1])]
+    # Scan, without the spares, which are on no chain
+    flops = [c for c in cells if re.match(r"(DFF|SDF|ASYNC_DFF)", c[1]) and not re.match(r"spare_\d+_", c[0])]
     plain = [c[0] for c in flops if not c[1].startswith("SDF")]
     item("scan-flops", flops and not plain, f"{len(flops)} flops, {len(plain)} without scan {plain[:2]}")
     gates = [c for c in cells if c[1].startswith("ICG")]

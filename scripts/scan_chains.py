@@ -17,6 +17,7 @@ BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_")
 INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_")
 LOCKUP_LATCH = re.compile(r"^DLL\w*_ASAP7_")
 CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7_")
+SPARE = re.compile(r"^spare_\d+_")
 
 CLOCK_GATE_MODEL = """module {name} (
   input  CLK,
@@ -173,6 +174,9 @@ def coverage(module, chains, blocks):
     missing = []
     repeated = []
     for instance in module.instances:
+        # Leave out the spares, whose clocks are tied low
+        if SPARE.match(instance.name):
+            continue
         if PLAIN_FLOP.match(instance.master):
             missing.append(f"{instance.name} ({instance.master})")
         elif OTHER_SCAN_FLOP.match(instance.master) or instance.master in blocks:

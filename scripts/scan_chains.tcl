@@ -177,10 +177,10 @@ for {set k 0} {$k < $chain_count} {incr k} {
     [dict get $counts latch] $buffers [expr {$inversions % 2 ? "yes" : "no"}] [join $segments ", "]]
 }
 
-# Every scan flop of the top must lie on a chain
+# Every scan flop of the top but the spares, whose clocks are tied low, must lie on a chain
 set flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![regexp {^spare_\d+_} [$inst getName]]} {
     incr flops
   }
 }
