@@ -14,7 +14,8 @@ SDC_COMMON := constraints/fde_common.sdc /opt/signoff/sdc.tcl
 
 .PHONY: all bank bank-synth bank-floorplan bank-pdn bank-place bank-cts bank-grt bank-route bank-final bank-gds bank-views \
   bank-early top top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-final top-gds top-chains top-clocks \
-  top-buffers bank-clocks bank-holds top-holds bank-budgets clock-segments power-split picture picture-eco vt-share clean-flow FORCE
+  top-buffers bank-clocks bank-holds top-holds bank-budgets clock-segments power-split picture picture-eco picture-spares \
+  vt-share clean-flow FORCE
 all: bank top
 
 # Match bank
@@ -262,6 +263,17 @@ $(BUILD)/eco2/layout.png: scripts/layout_picture.tcl $(BUILD)/eco2/final.def $(B
 	convert $(BUILD)/eco2/layout_full.png -draw "$$(cat $(BUILD)/eco2/layout_marks.mvg)" -resize 1000x $@.part
 	mv $@.part $@
 	@grep -h "^picture:" $(BUILD)/eco2/logs/picture.log
+
+# Picture of the routed top with its spare cells marked, and each cluster ringed
+picture-spares: $(TOP)/layout_spares.png
+
+$(TOP)/layout_spares.png: scripts/layout_picture.tcl $(TOP)/final.def
+	@mkdir -p $(TOP)/logs
+	PICTURE_SPARES=1 QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl \
+	  > $(TOP)/logs/picture_spares.log 2>&1 || (tail -20 $(TOP)/logs/picture_spares.log; false)
+	convert $(TOP)/layout_spares_full.png -draw "$$(cat $(TOP)/layout_spares.mvg)" -resize 1000x $@.part
+	mv $@.part $@
+	@grep -h "^picture:" $(TOP)/logs/picture_spares.log
 
 # Buffer trees of the placed top, by the registers before and after them
 top-buffers: $(TOP)/reports/place_buffers.tsv

@@ -3,7 +3,8 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build build/flow
 set top_dir [expr {[info exists ::env(PICTURE_TOP_DIR)] ? $::env(PICTURE_TOP_DIR) : "$build/fde"}]
-set output [file normalize $top_dir/layout_full.png]
+set spares [expr {[info exists ::env(PICTURE_SPARES)] && $::env(PICTURE_SPARES)}]
+set output [file normalize $top_dir/[expr {$spares ? "layout_spares_full.png" : "layout_full.png"}]]
 
 # Take the latest stage that has a DEF
 set def ""
@@ -70,6 +71,40 @@ proc mark_changes {befores resolution marks} {
   }
 }
 
+# Mark each spare cell as a dot and each cluster as a ring, for the image
+proc mark_spares {resolution marks} {
+  set colour #ff3030
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set top [[$block getDieArea] yMax]
+  set clusters [dict create]
+  set file [open $marks w]
+  puts $file "fill $colour"
+  foreach inst [$block getInsts] {
+    if {![regexp {^spare_(\d+)_} [$inst getName] -> cluster]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu / $resolution}]
+    set y [expr {($top - ([$box yMin] + [$box yMax]) / 2.0) / $dbu / $resolution}]
+    puts $file [format "circle %.0f,%.0f %.0f,%.0f" $x $y [expr {$x + 10}] $y]
+    dict lappend clusters $cluster [list $x $y]
+  }
+  puts $file "fill none stroke $colour stroke-width 8"
+  set cells 0
+  dict for {cluster places} $clusters {
+    set x [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 0}]] / [llength $places]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 1}]] / [llength $places]}]
+    puts $file [format "circle %.0f,%.0f %.0f,%.0f" $x $y [expr {$x + 90}] $y]
+    incr cells [llength $places]
+  }
+  close $file
+  if {![dict size $clusters]} {
+    error "picture: no spare cells in the layout"
+  }
+  puts "picture: $cells spare cells in [dict size $clusters] clusters, marked $colour"
+}
+
 # Read the technology, cells, memories and the bank abstract
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -92,10 +127,14 @@ foreach control {Blockages/Placement Blockages/Routing} {
 }
 file delete $output
 set resolution 0.1
-if {![info exists ::env(PICTURE_BEFORE)]} {
+if {![info exists ::env(PICTURE_BEFORE)] && !$spares} {
   save_image -resolution $resolution {*}$options $output
 } else {
-  mark_changes [split $::env(PICTURE_BEFORE)] $resolution [file normalize $top_dir/layout_marks.mvg]
+  if {$spares} {
+    mark_spares $resolution [file normalize $top_dir/layout_spares.mvg]
+  } else {
+    mark_changes [split $::env(PICTURE_BEFORE)] $resolution [file normalize $top_dir/layout_marks.mvg]
+  }
 
   # Draw exactly the die, so that the marks' pixels fall on their cells
   set die [[ord::get_db_block] getDieArea]
