@@ -15,3 +15,6 @@ lay_out = $(LAYOUT_TOOL) -exit $(1)
 
 # Commands of the layout tool's own that a level's flow runs after reading its design
 LAYOUT_HOOKS := tools/layout_hooks.tcl
+
+# Commands of the layout tool's own that the ECO step runs ahead of its repairs
+ECO_HOOKS := tools/eco_hooks.tcl
