@@ -50,7 +50,7 @@ define eco_revision
 $(1)_DIR := $(BUILD)/$(1)
 $(1)_SOURCES := $(ECO_ROOT)/$(1)/sources
 $(1)_LAYOUT_ENV := RESULTS_DIR=$$($(1)_DIR) REPORTS_DIR=$$($(1)_DIR)/reports BANK_DIR=$(BANK) NUM_CORES=$(ECO_THREADS) \
-  LAYOUT_HOOKS=$(LAYOUT_HOOKS)
+  LAYOUT_HOOKS=$(LAYOUT_HOOKS) ECO_HOOKS=$(ECO_HOOKS)
 
 eco-layout-$(1): $$($(1)_DIR)/final.gds $(ECO_ROOT)/$(1)/design.json
 
@@ -95,7 +95,7 @@ $$($(1)_DIR)/eco.patch: $$($(1)_DIR)/synth/synth.v $$($(1)_DIR)/generic.v $$($(1
 
 # Patch, placement and routing on the routed database of the revision before
 $$($(1)_DIR)/route.odb: $$($(1)_DIR)/eco.patch $$($(1)_BEFORE)/final.odb flow/fde/eco.tcl $(TOP_SDC) $(TOP_FLOW) \
-  $(BANK_VIEWS)
+  $(BANK_VIEWS) $(ECO_HOOKS)
 	@mkdir -p $$($(1)_DIR)/logs
 	ECO_START=$$($(1)_BEFORE)/final.odb ECO_PATCH=$$($(1)_DIR)/eco.patch ECO_NAME=$(1) $$($(1)_LAYOUT_ENV) \
 	  $$(call lay_out,flow/fde/eco.tcl) > $$($(1)_DIR)/logs/eco.log 2>&1 || (tail -20 $$($(1)_DIR)/logs/eco.log; false)

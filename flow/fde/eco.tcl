@@ -11,6 +11,12 @@ read_kit_corners
 read_bank_corners
 read_db $start_db
 run_layout_hooks
+
+# Run the layout tool's own settings for the ECO's repairs, if the make include names a file of them
+if {[info exists ::env(ECO_HOOKS)] && $::env(ECO_HOOKS) ne ""} {
+  source $::env(ECO_HOOKS)
+  eco_hooks_before_repair
+}
 read_sdc_with_tree $sdc_file $shift_sdc_file
 set_kit_wires
 set_wire_rc -clock -layer $clock_layer
