@@ -15,7 +15,7 @@ SDC_COMMON := constraints/fde_common.sdc /opt/signoff/sdc.tcl
 .PHONY: all bank bank-synth bank-floorplan bank-pdn bank-place bank-cts bank-grt bank-route bank-final bank-gds bank-views \
   bank-early top top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-final top-gds top-chains top-clocks \
   top-buffers bank-clocks bank-holds top-holds bank-budgets bank-budgets-revisions bank-budgets-fault clock-segments \
-  power-split picture picture-eco vt-share clean-flow FORCE
+  power-split picture picture-eco picture-spares vt-share clean-flow FORCE
 all: bank top
 
 # Match bank
@@ -294,6 +294,17 @@ $(BUILD)/eco2/layout.png: scripts/layout_picture.tcl $(BUILD)/eco2/final.def $(B
 	mv $@.part $@
 	@grep -h "^picture:" $(BUILD)/eco2/logs/picture.log
 
+# Picture of the routed top with its spare cells marked, and each cluster ringed
+picture-spares: $(TOP)/layout_spares.png
+
+$(TOP)/layout_spares.png: scripts/layout_picture.tcl $(TOP)/final.def
+	@mkdir -p $(TOP)/logs
+	PICTURE_SPARES=1 QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl \
+	  > $(TOP)/logs/picture_spares.log 2>&1 || (tail -20 $(TOP)/logs/picture_spares.log; false)
+	convert $(TOP)/layout_spares_full.png -draw "$$(cat $(TOP)/layout_spares.mvg)" -resize 1000x $@.part
+	mv $@.part $@
+	@grep -h "^picture:" $(TOP)/logs/picture_spares.log
+
 # Buffer trees of the placed top, by the registers before and after them
 top-buffers: $(TOP)/reports/place_buffers.tsv
 
@@ -394,6 +405,35 @@ equivalence-fault:
 	  --driving 'u_csr.u_registers.csr_wready$$_DFF_P_'
 	$(call expect_difference,$(TOP_EQUIVALENCE) $(call prove_equal,$(CHECKS)/equivalence/fault_top,fde,\
 	  $(CHECKS)/equivalence/fault_top.v,$(TOP_CHECK_RTL)))
+
+# Spares of each routed level and revision, each found at the master, place and ties that the place stage recorded
+# Both ECO revisions must keep every spare of stepping A's top.
+SPARE_CHECKS := $(CHECKS)/spares
+
+.PHONY: spares-check spares-check-bank spares-check-top spares-check-eco1 spares-check-eco2 spares-check-fault
+spares-check: spares-check-bank spares-check-top spares-check-eco1 spares-check-eco2
+
+spares-check-bank:
+	python3 scripts/check_spares.py check --record $(BANK)/spares.tsv --def $(BANK)/final.def
+
+spares-check-top:
+	python3 scripts/check_spares.py check --record $(TOP)/spares.tsv --def $(TOP)/final.def
+
+spares-check-eco1 spares-check-eco2: spares-check-%:
+	python3 scripts/check_spares.py check --record $(TOP)/spares.tsv --def $(BUILD)/$*/final.def
+
+# A copy of the routed top with one spare flop moved by a site and one with a spare inverter removed, which must
+# each fail
+spare_fault = python3 scripts/check_spares.py fault --record $(TOP)/spares.tsv --def $(TOP)/final.def \
+  --out $(SPARE_CHECKS)/$(1).def --kind $(1) --name $(2) && \
+  { python3 scripts/check_spares.py check --record $(TOP)/spares.tsv --def $(SPARE_CHECKS)/$(1).def; \
+  status=$$?; if [ $$status -eq 1 ]; then echo "spares: the $(1) spare was found, as expected"; \
+  else echo "spares: FAIL, the $(1) spare gave exit $$status, not 1"; false; fi; }
+
+spares-check-fault:
+	@mkdir -p $(SPARE_CHECKS)
+	$(call spare_fault,moved,spare_05_flop_1)
+	$(call spare_fault,removed,spare_11_inv_2)
 
 # Sources of stepping B and B1: stepping A with the ECO patches applied in order, and their testbench runs
 # Revision eco1 carries ECO 1 alone, and eco2, with both ECOs, is stepping B. Each revision's sources stand in

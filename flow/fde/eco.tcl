@@ -11,6 +11,12 @@ read_kit_corners
 read_bank_corners
 read_db $start_db
 run_layout_hooks
+
+# Run the layout tool's own settings for the ECO's repairs, if the make include names a file of them
+if {[info exists ::env(ECO_HOOKS)] && $::env(ECO_HOOKS) ne ""} {
+  source $::env(ECO_HOOKS)
+  eco_hooks_before_repair
+}
 read_sdc_with_tree $sdc_file $shift_sdc_file
 set_kit_wires
 set_wire_rc -clock -layer $clock_layer
@@ -81,6 +87,17 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
 }
 global_route -start_incremental
+
+# Refuse a patch that touches a spare
+# The spares stay as the place stage inserted them, for a later metal-only ECO, so neither the patch nor the repair
+# may take one.
+foreach line $patch_lines {
+  set words [split $line]
+  set nets [lmap word [lrange $words 2 end] {lindex [split $word =] end}]
+  if {[string match spare_* [lindex $words 1]] || [lsearch -glob $nets spare_*] >= 0} {
+    error "eco: the patch touches a spare: $line"
+  }
+}
 
 # Make the patch's nets, gates and registers, and move the pins that it names
 # A register of the synthesized netlist becomes the scan flop of the same drive and threshold.
