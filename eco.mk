@@ -145,3 +145,46 @@ eco-reuse-fault:
 # Design description of stepping B1 for sign-off, with paths into its sources
 $(ECO_ROOT)/eco3/design.json: eco-sources-eco3 scripts/revision_design.py
 	python3 scripts/revision_design.py $(ECO_ROOT)/eco3/sources $@
+
+ECO3_BEFORE := $(BUILD)/eco2
+eco3_DIR := $(BUILD)/eco3
+eco3_SOURCES := $(ECO_ROOT)/eco3/sources
+
+$(eco3_DIR)/synth.inputs: FORCE | eco-sources-eco3 $(ECO3_BEFORE)/choices.txt $(BANK_VIEWS)
+	@$(STAMP) $@ $(call rtl_files,$(eco3_SOURCES)) $(TOP_SDC) $(BANK_VIEWS) $(SYNTHESIS_SCRIPT) \
+	  $(ECO3_BEFORE)/choices.txt "$(TOOL_VERSIONS)"
+
+# Synthesis of stepping B1, with the operators of stepping B
+# The new logic is mapped onto spare cells afterwards, so this netlist is the reference of the patch and its proofs.
+$(eco3_DIR)/synth/synth.v: $(eco3_DIR)/synth.inputs
+	@mkdir -p $(eco3_DIR)/logs
+	SYNTH_RTL="$(call rtl_files,$(eco3_SOURCES))" SYNTH_SDC=constraints/fde_func.sdc SYNTH_THREADS=$(THREADS) \
+	  SYNTH_BLOCKS=fde_bank SYNTH_BLOCK_LIBS=$(BANK)/fde_bank_SS.lib SYNTH_BLOCK_LEFS=$(BANK)/fde_bank.lef \
+	  SYNTH_LIKE=$(ECO3_BEFORE)/choices.txt SYNTH_CHOICES=$(eco3_DIR)/choices.txt \
+	  $(call synthesize,fde,$(eco3_DIR)/synth) > $(eco3_DIR)/logs/synth.log 2>&1 \
+	  || (tail -20 $(eco3_DIR)/logs/synth.log; false)
+	@grep -h "FLOW-063" $(eco3_DIR)/logs/synth.log
+
+# Spare record of the base layout, and a stand-in of planned clusters for a base without spares
+ECO3_SPARES ?= $(ECO3_BEFORE)/spares.tsv
+ECO3_STAND_IN ?=
+ECO3_REACH ?= 60
+
+$(eco3_DIR)/patch.inputs: FORCE
+	@$(STAMP) $@ "$(ECO3_STAND_IN) $(ECO3_REACH)"
+
+# Metal-only patch onto the spare cells, its mapping record, and the patched netlist that it proves
+$(eco3_DIR)/eco.patch: $(eco3_DIR)/synth/synth.v $(ECO3_BEFORE)/final.v $(ECO3_BEFORE)/final.def \
+  $(if $(ECO3_STAND_IN),,$(ECO3_SPARES)) scripts/eco_spares.py scripts/eco_patch.py scripts/netlist.py \
+  $(eco3_DIR)/patch.inputs
+	TMPDIR=/tmp python3 scripts/eco_spares.py --old $(ECO3_BEFORE)/final.v --def $(ECO3_BEFORE)/final.def \
+	  --new $(eco3_DIR)/synth/synth.v --liberty $(KIT_LIBERTY) $(BANK)/fde_bank_SS.lib --prefix eco3 \
+	  --spares $(if $(ECO3_STAND_IN),$(eco3_DIR)/stand_in_spares.tsv --stand-in $(ECO3_STAND_IN),$(ECO3_SPARES)) \
+	  --reach $(ECO3_REACH) --patch $@ --record $(eco3_DIR)/spares_used.tsv --patched $(eco3_DIR)/patched.v \
+	  --swap-test > $(eco3_DIR)/logs/patch.log 2>&1 || (tail -20 $(eco3_DIR)/logs/patch.log; false)
+	@grep -h "proved\|spares used\|farthest\|swap test\|equals" $(eco3_DIR)/logs/patch.log
+
+$(eco3_DIR)/spares_used.tsv $(eco3_DIR)/patched.v: $(eco3_DIR)/eco.patch
+
+.PHONY: eco3-patch
+eco3-patch: $(eco3_DIR)/eco.patch
