@@ -2,6 +2,7 @@
 """Metal-only ECO patch onto spare cells"""
 
 import argparse
+import itertools
 import math
 import os
 import re
@@ -139,7 +140,7 @@ def spare_kinds(library, spares):
             if len(letters) != len(inputs):
                 continue
             wanted = eco_patch.truth_table(function, letters)
-            for order in __import__("itertools").permutations(inputs):
+            for order in itertools.permutations(inputs):
                 if eco_patch.truth_table(text, list(order)) == wanted:
                     found = (kind, {**dict(zip(letters, order)), "Y": output})
                     break
@@ -221,7 +222,7 @@ def rectify_term(patcher, values, key, old_net, new_net, literals):
 
 # Patch logic
 
-def build_logic(args, old, new, masters, prover, flop_master):
+def build_logic(args, old, new, masters, prover):
     """New registers and the nets that the changed inputs take, as gates in a copy of the old netlist"""
     held = {port: value == "1" for port, value in (item.split("=") for item in args.hold)}
     old_values = eco_patch.simulate(old, held)
@@ -618,7 +619,7 @@ def run(args, folder):
     new = eco_patch.Graph(args.new, "fde", library)
     masters = eco_patch.choose_masters(library, old)
     eco_patch.set_draws(["even:0", "dense:0", "sparse:0", "even:1", "dense:1", "sparse:1"])
-    patcher, outputs, registers = build_logic(args, old, new, masters, prover, None)
+    patcher, outputs, registers = build_logic(args, old, new, masters, prover)
     print(f"eco spares: {len(patcher.cells)} gates before mapping")
     gates, back, alias = map_logic(patcher, outputs, registers, folder)
     print("eco spares: mapped gates: " + ", ".join(f"{kind} {count}" for kind, count in
