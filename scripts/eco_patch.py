@@ -305,6 +305,26 @@ def set_draws(draws):
     MASK = (1 << (WIDTH * len(DRAWS))) - 1
 
 
+# Leaf states of the cases draw, as masks of the bits set and cleared, by leaf key
+CASES = {}
+CASE_COUNT = 0
+
+
+def add_cases(states):
+    """Put leaf states (dicts of leaf key to 0 or 1) in the next bits of the cases draw, the oldest giving way when it
+    is full; a leaf that a state leaves out keeps its random bit"""
+    global CASE_COUNT
+    for state in states:
+        bit = 1 << (CASE_COUNT % WIDTH)
+        for key in CASES:
+            ones, zeros = CASES[key]
+            CASES[key] = (ones & ~bit, zeros & ~bit)
+        for key, level in state.items():
+            ones, zeros = CASES.get(key, (0, 0))
+            CASES[key] = (ones | bit, zeros) if level else (ones, zeros | bit)
+        CASE_COUNT += 1
+
+
 def leaf_value(key):
     value = 0
     for draw in DRAWS:
@@ -314,6 +334,9 @@ def leaf_value(key):
             bits |= source.getrandbits(WIDTH) | source.getrandbits(WIDTH)
         elif draw.startswith("sparse"):
             bits &= source.getrandbits(WIDTH) & source.getrandbits(WIDTH)
+        elif draw.startswith("cases") and key in CASES:
+            ones, zeros = CASES[key]
+            bits = (bits | ones) & ~zeros
         value = (value << WIDTH) | bits
     return value
 
@@ -410,6 +433,8 @@ class Prover:
         self.refused = 0
         self.runs = 0
         self.time = 0.0
+        self.examples = {}
+        self.example = {}
 
     def counts(self):
         return (self.proved, self.refused, self.runs, self.time)
@@ -516,15 +541,20 @@ class Prover:
         keys = sorted({key for key, _ in leaves.values()} | {key for key, _ in new_leaves.values()})
         order = {key: index for index, key in enumerate(keys)}
         failed = set()
+        self.example = {}
         while True:
             left = [(name, net) for name, net in outputs if name not in failed]
             new_left = [(name, net) for name, net in new_outputs if name not in failed]
             if not left:
                 return failed
-            found = self.solve(self.blif("patched", left, gates, leaves, order),
-                               self.blif("new", new_left, new_gates, new_leaves, order))
+            first = self.blif("patched", left, gates, leaves, order)
+            second = self.blif("new", new_left, new_gates, new_leaves, order)
+            found = self.solve(first, second)
             if not found:
                 return failed
+            if not failed:
+                pattern = self.examples.get(hashlib.sha256((first + second).encode()).hexdigest(), {})
+                self.example = {keys[index]: level for index, level in pattern.items()}
             if not found - failed or not found <= {name for name, _ in outputs}:
                 raise PatchError(f"a proof names outputs that it had not been given or had already failed: "
                                  f"{sorted(found)[:5]}")
@@ -554,6 +584,12 @@ class Prover:
             # The solver names the first few outputs that fail and an ellipsis for the rest, which the next run of the
             # miter without the named ones then finds.
             answer = set(failed.group(1).split()) - {"..."}
+
+            # keep the leaf values of the first failing output, which the solver prints as its input pattern
+            pattern = re.search(r"^Input pattern:(.*)$", output, re.M)
+            if pattern:
+                self.examples[key] = {int(name[1:]): int(level) for name, level in
+                                      re.findall(r"(x\d+)=([01])", pattern.group(1))}
         else:
             message = " ".join(output.split())[:300] or f"exit {result.returncode} and no output"
             raise PatchError(f"a proof ended undecided or failed: {message}")

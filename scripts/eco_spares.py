@@ -3,8 +3,10 @@
 
 import argparse
 import itertools
+import hashlib
 import math
 import os
+import random
 import re
 import subprocess
 import sys
@@ -25,9 +27,12 @@ KIND_FUNCTIONS = {
     "inverter": "!A", "buffer": "A", "nand2": "!(A * B)", "nor2": "!(A + B)",
     "aoi22": "!((A * B) + (C * D))", "oai22": "!((A + B) * (C + D))", "xor2": "A ^ B",
 }
-SPARE_GATES = "NAND,NOR,XOR,AOI4,OAI4"
+SPARE_GATES = ("NAND", "NOR", "XOR", "AOI4", "OAI4")
 TERM_LITERALS = 5
 PROOF_CANDIDATES = 4
+CASE_ROUNDS = 6
+CASE_COPIES = 256
+FLIP_RATES = (64, 32, 16, 8)
 
 
 def detail(text):
@@ -41,31 +46,42 @@ def escaped(name):
 
 # Spare record and placement
 
-def read_record(path):
-    """Spare cells of the record: instance, master, cluster, x and y in um"""
+def read_record(path, units):
+    """Spare cells of the record as instance, master, cluster, and x and y in um
+
+    The place stage's record gives the origin in database units and names each cell spare_NN_TYPE_N, NN being its
+    cluster; a stand-in record gives a cluster column and um."""
     spares = []
+    header = None
     with open(path) as handle:
-        header = None
         for line in handle:
-            if not line.strip() or line.startswith("#"):
+            fields = line.strip().lstrip("#").split()
+            if not fields:
                 continue
-            fields = line.rstrip("\n").split("\t")
             if header is None:
-                header = fields
-                missing = {"instance", "master", "cluster", "x", "y"} - set(header)
-                if missing:
-                    raise PatchError(f"{path}: no column {sorted(missing)[0]}")
+                if {"instance", "master", "x", "y"} <= set(fields):
+                    header = fields
                 continue
-            row = dict(zip(header, fields))
-            spares.append({"instance": row["instance"], "master": row["master"], "cluster": row["cluster"],
-                           "x": float(row["x"]), "y": float(row["y"])})
+            if line.startswith("#"):
+                continue
+            row = dict(zip(header, line.rstrip("\n").split("\t")))
+            cluster = row.get("cluster") or re.match(r"(spare_\d+)_", row["instance"])
+            if cluster is None:
+                raise PatchError(f"{path}: {row['instance']} has no cluster")
+            scale = 1.0 if "cluster" in header else 1.0 / units
+            spares.append({"instance": row["instance"], "master": row["master"],
+                           "cluster": cluster if isinstance(cluster, str) else cluster.group(1),
+                           "x": float(row["x"]) * scale, "y": float(row["y"]) * scale,
+                           "pins": dict(item.split("=") for item in row.get("pins", "").split(",") if item)})
+    if header is None:
+        raise PatchError(f"{path}: no header with instance, master, x and y")
     if not spares:
         raise PatchError(f"{path}: no spare cells")
     return spares
 
 
 def read_places(path):
-    """Origins of the placed cells of a DEF, in um, by instance name"""
+    """Origins of the placed cells of a DEF, in um, by instance name, and the database units per um"""
     places = {}
     units = 1000.0
     component = re.compile(r"^\s*-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
@@ -85,7 +101,7 @@ def read_places(path):
                     places[name] = (int(match.group(3)) / units, int(match.group(4)) / units)
     if not places:
         raise PatchError(f"{path}: no placed components")
-    return places
+    return places, units
 
 
 def write_stand_in(path, places, scope, clusters, masters):
@@ -193,6 +209,7 @@ def rectify_term(patcher, values, key, old_net, new_net, literals):
     graph = patcher.graph
     count = len(patcher.cells)
     created = dict(patcher.created)
+    patcher.prover.example = {}
     known = dict(patcher.values)
     nets = []
     for value, net, inverted in chosen:
@@ -217,6 +234,74 @@ def rectify_term(patcher, values, key, old_net, new_net, literals):
     patcher.created = created
     patcher.values = known
     graph.rebuild()
+    return None
+
+
+# States near a counterexample
+
+def cases_near(example):
+    """The solver's distinguishing state and copies of it with a few leaves flipped, at several rates"""
+    seed = hashlib.sha256(repr(sorted(example.items())).encode()).hexdigest()
+    source = random.Random(seed)
+    keys = sorted(example)
+    states = [dict(example)]
+    for copy in range(1, CASE_COPIES):
+        rate = FLIP_RATES[copy % len(FLIP_RATES)]
+        states.append({key: example[key] ^ (source.randrange(rate) == 0) for key in keys})
+    return states
+
+
+class Cases:
+    """Simulation of the patched design and the new netlist again, after states are added to the cases draw"""
+
+    def __init__(self, patcher, held, values, pool, new_pool):
+        self.patcher = patcher
+        self.held = held
+        self.pool = pool
+        self.new_pool = new_pool
+        self.values = values
+        self.added = 0
+
+    def add(self, example):
+        patcher = self.patcher
+        eco_patch.add_cases(cases_near(example))
+        self.added += 1
+        patcher.graph.rebuild()
+        self.values = eco_patch.simulate(patcher.graph, self.held)
+        patcher.new_values = eco_patch.simulate(patcher.new, self.held)
+        patcher.by_value = {}
+        for net, value in patcher.new_values.items():
+            if not net.startswith("1'b") and net in patcher.new.driver:
+                patcher.by_value.setdefault(value, net)
+        patcher.set_index(self.values, (), self.pool, self.new_pool)
+
+
+def guided_term(patcher, cases, key, old_net, new_net, own, pool):
+    """A proved term on the old net, with the solver's counterexamples and states near them added to the draws
+    while the terms found on the states so far are refused; the net that then has the new value, or None"""
+    prover = patcher.prover
+    for attempt in range(CASE_ROUNDS):
+        values = cases.values
+        example = {}
+        if values[old_net] != patcher.new_values[new_net]:
+            for nets in (own, pool):
+                result = rectify_term(patcher, values, key, old_net, new_net,
+                                      literal_values(patcher.graph, values, nets))
+                if result is not None:
+                    return result
+                example = prover.example or example
+            if not example:
+                return None
+        else:
+            if prover.equal(patcher.graph, old_net, patcher.driver_of, patcher.new, new_net):
+                return old_net
+            example = prover.example
+            if not example:
+                detail(f"{key}: the solver gave no distinguishing state")
+                return None
+        cases.add(example)
+        print(f"eco spares: {key[0]}/{key[1]}: {len(example)} leaves of a distinguishing state and "
+              f"{CASE_COPIES - 1} states near it added to the draws")
     return None
 
 
@@ -250,9 +335,21 @@ def build_logic(args, old, new, masters, prover):
     pool = eco_patch.cone_nets(old, related) | {patcher.registers[name]["QN"] for name in registers}
     literals = literal_values(patcher.graph, values, pool)
     new_pool = eco_patch.cone_nets(new, [new_targets[key] for key in changed])
-    patcher.set_index(values, (), pool, {net for net in new_pool if net in new.driver and new.driver[net][0] != "port"
-                                         and not new.is_cut(new.driver[net][0])})
+    new_pool = {net for net in new_pool if net in new.driver and new.driver[net][0] != "port"
+                and not new.is_cut(new.driver[net][0])}
+    patcher.set_index(values, (), pool, new_pool)
+    cases = Cases(patcher, held, values, pool, new_pool)
     print(f"eco spares: {len(registers)} new registers, {len(literals) // 2} nets may form terms")
+    new_qns = {patcher.registers[name]["QN"] for name in registers}
+
+    def term_or_copy(key, old_net, label):
+        name, pin = key
+        own = eco_patch.cone_nets(old, [old_net]) | new_qns
+        result = guided_term(patcher, cases, key, old_net, new_targets[key], own, pool)
+        if result is None:
+            result = patcher.realize(new_targets[key])
+            print(f"eco spares: {name}/{pin}: copy of the new netlist's cone{label}")
+        return result
 
     # give each changed input a term on its old net, or a copy of the new netlist's cone
     outputs = {}
@@ -260,14 +357,7 @@ def build_logic(args, old, new, masters, prover):
         name, pin = key
         if name in patcher.registers:
             continue
-        old_net = old_targets[key]
-        own = eco_patch.cone_nets(old, [old_net]) | {patcher.registers[name]["QN"] for name in registers}
-        result = rectify_term(patcher, values, key, old_net, new_targets[key], literal_values(patcher.graph, values, own))
-        if result is None:
-            result = rectify_term(patcher, values, key, old_net, new_targets[key], literals)
-        if result is None:
-            result = patcher.realize(new_targets[key])
-            print(f"eco spares: {name}/{pin}: copy of the new netlist's cone")
+        result = term_or_copy(key, old_targets[key], "")
         outputs[key] = result
         patcher.connect(name, pin, result)
     for name in registers:
@@ -286,28 +376,35 @@ def build_logic(args, old, new, masters, prover):
               f"netlist's" + (f", {len(differing)} differ, first {differing[0]}" if differing else ""))
         if not differing:
             break
-        values = eco_patch.simulate(patcher.graph, held)
-        pool, new_pool = patcher.pools(values, differing)
-        patcher.set_index(values, (), pool, new_pool)
         for key in differing:
-            net = patcher.realize(new_targets[key])
             if key[0] in patcher.registers:
+                values = eco_patch.simulate(patcher.graph, held)
+                patcher.set_index(values, (), *patcher.pools(values, [key]))
+                net = patcher.realize(new_targets[key])
                 patcher.registers[key[0]]["D"] = net
                 patcher.graph.instances[key[0]][1]["D"] = net
+                print(f"eco spares: {key[0]}/{key[1]}: copy of the new netlist's cone")
             else:
+                stem = re.sub(r"\[\d+\]", "", key[0])
+                pool |= eco_patch.cone_nets(old, [net for (name, _), net in old_targets.items()
+                                                  if re.sub(r"\[\d+\]", "", name) == stem])
+                new_pool |= {net for net in eco_patch.cone_nets(new, [new_targets[key]]) if net in new.driver
+                             and new.driver[net][0] != "port" and not new.is_cut(new.driver[net][0])}
+                cases.values = eco_patch.simulate(patcher.graph, held)
+                patcher.set_index(cases.values, (), pool, new_pool)
+                net = term_or_copy(key, ours[key], ", as no proved term was found")
                 patcher.connect(key[0], key[1], net)
             outputs[key] = net
-            print(f"eco spares: {key[0]}/{key[1]}: copy of the new netlist's cone, as the random states missed its "
-                  f"change")
         patcher.graph.rebuild()
     else:
         raise PatchError("inputs still differ from the new netlist's after their cones were copied")
     return patcher, outputs, registers
 
 
-def map_logic(patcher, outputs, registers, folder):
-    """Map the patch's gates onto the spare types; the mapped gates as (kind, pins by letter, output net), and the
-    patch outputs that come straight from an existing net"""
+def map_logic(patcher, outputs, folder, allowed):
+    """Map the patch's gates onto the allowed spare types; the mapped gates as (kind, pins by letter, output net), the
+    nets by local name, the local aliases, and the patch outputs, some of which come straight from an existing net"""
+    outputs = dict(outputs)
     graph = patcher.graph
     cells = {name: pins for name, _, pins in patcher.cells}
     driven = {net for name, pins in cells.items() for pin, net in pins.items() if graph.direction(name, pin) == "output"}
@@ -337,7 +434,7 @@ def map_logic(patcher, outputs, registers, folder):
     mapped = os.path.join(folder, "mapped.v")
     with open(blif, "w") as handle:
         handle.write("\n".join(lines))
-    script = (f"read_blif -sop {blif}; techmap; abc -g {SPARE_GATES}; opt_clean; "
+    script = (f"read_blif -sop {blif}; techmap; abc -g {','.join(allowed)}; opt_clean; "
               f"write_verilog -noexpr -noattr {mapped}")
     result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True,
                             env={**os.environ, "TMPDIR": os.environ.get("TMPDIR", "/tmp")})
@@ -363,7 +460,47 @@ def map_logic(patcher, outputs, registers, folder):
         gates.append((kind, pins))
     for key, net in outputs.items():
         outputs[key] = equal.get(net, net)
-    return gates, back, alias
+    return gates, back, alias, outputs
+
+
+def fit_spares(patcher, outputs, folder, available):
+    """Map the patch's gates, again without each type that runs short, and put the inverters beyond the spare
+    inverters on two-input gates with both inputs joined"""
+    allowed = list(SPARE_GATES)
+    while True:
+        gates, back, alias, mapped_outputs = map_logic(patcher, outputs, folder, allowed)
+        counts = Counter(kind for kind, _ in gates)
+        short = [kind for kind, count in sorted(counts.items()) if count > available.get(kind, 0)
+                 and kind != "inverter"]
+        if not short:
+            break
+        dropped = [name for name, kind in GATE_KINDS.items() if kind in short and name[2:-1] in allowed]
+        if not dropped:
+            raise PatchError(f"too few spares of type {short[0]}: {counts[short[0]]} needed, "
+                             f"{available.get(short[0], 0)} in the record")
+        allowed = [name for name in allowed if f"$_{name}_" not in dropped]
+        print(f"eco spares: {', '.join(f'{counts[kind]} {kind}' for kind in short)} needed, more than the spares "
+              f"hold, so the logic is mapped again without {', '.join(short)}")
+
+    # join both inputs of a spare NAND or NOR for each inverter that is short
+    spare_counts = {kind: available.get(kind, 0) - counts.get(kind, 0) for kind in ("nand2", "nor2")}
+    extra = counts.get("inverter", 0) - available.get("inverter", 0)
+    result = []
+    for kind, pins in gates:
+        if kind == "inverter" and extra > 0:
+            host = max(spare_counts, key=lambda name: (spare_counts[name], name))
+            if spare_counts[host] <= 0:
+                raise PatchError(f"too few spare inverters: {counts['inverter']} needed, "
+                                 f"{available.get('inverter', 0)} in the record, and no NAND or NOR left")
+            spare_counts[host] -= 1
+            extra -= 1
+            result.append((host, {"A": pins["A"], "B": pins["A"], "Y": pins["Y"]}))
+            continue
+        result.append((kind, pins))
+    if counts.get("inverter", 0) > available.get("inverter", 0):
+        print(f"eco spares: {counts['inverter'] - available.get('inverter', 0)} inverters put on NAND or NOR spares "
+              f"with joined inputs")
+    return result, back, alias, mapped_outputs
 
 
 # Spare assignment
@@ -602,7 +739,7 @@ def run(args, folder):
     library = eco_patch.read_liberty(args.liberty)
     library.update(eco_patch.generic_cells())
     held = {port: value == "1" for port, value in (item.split("=") for item in args.hold)}
-    places = read_places(args.layout)
+    places, units = read_places(args.layout)
     print(f"eco spares: {len(places)} placed cells read")
     if args.stand_in:
         masters = {"sdfh": "SDFHx1_ASAP7_75t_R", "inverter": "INVx1_ASAP7_75t_R", "buffer": "BUFx2_ASAP7_75t_R",
@@ -610,7 +747,12 @@ def run(args, folder):
                    "oai22": "OAI22xp5_ASAP7_75t_R", "xor2": "XOR2xp5_ASAP7_75t_R", "tiehi": "TIEHIx1_ASAP7_75t_R",
                    "tielo": "TIELOx1_ASAP7_75t_R"}
         write_stand_in(args.spares, places, args.scope, args.stand_in, masters)
-    spares = read_record(args.spares)
+    spares = read_record(args.spares, units)
+    for spare in spares:
+        place = places.get(spare["instance"])
+        if place and math.hypot(place[0] - spare["x"], place[1] - spare["y"]) > 0.01:
+            raise PatchError(f"{spare['instance']} is at ({place[0]:.3f}, {place[1]:.3f}) um in the layout, not where "
+                             f"the record has it")
     kinds = spare_kinds(library, spares)
     counts = Counter(kinds[spare["master"]][0] for spare in spares)
     print("eco spares: spares by type: " + ", ".join(f"{kind} {count}" for kind, count in sorted(counts.items())))
@@ -618,10 +760,11 @@ def run(args, folder):
     old = eco_patch.Graph(args.old, "fde", library)
     new = eco_patch.Graph(args.new, "fde", library)
     masters = eco_patch.choose_masters(library, old)
-    eco_patch.set_draws(["even:0", "dense:0", "sparse:0", "even:1", "dense:1", "sparse:1"])
+    eco_patch.set_draws(["even:0", "dense:0", "sparse:0", "even:1", "dense:1", "sparse:1", "cases:0"])
     patcher, outputs, registers = build_logic(args, old, new, masters, prover)
     print(f"eco spares: {len(patcher.cells)} gates before mapping")
-    gates, back, alias = map_logic(patcher, outputs, registers, folder)
+    available = Counter(kinds[spare["master"]][0] for spare in spares)
+    gates, back, alias, outputs = fit_spares(patcher, outputs, folder, available)
     print("eco spares: mapped gates: " + ", ".join(f"{kind} {count}" for kind, count in
                                                    sorted(Counter(kind for kind, _ in gates).items())))
     lines, rows = assign(gates, back, alias, outputs, registers, patcher, spares, kinds, places, args.reach,
