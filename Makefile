@@ -155,7 +155,7 @@ $(TOP)/%.odb: $(TOP)/%.inputs
 	$(TOP_LAYOUT_ENV) $(call lay_out,flow/fde/$*.tcl) > $(TOP)/logs/$*.log 2>&1 || (tail -20 $(TOP)/logs/$*.log; false)
 	@grep -h "^stage $*:" $(TOP)/logs/$*.log
 
-$(TOP)/final.def $(TOP)/final.spef: $(TOP)/final.odb
+$(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb
 
 # Merge the kit's cell layouts and the bank's layout into the routed top
 TOP_LEFS := $(BANK_LEFS) $(KIT)/lef/fakeram_256x64.lef $(BANK)/fde_bank.lef

@@ -165,10 +165,14 @@ $(eco3_DIR)/synth/synth.v: $(eco3_DIR)/synth.inputs
 	  || (tail -20 $(eco3_DIR)/logs/synth.log; false)
 	@grep -h "FLOW-063" $(eco3_DIR)/logs/synth.log
 
-# Spare record of the base layout, and a stand-in of planned clusters for a base without spares
-ECO3_SPARES ?= $(ECO3_BEFORE)/spares.tsv
+# Spare record of the top's place stage, which both ECO revisions keep, and a stand-in of planned clusters for a base
+# without spares
+ECO3_SPARES ?= $(TOP)/spares.tsv
 ECO3_STAND_IN ?=
 ECO3_REACH ?= 60
+
+# The place stage writes the record beside its database.
+$(TOP)/spares.tsv: $(TOP)/place.odb
 
 $(eco3_DIR)/patch.inputs: FORCE
 	@$(STAMP) $@ "$(ECO3_STAND_IN) $(ECO3_REACH)"
