@@ -571,18 +571,38 @@ def assign(gates, back, alias, outputs, registers, patcher, spares, kinds, place
 
     for kind, nets in mapped:
         outputs_of[nets["Y"]] = kind
-    order = list(range(len(mapped)))
+
+    # take the gates from their sources on, so that each joins the spares of the gates before it
+    producer = {nets["Y"]: index for index, (_, nets) in enumerate(mapped)}
+    order = []
+    visiting = set()
+
+    def visit(index):
+        if index in visiting or index in order:
+            return
+        visiting.add(index)
+        for pin, net in mapped[index][1].items():
+            if pin != "Y" and net in producer:
+                visit(producer[net])
+        order.append(index)
+
+    for index in range(len(mapped)):
+        visit(index)
+    spots = {}
     for index in order:
         kind, nets = mapped[index]
         points = []
         for pin, net in nets.items():
             driver = graph.driver.get(net)
-            if pin != "Y" and driver and driver[0] != "port" and place_of(driver[0]):
+            if pin != "Y" and net in spots:
+                points.append(spots[net])
+            elif pin != "Y" and driver and driver[0] != "port" and place_of(driver[0]):
                 points.append(place_of(driver[0]))
         points += [place_of(name) for name in loads.get(nets["Y"], []) if place_of(name)]
         points = points or [centre]
         spare, distance = take(kind, points, f"{kind} to {nets['Y']}")
         placed[index] = spare
+        spots[nets["Y"]] = (spare["x"], spare["y"])
         master = spare["master"]
         pin_of = kinds[master][1]
         for pin, net in sorted(nets.items()):
@@ -593,7 +613,13 @@ def assign(gates, back, alias, outputs, registers, patcher, spares, kinds, place
     flops = []
     for name in registers:
         entry = patcher.registers[name]
-        spare, distance = take("flop", [centre], name)
+        driver = graph.driver.get(entry["D"])
+        points = [spots[entry["D"]]] if entry["D"] in spots else []
+        if not points and driver and driver[0] != "port" and place_of(driver[0]):
+            points.append(place_of(driver[0]))
+        points += [(placed[index]["x"], placed[index]["y"]) for index, (_, nets) in enumerate(mapped)
+                   if entry["QN"] in [net for pin, net in nets.items() if pin != "Y"]]
+        spare, distance = take("flop", points or [centre], name)
         register_name = name.split("$_")[0]
         d_net = entry["D"]
         flops.append((spare, register_name, entry))
