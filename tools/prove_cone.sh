@@ -2,8 +2,8 @@
 # Equivalence of two combinational cones
 # Arguments: work folder, golden netlist, candidate netlist, top module of both, time limit in seconds. Each netlist is
 # one module with the same ports and no registers. The script prints "cone: equal" and exits 0 when the two are proved
-# equal, prints "cone: differs NAME" for each output found to differ and exits 1, and exits 2 with a reason on any
-# other end.
+# equal, prints "cone: differs NAME" for each output found to differ, then the inputs of the first difference as
+# "cone: witness x0=1 ...", and exits 1, and exits 2 with a reason on any other end.
 set -uo pipefail
 
 work=$1
@@ -62,10 +62,14 @@ if status == 0 and report.get("verdict") == "EQUIVALENT" and paired and compared
         and compared == comparison.get("compare_points_comparable"):
     print(f"cone: equal, {compared} outputs")
     sys.exit(0)
-names = [item["golden"] for item in comparison.get("differences", [])]
+differences = comparison.get("differences", [])
+names = [item["golden"] for item in differences]
 if status == 1 and report.get("verdict") == "NOT-EQUIVALENT" and names:
     for name in names:
         print(f"cone: differs {name}")
+    witness = differences[0].get("witness") or {}
+    if witness:
+        print("cone: witness " + " ".join(f"{name}={level}" for name, level in sorted(witness.items())))
     sys.exit(1)
 print(f"cone: no answer, exit {status}, verdict {report.get('verdict')}: {report.get('why') or log[:300]}")
 sys.exit(2)
