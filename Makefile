@@ -390,13 +390,15 @@ $(addprefix eco-sources-,$(SOURCE_REVISIONS)): eco-sources-%:
 # Bench runs of the revisions, two at a time, the longest first
 # Each revision runs every line of the top-level bench. Stepping B also runs the rate run at 8 and 4 banks, the
 # model's self-test and each unit bench whose files the patches change, the back-end bench also at stepping A's
-# threshold.
+# threshold. Stepping B1 runs the rate and interrupt runs at 8 and 4 banks and the unit benches that ECO 3 changes.
 ECO_UNITS := $(shell sed -n 's|^+++ b/tests/\([a-z_]*\)/.*|\1|p' $(eco2_PATCHES) 2>/dev/null | sort -u)
-ECO_ORDER := eco2.back_end eco2.rate_banks eco2.bench eco1.bench eco2.top_smoke eco2.back_end_threshold4 eco2.model \
-  eco2.bank eco2.front_end
+ECO3_UNITS := $(shell sed -n 's|^+++ b/tests/\([a-z_]*\)/.*|\1|p' eco/eco3_backpressure_irq.patch 2>/dev/null | sort -u)
+ECO_ORDER := eco2.back_end eco2.rate_banks eco3.rate_irq_banks eco2.bench eco3.bench eco1.bench eco2.top_smoke \
+  eco3.top_smoke eco2.back_end_threshold4 eco2.model eco2.bank eco2.front_end
 ECO_RUNS := $(filter eco1.bench eco2.bench eco2.rate_banks eco2.model $(addprefix eco2.,$(ECO_UNITS)) \
-  $(if $(filter back_end,$(ECO_UNITS)),eco2.back_end_threshold4),$(ECO_ORDER))
-ECO_UNLISTED := $(filter-out $(ECO_ORDER),$(addprefix eco2.,$(ECO_UNITS)))
+  $(if $(filter back_end,$(ECO_UNITS)),eco2.back_end_threshold4) eco3.bench eco3.rate_irq_banks \
+  $(addprefix eco3.,$(ECO3_UNITS)),$(ECO_ORDER))
+ECO_UNLISTED := $(filter-out $(ECO_ORDER),$(addprefix eco2.,$(ECO_UNITS)) $(addprefix eco3.,$(ECO3_UNITS)))
 
 eco-bench: eco-sources
 	@if [ -n "$(ECO_UNLISTED)" ]; then echo "eco: FAIL, no bench run is set for $(ECO_UNLISTED)"; exit 1; fi

@@ -3,10 +3,11 @@
 #
 # Usage: tests/run_eco_bench.sh REVISION BENCH
 #   Run in the revision's sources. BENCH is bench (every line of the top-level
-#   bench), rate_banks (its rate run at 8 and 4 banks), model (the reference
-#   model's self-test), back_end (at 16 and 4 banks, 8 banks adding no case of
-#   its own), back_end_threshold4 (at 16 banks), bank, front_end or top_smoke
-#   (at 16 banks). The log goes to build/eco_bench.
+#   bench), rate_banks (its rate run at 8 and 4 banks), rate_irq_banks (its rate
+#   and interrupt runs at 8 and 4 banks), model (the reference model's
+#   self-test), back_end (at 16 and 4 banks, 8 banks adding no case of its own),
+#   back_end_threshold4 (at 16 banks), bank, front_end or top_smoke (at 16
+#   banks). The log goes to build/eco_bench.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -19,6 +20,8 @@ log=$logs/$bench.log
 case "$bench" in
   bench) set -- tests/run_bench.sh ;;
   rate_banks) set -- tests/run_banks.sh rate ;;
+  rate_irq_banks)
+    set -- sh -c 'tests/run_banks.sh rate; rate=$?; tests/run_banks.sh irq_backpressure && [ "$rate" = 0 ]' ;;
   model) set -- tests/run_bench.sh --model ;;
   back_end) set -- env BANKS_LIST="16 4" tests/back_end/run.sh verilator 1 ;;
   back_end_threshold4)
