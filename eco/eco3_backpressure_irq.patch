@@ -23,7 +23,7 @@
  0x020   RULE_ADDR    RW    [7:0] table address, [15:8] lane mask      0
  0x024   RULE_DATA0   RW    rule entry bits 31:0                       0
  0x028   RULE_DATA1   RW    rule entry bits 63:32                      0
-@@ -153,9 +155,16 @@
+@@ -153,9 +155,19 @@
  low in LOAD, in the first cycles of RUN and from the second cycle after the
  last beat on, and a beat offered there leaves the bit as it is. A source
  that offers its beats early therefore sets the bit only when the records or
@@ -35,11 +35,14 @@
 +
 +IRQ_ENABLE bit 2 enables the interrupt of BACKPRESSURE. It is a ``bus_clk``
 +flop like bits 0, 1 and 3, so a bus reset clears it while the sticky status
-+bit stays set, and ``csr_irq`` then falls. The term joins the other three
-+in the ``csr_irq`` register, so the interrupt follows the status and enable
-+bits with the same one-register delay. In stepping B and stepping A the
-+enable bit is reserved and reads 0, and the backpressure bit raises no
-+interrupt.
++bit stays set, and ``csr_irq`` then falls. ``rst_n`` alone clears the status
++bit and leaves the enable bit set, so ``csr_irq`` falls at the first
++``bus_clk`` edge after the reset reaches the status bit, before the minimum
++length of ``rst_n`` has passed. The term joins the other three in the
++``csr_irq`` register, so ``csr_irq`` changes at the first ``bus_clk`` edge
++after a status or enable bit changes, as it does for DONE, LIST_ERROR and
++LINE_ERROR. In stepping B and stepping A the enable bit is reserved and
++reads 0, and the backpressure bit raises no interrupt.
  
  Addresses are decoded in full, so an offset that is not listed, including
  one with bits 1:0 not zero, reads 0 and completes with OKAY. LINE_BEATS
