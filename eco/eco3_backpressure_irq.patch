@@ -333,7 +333,7 @@
        reg_check(ADDR_RULE_ADDR, 32'hFFFF, 32'h0, "RULE_ADDR reset value");
        reg_check(ADDR_RULE_DATA0, 32'hFFFF_FFFF, 32'h0, "RULE_DATA0 reset value");
        reg_check(ADDR_RULE_DATA1, 32'hFFFF_FFFF, 32'h0, "RULE_DATA1 reset value");
-@@ -2352,6 +2453,205 @@
+@@ -2352,6 +2453,208 @@
        run_case(c, 13004);
      endtask
  
@@ -403,6 +403,8 @@
 +      reg_write(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF);
 +      reg_check(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF, 32'hF, "IRQ_ENABLE written with all ones");
 +      hold_irq_low(8, "no STATUS bit set, every interrupt enabled");
++      read_expect(ADDR_RULE_CMD, data, OKAY, "in LOAD");
++      if (data !== 32'h0) fail($sformatf("RULE_CMD reads %08h in LOAD", data));
 +
 +      // slow record sink with bit 2 off and the other enables on: the bit is set, csr_irq stays low
 +      reg_write(ADDR_IRQ_ENABLE, 32'hB);
@@ -414,6 +416,7 @@
 +      wait_started(index);
 +      wait_held(40000, "slow record sink");
 +      reg_check(ADDR_STATUS, 32'hF, 32'h4, "STATUS with the input held off");
++      read_expect(ADDR_RULE_CMD, data, SLVERR, "with the input held off");
 +      hold_irq_low(32, "BACKPRESSURE set with IRQ_ENABLE bit 2 at 0");
 +
 +      // bit 2 set in mid-traffic: csr_irq rises and stays through the swath
@@ -539,7 +542,7 @@
    endclass
  
    bench_tasks bench = null;
-@@ -2380,6 +2680,7 @@
+@@ -2380,6 +2683,7 @@
        "random": bench.test_random();
        "tag_ring": bench.test_tag_ring();
        "reset_edges": bench.test_reset_edges();
