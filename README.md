@@ -100,7 +100,7 @@ It runs the sign-off command's lock, design, bench, mutant and coverage
 checks at both levels; the unit benches of the bank, the front end, the back end and the
 control units; the testbench at 4 and 8 banks; the proofs of the ECO patch
 on their bad inputs (`make eco-reuse-fault`) and the benches of stepping B's
-two revisions (`make eco-bench`, about 6 minutes); the layout flow of both
+two revisions and of stepping B1 (`make eco-bench`, about 9 minutes); the layout flow of both
 levels at full size through detailed routing; a check of each routed
 level's slack and router violations; the sign-off command's early check and
 its placement, macro, grid and routing checks on each level; the floorplan
