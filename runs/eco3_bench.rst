@@ -78,7 +78,9 @@ in the cycle of the write response and fell one bus cycle after it, for
 BACKPRESSURE as for DONE, and fell 6 ``clk`` cycles after ``rst_n`` fell.
 ``make eco-bench`` runs the full bench of ``eco3`` at 16 banks, its rate and
 interrupt runs at 8 and 4 banks (``rate_irq_banks``) and the top-level
-smoke bench, which ECO 3 changes.
+smoke bench, which ECO 3 changes. All 12 runs passed in 571 s, two at a
+time on a loaded machine. The three runs of ``eco3`` took 148, 92 and
+93 s of it, and the nine runs of the other revisions 778 s together.
 
 Wrong designs
 -------------
