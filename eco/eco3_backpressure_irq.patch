@@ -333,7 +333,7 @@
        reg_check(ADDR_RULE_ADDR, 32'hFFFF, 32'h0, "RULE_ADDR reset value");
        reg_check(ADDR_RULE_DATA0, 32'hFFFF_FFFF, 32'h0, "RULE_DATA0 reset value");
        reg_check(ADDR_RULE_DATA1, 32'hFFFF_FFFF, 32'h0, "RULE_DATA1 reset value");
-@@ -2352,6 +2453,208 @@
+@@ -2352,6 +2453,238 @@
        run_case(c, 13004);
      endtask
  
@@ -350,6 +350,32 @@
 +        end
 +      end
 +      aligned_time = $realtime;
++    endtask
++
++    // Two read addresses offered back to back, each to be answered once and in order
++    task read_pair(logic [11:0] first, logic [11:0] second);
++      int ar_before;
++      int r_before;
++      int edges;
++      ar_before = ar_count;
++      r_before = r_count;
++      bus_align();
++      pins.csr_araddr = first;
++      pins.csr_arvalid = 1'b1;
++      pins.csr_rready = 1'b1;
++      for (edges = 0; edges < 40 && r_count - r_before < 2; edges++) begin
++        @(posedge bus_clk);
++        @(negedge clk);
++        if (ar_count - ar_before >= 1) pins.csr_araddr = second;
++        if (ar_count - ar_before >= 2) pins.csr_arvalid = 1'b0;
++      end
++      csr_drop();
++      repeat (4) @(posedge bus_clk);
++      @(negedge clk);
++      aligned_time = $realtime;
++      if (ar_count - ar_before != 2 || r_count - r_before != 2)
++        fail($sformatf("reads of %03h and %03h back to back: %0d addresses taken, %0d answered", first, second,
++                       ar_count - ar_before, r_count - r_before));
 +    endtask
 +
 +    // Wait until the pixel port has held a beat off for some cycles
@@ -402,6 +428,10 @@
 +      end
 +      reg_write(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF);
 +      reg_check(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF, 32'hF, "IRQ_ENABLE written with all ones");
++      reg_write(ADDR_IRQ_ENABLE, 32'h4);
++      read_pair(ADDR_IRQ_ENABLE, ADDR_ID);
++      read_pair(ADDR_ID, ADDR_IRQ_ENABLE);
++      reg_write(ADDR_IRQ_ENABLE, 32'h0);
 +      hold_irq_low(8, "no STATUS bit set, every interrupt enabled");
 +      read_expect(ADDR_RULE_CMD, data, OKAY, "in LOAD");
 +      if (data !== 32'h0) fail($sformatf("RULE_CMD reads %08h in LOAD", data));
@@ -542,7 +572,7 @@
    endclass
  
    bench_tasks bench = null;
-@@ -2380,6 +2683,7 @@
+@@ -2380,6 +2713,7 @@
        "random": bench.test_random();
        "tag_ring": bench.test_tag_ring();
        "reset_edges": bench.test_reset_edges();

@@ -48,6 +48,8 @@ first write after it       IRQ_ENABLE written first is taken at bus edge 4,
                            reads 4, and STATUS reads 0
 next stall                 ``csr_irq`` rises again with the kept enable
 RULE_CMD read              0 with OKAY in LOAD, SLVERR with the input held off
+two reads back to back     ID and IRQ_ENABLE offered with no gap, each address
+                           taken is answered once with its own value
 =========================  ====================================================
 
 The runs ``backpressure`` and ``csr`` now expect IRQ_ENABLE bit 2 to read
@@ -133,5 +135,19 @@ that feeds the new flop, and the ``csr`` run caught it. The survivors lie
 outside the CSR registers: ``root_tag_q[1]`` stuck at 0 in the crossbar
 and ``reset_q`` stuck at 1 in ``fde_csr_handshake``. The only branch of
 ``fde_csr_registers`` that coverage missed, the SLVERR of a RULE_CMD read
-during a swath, is now reached by the interrupt run. The sign-off run was
-not repeated after that change.
+during a swath, is now reached by the interrupt run.
+
+The same checks with ``--seed 2`` on the sources with the RULE_CMD reads
+drew another set. Coverage left no point of ``fde_csr_registers``
+unreached, and the draw caught 23 of 30 (76.7%, below the bar of 85%) and
+16 of 20 in control logic (80.0%). Of the eleven survivors one lies in
+``fde_csr_registers``: ``ar_take`` stuck at 0 in ``csr_arready``, which
+lets a second read address in before the first is answered. The
+interrupt run now offers two reads back to back and counts the answers.
+On a copy of B1 with that change it fails::
+
+    FAIL test=irq_backpressure,seed=14 (1786 ms): 4075000 ERROR reads of 014 and 000 back to back: 2 addresses taken, 1 answered
+
+The other ten lie in the banks, the crossbar, the record collector, the
+front end and a rule lane, which ECO 3 does not touch. Neither sign-off
+run was repeated after the reads back to back were added.
