@@ -5,7 +5,10 @@ Stepping B1 is stepping B with ECO 3, in which IRQ_ENABLE bit 2 lets
 STATUS.BACKPRESSURE raise ``csr_irq`` and the ID register reads revision 3.
 Its bench is written from the interface (CSR map, Resets) and stands in
 ECO 3's patch, so the benches of stepping A and stepping B stay as they
-are. The runs below were made on the sources of 3b5b512.
+are. The runs below were made on the sources of 7758428 to 3b5b512, which
+differ only in the interrupt run's RULE_CMD reads. The reads back to back
+came after them, and only the runs named with them in the last section
+include them.
 
 Checks
 ------
@@ -147,6 +150,9 @@ interrupt run now offers two reads back to back and counts the answers.
 On a copy of B1 with that change it fails::
 
     FAIL test=irq_backpressure,seed=14 (1786 ms): 4075000 ERROR reads of 014 and 000 back to back: 2 addresses taken, 1 answered
+
+On B1 itself the run passes at 16 banks (1842 ms) and, through
+``tests/run_banks.sh irq_backpressure``, at 4 and 8 banks.
 
 The other ten lie in the banks, the crossbar, the record collector, the
 front end and a rule lane, which ECO 3 does not touch. Neither sign-off
