@@ -458,7 +458,7 @@ $(addprefix eco-sources-,$(SOURCE_REVISIONS)): eco-sources-%:
 	  patch -d $(ECO_ROOT)/$*/sources -p1 -F0 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
 	done
 
-# Bench runs of the revisions, two at a time, the longest first
+# Bench runs of the revisions, three at a time, the longest first
 # Each revision runs every line of the top-level bench. Stepping B also runs the rate run at 8 and 4 banks, the
 # model's self-test and each unit bench whose files the patches change, the back-end bench also at stepping A's
 # threshold. Stepping B1 runs the rate and interrupt runs at 8 and 4 banks and the unit benches that ECO 3 changes.
@@ -473,7 +473,7 @@ ECO_UNLISTED := $(filter-out $(ECO_ORDER),$(addprefix eco2.,$(ECO_UNITS)) $(addp
 
 eco-bench: eco-sources
 	@if [ -n "$(ECO_UNLISTED)" ]; then echo "eco: FAIL, no bench run is set for $(ECO_UNLISTED)"; exit 1; fi
-	@start=$$(date +%s); $(MAKE) --no-print-directory -k -j 2 $(addprefix eco-run-,$(ECO_RUNS)); status=$$?; \
+	@start=$$(date +%s); $(MAKE) --no-print-directory -k -j 3 $(addprefix eco-run-,$(ECO_RUNS)); status=$$?; \
 	  echo "eco: $(words $(ECO_RUNS)) bench runs took $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
 
 .PHONY: $(addprefix eco-run-,$(ECO_ORDER))
