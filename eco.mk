@@ -23,10 +23,10 @@ KIT_LIBERTY := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,\
 rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(sys.argv[2] + "/" + name for name in \
   json.load(open(sys.argv[1]))["files"]))' $(1)/design.json $(1))
 
-.PHONY: eco eco-layout eco-checks $(addprefix eco-layout-,$(ECO_REVISIONS)) $(addprefix eco-checks-,$(ECO_REVISIONS))
+.PHONY: eco eco-layout eco-checks $(addprefix eco-layout-,$(ECO_REVISIONS)) $(addprefix eco-checks-,$(ECO_REVISIONS) eco3)
 eco: eco-layout
 eco-layout: $(addprefix eco-layout-,$(ECO_REVISIONS))
-eco-checks: $(addprefix eco-checks-,$(ECO_REVISIONS))
+eco-checks: $(addprefix eco-checks-,$(ECO_REVISIONS) eco3)
 
 # Operators of stepping A as its synthesis built them
 # The flow's synthesis of stepping A writes no record of them, so it runs again here, and the netlist must come out
@@ -115,6 +115,12 @@ $$($(1)_DIR)/final.gds: $$($(1)_DIR)/final.odb $(BANK)/final.gds flow/common/gds
 	  > $$($(1)_DIR)/logs/gds.log 2>&1 || (tail -20 $$($(1)_DIR)/logs/gds.log; false)
 	@grep -h "^gds:" $$($(1)_DIR)/logs/gds.log
 
+endef
+
+$(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_revision,$(revision))))
+
+# Own checks of one revision: $(1) its name
+define eco_checks
 # The project's own checks on the revision's routed netlist: scan shift through every chain, the four-state run, and
 # flat timing in both modes at both corners
 # Equivalence of the routed netlist to the revision's RTL is the sign-off command's (equiv and rtl): the equivalence
@@ -132,8 +138,6 @@ eco-checks-$(1): $$($(1)_DIR)/final.odb
 	  grep -q "^flat timing: PASS" $$$$log || exit 1; \
 	done
 endef
-
-$(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_revision,$(revision))))
 
 # The patch script's proofs on a reused net and a register input whose changes random states miss
 .PHONY: eco-reuse-fault
@@ -188,3 +192,75 @@ $(eco3_DIR)/spares_used.tsv $(eco3_DIR)/patched.v: $(eco3_DIR)/eco.patch
 
 .PHONY: eco3-patch
 eco3-patch: $(eco3_DIR)/eco.patch
+
+# Stepping B1's layout on stepping B's routed top, on spare cells and in metal and via layers only
+# The patch step rewires the spares and lists every changed net, the trim takes out the wire branches to the pins
+# that left a net, and a scratch session from DEF routes only the new connections while every other wire is held.
+# Their wires are then spliced into the layout, so no wire of stepping B moves.
+ECO3_LAYERS ?= M2-M4
+TECH_LEF := $(KIT)/lef/asap7_tech_1x_201209.lef
+eco3_LAYOUT_ENV := RESULTS_DIR=$(eco3_DIR) REPORTS_DIR=$(eco3_DIR)/reports BANK_DIR=$(BANK) NUM_CORES=$(ECO_THREADS) \
+  LAYOUT_HOOKS=$(LAYOUT_HOOKS) ECO_NAME=eco3
+
+.PHONY: eco-layout-eco3 eco-compare-eco3
+eco-layout: eco-layout-eco3
+eco-layout-eco3: $(eco3_DIR)/final.gds $(ECO_ROOT)/eco3/design.json $(eco3_DIR)/gds_layers.tsv
+
+# Patch of the spares on stepping B's routed database
+$(eco3_DIR)/patched.def $(eco3_DIR)/eco_nets.txt $(eco3_DIR)/frozen_except.toml &: $(eco3_DIR)/eco.patch \
+  $(ECO3_BEFORE)/final.odb flow/fde/eco_metal.tcl $(TOP_FLOW)
+	@mkdir -p $(eco3_DIR)/logs
+	ECO_START=$(ECO3_BEFORE)/final.odb ECO_PATCH=$(eco3_DIR)/eco.patch $(eco3_LAYOUT_ENV) \
+	  $(call lay_out,flow/fde/eco_metal.tcl) > $(eco3_DIR)/logs/eco_metal.log 2>&1 \
+	  || (tail -20 $(eco3_DIR)/logs/eco_metal.log; false)
+	@grep -h "^eco:" $(eco3_DIR)/logs/eco_metal.log
+
+# Wires of the changed nets less their branches to lost pins
+$(eco3_DIR)/trimmed.def: $(eco3_DIR)/patched.def $(eco3_DIR)/eco_nets.txt scripts/eco_wiring.py
+	python3 scripts/eco_wiring.py trim --lef $(TECH_LEF) --nets $(eco3_DIR)/eco_nets.txt --def $< --out $@ \
+	  > $(eco3_DIR)/logs/trim.log 2>&1 || (tail -20 $(eco3_DIR)/logs/trim.log; false)
+	@cat $(eco3_DIR)/logs/trim.log
+
+# New connections, routed between the held wires on the layers of ECO3_LAYERS
+$(eco3_DIR)/scratch.def: $(eco3_DIR)/trimmed.def flow/fde/eco_metal_route.tcl
+	ECO_LAYERS=$(ECO3_LAYERS) $(eco3_LAYOUT_ENV) $(call lay_out,flow/fde/eco_metal_route.tcl) \
+	  > $(eco3_DIR)/logs/eco_route.log 2>&1 || (tail -20 $(eco3_DIR)/logs/eco_route.log; false)
+	@grep -h "^eco route:" $(eco3_DIR)/logs/eco_route.log
+
+# Layout with the new wires spliced in, and its database
+$(eco3_DIR)/route.def: $(eco3_DIR)/scratch.def $(eco3_DIR)/trimmed.def scripts/eco_wiring.py
+	python3 scripts/eco_wiring.py splice --lef $(TECH_LEF) --nets $(eco3_DIR)/eco_nets.txt \
+	  --def $(eco3_DIR)/trimmed.def --routed $< --out $@ > $(eco3_DIR)/logs/splice.log 2>&1 \
+	  || (tail -20 $(eco3_DIR)/logs/splice.log; false)
+	@cat $(eco3_DIR)/logs/splice.log
+
+$(eco3_DIR)/route.odb: $(eco3_DIR)/route.def flow/fde/eco_metal_load.tcl
+	$(eco3_LAYOUT_ENV) $(call lay_out,flow/fde/eco_metal_load.tcl) > $(eco3_DIR)/logs/eco_load.log 2>&1 \
+	  || (tail -20 $(eco3_DIR)/logs/eco_load.log; false)
+	@grep -h "ANT-000" $(eco3_DIR)/logs/eco_load.log
+
+# Final database, netlist and parasitics, as for the other revisions
+$(eco3_DIR)/final.odb: $(eco3_DIR)/route.odb flow/fde/final.tcl
+	$(eco3_LAYOUT_ENV) $(call lay_out,flow/fde/final.tcl) > $(eco3_DIR)/logs/final.log 2>&1 \
+	  || (tail -20 $(eco3_DIR)/logs/final.log; false)
+	@grep -h "^stage final:" $(eco3_DIR)/logs/final.log
+
+$(eco3_DIR)/final.def $(eco3_DIR)/final.v $(eco3_DIR)/final.spef: $(eco3_DIR)/final.odb
+
+$(eco3_DIR)/final.gds: $(eco3_DIR)/final.odb $(BANK)/final.gds flow/common/gds_merge.py
+	klayout -zz -rd design_def=$(eco3_DIR)/final.def -rd gds=$@ -rd lefs="$(TOP_LEFS)" \
+	  -rd cells="$(KIT_GDS) $(BANK)/final.gds" -rd empty="fake*" -r flow/common/gds_merge.py \
+	  > $(eco3_DIR)/logs/gds.log 2>&1 || (tail -20 $(eco3_DIR)/logs/gds.log; false)
+	@grep -h "^gds:" $(eco3_DIR)/logs/gds.log
+
+# Layers of stepping B's and B1's GDS that differ, as a report
+eco-compare-eco3: $(eco3_DIR)/gds_layers.tsv
+
+$(eco3_DIR)/gds_layers.tsv: $(ECO3_BEFORE)/final.gds $(eco3_DIR)/final.gds scripts/compare_gds_layers.py
+	COMPARE_THREADS=$(ECO_THREADS) klayout -zz -rd before=$(ECO3_BEFORE)/final.gds -rd after=$(eco3_DIR)/final.gds \
+	  -rd report=$@ -r scripts/compare_gds_layers.py > $(eco3_DIR)/logs/gds_layers.log 2>&1 \
+	  || (tail -20 $(eco3_DIR)/logs/gds_layers.log; false)
+	@grep -h "layers differ" $(eco3_DIR)/logs/gds_layers.log
+
+# Own checks of every revision, once stepping B1's folder is named
+$(foreach revision,$(ECO_REVISIONS) eco3,$(eval $(call eco_checks,$(revision))))
