@@ -5,7 +5,7 @@ FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 LAYOUT_CHECKS ?= placement,macros,grid,routing
 
 .PHONY: ci ci-parts ci-function ci-function-bank ci-function-top ci-units ci-banks ci-eco ci-flow ci-stages ci-early \
-  ci-layout ci-floorplan ci-checks flat-timing signoff signoff-build signoff-a signoff-b signoff-checks
+  ci-layout ci-floorplan ci-checks flat-timing signoff signoff-build signoff-a signoff-b signoff-b1 signoff-checks
 
 # Run the independent parts side by side
 # The two sign-off runs of the bench, mutants and coverage take four threads each and most of the time, so they run
@@ -92,7 +92,7 @@ flat-timing:
 # Each target below also runs on its own, so they can run one after another from one checkout. A release gives
 # SIGNOFF_FLAGS=--release, under which nothing may stay open.
 SIGNOFF_FLAGS ?=
-signoff: signoff-build signoff-a signoff-b signoff-checks
+signoff: signoff-build signoff-a signoff-b signoff-b1 signoff-checks
 
 signoff-build:
 	$(MAKE) bank top eco-layout
@@ -105,8 +105,12 @@ signoff-b: signoff-a
 	signoff run signoff/fde_eco1.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/fde_eco1
 	signoff run signoff/fde_eco2.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/fde_eco2
 
+signoff-b1: signoff-b
+	signoff run signoff/fde_eco3.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/fde_eco3
+
 signoff-checks: signoff-build
 	$(MAKE) flat-timing scan-sim four-state equivalence ci-floorplan bank-clocks top-clocks vt-share eco-checks \
 	  spares-check spares-check-fault
 	$(MAKE) views views-check
 	$(MAKE) views views-check REVISION=B VIEWS_TOP_DIR=$(BUILD)/eco2
+	$(MAKE) views views-check REVISION=B1 VIEWS_TOP_DIR=$(BUILD)/eco3

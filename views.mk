@@ -7,7 +7,7 @@ VIEWS := $(VIEWS_ROOT)/$(REVISION)
 
 # Routed levels that the views are taken from
 # The folders are made absolute, so that make takes the routed databases as they stand and never reruns the flow's
-# stages for them. Stepping B names the folder of its own routed top.
+# stages for them. Steppings B and B1 name the folders of their own routed tops (build/flow/eco2 and eco3).
 VIEWS_TOP_DIR ?= $(TOP)
 VIEWS_BANK_DIR ?= $(BANK)
 VIEWS_TOP := $(abspath $(VIEWS_TOP_DIR))

@@ -125,9 +125,30 @@ foreach net [$block getNets] {
 }
 puts "eco route: $eco_name: $held nets held as special wires, $branches branches"
 
+# Route the new connections only, on the layers given
 set_routing_layers -signal $eco_layers
 global_route -verbose
 lassign [split $eco_layers -] bottom_layer top_layer
 detailed_route -output_drc $reports_dir/eco_route_drc.rpt -bottom_routing_layer $bottom_layer \
   -top_routing_layer $top_layer -verbose 1
+
+# Count the router's markers, apart from those between a net's held wires and its own branch, which are one net once
+# spliced
+set markers 0
+set own 0
+set file [open $reports_dir/eco_route_drc.rpt]
+while {[gets $file line] >= 0} {
+  if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+    incr markers
+    set nets [lsort -unique [lmap source [regexp -all -inline {net:\S+} $sources] {
+      regsub {__branch$} [string range $source 4 end] {}
+    }]]
+    if {[llength $nets] == 1 && [dict exists $routed [lindex $nets 0]]} {
+      incr own
+    }
+  }
+}
+close $file
+puts "eco route: $eco_name: [expr {$markers - $own}] router markers, and $own more between a changed net's held wires\
+  and its branch"
 write_def $results_dir/scratch.def
