@@ -102,6 +102,24 @@ proc cell_distance {a b} {
   return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
 
+# Return the highest routing layer of a net's wires, as its number
+proc top_wire_layer {net} {
+  set top 0
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    set layer [expr {[$shape isVia] ? [[[$shape getTechVia] getTopLayer] getRoutingLevel] : \
+      [[$shape getTechLayer] getRoutingLevel]}]
+    set top [expr {max($top, $layer)}]
+  }
+  return $top
+}
+
 # Read the patch
 set patch_lines {}
 set file [open $patch_file]
@@ -154,9 +172,10 @@ foreach line $patch_lines {
   }
 }
 
-# Clock each new register from the bus_clk leaf of the CSR registers nearest it, and link it into the chain after a
-# bus_clk register of that leaf whose next element is clocked by bus_clk too
-# Both neighbours are then bus_clk elements, so shift gains no crossing between clk and bus_clk.
+# Clock each new register from a bus_clk leaf of the CSR registers, and link it into the chain after a register of
+# that leaf whose next element is clocked by bus_clk too
+# Both neighbours are then bus_clk elements, so shift gains no crossing between clk and bus_clk. The link whose wires
+# stay on M4 and below is taken first, and then the nearest, because its branch to the next element is cut off.
 set bus_tree [clock_tree_nets $bus_clock]
 set csr_leaves [dict create]
 foreach inst [$block getInsts] {
@@ -196,9 +215,10 @@ foreach entry $registers {
         if {$next_clock eq "NULL" || ![dict exists $bus_tree [$next_clock getName]]} {
           continue
         }
-        set distance [cell_distance $flop $neighbour]
-        if {![llength $best] || $distance < [lindex $best 0]} {
-          set best [list $distance $leaf_name $neighbour $next $scan_input]
+        set rank [list [expr {[top_wire_layer $link] > 4}] [cell_distance $flop $neighbour]]
+        if {![llength $best] || [lindex $rank 0] < [lindex $best 0 0] || \
+          ([lindex $rank 0] == [lindex $best 0 0] && [lindex $rank 1] < [lindex $best 0 1])} {
+          set best [list $rank $leaf_name $neighbour $next $scan_input]
         }
       }
     }
@@ -206,7 +226,7 @@ foreach entry $registers {
   if {![llength $best]} {
     error "eco: no bus_clk chain link near [$flop getName]"
   }
-  lassign $best distance leaf_name neighbour next scan_input
+  lassign $best rank leaf_name neighbour next scan_input
   eco_connect $flop CLK [eco_net $leaf_name]
   eco_connect $flop SE [[$neighbour findITerm SE] getNet]
   eco_connect $flop SI [[$neighbour findITerm QN] getNet]
