@@ -43,7 +43,7 @@ ci-banks:
 
 # The ECO patch's proofs on their bad inputs, and testbench runs of stepping B's revisions
 ci-eco:
-	$(MAKE) eco-reuse-fault eco-bench
+	$(MAKE) eco-reuse-fault eco-wiring-fault eco-bench
 
 # Layout of both levels at full size through detailed routing
 ci-flow:

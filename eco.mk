@@ -253,6 +253,11 @@ $(eco3_DIR)/final.gds: $(eco3_DIR)/final.odb $(BANK)/final.gds flow/common/gds_m
 	  > $(eco3_DIR)/logs/gds.log 2>&1 || (tail -20 $(eco3_DIR)/logs/gds.log; false)
 	@grep -h "^gds:" $(eco3_DIR)/logs/gds.log
 
+# The trim on small nets: a branch cut back to its junction, and two bad inputs that must stop it
+.PHONY: eco-wiring-fault
+eco-wiring-fault:
+	tests/eco_wiring/run.sh
+
 # Layers of stepping B's and B1's GDS that differ, as a report
 eco-compare-eco3: $(eco3_DIR)/gds_layers.tsv
 

@@ -252,8 +252,10 @@ def trim_net(name, elements, pins):
         for shapes in lost_pins:
             if touches_pin(elements[index], shapes):
                 raise SystemExit(f"eco wiring: {name}: a kept wire still reaches a lost pin: {elements[index][0]}")
-    if count > before:
-        raise SystemExit(f"eco wiring: {name}: the kept wiring and pins fall into {count} pieces, against {before}")
+    # A lost pin that joined two parts of the net's wires in the start counts as a joint there
+    whole = pieces(elements, links, set(range(len(elements))), kept_pins + lost_pins)
+    if count > whole:
+        raise SystemExit(f"eco wiring: {name}: the kept wiring and pins fall into {count} pieces, against {whole}")
     return keep
 
 
