@@ -217,7 +217,8 @@ $(eco3_DIR)/patched.def $(eco3_DIR)/eco_nets.txt $(eco3_DIR)/frozen_except.toml 
 
 # Wires of the changed nets less their branches to lost pins
 $(eco3_DIR)/trimmed.def: $(eco3_DIR)/patched.def $(eco3_DIR)/eco_nets.txt scripts/eco_wiring.py
-	python3 scripts/eco_wiring.py trim --lef $(TECH_LEF) --nets $(eco3_DIR)/eco_nets.txt --def $< --out $@ \
+	python3 scripts/eco_wiring.py trim --lef $(TECH_LEF) --nets $(eco3_DIR)/eco_nets.txt --def $< \
+	  --top-layer $(lastword $(subst -, ,$(ECO3_LAYERS))) --out $@ \
 	  > $(eco3_DIR)/logs/trim.log 2>&1 || (tail -20 $(eco3_DIR)/logs/trim.log; false)
 	@cat $(eco3_DIR)/logs/trim.log
 

@@ -211,7 +211,7 @@ def groups(elements, links, keep, pins):
     return result
 
 
-def trim_net(name, elements, pins):
+def trim_net(name, elements, pins, top_layer):
     """Return the indices of the elements to keep once the net's lost pins are cut off.
 
     The branch to each lost pin is taken back element by element from the pin, as long as taking an element out
@@ -221,8 +221,10 @@ def trim_net(name, elements, pins):
     kept_pins = [shapes for _, _, state, shapes in pins if state == "kept" and shapes]
     lost_pins = [shapes for _, _, state, shapes in pins if state == "left"]
     links = neighbours(elements)
+    top = LAYERS.index(top_layer)
     anchored = {index for index, element in enumerate(elements)
-                if any(touches_pin(element, shapes) for shapes in kept_pins)}
+                if any(touches_pin(element, shapes) for shapes in kept_pins)
+                or any(LAYERS.index(layer) > top for layer in element[3])}
     keep = set(range(len(elements)))
     before = pieces(elements, links, keep, kept_pins)
     count = before
@@ -244,7 +246,7 @@ def trim_net(name, elements, pins):
     removed = set(range(len(elements))) - keep
     for group in groups(elements, links, keep, kept_pins):
         if not group["pins"] and any(links[index] & removed for index in group["elements"]):
-            keep -= group["elements"]
+            keep -= group["elements"] - anchored
     count = pieces(elements, links, keep, kept_pins)
 
     # Check the cut: no kept element reaches a lost pin, and the kept wiring is in no more pieces than before
@@ -291,7 +293,7 @@ def trim(args):
         header, status, elements = parse_entry(lines[first:last + 1])
         if not elements:
             continue
-        keep = trim_net(name, elements, change["pins"])
+        keep = trim_net(name, elements, change["pins"], args.top_layer)
         kept_parts = unique_parts(elements, keep)
         all_parts = unique_parts(elements)
         replaced[first] = (last, entry_lines(header, status, kept_parts))
@@ -325,6 +327,9 @@ def splice(args):
     entries, _, _ = split_nets(lines)
     replaced = {}
     for name in sorted(changes):
+        if not any(state == "joined" for _, _, state, _ in changes[name]["pins"]):
+            continue
+
         # A net that kept its wires was routed as a branch of its own name
         routed_name = name + "__branch" if name + "__branch" in routed_entries else name
         if routed_name not in routed_entries:
@@ -336,6 +341,15 @@ def splice(args):
         first, last = entries[name]
         header, status, old_elements = parse_entry(lines[first:last + 1])
         old_parts = unique_parts(old_elements)
+        if routed_name == name:
+            # A net routed under its own name was routed whole, and its new wires take the place of the old
+            parts = unique_parts(new_elements)
+            replaced[first] = (last, entry_lines(header, status, parts))
+            gone = [element for element in old_elements if element[0] not in parts]
+            new = [element for element in new_elements if element[0] not in old_parts]
+            print(f"eco wiring: {name}: routed whole, {len(parts)} wire elements in the place of {len(old_parts)},"
+                  f" on {mask_list(new + gone)}")
+            continue
         added = [part for part in unique_parts(new_elements) if part not in old_parts]
         replaced[first] = (last, entry_lines(header, status, old_parts + added))
         new = [element for element in new_elements if element[0] in added]
@@ -351,6 +365,7 @@ def main():
     command.add_argument("--lef", required=True, help="technology LEF")
     command.add_argument("--def", dest="def_file", required=True, help="patched layout")
     command.add_argument("--out", required=True)
+    command.add_argument("--top-layer", default=LAYERS[-1], help="highest layer whose wires may be cut off")
     command.set_defaults(run=trim)
     command = commands.add_parser("splice")
     command.add_argument("--nets", required=True, help="changed nets, from the patch step")

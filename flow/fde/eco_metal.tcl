@@ -11,8 +11,12 @@ read_db $start_db
 set block [ord::get_db_block]
 
 # Return a net of the block by name, or fail
+# The patch writes hierarchical names with plain brackets, and the layout keeps them escaped.
 proc eco_net {name} {
   set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    set net [[ord::get_db_block] findNet [string map {[ \\[ ] \\]} $name]]
+  }
   if {$net eq "NULL"} {
     error "eco: no net $name"
   }
@@ -22,6 +26,9 @@ proc eco_net {name} {
 # Return a cell of the block by name, or fail
 proc eco_inst {name} {
   set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+  }
   if {$inst eq "NULL"} {
     error "eco: no cell $name"
   }

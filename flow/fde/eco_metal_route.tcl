@@ -36,14 +36,17 @@ while {[gets $file line] >= 0} {
 }
 close $file
 
-# Turn a net's wires into special wires of the same shapes, which the router keeps and routes around
-proc hold_wires {net} {
+# Turn a net's wires into special wires of the same shapes, which the router keeps and routes around, all but the
+# wire shape numbered skip
+proc hold_wires {net {skip -1}} {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     set swire [odb::dbSWire_create $net ROUTED]
     $::shapes begin $wire
+    set index 0
     while {[$::shapes next $::shape]} {
-      if {[$::shape isVia]} {
+      if {$index == $skip} {
+      } elseif {[$::shape isVia]} {
         set via [$::shape getTechVia]
         set box [$via getBBox]
         odb::dbSBox_create $swire $via [expr {[$::shape xMin] - [$box xMin]}] [expr {[$::shape yMin] - [$box yMin]}] \
@@ -52,6 +55,7 @@ proc hold_wires {net} {
         odb::dbSBox_create $swire [$::shape getTechLayer] [$::shape xMin] [$::shape yMin] [$::shape xMax] \
           [$::shape yMax] STRIPE
       }
+      incr index
     }
     odb::dbWire_destroy $wire
   }
@@ -60,57 +64,90 @@ proc hold_wires {net} {
 set shapes [odb::dbWireShapeItr]
 set shape [odb::dbShape]
 
+# Return the wire of a net nearest a point, on the routing levels from low to high, as {distance number layer box}
+# Only wires at least four tracks long are taken, so that the router can reach one anywhere along it.
+proc nearest_wire {net x y low high} {
+  set best {}
+  $::shapes begin [$net getWire]
+  set index -1
+  while {[$::shapes next $::shape]} {
+    incr index
+    if {[$::shape isVia]} {
+      continue
+    }
+    set layer [$::shape getTechLayer]
+    set level [$layer getRoutingLevel]
+    lassign [list [$::shape xMin] [$::shape yMin] [$::shape xMax] [$::shape yMax]] x1 y1 x2 y2
+    if {$level < $low || $level > $high || max($x2 - $x1, $y2 - $y1) < 4 * [$layer getPitch]} {
+      continue
+    }
+    set distance [expr {max($x1 - $x, 0, $x - $x2) + max($y1 - $y, 0, $y - $y2)}]
+    if {![llength $best] || $distance < [lindex $best 0]} {
+      set best [list $distance $index $layer [list $x1 $y1 $x2 $y2]]
+    }
+  }
+  return $best
+}
+
 # Return the centre of a cell pin
 proc pin_centre {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Route a changed net that kept its wires as a branch, from its gained pins to the old pin nearest them
-# The branch is a net of its own in this session, and the net with its old wires is held, so that the router never
-# draws the old wires again. The branch's wires are added to the net's wires when they are spliced.
+# Route a changed net that kept its wires as a branch, from its gained pins to the nearest of its old wires
+# The branch is a net of its own in this session, with an anchor pin in the place of that wire, and the net's other
+# old wires are held, so that the router never draws them again. An old pin serves no anchor, since the held via on
+# it shuts out its access. The branch's wires are added to the net's wires when they are spliced.
+set tech [[ord::get_db] getTech]
+lassign [lmap layer [split $eco_layers -] {[$tech findLayer $layer] getRoutingLevel}] low_level high_level
 set branches 0
 dict for {name joined} $routed {
   set net [$block findNet $name]
   if {[$net getWire] eq "NULL" || ![llength $joined]} {
     continue
   }
-  set new_pins {}
-  set old_pins {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND}} {
+  set new_pins [lmap iterm [$net getITerms] {
+    if {[lsearch -exact $joined [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]] < 0} {
       continue
     }
-    if {[lsearch -exact $joined [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]] >= 0} {
-      lappend new_pins $iterm
-    } else {
-      lappend old_pins $iterm
+    set iterm
+  }]
+  set anchor {}
+  foreach iterm $new_pins {
+    set wire [nearest_wire $net {*}[pin_centre $iterm] $low_level $high_level]
+    if {[llength $wire] && (![llength $anchor] || [lindex $wire 0] < [lindex $anchor 0])} {
+      set anchor $wire
     }
   }
-  set best NULL
-  set best_distance Inf
-  foreach old $old_pins {
-    lassign [pin_centre $old] x y
-    foreach new $new_pins {
-      lassign [pin_centre $new] new_x new_y
-      set distance [expr {abs($x - $new_x) + abs($y - $new_y)}]
-      if {$distance < $best_distance} {
-        set best $old
-        set best_distance $distance
+  # Route a net whose old wires hold no such wire again whole, which only its old wires on these layers allow
+  if {![llength $anchor]} {
+    $::shapes begin [$net getWire]
+    while {[$::shapes next $::shape]} {
+      set top [expr {[$::shape isVia] ? [[[$::shape getTechVia] getTopLayer] getRoutingLevel] : \
+        [[$::shape getTechLayer] getRoutingLevel]}]
+      if {$top > $high_level} {
+        error "eco route: $name has no wire on $eco_layers to branch from, and wires above them"
       }
     }
+    odb::dbWire_destroy [$net getWire]
+    puts "eco route: $eco_name: $name has no wire on $eco_layers to branch from, and is routed again whole"
+    continue
   }
-  if {$best eq "NULL"} {
-    error "eco route: $name has no old pin to branch from"
-  }
-  hold_wires $net
+  lassign $anchor distance index layer box
+  hold_wires $net $index
   set branch [odb::dbNet_create $block ${name}__branch]
-  foreach iterm [concat $new_pins $best] {
+  foreach iterm $new_pins {
     $iterm disconnect
     $iterm connect $branch
   }
-  puts "eco route: $eco_name: $name branches from [[$best getInst] getName]/[[$best getMTerm] getName] to\
-    [llength $new_pins] new pins, [format %.1f [ord::dbu_to_microns $best_distance]] um away"
+  set bterm [odb::dbBTerm_create $branch ${name}__anchor]
+  $bterm setIoType INOUT
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $layer {*}$box
+  $bpin setPlacementStatus PLACED
+  puts "eco route: $eco_name: $name branches to [llength $new_pins] new pins from its wire on [$layer getName] at\
+    ([join [lmap value $box {ord::dbu_to_microns $value}] { }]), [format %.1f [ord::dbu_to_microns $distance]] um away"
   incr branches
 }
 
