@@ -216,15 +216,24 @@ def trim_net(name, elements, pins, top_layer):
 
     The branch to each lost pin is taken back element by element from the pin, as long as taking an element out
     leaves the kept pins and the rest of the wiring in no more pieces than before. It stops at the element where the
-    branch joins the net's other wires, and at any element on a kept pin.
+    branch joins the net's other wires, at any element on a kept pin, and at any element that reaches above the top
+    layer, whose mask must not change. The part of the branch above that layer then stays on the net as a stub.
     """
     kept_pins = [shapes for _, _, state, shapes in pins if state == "kept" and shapes]
     lost_pins = [shapes for _, _, state, shapes in pins if state == "left"]
     links = neighbours(elements)
     top = LAYERS.index(top_layer)
-    anchored = {index for index, element in enumerate(elements)
-                if any(touches_pin(element, shapes) for shapes in kept_pins)
-                or any(LAYERS.index(layer) > top for layer in element[3])}
+    high = {index for index, element in enumerate(elements) if any(LAYERS.index(layer) > top for layer in element[3])}
+    anchored = high | {index for index, element in enumerate(elements)
+                       if any(touches_pin(element, shapes) for shapes in kept_pins)}
+
+    # Keep the wires on the top layer under a stub too, since a via's pad alone there is under the minimum area
+    anchored |= {index for index, element in enumerate(elements)
+                 if top_layer in element[3] and element[2] != "via" and links[index] & high}
+
+    # A net left with one pin and no new one needs no wires on the layers that may change
+    if len(kept_pins) <= 1 and not any(state == "joined" for _, _, state, _ in pins):
+        anchored = high
     keep = set(range(len(elements)))
     before = pieces(elements, links, keep, kept_pins)
     count = before
@@ -259,6 +268,24 @@ def trim_net(name, elements, pins, top_layer):
     if count > whole:
         raise SystemExit(f"eco wiring: {name}: the kept wiring and pins fall into {count} pieces, against {whole}")
     return keep
+
+
+def ascending(part):
+    """Write a wire segment from its lower point to its higher one, as the router writes its own nets.
+
+    The scratch router draws some segments of a branch backwards, and the extraction of the sign-off command leaves
+    the nets with such segments unconnected.
+    """
+    match = re.match(r"^(\S+(?: TAPER)?) \( (-?\d+) (-?\d+) \) \( (-?\d+|\*) (-?\d+|\*) \)$", part)
+    if not match:
+        return part
+    layer, x1, y1, x2, y2 = match.groups()
+    x2 = x1 if x2 == "*" else x2
+    y2 = y1 if y2 == "*" else y2
+    first, second = sorted([(int(x1), int(y1)), (int(x2), int(y2))])
+    x_text = "*" if second[0] == first[0] else str(second[0])
+    y_text = "*" if second[1] == first[1] else str(second[1])
+    return f"{layer} ( {first[0]} {first[1]} ) ( {x_text} {y_text} )"
 
 
 def entry_lines(header, status, parts):
@@ -336,6 +363,7 @@ def splice(args):
             continue
         first, last = routed_entries[routed_name]
         _, _, new_elements = parse_entry(routed_lines[first:last + 1])
+        new_elements = [(ascending(part), *rest) for part, *rest in new_elements]
         if name not in entries:
             raise SystemExit(f"eco wiring: {name} is not in the patched layout")
         first, last = entries[name]

@@ -196,7 +196,6 @@ foreach inst [$block getInsts] {
 if {![dict size $csr_leaves]} {
   error "eco: no $bus_clock leaf clocks a CSR register"
 }
-set sinks {}
 foreach entry $registers {
   lassign $entry flop register
   set best {}
@@ -243,7 +242,6 @@ foreach entry $registers {
     eco_connect $flop QN $output
   }
   eco_connect $next $scan_input $output
-  lappend sinks [$flop getName]
   puts "eco: $eco_name: [$flop getName] becomes $register on $leaf_name, in the chain after [$neighbour getName]\
     and before [$next getName]"
 }
@@ -294,19 +292,17 @@ puts "eco: $eco_name: [llength $changed_nets] nets changed, [dict size $left_pin
   [dict size $joined_pins] gain pins"
 
 # List the cells that the check of the frozen layout must pass over, each with its reason
+# Only the new registers change what it keeps, as new sinks of the clock tree. The spare gates keep their places and
+# masters, and a name that matches no change fails the check, so they are counted here and not listed.
 set file [open $results_dir/frozen_except.toml w]
-puts $file "# Cells that $eco_name rewired in the start's layout, written by flow/fde/eco_metal.tcl"
+puts $file "# Cells that $eco_name changed in the start's layout, written by flow/fde/eco_metal.tcl"
+puts $file "# [expr {[llength [lsort -unique $taken_spares]] - [llength $registers]}] spare gates were rewired in place"
 puts $file "\[frozen\]"
 puts $file "except = \["
-foreach name [lsort -unique $taken_spares] {
-  if {[lsearch -exact $sinks $name] >= 0} {
-    set register [lindex [lsearch -inline -index 0 [lmap entry $registers {
-      list [[lindex $entry 0] getName] [lindex $entry 1]}] $name] 1]
-    puts $file "  # spare flop taken over as $register, a new sink of a $bus_clock leaf"
-  } else {
-    puts $file "  # spare gate taken over by the patch"
-  }
-  puts $file "  \"[string map {\\ \\\\ \" \\\"} $name]\","
+foreach entry $registers {
+  lassign $entry flop register
+  puts $file "  # spare flop taken over as $register, a new sink of a $bus_clock leaf"
+  puts $file "  \"[string map {\\ \\\\ \" \\\"} [$flop getName]]\","
 }
 puts $file "\]"
 close $file
