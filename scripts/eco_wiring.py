@@ -288,6 +288,67 @@ def ascending(part):
     return f"{layer} ( {first[0]} {first[1]} ) ( {x_text} {y_text} )"
 
 
+SEGMENT = re.compile(r"^(\S+)((?: TAPER)?) \( (-?\d+) (-?\d+) \) \( (-?\d+|\*) (-?\d+|\*) \)$")
+VIA = re.compile(r"^(\S+)((?: TAPER)?) \( (-?\d+) (-?\d+) \) (\w+)$")
+RECT = re.compile(r"^(\S+)((?: TAPER)?) \( (-?\d+) (-?\d+) \) RECT ")
+
+
+def path_element(part):
+    """Return a wire element as {kind, layer, taper, points, via, text}, its points as (x, y, layer)."""
+    match = SEGMENT.match(part)
+    if match:
+        layer, taper, x1, y1, x2, y2 = match.groups()
+        first = (int(x1), int(y1))
+        second = (first[0] if x2 == "*" else int(x2), first[1] if y2 == "*" else int(y2))
+        return {"kind": "segment", "layer": layer, "taper": taper, "points": [first, second], "text": part}
+    match = VIA.match(part)
+    if match:
+        layer, taper, x, y, via = match.groups()
+        index = LAYERS.index(layer)
+        return {"kind": "via", "layer": layer, "taper": taper, "points": [(int(x), int(y))], "via": via,
+                "layers": LAYERS[index:index + 2] if via.startswith(f"VIA{index + 1}") else LAYERS[index - 1:index + 1],
+                "text": part}
+    match = RECT.match(part)
+    if match:
+        layer, taper, x, y = match.groups()
+        return {"kind": "rect", "layer": layer, "taper": taper, "points": [(int(x), int(y))], "text": part}
+    raise SystemExit(f"eco wiring: unsupported wire element: {part}")
+
+
+def segment_text(layer, taper, first, second):
+    x_text = "*" if second[0] == first[0] else str(second[0])
+    y_text = "*" if second[1] == first[1] else str(second[1])
+    return f"{layer}{taper} ( {first[0]} {first[1]} ) ( {x_text} {y_text} )"
+
+
+def split_where_joined(old_parts, added_parts):
+    """Split each old segment at the points inside it where a branch's element starts, ends or lands.
+
+    The extraction joins wires at shared points only, and a branch that meets an old wire inside one of its segments
+    was left unconnected there.
+    """
+    old = [path_element(part) for part in old_parts]
+    points = set()
+    for element in (path_element(part) for part in added_parts):
+        layers = element.get("layers", [element["layer"]])
+        points.update((x, y, layer) for x, y in element["points"] for layer in layers)
+    result = []
+    for element in old:
+        pieces = [element]
+        if element["kind"] == "segment":
+            (x1, y1), (x2, y2) = element["points"]
+            inside = sorted((x, y) for x, y, layer in points if layer == element["layer"]
+                            and (x1 == x2 == x and min(y1, y2) < y < max(y1, y2)
+                                 or y1 == y2 == y and min(x1, x2) < x < max(x1, x2)))
+            if inside:
+                ends = sorted([(x1, y1), (x2, y2)])
+                stops = [ends[0]] + inside + [ends[1]]
+                pieces = [{"text": segment_text(element["layer"], element["taper"], first, second)}
+                          for first, second in zip(stops, stops[1:])]
+        result.extend(piece["text"] for piece in pieces)
+    return result
+
+
 def entry_lines(header, status, parts):
     """Write a net entry with one wire element a line, as the layout tool does."""
     if not parts:
@@ -379,9 +440,13 @@ def splice(args):
                   f" on {mask_list(new + gone)}")
             continue
         added = [part for part in unique_parts(new_elements) if part not in old_parts]
-        replaced[first] = (last, entry_lines(header, status, old_parts + added))
+        old_split = split_where_joined(old_parts, added)
+        added = [part for part in added if part not in old_split]
+        replaced[first] = (last, entry_lines(header, status, old_split + added))
         new = [element for element in new_elements if element[0] in added]
-        print(f"eco wiring: {name}: {len(added)} wire elements added to {len(old_parts)}, on {mask_list(new)}")
+        split = len(old_split) - len(old_parts)
+        print(f"eco wiring: {name}: {len(added)} wire elements added to {len(old_parts)}, on {mask_list(new)}"
+              + (f", old segments split at {split} points where the branch joins" if split else ""))
     write_with(lines, replaced, args.out)
 
 
