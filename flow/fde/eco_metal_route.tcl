@@ -120,7 +120,8 @@ dict for {name joined} $routed {
       set anchor $wire
     }
   }
-  # Route a net whose old wires hold no such wire again whole, which only its old wires on these layers allow
+
+  # Route a net without such a wire whole again, if its old wires lie on these layers only
   if {![llength $anchor]} {
     $::shapes begin [$net getWire]
     while {[$::shapes next $::shape]} {
