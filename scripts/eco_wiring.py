@@ -14,7 +14,7 @@ import sys
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 HALF_WIDTHS = {}
 VIAS = {}
-POINT = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
+POINT = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+(-?\d+))?\s*\)")
 
 
 def read_technology(path):
@@ -100,12 +100,14 @@ def parse_entry(lines):
             continue
         layer = part.split()[0]
         points = []
+        extensions = []
         previous = None
-        for x_text, y_text in POINT.findall(part.split("RECT")[0]):
+        for x_text, y_text, extension in POINT.findall(part.split("RECT")[0]):
             x = previous[0] if x_text == "*" else int(x_text)
             y = previous[1] if y_text == "*" else int(y_text)
             previous = (x, y)
             points.append(previous)
+            extensions.append(int(extension) if extension else None)
         rect = re.search(r"RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)", part)
         words = part.replace("(", " ( ").replace(")", " ) ").split()
         if rect:
@@ -114,10 +116,17 @@ def parse_entry(lines):
             elements.append((part, layer, "rect", {layer: (x + dx1, y + dy1, x + dx2, y + dy2)}))
         elif len(points) >= 2:
             # Segments reach half their width past their ends, as the layer's default extension.
+            # A point's own extension, where the router gives one, takes the place of the default.
             half = HALF_WIDTHS[layer]
-            for (x1, y1), (x2, y2) in zip(points, points[1:]):
-                elements.append((part, layer, "segment", {layer: (min(x1, x2) - half, min(y1, y2) - half,
-                                                                  max(x1, x2) + half, max(y1, y2) + half)}))
+            for index, ((x1, y1), (x2, y2)) in enumerate(zip(points, points[1:])):
+                first = half if extensions[index] is None else extensions[index]
+                second = half if extensions[index + 1] is None else extensions[index + 1]
+                low, high = ((first, second) if (x1, y1) <= (x2, y2) else (second, first))
+                if x1 == x2:
+                    box = (x1 - half, min(y1, y2) - low, x1 + half, max(y1, y2) + high)
+                else:
+                    box = (min(x1, x2) - low, y1 - half, max(x1, x2) + high, y1 + half)
+                elements.append((part, layer, "segment", {layer: box}))
             if words[-1] != ")":
                 raise ValueError(f"unsupported wire element: {part}")
         elif words[-1] != ")" and len(points) == 1:
@@ -276,19 +285,15 @@ def ascending(part):
     The scratch router draws some segments of a branch backwards, and the extraction of the sign-off command leaves
     the nets with such segments unconnected.
     """
-    match = re.match(r"^(\S+(?: TAPER)?) \( (-?\d+) (-?\d+) \) \( (-?\d+|\*) (-?\d+|\*) \)$", part)
-    if not match:
+    element = path_element(part)
+    if element["kind"] != "segment":
         return part
-    layer, x1, y1, x2, y2 = match.groups()
-    x2 = x1 if x2 == "*" else x2
-    y2 = y1 if y2 == "*" else y2
-    first, second = sorted([(int(x1), int(y1)), (int(x2), int(y2))])
-    x_text = "*" if second[0] == first[0] else str(second[0])
-    y_text = "*" if second[1] == first[1] else str(second[1])
-    return f"{layer} ( {first[0]} {first[1]} ) ( {x_text} {y_text} )"
+    ends = sorted(zip(element["points"], element["extensions"]))
+    return segment_text(element["layer"], element["taper"], *[point for point, _ in ends],
+                        [extension for _, extension in ends])
 
 
-SEGMENT = re.compile(r"^(\S+)((?: TAPER)?) \( (-?\d+) (-?\d+) \) \( (-?\d+|\*) (-?\d+|\*) \)$")
+SEGMENT = re.compile(r"^(\S+)((?: TAPER)?) \( (-?\d+) (-?\d+)((?: -?\d+)?) \) \( (-?\d+|\*) (-?\d+|\*)((?: -?\d+)?) \)$")
 VIA = re.compile(r"^(\S+)((?: TAPER)?) \( (-?\d+) (-?\d+) \) (\w+)$")
 RECT = re.compile(r"^(\S+)((?: TAPER)?) \( (-?\d+) (-?\d+) \) RECT ")
 
@@ -297,10 +302,11 @@ def path_element(part):
     """Return a wire element as {kind, layer, taper, points, via, text}, its points as (x, y, layer)."""
     match = SEGMENT.match(part)
     if match:
-        layer, taper, x1, y1, x2, y2 = match.groups()
+        layer, taper, x1, y1, extension1, x2, y2, extension2 = match.groups()
         first = (int(x1), int(y1))
         second = (first[0] if x2 == "*" else int(x2), first[1] if y2 == "*" else int(y2))
-        return {"kind": "segment", "layer": layer, "taper": taper, "points": [first, second], "text": part}
+        return {"kind": "segment", "layer": layer, "taper": taper, "points": [first, second], "text": part,
+                "extensions": [extension1.strip() or None, extension2.strip() or None]}
     match = VIA.match(part)
     if match:
         layer, taper, x, y, via = match.groups()
@@ -315,10 +321,11 @@ def path_element(part):
     raise SystemExit(f"eco wiring: unsupported wire element: {part}")
 
 
-def segment_text(layer, taper, first, second):
+def segment_text(layer, taper, first, second, extensions=(None, None)):
     x_text = "*" if second[0] == first[0] else str(second[0])
     y_text = "*" if second[1] == first[1] else str(second[1])
-    return f"{layer}{taper} ( {first[0]} {first[1]} ) ( {x_text} {y_text} )"
+    first_extension, second_extension = (f" {value}" if value is not None else "" for value in extensions)
+    return f"{layer}{taper} ( {first[0]} {first[1]}{first_extension} ) ( {x_text} {y_text}{second_extension} )"
 
 
 def split_where_joined(old_parts, added_parts):
@@ -341,10 +348,14 @@ def split_where_joined(old_parts, added_parts):
                             and (x1 == x2 == x and min(y1, y2) < y < max(y1, y2)
                                  or y1 == y2 == y and min(x1, x2) < x < max(x1, x2)))
             if inside:
-                ends = sorted([(x1, y1), (x2, y2)])
-                stops = [ends[0]] + inside + [ends[1]]
-                pieces = [{"text": segment_text(element["layer"], element["taper"], first, second)}
-                          for first, second in zip(stops, stops[1:])]
+                ends = sorted(zip(element["points"], element["extensions"]))
+                stops = [ends[0][0]] + inside + [ends[1][0]]
+                pieces = []
+                for number, (first, second) in enumerate(zip(stops, stops[1:])):
+                    extensions = (ends[0][1] if number == 0 else None,
+                                  ends[1][1] if number == len(stops) - 2 else None)
+                    pieces.append({"text": segment_text(element["layer"], element["taper"], first, second,
+                                                        extensions)})
         result.extend(piece["text"] for piece in pieces)
     return result
 
