@@ -215,7 +215,7 @@ $(TOP)/reports/hold_cells.rpt: scripts/hold_cells.tcl $(TOP)/final.odb $(TOP_SDC
 BUDGET_TOP_DIR ?= $(TOP)
 BUDGET_TOP := $(abspath $(BUDGET_TOP_DIR))
 BUDGET_MINIMUMS := constraints/fde_bank_minimums.sdc
-BUDGET_REVISIONS = $(TOP) $(addprefix $(BUILD)/,$(ECO_REVISIONS))
+BUDGET_REVISIONS = $(TOP) $(addprefix $(BUILD)/,$(ECO_REVISIONS) eco3)
 
 bank-budgets: $(BUDGET_TOP)/reports/bank_budgets.rpt
 	python3 scripts/check_bank_budgets.py check $< $(BUDGET_MINIMUMS)
@@ -410,8 +410,9 @@ equivalence-fault:
 # Both ECO revisions must keep every spare of stepping A's top.
 SPARE_CHECKS := $(CHECKS)/spares
 
-.PHONY: spares-check spares-check-bank spares-check-top spares-check-eco1 spares-check-eco2 spares-check-fault
-spares-check: spares-check-bank spares-check-top spares-check-eco1 spares-check-eco2
+.PHONY: spares-check spares-check-bank spares-check-top spares-check-eco1 spares-check-eco2 spares-check-eco3 \
+  spares-check-fault
+spares-check: spares-check-bank spares-check-top spares-check-eco1 spares-check-eco2 spares-check-eco3
 
 spares-check-bank:
 	python3 scripts/check_spares.py check --record $(BANK)/spares.tsv --def $(BANK)/final.def
@@ -421,6 +422,11 @@ spares-check-top:
 
 spares-check-eco1 spares-check-eco2: spares-check-%:
 	python3 scripts/check_spares.py check --record $(TOP)/spares.tsv --def $(BUILD)/$*/final.def
+
+# Stepping B1 takes spares over, which keep their masters and places but not their ties
+spares-check-eco3:
+	python3 scripts/check_spares.py check --record $(TOP)/spares.tsv --def $(BUILD)/eco3/final.def \
+	  --taken $(BUILD)/eco3/spares_used.tsv
 
 # A copy of the routed top with one spare flop moved by a site and one with a spare inverter removed, which must
 # each fail

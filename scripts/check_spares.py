@@ -65,6 +65,14 @@ def read_def(path, net_names):
     return components, nets
 
 
+def read_taken(path):
+    """Return the spares that a metal-only ECO took over, from its mapping record"""
+    with open(path) as file:
+        header = file.readline().rstrip("\n").split("\t")
+        column = header.index("spare")
+        return {line.rstrip("\n").split("\t")[column] for line in file if line.strip()}
+
+
 def check(args):
     for path in (args.record, args.def_file):
         if not os.path.isfile(path):
@@ -75,6 +83,10 @@ def check(args):
         print(f"spares: FAIL, {args.record} records no spare")
         return 2
     names = set(spares)
+    taken = read_taken(args.taken) if args.taken else set()
+    if taken - names:
+        print(f"spares: FAIL, {args.taken} takes {sorted(taken - names)[:3]}, which the record misses")
+        return 2
     recorded_nets = {net for spare in spares.values() for net in spare[4].values()}
     components, nets = read_def(args.def_file, recorded_nets)
     faults = []
@@ -94,7 +106,7 @@ def check(args):
             if instance in names:
                 found.setdefault(instance, {})[pin] = net
     for name, spare in sorted(spares.items()):
-        if name in components and found.get(name, {}) != spare[4]:
+        if name in components and name not in taken and found.get(name, {}) != spare[4]:
             faults.append(f"{name} has pins {found.get(name, {})}, recorded {spare[4]}")
     for net in sorted(recorded_nets):
         strangers = [f"{instance}/{pin}" for instance, pin in nets.get(net, []) if instance not in names]
@@ -107,7 +119,7 @@ def check(args):
 
     clusters = {name.split("_")[1] for name in spares}
     print(f"spares: {args.def_file}: {len(spares)} recorded spares in {len(clusters)} clusters, "
-          f"{len(spares) - len(faults)} found as inserted")
+          f"{len(taken)} taken over by an ECO, {len(spares) - len(faults)} found as inserted")
     for fault in faults[:10]:
         print(f"spares:   {fault}")
     if faults:
@@ -151,6 +163,7 @@ def main():
     for command in (checked, faulty):
         command.add_argument("--record", required=True, help="spares as placed, written by the place stage")
         command.add_argument("--def", dest="def_file", required=True, help="routed layout")
+    checked.add_argument("--taken", help="mapping record of a metal-only ECO: its spares keep master and place only")
     faulty.add_argument("--out", required=True)
     faulty.add_argument("--kind", choices=("moved", "removed"), required=True)
     faulty.add_argument("--name", required=True, help="spare to move or remove")
