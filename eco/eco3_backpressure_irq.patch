@@ -75,15 +75,17 @@
 +``clk`` and ``bus_clk``.
 --- a/rtl/fde_csr_registers.sv
 +++ b/rtl/fde_csr_registers.sv
-@@ -99,6 +99,7 @@
+@@ -98,7 +98,9 @@
+   logic rule_is_read;
    logic swath_busy;
    logic line_beats_legal;
++  // IRQ_ENABLE bits 3, 1 and 0, and bit 2
    logic [2:0] irq_enable;
 +  logic irq_enable_backpressure;
    logic write_error;
    logic read_error;
    logic [31:0] read_value;
-@@ -162,6 +163,7 @@
+@@ -162,6 +164,7 @@
        line_beats <= 12'd2048;
        swath_number <= '0;
        irq_enable <= '0;
@@ -91,7 +93,7 @@
        rule_address <= '0;
        rule_lanes <= '0;
        rule_data <= '0;
-@@ -220,6 +222,7 @@
+@@ -220,6 +223,7 @@
            end
            IRQ_ENABLE: begin
              irq_enable <= {write_value[3], write_value[1:0]};
@@ -99,7 +101,7 @@
            end
            RULE_ADDR: begin
              rule_address <= write_value[7:0];
-@@ -274,8 +277,8 @@
+@@ -274,8 +278,8 @@
      read_response = OKAY;
      case (read_index)
        ID: begin
@@ -110,7 +112,7 @@
        end
        CTRL: begin
          read_value[0] = enable;
-@@ -294,7 +297,7 @@
+@@ -294,7 +298,7 @@
          end
        end
        IRQ_ENABLE: begin
@@ -119,7 +121,7 @@
        end
        RULE_ADDR: begin
          read_value[15:0] = {rule_lanes, rule_address};
-@@ -340,7 +343,8 @@
+@@ -340,7 +344,8 @@
      end else begin
        csr_irq <= (irq_enable[0] && status_done)
                || (irq_enable[1] && status_list_error)
