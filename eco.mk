@@ -208,7 +208,8 @@ eco3_LAYOUT_ENV := RESULTS_DIR=$(eco3_DIR) REPORTS_DIR=$(eco3_DIR)/reports BANK_
 
 .PHONY: eco-layout-eco3 eco-compare-eco3
 eco-layout: eco-layout-eco3
-eco-layout-eco3: $(eco3_DIR)/final.gds $(ECO_ROOT)/eco3/design.json $(eco3_DIR)/gds_layers.tsv
+eco-layout-eco3: $(eco3_DIR)/final.gds $(ECO_ROOT)/eco3/design.json $(eco3_DIR)/gds_layers.tsv \
+  $(eco3_DIR)/mask_nets.tsv
 
 # Patch of the spares on stepping B's routed database
 $(eco3_DIR)/patched.def $(eco3_DIR)/eco_nets.txt $(eco3_DIR)/frozen_except.toml &: $(eco3_DIR)/eco.patch \
@@ -263,8 +264,13 @@ $(eco3_DIR)/final.gds: $(eco3_DIR)/final.odb $(BANK)/final.gds flow/common/gds_m
 eco-wiring-fault:
 	tests/eco_wiring/run.sh
 
-# Layers of stepping B's and B1's GDS that differ, as a report
-eco-compare-eco3: $(eco3_DIR)/gds_layers.tsv
+# Layers of stepping B's and B1's GDS that differ, and the nets whose wiring changed on each layer, as reports
+eco-compare-eco3: $(eco3_DIR)/gds_layers.tsv $(eco3_DIR)/mask_nets.tsv
+
+$(eco3_DIR)/mask_nets.tsv: $(ECO3_BEFORE)/final.def $(eco3_DIR)/final.def scripts/mask_nets.py
+	python3 scripts/mask_nets.py $(ECO3_BEFORE)/final.def $(eco3_DIR)/final.def --report $@ \
+	  > $(eco3_DIR)/logs/mask_nets.log 2>&1 || (tail -20 $(eco3_DIR)/logs/mask_nets.log; false)
+	@grep -h "^mask nets:" $(eco3_DIR)/logs/mask_nets.log
 
 $(eco3_DIR)/gds_layers.tsv: $(ECO3_BEFORE)/final.gds $(eco3_DIR)/final.gds scripts/compare_gds_layers.py
 	COMPARE_THREADS=$(ECO_THREADS) klayout -zz -rd before=$(ECO3_BEFORE)/final.gds -rd after=$(eco3_DIR)/final.gds \
