@@ -157,9 +157,7 @@ set reserve_overflow_limit 20
 # Hold is repaired to a margin at FF, because the routed wires and the banks' flat timing move hold by a few ps.
 # Setup on extracted wires is repaired to a margin at SS too, since sign-off read one input port path 1.5 ps worse
 # than the flow: its hold cells, added at FF, are slow at SS.
-# With the spares and the trunk-fed clock gates, a margin of 10 ps took 2,566 hold cells and ended at +12.2 ps, which
-# put the die over its 10,882 hold cells. At 7 ps the top took 1,928 and ended at +8.2 ps.
-set hold_margin 7
+set hold_margin 10
 set setup_margin 10
 set slew_margin 10
 
