@@ -5,7 +5,10 @@
 # minimum is the least arrival over the builds of the top given there, less 10 ps, rounded down to 5 ps, in both
 # modes. Flat timing of the routed top checks them in context, and the top times each bank pin against the bank's
 # views. rst_n keeps a minimum of 0, since its arrival moved from 48 to 155 ps between those builds.
-set_input_delay {*}$clk_reference -min 30 [get_ports {ld_data* lk_data* scan_in scan_start}]
+# scan_in arrived at 26.7 ps in the top with spare cells, where the chain's last top flop before bank 15 stands among
+# the southeast clusters, so its minimum follows the same rule from that build.
+set_input_delay {*}$clk_reference -min 30 [get_ports {ld_data* lk_data* scan_start}]
+set_input_delay {*}$clk_reference -min 15 [get_ports scan_in]
 set_input_delay {*}$clk_reference -min 35 [get_ports ld_word*]
 set_input_delay {*}$clk_reference -min 40 [get_ports {ld_we lk_valid*}]
 set_input_delay {*}$clk_reference -min 45 [get_ports rec_ready]
