@@ -1,6 +1,6 @@
 # Sualocin-FDE top level: sign-off configuration of ECO 3, the backpressure interrupt and revision 3, made on stepping B's routed top in metal and via layers only; this is stepping B1
 # The sources are stepping B's with the patch of ECO 3 applied by make, and the bank's views are stepping A's.
-# The spares that the ECO took over are listed by its patch step in frozen_except.toml.
+# The spare flop that the ECO takes over as a new clock sink is listed by its patch step in frozen_except.toml.
 include = ["signoff/fde.limits.toml", "signoff/fde_power.toml", "signoff/fde_common.toml",
   "build/flow/eco3/frozen_except.toml"]
 design = "build/eco/eco3/design.json"
@@ -15,7 +15,7 @@ gds = "build/flow/eco3/final.gds"
 start = "build/flow/eco2/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
 layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
-reason = "the ECO rewires spare cells placed in stepping A, each listed as taken over, and the spare flop that becomes the new register joins a bus_clk leaf of the CSR registers as a new clock sink; only wires and vias up to M4 change"
+reason = "the ECO rewires 20 spare gates placed in stepping A, which keep their masters and places and need no entry, and the spare flop that becomes the new register joins a bus_clk leaf of the CSR registers as a new clock sink, listed under except; only wires and vias up to M4 change"
 
 # A metal-only change: no cell added, removed, resized or moved
 [[goal]]
