@@ -10,7 +10,11 @@ ECOs, and their fixes are in the patches and in stepping B's documents.
 Findings C1 to C8 concern the change of the clock plan and the bank's port
 budgets of release 1.1, reviewed before its first layout run from the
 requirements and the change alone, and their fixes are in the floorplan and
-clocking document.
+clocking document. Findings J1 to J4 come from a reading of release 1.1 as
+a block handed on, with a rebuild from a clean checkout. Findings E1 to E5
+concern the plan of stepping B1, spare cells in the base and a metal-only
+ECO 3, and findings F1 to F5 the patch of ECO 3 itself, reviewed from the
+requirements, the plan and the change alone before its first layout run.
 Every other fix below is the one now given in the specification.
 
 You select each test by its testbench run name. ``tests/run_banks.sh``
@@ -356,4 +360,126 @@ runs the testbench at 4 and 8 banks, outside sign-off, which keeps
      - The scan enable keeps a minimum of 0 ps, because the bank's views,
        written in the functional mode, give the top no check on it.
      - flat timing in shift at FF
-
+   * - J1
+     - The bank is signed off against minimum input delays that hold only
+       while the routed top's arrivals stay above them. At release 1.1
+       ``scan_in`` arrived 4.6 ps above its minimum, and no part of
+       ``make signoff`` failed on an arrival below one.
+     - medium
+     - ``make bank-budgets`` fails where a group's earliest arrival in a
+       routed top is below its minimum, and ``make signoff`` runs it on the
+       routed top of every revision (A, B and B1).
+     - ``make bank-budgets-revisions``; ``make bank-budgets-fault`` raises
+       the minimum of ``scan_in`` above its arrival and must fail (CI)
+   * - J2
+     - The abstract step's stop on a signal shape in the keep-out on a
+       layer that it opens was not run on a bad layout since it learnt to
+       let wires cross on the strap layers.
+     - low
+     - A copy of the routed top gains a signal wire on M4 across the
+       keep-out, and the abstract step must stop on it.
+     - ``make views-check-fault`` (CI and ``make signoff``)
+   * - J3
+     - The ECO patch's reuse and input proofs ran on the open synthesis
+       suite's checker with no record that the equivalence tool had been
+       tried.
+     - low
+     - The proofs run through the equivalence tool's hook of
+       ``tools/``, which also gives the inputs of a difference for the
+       term search of ECO 3. It failed on no cone, so the open checker no
+       longer runs.
+     - ``make eco-reuse-fault``; the proofs of each ECO's patch
+   * - J4
+     - Two builds of the top that differed only in seven bank port buffers
+       gave mean ``clk`` arrivals 27 ps apart and clock power of 8.86 and
+       10.32 mW.
+     - medium
+     - The column trees followed the deepest tree behind a clock gate,
+       and the gates whose registers spread over the die had trees whose
+       depth moved with placement. Such gates, and a tap whose tree came
+       out a level deeper than the median, are fed from the trunk ahead
+       of the taps and padded there, so that the banks and the columns'
+       own registers set the target.
+     - builds of the top with a changed placement density (``runs/spares.rst``);
+       sign-off's clocks and power checks of the spare base
+   * - E1
+     - Spread by register density, the CSR block gets one cluster, whose
+       two NOR2 and three inverting cells cannot carry ECO 3.
+     - high
+     - Clusters of four NAND2, four NOR2 and four inverters, at least three
+       at the CSR block and three at the southeast, and ECO 3 mapped onto
+       the planned clusters before the base was laid out again.
+     - the mapping onto three planned clusters of release 1.1's stepping
+       B, then ``make eco3-patch`` on the spare base
+   * - E2
+     - The ECO step of ECO 1 and 2 adds, resizes and removes cells, which
+       changes the base layers.
+     - high
+     - A metal-only step maps the new logic onto spares within reach,
+       removes nothing and repairs nothing, and the new enable bit is a
+       register of its own name.
+     - sign-off's frozen check of ``fde_eco3`` (base layers) and its goals
+       of no cell added, removed, resized or moved
+   * - E3
+     - The nearest chain puts the new flop among ``clk`` flops, which adds
+       two crossings without a latch in shift.
+     - medium
+     - The new flop follows a ``bus_clk`` flop on its own leaf, inside the
+       chain's ``bus_clk`` segment.
+     - flat timing in shift at FF and scan shift through every chain of
+       stepping B1 (``make eco-checks``)
+   * - E4
+     - Rerouting whole nets cannot hold M5 to M9, since the router moves
+       neighbours and trunks.
+     - medium
+     - Only the changed connections are routed, on M2 to M4 in a session
+       that holds every other net's wires, and spliced into the patched
+       layout.
+     - the frozen layers of ``fde_eco3``; the layer-by-layer comparison of
+       the GDS files of steppings B and B1
+   * - E5
+     - A spare flop held from repair stops the tree builder.
+     - medium
+     - Spare gates and ties are held, spare flops stay free, and a check
+       after routing finds every spare at its master, place and ties.
+     - CI's flow through routing; ``make spares-check`` and
+       ``make spares-check-fault`` (one spare moved, one removed)
+   * - F1
+     - The AND-OR term mapped as written, without the bus reset, keeps
+       ``csr_irq`` high one edge into a bus reset.
+     - low
+     - The term carries the registered reset, as the other terms do.
+     - the patch's proofs of the ``csr_irq`` input; the bench's bus reset
+       with the interrupt raised (``irq_backpressure``)
+   * - F2
+     - The plan did not name the new flop's clock leaf, and a gated leaf
+       of another enable would lose the written value.
+     - medium
+     - The layout step finds by query the ungated ``bus_clk`` leaf that
+       clocks the CSR registers, and the flop holds its value through its
+       own input logic.
+     - the patch's proofs; the bench's write and read-back of IRQ_ENABLE
+       bit 2 with the other bits set and clear
+   * - F3
+     - The spare flop keeps its spare name, so a check that pairs
+       registers by name cannot pair it, and the spare check would fail
+       on the spares taken over.
+     - medium
+     - Sign-off's equivalence pairs the renamed register, and the spare
+       check of stepping B1 reads the patch's mapping record, holding the
+       taken spares to their masters and places only.
+     - sign-off's equiv check of ``fde_eco3``; ``make spares-check``
+   * - F4
+     - The interface gave no latency for ``csr_irq`` after a change of
+       the backpressure bit or its enable.
+     - low
+     - The interface says that ``csr_irq`` changes at the first
+       ``bus_clk`` edge after either bit changes, as for the other status
+       bits.
+     - the bench's ``csr_irq`` check on every bus cycle
+   * - F5
+     - ``irq_enable[2]`` holds IRQ_ENABLE bit 3, which invites a probe of
+       the wrong bit.
+     - low
+     - The declarations carry a label of the bits they hold.
+     - the bench checks the bits through the bus only
