@@ -360,14 +360,16 @@ chain. Spare gates, ties and tie nets are held from repair and resizing,
 while the spare flops are left free, because a held flop stops the tree
 builder. Spares are in no synthesized netlist.
 
-About 1.5% of a level's synthesized cells, as synthesis counts them, are spares:
+About 1.5% of a level's synthesized cells, as synthesis counts them, are
+spares. The top's count moves with the bank's views, against which it is
+synthesized:
 
-==========  ==================  ========  =============  =========
+==========  ==================  ========  =============  ==============
 Level       Synthesized cells   Clusters  Spare cells    Share
-==========  ==================  ========  =============  =========
-top         34,592              24        504            1.46%
+==========  ==================  ========  =============  ==============
+top         33,754 to 34,592    24        504            1.46 to 1.49%
 bank        3,760               4         84             2.2%
-==========  ==================  ========  =============  =========
+==========  ==================  ========  =============  ==============
 
 The bank takes four clusters instead of the 2.7 that its share gives, one
 every 21 um along its 85 um logic column, so that every unit of the bank
