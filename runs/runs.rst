@@ -107,3 +107,10 @@ Records
 - ``recovery.rst``: the area and power that hold repair and the clock
   tree take at release 1.0 and at release 1.1, and the runs of the
   recovery
+- ``spares.rst``: the spare cells of both levels, ECO 3 mapped onto the
+  planned clusters, ECO 1 and ECO 2 on the spare base, the clock tree
+  builds of finding J4, and the hold cells of the spare base
+- ``eco3_bench.rst``: the bench of stepping B1, its wrong designs and its
+  sign-off bench, mutants and coverage
+- ``eco3_metal.rst``: ECO 3 in metal and via layers, its spares, nets and
+  changed masks

@@ -1,0 +1,123 @@
+Stepping B1: ECO 3 in metal and via layers
+==========================================
+
+Stepping B1 is stepping B with ECO 3 (the backpressure interrupt and
+revision 3), made on stepping B's routed top with only metal and via
+layers changed. ``make eco-layout`` builds it after ECO 2, and ``make
+eco-compare-eco3`` compares its layout with stepping B's. Every figure
+below comes from the build of the release commit unless it says otherwise.
+
+Patch
+-----
+
+``scripts/eco_spares.py`` synthesizes nothing of its own. It takes stepping
+B1's netlist, synthesized with stepping B's operator choices, and looks for
+each changed register input as the old net OR (or AND NOT) a term of up to
+five existing signals, each term proved by the equivalence tool's hook.
+Random states never showed the change of read data bit 2, so the prover's
+witness of a difference and 255 states near it join the draws. The new
+logic is then mapped onto the spare cell types only (NAND, NOR, XOR, AOI22,
+OAI22, inverters and buffers) and each gate takes the nearest free spare of
+its type, from the gates that drive it on. No cell is added, removed,
+resized or moved, and gates left without loads stay where they are.
+
+====================================  ======================================  ================================
+New function                          Reused nets                             Spares
+====================================  ======================================  ================================
+``irq_enable_backpressure`` and its   the IRQ_ENABLE write enable and its     SDFH 1, AOI22 1, INV 2
+input (write of bit 2, hold, reset)   inverse, write data bit 2 with reset
+``csr_irq`` input: old input OR       the old input, ``reset_q``,             NAND2 2, NOR2 1, INV 3
+(reset AND backpressure AND enable)   STATUS.BACKPRESSURE
+read data bit 2: old input OR         the old input, the IRQ_ENABLE read      NAND2 2, NOR2 2 (one shared with
+(reset AND read load AND IRQ_ENABLE   decode, the read load and ``reset_q``   bit 8), INV 2
+decode AND enable)
+read data bit 8 (revision 3): old     the old input, three ID decode nets     NAND2 3, INV 2
+input OR (reset AND ID decode)        and ``reset_q``
+====================================  ======================================  ================================
+
+The 21 spares taken are AOI22 1, INV 9, NAND2 7, NOR2 3 and SDFH 1, from
+clusters ``spare_00`` and ``spare_02``, two of the three that the place
+stage put among the CSR registers, and ``spare_03`` beside them in the
+southeast. The farthest lies 43.4 um from the cells that it joins. Every one of the
+15,280 register, memory, block and port inputs of the patched netlist was
+proved equal to the new netlist's, and a copy of the patch with the inputs
+of ``csr_irq`` and read data bit 2 swapped was found different. The full
+mapping is ``build/flow/eco3/spares_used.tsv``.
+
+Layout
+------
+
+``flow/fde/eco_metal.tcl`` applies the patch to stepping B's routed
+database. The spare flop ``spare_00_flop_1`` becomes
+``irq_enable_backpressure``: its clock pin joins ``clknet_leaf_0_bus_clk``,
+the ``bus_clk`` leaf of the CSR registers nearest it, and it joins chain 15
+after ``rule_lost`` and before ``rule_wait``, both on that leaf, inside the
+chain's ``bus_clk`` segment. ``scripts/eco_wiring.py`` then cuts the
+wiring of each net that lost a pin back to its junction, and never above
+M4. A scratch session of the router reads that layout as DEF, holds every
+other net's wires as special wires, and routes on M2 to M4 only the new
+nets and, for each net that gains pins, a branch from a temporary pin on
+its nearest old wire. The new wiring is spliced into the trimmed layout,
+splitting an old segment where a branch joins it inside, and the result is
+loaded and extracted as the other revisions are.
+
+The log of the build::
+
+    eco: eco3: spare_00_flop_1 becomes u_csr.u_registers.irq_enable_backpressure on clknet_leaf_0_bus_clk, ...
+    eco: eco3: 21 spares taken, 1 of them registers
+    eco: eco3: 42 nets changed, 10 of them lose pins and 36 gain pins
+    eco route: eco3: _35179_ has no wire on M2-M4 to branch from, and is routed again whole
+    eco route: eco3: eco2_net155 has no wire on M2-M4 to branch from, and is routed again whole
+    eco route: eco3: 45749 nets held as special wires, 13 branches
+    eco route: eco3: 2 router markers, and 94 more between a changed net's held wires and its branch
+
+Two nets lost their only wiring on M2 to M4 when their old load left, so
+they were routed again whole, on M1 to M4. The scratch router's markers
+lie between a net's held wires and its own new branch, which are one net
+once spliced, and the two other markers were not traced; sign-off's
+routing and DRC checks of the spliced layout decide.
+
+Masks
+-----
+
+The layer-by-layer comparison of the GDS files of steppings B and B1
+(``build/flow/eco3/gds_layers.tsv``) finds six layers that differ, and
+``scripts/mask_nets.py`` lists the nets whose DEF wiring changed on each
+layer (``build/flow/eco3/mask_nets.tsv``):
+
+==========  ===============  ===========================
+Layer       Differing area   Nets with changed wiring
+==========  ===============  ===========================
+M1          none             40
+V1          0.027 um2        40
+M2          0.18 um2         42
+V2          0.028 um2        35
+M3          8.0 um2          35
+V3          0.051 um2        33
+M4          2.7 um2          33
+==========  ===============  ===========================
+
+The nets, by the layers on which their wiring changed:
+
+============================  ==============================================================
+Layers                        Nets
+============================  ==============================================================
+M1, V1, M2, V2, M3, V3, M4    18 of the 21 new nets between the spares (``eco3_*``); the nets
+                              that gained a spare as a load, ``_10091_`` (``reset_q``'s
+                              QN), ``_14787_``, ``_14794_``, ``_14827_``, ``_14836_``,
+                              ``_15363_``, ``_15364_``, ``eco2_net122``, ``eco2_net127``
+                              and ``eco2_net152``; ``clknet_leaf_0_bus_clk``, the new
+                              flop's clock; and ``_35179_`` and ``eco2_net155``, routed
+                              again whole
+M2, V2, M3, V3, M4            ``_10106_`` and ``net40346``, cut back where they lost a pin
+M1, V1, M2, V2, M3            ``spare_00_low``, ``spare_02_high``, ties of taken spares
+M1, V1, M2                    ``spare_00_high``, ``spare_02_low``, ``spare_03_high``,
+                              ``spare_03_low``, ties of taken spares, and the other three new
+                              nets, between neighbouring spares
+============================  ==============================================================
+
+The DEF adds M1 via pads on the changed nets, but each lies inside a
+cell's M1 pin, so the M1 mask is unchanged. No layer from V4 up differs, so
+the three attempts that would decide whether a mask above M4 must change
+were not needed. Sign-off's frozen check of ``fde_eco3`` holds M5 to M9
+and V4 to V8 to stepping B's wiring.
