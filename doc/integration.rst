@@ -318,3 +318,46 @@ scan ports are unchanged. Its flat timing after ECO 2 was func SS
 release 1.1), and both ECOs passed their sign-off runs there. Build stepping B's views with
 ``make views REVISION=B VIEWS_TOP_DIR=build/flow/eco2``; its Liberty, LEF,
 SPEF and SDC take the place of stepping A's one for one.
+
+Stepping B1
+-----------
+
+Stepping B1 is stepping B with ECO 3, made on stepping B's masks with only
+metal and via layers changed. Its cells, places, pins, power grid and
+clock tree are stepping B's, apart from one spare flop that joins a
+``bus_clk`` leaf as a new sink. What differs at the ports and registers:
+
+- IRQ_ENABLE bit 2 enables an interrupt on STATUS.BACKPRESSURE. It reads
+  back as written, resets to 0, and a bus reset clears it while the sticky
+  status bit stays set. ``csr_irq`` is high while the bit and
+  STATUS.BACKPRESSURE are both set, and changes at the first ``bus_clk``
+  edge after either changes, as for the other status bits. In steppings A
+  and B the bit is reserved and reads 0.
+- The revision field of the ID register (bits 15:8) reads 3.
+
+ECO 3 takes 21 spare cells of the clusters at the CSR block
+(``runs/eco3_metal.rst``), rewires them and routes only the new
+connections, on M1 to M4, between the held wires of every other net. The
+layer-by-layer comparison of the GDS files of steppings B and B1 (``make
+eco-compare-eco3``) finds these masks changed, for the mask order:
+
+======  ===============  ==========================================
+Mask    Differing area   Nets whose wiring changed there
+======  ===============  ==========================================
+V1      0.027 um2        40
+M2      0.18 um2         42
+V2      0.028 um2        35
+M3      8.0 um2          35
+V3      0.051 um2        33
+M4      2.7 um2          33
+======  ===============  ==========================================
+
+The nets are the new ones between the spares, the existing nets that gain
+a spare as a load, the new flop's ``bus_clk`` leaf, the ties of the taken
+spares and four nets cut back or routed again (listed in the run record).
+Every other layer, M1 and M5 to M9 among them, is unchanged in the GDS.
+
+The new flop hangs on the ``bus_clk`` leaf of the CSR registers and sits in
+chain 15's ``bus_clk`` segment, after ``rule_lost``, so that chain
+grows by one flop and the scan ports are unchanged. Build stepping B1's
+views with ``make views REVISION=B1 VIEWS_TOP_DIR=build/flow/eco3``.
