@@ -41,7 +41,8 @@ ci-units:
 ci-banks:
 	tests/run_banks.sh
 
-# The ECO patch's proofs on their bad inputs, and testbench runs of stepping B's revisions
+# The ECO patch's proofs and the metal-only wiring trim on their bad inputs, and testbench runs of the revisions of
+# steppings B and B1
 ci-eco:
 	$(MAKE) eco-reuse-fault eco-wiring-fault eco-bench
 
