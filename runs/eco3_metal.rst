@@ -44,6 +44,42 @@ proved equal to the new netlist's, and a copy of the patch with the inputs
 of ``csr_irq`` and read data bit 2 swapped was found different. The full
 mapping is ``build/flow/eco3/spares_used.tsv``.
 
+Stepping B and B1
+-----------------
+
+The whole sign-off runs of the two revisions on the layouts of the
+release commit (``signoff run --record``):
+
+==================================  ===============  ===============
+Figure                              Stepping B       Stepping B1
+==================================  ===============  ===============
+Verdict                             PASS, 30 checks  PASS, 30 checks
+Setup slack, SS                     +18.3 ps         +18.3 ps
+Hold slack, FF                      +9.5 ps          +9.5 ps
+Mean ``clk`` arrival, SS            373.3 ps         373.3 ps
+Mean ``bus_clk`` arrival, SS        384.31 ps        384.36 ps
+Port skew                           28.4 ps          28.4 ps
+Power, clock power                  127.860, 9.741   127.861, 9.741
+                                    mW               mW
+Placed cells, cell area             44,414,          44,414,
+                                    7,260.4 um2      7,260.4 um2
+Wire length                         790,356 um       790,857 um
+Vias                                623,887          624,082
+Cells added, removed, resized,      91, 49, 0, 0     0, 0, 0, 0
+moved (against the revision
+before)
+Nets rerouted                       362              42
+Lines, branches covered             98.6%, 97.7%     98.8%, 98.0%
+Mutants, control mutants            96.7%, 95%       96.7%, 95%
+==================================  ===============  ===============
+
+The worst slacks of both corners and modes stay those of stepping B, so no
+path through ECO 3's spares is the worst of the die. The new register and its logic add
+500 um of wire and 195 vias, and the one new clock sink moves the mean
+``bus_clk`` arrival by 0.05 ps. The frozen check passed with the spare
+flop as the one exception, and the goals of no cell added, removed,
+resized or moved passed.
+
 Layout
 ------
 
