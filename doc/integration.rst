@@ -9,11 +9,12 @@ nothing, and each has its own ports, clocks, resets, supplies and scan
 chains. The block is built in ASAP7 for 1.40 GHz at the SS corner (0.63 V,
 100 C), with hold closed at FF.
 
-There are two revisions, and both were signed off in the release run of
-release 1.1 (commit bc0278c), whose layouts recover the hold cells and
-part of the clock insertion of release 1.0 (commit 7fd5838). Every figure
-below is of release 1.1's stepping A unless it says otherwise. Stepping B
-adds two functional ECOs to the top and is described at the end. The
+There are three revisions, and all three were signed off in the release
+run of release 1.2 (commit c13f998), which adds spare cells to both levels
+and stepping B1. Every figure below is of release 1.2's stepping A unless
+it says otherwise. Stepping B adds two functional ECOs to the top, and
+stepping B1 a third made in metal and via layers only; both are described
+at the end. The
 ports and registers that you drive are given in *Sualocin-FDE
 interface*, and the outline, the rows and the power grid are derived in
 *Sualocin-FDE floorplan*.
@@ -90,19 +91,19 @@ are no asynchronous inputs.
 
 The block builds its own trees. It delays the root of ``bus_clk`` so that
 the ``bus_clk`` flops meet the ``clk`` flops at the CSR block. The release
-run of release 1.1 gave a mean ``clk`` arrival at the registers of
-386.2 ps at SS and 257.0 ps at FF, a latency of 386.9 ps and a skew of
-54.7 ps at SS (release 1.0: 467.9 ps, 474.2 ps and 61.2 ps). Flat timing
+run of release 1.2 gave a mean ``clk`` arrival at the registers of
+373.3 ps at SS and 251.5 ps at FF, a latency of 384.3 ps and a skew of
+47.7 ps at SS (release 1.1: 386.2 ps, 386.9 ps and 54.7 ps). Flat timing
 of the same build, with every bank read from its own routed netlist and
 parasitics, gave these late arrivals at the clock pins:
 
 ==========================  ==================  ==================
 Clock pins                  SS (ps)             FF (ps)
 ==========================  ==================  ==================
-10,033 top ``clk`` flops    382.5 to 440.8      253.5 to 304.2
-16,320 bank flops           385.7 to 412.2      251.0 to 280.8
-60 memory clock pins        313.3 to 426.1      210.5 to 285.6
-223 ``bus_clk`` flops       404.6 to 411.8      244.1 to 249.4
+10,033 top ``clk`` flops    369.5 to 420.5      233.3 to 278.1
+16,320 bank flops           367.2 to 394.7      242.9 to 270.5
+60 memory clock pins        297.1 to 408.6      197.4 to 276.2
+223 ``bus_clk`` flops       407.7 to 414.2      246.0 to 250.7
 ==========================  ==================  ==================
 
 The memories are clocked before the registers that write them, by design:
@@ -158,18 +159,16 @@ scan enable        ``scan_en``                 south               held at 0
 =================  ==========================  =====  ===========  ==================
 
 In ``shift`` every port, ``scan_en`` included, has 5 ns of the 10 ns
-period. The release run of release 1.1 signed off both revisions with
-these budgets: stepping A at +17.4 ps of setup at SS and +6.7 ps of hold
-at FF over both modes, and stepping B at +15.9 ps and +6.7 ps. At FF the
-least hold slack of a port path is that of an input, +6.7 ps
-(``csr_wdata[11]`` to its register), and that of an output +60.9 ps (``skid_data_q[3]`` to ``scan_out[4]``). The
-budgets count from the register nearest the mean arrival, which at FF is
-clocked about 36 ps before the list loader's registers, so the
-``load_*`` inputs carry delay cells to meet hold at FF. Flat timing of
-the same build gave +11.6 ps of setup and +4.1 ps of hold in ``func`` and
-+3,465.8 ps and +4.1 ps in ``shift`` for stepping A, and +10.0 ps and
-+4.1 ps in ``func`` and +3,465.7 ps and +4.1 ps in ``shift`` for
-stepping B.
+period. The release run of release 1.2 signed off the three revisions
+with these budgets: stepping A at +28.1 ps of setup at SS and +9.5 ps of
+hold at FF over both modes, and steppings B and B1 at +18.3 ps and
++9.5 ps (release 1.1: +17.4 and +6.7 ps for stepping A). The budgets count
+from the register nearest the mean arrival, which at FF is clocked before
+the list loader's registers, so the ``load_*`` inputs carry delay cells to
+meet hold at FF. Flat timing of the same layouts gave +13.6 ps of setup
+and +9.9 ps of hold in ``func`` and +3,486.5 ps and +9.9 ps in ``shift``
+for stepping A, and +5.9 ps and +9.9 ps in ``func`` and +3,486.5 ps and
++9.9 ps in ``shift`` for steppings B and B1.
 
 Power
 -----
@@ -203,17 +202,17 @@ chip's grid belongs to the chip's own budget.
 
 Static IR drop is limited to 3% per rail from the feed points to every
 cell's rails, shared as 2.0% for the top and 1.0% for each bank, because
-the drops of the two levels add. The release run of release 1.1 gave,
+the drops of the two levels add. The release run of release 1.2 gave,
 with the power at the testbench's sustained workload at TT:
 
 =========  =====  ============  ============  ==========
 Level      Share  Drop VDD      Drop VSS      Power
 =========  =====  ============  ============  ==========
-``fde``    2.0%   0.66%         0.64%         128.5 mW
-bank       1.0%   0.15%         0.21%         3.20 mW
+``fde``    2.0%   0.77%         0.63%         127.8 mW
+bank       1.0%   0.15%         0.13%         3.19 mW
 =========  =====  ============  ============  ==========
 
-Of the top's power, 10.3 mW is its clock network and 108.8 mW the
+Of the top's power, 9.7 mW is its clock network and 108.7 mW the
 memories and banks by their views and the figures that the analysis adds.
 
 The top's power includes its 16 banks. The memory macros have abstract
@@ -230,6 +229,9 @@ top flops beside the scan pins. On the build of commit 32afbc9 the scan
 shift check (``make scan-sim``) passed a pattern through every chain,
 with 1,660 or 1,661 flops on each, so a full load takes 1,661 shift
 cycles, 16.6 us at 100 MHz.
+The spare flops of release 1.2 join no chain. On its stepping B1 the check
+passed with 1,660 to 1,664 flops a chain (26,584 scan flops with the
+ECOs' new registers), so a full load takes 1,664 shift cycles.
 
 In ``shift``, ``scan_en`` is 1, both clocks run at 100 MHz in phase, and
 every clock gate is held open through its test enable, which ``scan_en``
@@ -308,14 +310,16 @@ they are. What differs at the ports and registers:
 
 Stepping B is stepping A's routed layout with two ECOs, each applied by
 ``make eco-layout`` to the routed database of the revision before
-(``runs/eco_layout.rst``). ECO 1 added 240 cells and ECO 2 169, and
-neither resized or moved a cell of its start, so every macro, pin, power
-strap and clock-tree cell stands where it does in stepping A. The ECOs'
+(``runs/eco_layout.rst``). On release 1.2's spare base ECO 1 added 265
+cells and ECO 2 91, and neither resized or moved a cell of its start or
+touched a spare, so every macro, pin, power strap, spare and clock-tree
+cell stands where it does in stepping A. The ECOs'
 new registers hang on existing clock leaves and join existing scan chains,
 so chains grow by the new registers (three in ECO 1, six in ECO 2) and the
 scan ports are unchanged. Its flat timing after ECO 2 was func SS
-+10.0 ps and FF hold +4.1 ps (``make eco-checks`` in the release run of
-release 1.1), and both ECOs passed their sign-off runs there. Build stepping B's views with
++5.9 ps and FF hold +9.9 ps (``make eco-checks`` on the layouts of
+release 1.2), and both ECOs passed their sign-off runs in its release
+run. Build stepping B's views with
 ``make views REVISION=B VIEWS_TOP_DIR=build/flow/eco2``; its Liberty, LEF,
 SPEF and SDC take the place of stepping A's one for one.
 
