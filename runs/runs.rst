@@ -55,6 +55,13 @@ release 1.1, bc0278c     bank   sign-off         +28.7     0      +10.8  4      
 release 1.1, bc0278c     top    sign-off         +17.4     0      +6.7   25        0    60,739
 release 1.1, bc0278c     ECO 1  sign-off         +17.4     0      +6.7   n/a       0    n/a
 release 1.1, bc0278c     ECO 2  sign-off         +15.9     0      +6.7   n/a       0    n/a
+spare base, margin 10    top    sign-off         +31.3     0      +12.1  n/a       0    n/a
+spare base, margin 7     top    sign-off         +30.3     0      +3.0   n/a       0    n/a
+release 1.2, c13f998     bank   sign-off         +26.4     0      +10.8  3         0    2,252
+release 1.2, c13f998     top    sign-off         +28.1     0      +9.5   6         0    60,748
+release 1.2, c13f998     ECO 1  sign-off         +18.2     0      +9.5   n/a       0    n/a
+release 1.2, c13f998     ECO 2  sign-off         +18.3     0      +9.5   n/a       0    n/a
+release 1.2, c13f998     ECO 3  sign-off         +18.3     0      +9.5   n/a       0    n/a
 =======================  =====  ===============  ========  =====  =====  ========  ===  ===========
 
 Sign-off rows give the sign-off command's worst setup at SS and hold at FF
@@ -67,6 +74,13 @@ the ECO step's route stage on the routed database of the revision before;
 incremental routing reports no overflow. The release rows come from one
 ``make signoff`` with the release bars on a clean checkout, whose layouts
 are byte for byte those of the earlier sign-off and ECO rows.
+
+The spare base rows are whole sign-off runs of the top of ``spares.rst``
+made in the working folder before the bank's ``scan_in`` minimum changed,
+with the top's hold margin at 10 and 7 ps; the second failed flat timing
+at FF and was not kept. The release 1.2 rows come from the release run of
+c13f998, whose layouts are byte for byte those of the record runs made
+before it; ECO 3 is stepping B1's metal-only step.
 
 The recovery rows are the builds of ``recovery.rst`` (runs toward the clock
 target), made in the working folder and judged by ``signoff run --only

@@ -26,13 +26,15 @@ Spare cells                    504                 84
 Spare cell area                55.3 um2 (0.8%)     9.2 um2 (1.3%)
 Clusters at the CSR block      3                   n/a
 Clusters in the southeast      3                   n/a
-Unit's middle register to its  0.6 to 21.2 um      at most 9.4 um
+Unit's middle register to its  1.1 to 23.2 um      at most 9.4 um
 nearest cluster
-Cluster size after             at most 6.2 um      at most 6.4 um
+Cluster size after             at most 8.8 um      at most 6.4 um
 legalizing
 =============================  ==================  ==================
 
-Areas are shares of the level's standard-cell area. The spare gates, ties
+The figures are those of the release's place stages; 23.2 um is the top's
+own four loose registers. Areas are shares of the level's standard-cell
+area. The spare gates, ties
 and tie nets are held from repair. The flops are not, and the tree builder
 left them alone, since their clock pins are tied low. One step had to
 change: the scan step's sweep of buffers left without loads took the spare
