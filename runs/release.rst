@@ -1,6 +1,98 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is commit c13f998. It lays stepping A and B out again with
+spare cells at both levels and the clock tree that feeds spread clock
+gates from the trunk, runs ECO 1 and ECO 2 again on that base, and adds
+stepping B1, whose ECO 3 changes only metal and via layers
+(``spares.rst``, ``eco3_metal.rst``). The RTL and testbench of stepping A
+and the patches of ECO 1 and ECO 2 are those of release 1.1; ECO 3 is a
+patch of its own. The figures of ``runs/signoff.csv`` were recorded
+before the release run on the same layouts, by whole runs of the bank,
+ECO 2 and stepping B1 and by runs of the checks that carry the recorded
+figures for stepping A and ECO 1.
+
+The release run
+~~~~~~~~~~~~~~~
+
+A clean checkout of c13f998 was made in a folder beside the locked limits,
+with ``build`` linked to an empty folder, and one command was run::
+
+    make signoff SIGNOFF_FLAGS=--release
+
+It ended with exit 0 after 130.2 minutes on 15 cores; a clean CI run of
+the same commit shared the machine for its first 16 minutes and passed.
+
+==============================  =======  ==================================================
+Part                            Minutes  Result
+==============================  =======  ==================================================
+``signoff-build``               32.2     bank, stepping A, ECO 1, ECO 2 and stepping B1 to
+                                         GDS, B1's GDS compared with B's
+``signoff run`` fde_bank        6.9      SIGNOFF PASS, 28 checks
+``signoff run`` fde             16.4     SIGNOFF PASS, 30 checks
+``signoff run`` fde_eco1        18.5     SIGNOFF PASS, 31 checks
+``signoff run`` fde_eco2        16.9     SIGNOFF PASS, 31 checks
+``signoff run`` fde_eco3        16.3     SIGNOFF PASS, 31 checks
+``signoff-checks``              23.0     every own check and the views of A, B and B1 passed
+==============================  =======  ==================================================
+
+The build takes longer than release 1.1's 10 minutes, because the ECO
+proofs now run on the equivalence tool and stepping B1 adds its patch, its
+scratch routing and the GDS comparison. The last line of each run::
+
+    SIGNOFF PASS fde_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS fde: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS fde_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS fde_eco2: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS fde_eco3: 31 passed; not applicable: antenna, rebuilt, faults
+
+Each ``report.json`` has ``release`` true, verdict PASS and an empty list
+of checks not run, and the record check passed in all five runs. The final
+DEF and GDS of every level and revision equal, byte for byte, those of the
+working build on which the record runs were made.
+
+=========================  ============  ============  ============  ============  ============
+Figure                     fde_bank      fde           fde_eco1      fde_eco2      fde_eco3
+=========================  ============  ============  ============  ============  ============
+Setup slack, SS            +26.4 ps      +28.1 ps      +18.2 ps      +18.3 ps      +18.3 ps
+Hold slack, FF             +10.8 ps      +9.5 ps       +9.5 ps       +9.5 ps       +9.5 ps
+Mean clk arrival, SS       141.0 ps      373.3 ps      373.3 ps      373.3 ps      373.3 ps
+Power                      3.19 mW       127.83 mW     127.85 mW     127.86 mW     127.86 mW
+Clock power                0.429 mW      9.74 mW       9.74 mW       9.74 mW       9.74 mW
+Worst static IR drop       0.15%         0.77%         0.77%         0.77%         0.77%
+Port skew                  6.1 ps        28.4 ps       28.4 ps       28.4 ps       28.4 ps
+Placed cells               4,729         44,183        44,372        44,414        44,414
+Cells changed by the ECO                               265           91            0
+Line rate                  683.6 klps    683.6 klps    683.6 klps    683.6 klps    683.6 klps
+DRC violations             0             0             0             0             0
+=========================  ============  ============  ============  ============  ============
+
+The port skew is the largest over both modes; in ``func`` the port
+registers lie at most 20.2 ps from their mean.
+
+The project's own checks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every own check passed on the same build. Flat timing of stepping A read
+func SS +13.6 ps and FF hold +9.9 ps, shift SS +3,486.5 ps and FF hold
++9.9 ps; ECO 1, ECO 2 and stepping B1 each read func SS +5.9 ps and FF
+hold +9.9 ps, shift SS +3,486.5 ps and FF hold +9.9 ps. The scan shift
+passed through the bank's chain and all 16 top chains of each revision,
+and found both bad netlists; the four-state run passed on the RTL and the
+netlist of each revision and found the bad register; equivalence proved
+the routed bank and the synthesized and routed top; the spare check passed
+on the bank, stepping A, ECO 1, ECO 2 and stepping B1 (21 spares taken)
+and found the moved and the removed spare; the bank budget check passed on
+all four routed tops, the least group 19.1 ps above its minimum, and
+failed on the raised minimum of ``scan_in``; the floorplan check and its
+bad inputs passed; the SLVT share is 12.51% of the routed top and 5.54% of
+the bank; and the views of A, B and B1 passed their LEF, Liberty and SDC
+checks, with the faults of A's and B's views, the abstract step's stop on
+a signal wire in the keep-out among them, found.
+
 Release 1.1
 -----------
 

@@ -11,84 +11,83 @@ match bank `fde_bank`, each with two more macros, 44 in all.
 
 ![Routed top level](doc/images/fde_routed.png)
 
-The routed top of stepping A at release 1.1, drawn by `make picture`
+The routed top of stepping A at release 1.2, drawn by `make picture`
 (`scripts/layout_picture.tcl`): two rows of eight banks facing the middle
 band, the line-buffer and rule-table macros in pairs in the band, and the
-keep-out at the northeast corner. Stepping B is the same layout with the
-cells of two ECOs.
+keep-out at the northeast corner. `make picture-spares` draws the same
+layout with its 24 spare cell clusters ringed
+([picture](doc/images/fde_spares.png)). Steppings B and B1 are the same
+layout with the cells of two ECOs, and with a third made in metal only.
 
-Two revisions are delivered, and both are signed off. **Release 1.1 is
-commit bc0278c**; the commits after it change records and documents, and
-share repeated steps of the layout scripts, after which the bank, stepping
-A and both ECOs came out byte for byte the same. It recovers the area and power that hold repair and the
-clock tree took in release 1.0: the bank's inputs take minimum delays from
-the routed top, the memories are clocked before the registers that write
-them, the chains follow the clock leaves, and the top's clock gates stand
-among their registers under a shorter trunk of stronger buffers
-(`runs/recovery.rst`, and the floorplan and clocking document). The RTL,
-the testbench and stepping B's patches are those of release 1.0. One
-`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of it built the
-bank, stepping A and the two ECOs of stepping B to GDS, gave SIGNOFF PASS
-with the release bars on `fde_bank`, `fde`, `fde_eco1` and `fde_eco2`,
-with nothing reported open, and passed the project's own checks and the
-hand-off views of both revisions (`runs/release.rst`). Stepping B applies
-its two ECOs to the routed top by a scripted ECO step, which proves every
-net that it reuses and every input of the patched netlist, and each ECO
-netlist is proved equivalent to its patched RTL in sign-off
-(`runs/eco_layout.rst`).
+Three revisions are delivered. **Release 1.2 is commit c13f998.** It adds
+spare cells to both levels and stepping B1, which makes ECO 3 (an
+interrupt when the pixel input is held off, and revision 3) on stepping
+B's masks with only M2 to M4 and V1 to V3 changed (`runs/eco3_metal.rst`).
+Stepping A and B were laid out again with the spares, a clock tree whose
+spread clock gates are fed from the trunk (`runs/spares.rst`), and ECO 1
+and ECO 2 run again on that base. One `make signoff SIGNOFF_FLAGS=--release` on a clean
+checkout of it gave SIGNOFF PASS with the release bars on `fde_bank`,
+`fde`, `fde_eco1`, `fde_eco2` and `fde_eco3`, with nothing reported open,
+and passed the project's own checks and the hand-off views of the three
+revisions (`runs/release.rst`). Hold cells stay 1.4% over the
+project's target (see what is open). The commits after c13f998 change
+records and documents only.
 
-Release 1.0 is commit 7fd5838 (tag `release-1.0`). Its layouts build from
-its own commit: check it out in a folder beside the locked limits, link
-`build` to an empty folder and run `make signoff
-SIGNOFF_FLAGS=--release`, as `runs/release.rst` describes.
+Release 1.1 is commit bc0278c (tag `release-1.1`) and release 1.0 commit
+7fd5838 (tag `release-1.0`). Each builds from its own commit: check it out
+in a folder beside the locked limits, link `build` to an empty folder and
+run `make signoff SIGNOFF_FLAGS=--release`, as `runs/release.rst`
+describes. Release 1.0 and 1.1 have no spare cells and no stepping B1.
 
 ## Targets and results
 
-Figures of release 1.1 come from its release run of commit bc0278c, and
-those of release 1.0 from the release run of commit 7fd5838. Stepping B's
-figures are those of its last ECO, ECO 2.
+Figures of release 1.2 come from its release run of commit c13f998, and
+those of release 1.1 from the release run of commit bc0278c. Stepping B's
+figures are those of its last ECO, ECO 2, and stepping B1's those of ECO 3.
 
-| Target | Specification | Release 1.0, A / B | Release 1.1, A / B | From |
+| Target | Specification | Release 1.1, A / B | Release 1.2, A / B / B1 | From |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | bank PASS (28 checks), top PASS (30) / ECO 1 PASS (31), ECO 2 PASS (31) | bank PASS (28 checks), top PASS (30) / ECO 1 PASS (31), ECO 2 PASS (31) | `signoff run --release`, both modes |
-| Line rate in a swath | at least 680 klps | 683.6 / 683.6 klps | 683.6 / 683.6 klps | workload run, bench check |
-| Bench runs | all pass on RTL and netlists | 16 of 16 on RTL, 24 of 24 gate-level at each level / the same in each ECO | the same | bench and gatesim checks |
-| Coverage, lines and branches | at least 90% | top 98.5% and 97.6%, bank 99.4% and 98.4% / top 98.6% and 97.7% | top 98.5% and 97.6%, bank 99.4% and 98.4% / top 98.6% and 97.7% | coverage check, design bench alone at a release |
-| Mutants caught | 26 of 30, 14 of 20 control, at each level | bank 27 and 19, top 29 and 19 / top 29 and 19 | bank 27 and 19, top 29 and 19 / top 29 and 19 | mutants check |
-| ECO size | at most 300 cells added, resized or moved per ECO | / ECO 1 290, ECO 2 250, all added | / ECO 1 240, ECO 2 169, all added | goals check of each ECO |
-| Frozen | macros, ports, power grid, clock tree | / kept by both ECOs | / kept by both ECOs | frozen check |
-| Cells, all levels | about 78,000 planned | 93,865 logic cells (top 33,769, bank 3,756) / 94,603 | 93,848 (top 33,752, bank 3,756) / 94,760 | levels and size checks |
-| Placed cells | | top 45,458, bank 5,039 | top 42,423, bank 4,541 | sign-off's placed cells |
-| SLVT share | at most 25% | routed top 11.9%, bank 3.5% / top 12.2% | routed top 11.35%, bank 7.99% / top 11.88% | `make vt-share` |
-| Setup slack, SS | at least 0 | top +25.0 ps, bank +27.1 ps / +25.9 ps | top +17.4 ps, bank +28.7 ps / +15.9 ps | slack check, both modes |
-| Hold slack, FF | at least 0 | top +10.0 ps, bank +11.1 ps / +10.2 ps | top +6.7 ps, bank +10.8 ps / +6.7 ps | slack check, both modes |
-| Flat timing | positive in both modes at SS and FF | func +25.2 / +10.1 ps, shift +3,501.6 / +10.1 ps / func +14.9 / +10.4 ps, shift +3,501.5 / +10.4 ps | func +11.6 / +4.1 ps, shift +3,465.8 / +4.1 ps / func +10.0 / +4.1 ps, shift +3,465.7 / +4.1 ps | `make flat-timing`, `make eco-checks` (setup SS / hold FF) |
-| Mean `clk` arrival at the registers, SS | | 467.9 ps | 386.2 ps / 386.3 ps | clocks check |
-| Port skew | within 5% of the period (35.7 ps) | top 16.2 ps, bank 6.1 ps / 16.3 ps | top 30.9 ps (21.8 ps in `func`), bank 7.4 ps / 30.9 ps | clocks check |
-| Static IR drop, top | at most 2.0% | VDD 0.65%, VSS 0.63% at 128.2 mW / the same | VDD 0.66%, VSS 0.64% at 128.5 mW / VDD 0.68%, VSS 0.64% at 128.5 mW | ir check |
-| Static IR drop, bank | at most 1.0% | VDD 0.14%, VSS 0.21% at 3.19 mW | VDD 0.15%, VSS 0.21% at 3.20 mW | ir check |
-| DRC | no error beyond a stock block's | 0 at both levels / 0 | 0 at both levels / 0 | drc check |
-| LVS | clean | 0 opens, 0 shorts at both levels / the same | 0 opens, 0 shorts at both levels / the same | lvs check |
-| Equivalence | proved | RTL to netlists in sign-off, routed bank, synthesized and routed top in `make equivalence` / each ECO netlist to its patched RTL | the same, and every net that the ECO step reuses and every input of its patch | equiv and rtl checks, `make equivalence`, ECO step |
+| Sign-off verdict | SIGNOFF PASS at every level | bank PASS (28 checks), top PASS (30) / ECO 1 PASS (31), ECO 2 PASS (31) | bank PASS (28 checks), top PASS (30) / ECO 1 PASS (31), ECO 2 PASS (31) / ECO 3 PASS (31) | `signoff run --release`, both modes |
+| Line rate in a swath | at least 680 klps | 683.6 / 683.6 klps | 683.6 / 683.6 / 683.6 klps | workload run, bench check |
+| Bench runs | all pass on RTL and netlists | 16 of 16 on RTL, 24 of 24 gate-level at each level / the same in each ECO | the same, and 17 of 17 with the interrupt run in B1 | bench and gatesim checks |
+| Coverage, lines and branches | at least 90% | top 98.5% and 97.6%, bank 99.4% and 98.4% / top 98.6% and 97.7% | top 98.5% and 97.6%, bank 99.4% and 98.4% / top 98.6% and 97.7% / top 98.8% and 98.0% | coverage check, design bench alone at a release |
+| Mutants caught | 26 of 30, 14 of 20 control, at each level | bank 27 and 19, top 29 and 19 / top 29 and 19 | bank 27 and 19, top 29 and 19 / top 29 and 19 / top 29 and 19 | mutants check |
+| ECO size | at most 300 cells added, resized or moved per ECO | / ECO 1 240, ECO 2 169, all added | / ECO 1 265, ECO 2 91, all added / ECO 3 none added, removed, resized or moved | goals check of each ECO |
+| Frozen | macros, ports, power grid, clock tree | / kept by both ECOs | / kept by both ECOs / base layers, M5 to M9 and V4 to V8 kept, one new clock sink | frozen check |
+| Cells, all levels | about 78,000 planned | 93,848 (top 33,752, bank 3,756) / 94,760 | 93,802 (top 33,706, bank 3,756) / 94,537 / 94,848 | levels and size checks |
+| Placed cells | | top 42,423, bank 4,541 | top 44,183, bank 4,729, spares included / 44,414 / 44,414 | sign-off's placed cells |
+| Spare cells | about 1.5% of each level's synthesized cells | none | top 504 in 24 clusters (55.3 um2), bank 84 in 4 (9.2 um2) / the same / 21 taken by ECO 3 | place stage, `make spares-check` |
+| SLVT share | at most 25% | routed top 11.35%, bank 7.99% / top 11.88% | routed top 12.51%, bank 5.54% / 12.85% / 12.85% | `make vt-share` |
+| Setup slack, SS | at least 0 | top +17.4 ps, bank +28.7 ps / +15.9 ps | top +28.1 ps, bank +26.4 ps / +18.3 ps / +18.3 ps | slack check, both modes |
+| Hold slack, FF | at least 0 | top +6.7 ps, bank +10.8 ps / +6.7 ps | top +9.5 ps, bank +10.8 ps / +9.5 ps / +9.5 ps | slack check, both modes |
+| Flat timing | positive in both modes at SS and FF | func +11.6 / +4.1 ps, shift +3,465.8 / +4.1 ps / func +10.0 / +4.1 ps, shift +3,465.7 / +4.1 ps | func +13.6 / +9.9 ps, shift +3,486.5 / +9.9 ps / func +5.9 / +9.9 ps, shift +3,486.5 / +9.9 ps / the same as B | `make flat-timing`, `make eco-checks` (setup SS / hold FF) |
+| Mean `clk` arrival at the registers, SS | at most 400 ps (project's target) | 386.2 ps / 386.3 ps | 373.3 ps / 373.3 ps / 373.3 ps | clocks check |
+| Port skew | within 5% of the period (35.7 ps) | top 30.9 ps (21.8 ps in `func`), bank 7.4 ps / 30.9 ps | top 28.4 ps (20.2 ps in `func`), bank 6.1 ps / 28.4 ps / 28.4 ps | clocks check |
+| Static IR drop, top | at most 2.0% | VDD 0.66%, VSS 0.64% at 128.5 mW / VDD 0.68%, VSS 0.64% at 128.5 mW | VDD 0.77%, VSS 0.63% at 127.8 mW / the same at 127.9 mW / the same at 127.9 mW | ir check |
+| Static IR drop, bank | at most 1.0% | VDD 0.15%, VSS 0.21% at 3.20 mW | VDD 0.15%, VSS 0.13% at 3.19 mW | ir check |
+| DRC | no error beyond a stock block's | 0 at both levels / 0 | 0 at both levels / 0 / 0 | drc check |
+| LVS | clean | 0 opens, 0 shorts at both levels / the same | the same in each revision | lvs check |
+| Equivalence | proved | RTL to netlists in sign-off, `make equivalence`, each ECO netlist to its patched RTL, every net that the ECO step reuses | the same, with the proofs on the equivalence tool, and B1's patched netlist proved at all 15,280 inputs | equiv and rtl checks, `make equivalence`, ECO step |
+| Masks changed by B1 | metal and via layers only | | V1, M2, V2, M3, V3, M4 | `make eco-compare-eco3` |
 | Die | 3:2 from 55%, keep-out W/6 | 373.464 x 249.210 um (93,071 um2), keep-out 62.262 um, 55.1% | the same | goals check, fixed at RTL freeze |
-| Scan | full scan, 16 chains | 16 chains through the banks / the same with the ECOs' new flops | the same | `make scan-sim`, `make eco-checks` |
+| Scan | full scan, 16 chains | 16 chains through the banks / the same with the ECOs' new flops | the same, spare flops in no chain / B1's flop in chain 15's `bus_clk` segment | `make scan-sim`, `make eco-checks` |
 | Router DRC violations | 0 | 0 at both levels and in both ECOs | 0 at both levels and in both ECOs | route stage, ECO step |
 
 Power and drop rest on the kit's abstract memory views, which have typical
 timing only, so the paths through the memories, the power and the drop are
 estimates.
 
-The recovery of release 1.1 had targets of its own, which are the
-project's and not locked limits (`runs/recovery.rst`):
+The project's own targets of release 1.1 stand for release 1.2 as well
+(`runs/recovery.rst`, `runs/spares.rst`):
 
-| Figure | Release 1.0 | Release 1.1 | Target | Met |
+| Figure | Release 1.1 | Release 1.2 | Target | Met |
 |---|---|---|---|---|
-| Hold cells, 16 banks and the top | 21,764 (20,797 counted by `make bank-holds` and `make top-holds`) | 10,455 (16 x 514 + 2,231) | at most 10,882 | met |
-| Placed cells, 16 banks and the top | 126,082 (16 x 5,039 + 45,458) | 115,079 (16 x 4,541 + 42,423) | reported, by group in `runs/recovery.rst` | |
-| Mean `clk` arrival at SS (sign-off) | 467.9 ps | 386.2 ps | at most 400 ps | met |
-| Clock power at the workload, TT (sign-off) | top 9.91 mW, bank 0.429 mW | top 10.32 mW, bank 0.431 mW | lower | not met |
-| Power at the workload, TT (sign-off) | 128.16 mW | 128.51 mW | lower | not met |
-| Logic column of the bank (core utilization) | 86% | 84% | reported | |
+| Hold cells, 16 banks and the top | 10,455 (16 x 514 + 2,231) | 11,039 (16 x 554 + 2,175) | at most 10,882 | not met |
+| Placed cells, 16 banks and the top | 115,079 (16 x 4,541 + 42,423) | 119,847 (16 x 4,729 + 44,183), of which 1,848 spares | reported | |
+| Mean `clk` arrival at SS (sign-off) | 386.2 ps | 373.3 ps | at most 400 ps | met |
+| Clock power at the workload, TT (sign-off) | top 10.32 mW, bank 0.431 mW | top 9.74 mW, bank 0.429 mW | lower than release 1.0's 9.91 mW | met |
+| Power at the workload, TT (sign-off) | 128.51 mW | 127.83 mW | lower than release 1.0's 128.16 mW | met |
+| Logic column of the bank (core utilization) | 84% | 85% | reported | |
 
 ## Test command
 
@@ -97,31 +96,37 @@ make ci
 ```
 
 It runs the sign-off command's lock, design, bench, mutant and coverage
-checks at both levels; the unit benches of the bank, the front end, the back end and the
-control units; the testbench at 4 and 8 banks; the proofs of the ECO patch
-on their bad inputs (`make eco-reuse-fault`) and the benches of stepping B's
-two revisions and of stepping B1 (`make eco-bench`, about 9 minutes); the layout flow of both
-levels at full size through detailed routing; a check of each routed
-level's slack and router violations; the sign-off command's early check and
-its placement, macro, grid and routing checks on each level; the floorplan
-check with its own bad inputs; equivalence of the last netlists; a scan
-shift through every chain; and the four-state run. The independent parts
-run side by side, six at a time (`CI_JOBS`), and each part's output is
-printed when it ends. `.ci/run` calls it from a clean checkout; on a clean checkout of commit
-bc0278c it passed in 16 minutes while the release run shared the machine,
-against 42 to 47 minutes at release 1.0.
+checks at both levels; the unit benches of the bank, the front end, the
+back end and the control units; the testbench at 4 and 8 banks; the
+proofs of the ECO patch and the metal-only wiring trim on their bad inputs
+(`make eco-reuse-fault`, `make eco-wiring-fault`) and the benches of
+stepping B's two revisions and of stepping B1 (`make eco-bench`); the
+layout flow of both levels at full size through detailed routing; a check
+of each routed level's slack and router violations; the bank's input
+arrivals in the top against its minimum input delays, with the check's
+bad input, and the abstract step's keep-out stop on a bad layout; the
+sign-off command's early check and its placement, macro, grid and routing
+checks on each level; the floorplan check with its own bad inputs;
+equivalence of the last netlists; a scan shift through every chain; the
+four-state run; and the spare check of both levels with its bad inputs.
+The independent parts run side by side, six at a time (`CI_JOBS`), and
+each part's output is printed when it ends. `.ci/run` calls it from a
+clean checkout; on a clean checkout of commit c13f998 it passed in 16
+minutes while the release run shared the machine.
 
-`make signoff` builds the bank, stepping A and both ECOs to GDS, runs the
-whole sign-off command on the four configurations (`signoff/fde_bank.toml`,
-`fde.toml`, `fde_eco1.toml`, `fde_eco2.toml`), then the project's own
-checks of both revisions and their hand-off views. It runs outside CI.
-`make signoff SIGNOFF_FLAGS=--release` runs the sign-off command with the
+`make signoff` builds the bank, stepping A, both ECOs of stepping B and
+stepping B1 to GDS, runs the whole sign-off command on the five
+configurations (`signoff/fde_bank.toml`, `fde.toml`, `fde_eco1.toml`,
+`fde_eco2.toml`, `fde_eco3.toml`), then the project's own checks of the
+three revisions and their hand-off views. It runs outside CI. `make
+signoff SIGNOFF_FLAGS=--release` runs the sign-off command with the
 release bars, under which nothing may stay open. On a clean checkout of
-bc0278c that took 73 minutes while a clean CI run shared the machine for 16 of them (`runs/release.rst`); the time is that run's,
-and depends on what else the machine runs. Its parts `signoff-build`, `signoff-a`, `signoff-b`
-and `signoff-checks` also run on their own, one after another from one
-checkout.
-`make proofs` runs the formal proofs of `tests/formal/` (7 minutes).
+c13f998 that took 130 minutes on 15 cores, while a clean CI run shared
+the machine for 16 of them (`runs/release.rst`). Its parts
+`signoff-build`, `signoff-a`, `signoff-b`, `signoff-b1` and
+`signoff-checks` also run on their own, one after another from one
+checkout. `make proofs` runs the formal proofs of `tests/formal/`
+(7 minutes).
 
 ## What you need
 
@@ -131,8 +136,9 @@ checkout.
   `tools/README.rst` names, with the step each one runs. Nothing outside
   `tools/` names them.
 - Verilator, Yosys, OpenROAD, KLayout and ImageMagick, and Python 3 with
-  networkx for `scripts/list_capacity.py`. The ECO patch is proved with
-  Yosys's `yosys-abc`.
+  networkx for `scripts/list_capacity.py`. The ECO patch's cones are
+  proved by the equivalence tool through a hook of `tools/`, and stepping
+  B1's spare mapping uses Yosys's `abc`.
 - SymbiYosys with Yices for `make proofs` (`tests/formal/`).
 - The ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
@@ -149,72 +155,84 @@ checkout.
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, floorplan, integration notes, design review |
-| `eco/` | the RTL and testbench patches of stepping B's ECOs; `eco.mk` builds their layouts |
+| `eco/` | the RTL, document and testbench patches of the ECOs of steppings B and B1; `eco.mk` builds their layouts |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names the tools |
 
 ## What is closed and what is open
 
-Closed at release 1.1 (bc0278c):
-- Both revisions: one `make signoff SIGNOFF_FLAGS=--release` on a clean
-  checkout gave SIGNOFF PASS on the bank, stepping A, ECO 1 and ECO 2 with
-  nothing open, and its own checks passed: flat timing of both revisions,
-  scan shift through all 16 chains, the four-state run, equivalence, the
-  floorplan check, clock reports, SLVT share and the views of both
-  revisions (`runs/release.rst`).
-- The recovery: hold cells from 21,764 to 10,455 (at most 10,882 asked),
-  sign-off's mean `clk` arrival at SS from 467.9 to 386.2 ps (at most
-  400 ps asked), placed cells from 126,082 to 115,079, and the bank's core
-  from 86% to 84% full, with no margin given away (`runs/recovery.rst`).
-  The bank's minimum input delays come from the routed top and are checked
-  against it by `make bank-budgets`; the change of the clock and budget
-  plan was reviewed before its first layout run (findings C1 to C8 of the
-  design review).
-- The ECO patch script proves each net that it reuses, and every register,
-  memory, block and port input of the patched netlist, equal to the new
-  netlist's, and copies the cone where a proof fails (`make
-  eco-reuse-fault` shows it refusing a net that differs in one state in
-  2^24). ECO 2 no longer needs a hand-written list of whole cones
-  (`runs/eco_layout.rst`).
-- CI runs its independent parts side by side, and a clean checkout of
-  bc0278c passed in 16 minutes, against 42 to 47 at release 1.0.
+Closed at release 1.2 (c13f998):
+- All three revisions: one `make signoff SIGNOFF_FLAGS=--release` on a
+  clean checkout gave SIGNOFF PASS on the bank, stepping A, ECO 1, ECO 2
+  and ECO 3 with nothing open, and its own checks passed: flat timing,
+  scan shift through all 16 chains, the four-state run and the spare check
+  of each revision, equivalence, the floorplan check, the bank budgets on
+  every revision, clock reports, SLVT share and the views of A, B and B1
+  (`runs/release.rst`). Power at the workload (127.83 mW) and the top's
+  clock power (9.74 mW) are now below release 1.0's, and hold at FF is
+  +9.5 ps at sign-off and +9.9 ps in flat timing (+6.7 and +4.1 ps at
+  release 1.1).
+- Stepping B1 changes no cell and only the masks V1, M2, V2, M3, V3 and M4
+  (`runs/eco3_metal.rst`): sign-off's frozen check holds its cells, places,
+  pins, clock tree and the wiring of M5 to M9 to stepping B's, with the new
+  flop as the one listed exception, and its goals of no cell added,
+  removed, resized or moved pass. ECO 3 was mapped onto three planned
+  spare clusters before the base was laid out (finding E1), and its patch
+  proves every reused net and every input of the patched netlist.
+- Spare cells at both levels (24 clusters at the top, 4 in each bank),
+  found after routing at the master, place and ties with which they were
+  inserted in every revision, and the check fails on a moved or removed
+  spare (`make spares-check`, `make spares-check-fault`). ECO 1 and ECO 2
+  ran again on the spare base within 300 cells (265 and 91) and left every
+  spare as it was.
+- The top's clock tree feeds spread clock gates and late taps from the
+  trunk (finding J4), which brought the mean `clk` arrival at SS to
+  373.3 ps and the top's clock power to 9.74 mW, below release
+  1.0's 9.91 mW, and made the tree move 3.5 ps instead of 8.3 ps under a
+  change of placement density (`runs/spares.rst`).
+- Findings J1 to J3: the bank budget check runs on every revision in `make
+  signoff` and fails on a raised minimum; the abstract step stops on a
+  signal wire in the keep-out; the ECO proofs run on the equivalence tool,
+  which failed on no cone.
 
-Closed at release 1.0 (7fd5838) and kept: the tag ring at its limit, the
-FIFO and join index assertions and each reset at its edges covered by the
-bench (`runs/limits_and_resets.rst`); five of the six mutant survivors
-proved harmless (`make proofs`, `runs/mutants.rst`); both ECOs specified
-and benched at 16, 8 and 4 banks (`make eco-bench`); the hand-off views of
-both revisions with the keep-out left open in the LEF abstract on M1 to
-M5 (`runs/views.rst`).
+Closed at release 1.1 (bc0278c) and kept: the recovery of hold cells,
+clock insertion and area of release 1.0 (`runs/recovery.rst`), the bank's
+minimum input delays from the routed top, and the ECO patch's proofs of
+every reused net and input with `make eco-reuse-fault`. Closed at release
+1.0 (7fd5838) and kept: the tag ring at its limit, the FIFO and join index
+assertions and each reset at its edges covered by the bench
+(`runs/limits_and_resets.rst`); five of the six mutant survivors proved
+harmless (`make proofs`, `runs/mutants.rst`); the ECOs specified and
+benched at 16, 8 and 4 banks (`make eco-bench`); the hand-off views of each
+revision with the keep-out left open in the LEF abstract on M1 to M5
+(`runs/views.rst`).
 
 Open:
-- Power at the workload is not lower: 128.51 mW against 128.16 mW, and the
-  top's clock network draws 10.32 mW against 9.91 mW. The hold cells that
-  went drew almost nothing, and the top's column trees came out with 62
-  more buffers. A build that differed only in the bank's seven port
-  buffers read the clock network at 8.86 mW, so the figure moves with the
-  trees that each build gets (`runs/recovery.rst`, Power).
-- The top's clock arrival moves by about 27 ps between builds that differ
-  only in detail, since the top is synthesized against the bank's views
-  and placed again; the release's 386.2 ps leaves 13.8 ps to the target.
-- Hold at FF is thinner than in release 1.0: sign-off +6.7 ps at the top
-  (+10.0 ps before) and flat timing +4.1 ps (+10.1 ps before), both on input
-  port paths, whose budgets count from the register nearest the mean
-  arrival at each corner. The port registers lie up to 21.8 ps from their
-  mean in `func` (16.2 ps before), within the 35.7 ps allowed.
-- 1,172 of the top's hold cells stand on paths between clock columns,
-  whose trees share only the trunk, and 354 on the `load_*` inputs.
+- Hold cells: 11,039 (16 x 554 + 2,175) against at most 10,882, 1.4% over.
+  The spares and the trunk-fed gates raised them, and lower hold margins
+  at the top, which cut them to 10,776, left the flat die's port paths
+  short of hold at FF (-6.2 ps at a margin of 7 ps, +0.4 ps at 8 ps), so
+  the margin stayed at 10 ps (`runs/spares.rst`, Hold cells).
+- The repeatability of the clock tree was shown under a change of
+  placement density only. The bank port buffers of the original finding
+  were not built again with the change, and the tree still depends on
+  where placement puts the registers of each column.
 - The bank's mutant survivor with `d_candidate_q` stuck at 1 is neither
   killed nor proved: it delays an outcome whose timing the specification
   leaves free.
 - The join of the three `busy` proofs, and of the two halves of the
   crossbar tag proof, is argued in `runs/mutants.rst`, not proved.
 - The macros of the kit have no layout, so DRC and LVS of the merged GDS
-  cannot see inside them, and the top's DRC deck ran on 190 of its 950 windows.
+  cannot see inside them, and the top's DRC deck ran on 190 of its 950
+  windows in each revision, which need not include the region that ECO 3
+  rewired.
 - The top's equivalence proof in `make equivalence` still lets an unknown
   value of the RTL take any value. The index assertions show that the reads
   past the ends are unreachable in every bench run; they are not proved
   unreachable.
-- The abstract step's stop on a signal shape in the keep-out on a layer
-  that it opens was not seen on a bad layout since it learnt to let
-  signal wires cross on the strap layers (`runs/views.rst`).
+- The scratch router of stepping B1 left two markers that were not traced,
+  besides those between a net's held wires and its own new branch; the
+  sign-off command's routing and DRC checks of the spliced layout decide.
+- The spare check recognizes spares by their `spare_NN_` names, and the
+  ECO step refuses a patch line that names one; a spare renamed by another
+  tool would pass unseen.
