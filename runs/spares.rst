@@ -92,15 +92,20 @@ base, ECO 1 ended at -52.7 ps at SS on a path from ``head_pending_q[7]`` to
 not resize. The ECO step's repairs now also close ends within reach
 (``tools/``), and both ECOs met timing.
 
-=====================  =========================  =========================
-Figure                 ECO 1                      ECO 2
-=====================  =========================  =========================
-Cells added            250                        147
-Cells removed          63                         44
-Resized, moved         0                          0
-ECO limit              250 of 300                 147 of 300
-Spares changed         none                       none
-=====================  =========================  =========================
+The first columns are the build of 18e89ba with the clock change and the
+bank's ``scan_in`` minimum still at 30 ps, the last those of the release
+commit c13f998 (its release run):
+
+=====================  ============  ============  ============  ============
+Figure                 ECO 1,        ECO 2,        ECO 1,        ECO 2,
+                       18e89ba       18e89ba       c13f998       c13f998
+=====================  ============  ============  ============  ============
+Cells added            250           147           265           91
+Cells removed          63            44            76            49
+Resized, moved         0             0             0             0
+ECO limit              250 of 300    147 of 300    265 of 300    91 of 300
+Spares changed         none          none          none          none
+=====================  ============  ============  ============  ============
 
 Clock tree (finding J4)
 -----------------------
@@ -130,7 +135,10 @@ document): a gate whose registers span more than three column pitches is
 fed from the trunk ahead of its tap and padded there, and a tap more than
 one tree level after the median is fed a trunk stage earlier.
 
-Flow estimate of the mean ``clk`` arrival at SS after the clock tree stage:
+Flow estimate of the mean ``clk`` arrival at SS after the clock tree stage,
+on builds of the top without spares: release 1.1 is commit ebb326b, and the
+change is commit e161bc5, each built as it stands and with the one
+difference named:
 
 =====================================  ========  ========  ============================
 Build                                  Mean      Tree      Taps padded, west to east
@@ -157,12 +165,14 @@ the top against 2,231.
 Hold cells
 ----------
 
-The spare base with the clock change took 553 hold cells in each bank and
+The spare base with the clock change (the build of 18e89ba, counted by
+``make bank-holds`` and ``make top-holds``) took 553 hold cells in each bank and
 2,566 at the top with the top's hold margin of 10 ps, 11,414 in all against
 the 10,882 asked, and the top's hold then ended at +12.2 ps at FF in the
 flow. Most of the top's rise stood on register-to-register paths (1,473
 cells, against about 1,172 between columns at release 1.1). The top was
-built again with lower margins, the bank left as it was, and flat timing
+built again with lower margins (8 ps on the working tree, 7 ps as commit
+1950dde), the bank left as it was, and flat timing
 was run at FF in mode ``func`` on each:
 
 ======================  ===========  =================  ===============  ==============
@@ -191,7 +201,8 @@ That top then delivered the bank's ``scan_in`` to bank 15 at 26.7 ps, below
 the bank's minimum input delay of 30 ps, and ``make bank-budgets`` failed.
 The minimum became 15 ps by the rule of the floorplan and clocking
 document, and the bank and everything after it were built again. The final
-build, that of the release, takes 554 hold cells in each bank and 2,175 at
-the top, 11,039 in all, 157 (1.4%) over the 10,882 asked, with flat hold
+build, whose layouts equal those of the release run of c13f998 byte for
+byte, takes 554 hold cells in each bank and 2,175 at the top (``make
+bank-holds`` and ``make top-holds`` on the working build), 11,039 in all, 157 (1.4%) over the 10,882 asked, with flat hold
 at FF of +9.9 ps. The hold cells target is therefore not met, and it is
 listed open in the README with this figure.

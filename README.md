@@ -78,7 +78,10 @@ timing only, so the paths through the memories, the power and the drop are
 estimates.
 
 The project's own targets of release 1.1 stand for release 1.2 as well
-(`runs/recovery.rst`, `runs/spares.rst`):
+(`runs/recovery.rst`, `runs/spares.rst`). Release 1.2's hold cells were
+counted by `make bank-holds` and `make top-holds` on the working build
+whose layouts equal those of the release run of c13f998 byte for byte;
+the other figures are the release run's:
 
 | Figure | Release 1.1 | Release 1.2 | Target | Met |
 |---|---|---|---|---|
