@@ -14,7 +14,7 @@ run of release 1.2 (commit c13f998), which adds spare cells to both levels
 and stepping B1. Every figure below is of release 1.2's stepping A unless
 it says otherwise. Stepping B adds two functional ECOs to the top, and
 stepping B1 a third made in metal and via layers only; both are described
-at the end. The
+at the end, followed by the four-bank derivative ``fde4``. The
 ports and registers that you drive are given in *Sualocin-FDE
 interface*, and the outline, the rows and the power grid are derived in
 *Sualocin-FDE floorplan*.
@@ -365,3 +365,30 @@ The new flop hangs on the ``bus_clk`` leaf of the CSR registers and sits in
 chain 15's ``bus_clk`` segment, after ``rule_lost``, so that chain
 grows by one flop and the scan ports are unchanged. Build stepping B1's
 views with ``make views REVISION=B1 VIEWS_TOP_DIR=build/flow/eco3``.
+
+Four-bank derivative
+--------------------
+
+The four-bank derivative is the level ``fde4``, a hard block of its own
+with four match banks in place of 16. Its top module ``fde4`` instantiates
+``fde`` with ``BANKS`` = 4 and has exactly the ports of ``fde``. It is
+built from the sources of stepping B1, with the ECO patches applied in
+order, so it has the function of stepping B1 (ECO 1, 2 and 3). It is a new
+die, not a change to the masks of ``fde``. What differs at the ports and
+registers:
+
+- The ID register reads 0x0FDE0304, that is revision 3 as in stepping B1
+  and 4 in the ``BANKS`` field.
+- A swath's list holds up to 4,096 features, 1,024 a bank, and a list load
+  is exactly 1,024 words (``BANKS`` x 256).
+
+The port names and widths, the edge of each port group, the clocks
+(``clk`` at 1.40 GHz, ``bus_clk`` at 700 MHz), the resets, the port
+budgets and the line rate goal of 680,000 lines a second are those of
+``fde``. The match bank is release 1.2's ``fde_bank`` with the same views
+and GDS, so its netlist, parasitics and Liberty views serve both blocks.
+
+The outline, the pin positions, the rows and the power grid of ``fde4``
+are to be derived in *Sualocin-FDE floorplan*, and its clock, timing, IR
+drop, power and scan figures will come from the records of its own runs.
+None of the layout, timing, power or scan figures above applies to it.

@@ -5,6 +5,12 @@ This document gives what you see at the ports and registers of ``fde``, the
 top level, and of ``fde_bank``, the hardened match bank. Cycle counts are in
 ``clk`` cycles unless a register says otherwise.
 
+``fde4``, the four-bank derivative, has exactly the ports of ``fde`` and the
+registers of stepping B1 (*Sualocin-FDE integration notes*, Stepping B1),
+with ``BANKS`` = 4. Its ID register reads 0x0FDE0304 (revision 3, 4 banks),
+and a list is 1,024 words, which the rules of List load give with
+``BANKS`` = 4.
+
 Top-level ports
 ---------------
 

@@ -24,14 +24,18 @@ Level         Module        Contents
 top           ``fde``       front end, compactor, crossbar, list loader,
                             record collector, swath control, CSR block and
                             ``BANKS`` instances of ``fde_bank``
+derivative    ``fde4``      ``fde`` with ``BANKS`` = 4, behind the same
+                            ports
 partition     ``fde_bank``  input queue, entry store, claim store, match and
                             claim pipeline, reservations, swath-end scan
 ============  ============  =================================================
 
-``BANKS`` is 16 in the delivered design and may be 4, 8 or 16. Every rate
-is the same at each value, and the list capacity is ``BANKS`` x 1,024
-features. ``fde_bank`` has no parameter and does not know its own number,
-so one hardened view serves every instance.
+``BANKS`` is 16 in ``fde`` and may be 4, 8 or 16. Every rate is the same
+at each value, and the list capacity is ``BANKS`` x 1,024 features.
+``fde4``, the four-bank derivative, is a die of its own. It is built from
+the sources of stepping B1, so it carries ECO 1, 2 and 3. ``fde_bank`` has
+no parameter and does not know its own number, so one hardened view serves
+every instance.
 
 The planned size was about 78,000 cells: 39,600 of the top's own and 2,500
 a bank. Synthesis at the slow corner gives the figures below, and this
@@ -139,10 +143,12 @@ driven by ``scan_en``, so every gate is open in ``shift``. ``scan_en`` has
 its own buffer tree and is never timed at the core period, because it
 reaches every flop of the die.
 
-Scan chain k (``scan_in[k]`` to ``scan_out[k]``) runs through bank k and
-the top flops of that bank's column, and begins and ends at a top flop
-next to the scan pins. The ``bus_clk`` flops form a segment of their own,
-with a lockup latch where it meets a ``clk`` segment. The top's flops are
+In ``fde``, scan chain k (``scan_in[k]`` to ``scan_out[k]``) runs through
+bank k and the top flops of that bank's column, and begins and ends at a
+top flop next to the scan pins. ``fde4`` has the same 16 chains and only
+four banks, so its own layout sets how its flops are shared among them.
+The ``bus_clk`` flops form a segment of their own, with a lockup latch
+where it meets a ``clk`` segment. The top's flops are
 shared out among the chains by location, to keep the chains close in
 length. Once the clock tree is built, the flops of each chain, the bank's
 own chain among them, follow one another by clock leaf, from the latest
@@ -227,7 +233,9 @@ is ``cx[9:2] ^ u`` and its alternate word is
 bits one place towards the most significant end (bit 7 to bit 0) and
 ``reverse`` mirrors them. The two words always differ, because their
 XOR has odd parity. Features of one line move through four banks
-in turn, two beats to a cell.
+in turn, two beats to a cell. At 4 banks ``u`` is ``cy[7:0]`` and the home
+word ``cx[9:2] ^ cy[7:0]``. The bank then depends on ``cx`` alone, and the
+cells above and below a cell lie in its bank.
 
 The host places every CAD feature once, in a free slot of its cell's home
 word or alternate word, and sets the overflow flag of a home word when any
@@ -259,7 +267,10 @@ pad grids of 50 and 100 pixel pitch, ten features in one cell and 45 pads
 on a diagonal of 64 pixel pitch at 16 banks. All of them fit. With the
 mirrored row alone as the difference, one random list in three left 10
 features unplaced. A swath reaches only the values of ``u`` that its lines
-cover, so a short swath holds fewer cells that share a word.
+cover, so a short swath holds fewer cells that share a word. At 4 banks
+``u`` repeats every 4,096 lines, so over 16,384 lines each pair of words
+serves four cells of a bank, against one at 16 banks. The checks above
+were not run at 4 banks.
 
 Lookups
 -------
@@ -339,11 +350,16 @@ can then still deliver FE_BEATS beats: the one at its output, the eight in
 its pipeline, and the two that the pixel port and the ``pix_tready``
 register can still take. The FIFO has 24 entries.
 
+Only at 4 banks do two lookups of one feature share a bank: the own and
+vertical lookups take slots 0 and 1 of one bank in the same cycle, and the
+horizontal and diagonal lookups slots 0 and 1 of another. Such a pair
+raises its bank's count by two, which the queue bound above already
+allows for.
+
 Two tags retire in one cycle only when their resolutions go to different
 banks, neither needs two resolutions to one bank, and the record FIFO has
-room for their records. At 4 banks the own and vertical lookups of a
-feature use slots 0 and 1 of one bank in the same cycle, and its two
-resolutions to that bank go in consecutive cycles, lower index first.
+room for their records. A feature's two resolutions to one bank go in
+consecutive cycles, lower index first.
 
 DRAIN ends after 4 consecutive cycles in which the front end, compactor,
 crossbar, record collector and every bank report idle. Every item in flight
@@ -501,10 +517,11 @@ edges, and a middle band between them that holds the front end, the
 compactor and the spine, with pixels entering at the west and records
 leaving at the south. The outline, the rows, the band, the pins, the
 routing layers, the power grid and the share of the IR-drop limit between
-the two levels are derived in *Sualocin-FDE floorplan*.
+the two levels are derived in *Sualocin-FDE floorplan*. ``fde4`` has an
+outline and floorplan of its own, to be derived there as well.
 
-The die is 373.464 x 249.210 um (93,071 um2), with a keep-out of
-62.262 um square at the northeast corner. The outline was derived from the
+The die of ``fde`` is 373.464 x 249.210 um (93,071 um2), with a keep-out
+of 62.262 um square at the northeast corner. The outline was derived from the
 synthesized design just before RTL freeze, at 55%, and fixed then. The
 cells, memories and banks of the design at RTL freeze fill 55.1% of the
 die less the keep-out.
