@@ -104,7 +104,8 @@ bank-early: $(BANK)/place.odb
 TOP := $(BUILD)/fde
 TOP_RTL := $(call design_files,design.json)
 TOP_SDC := constraints/fde_func.sdc constraints/fde_shift.sdc $(SDC_COMMON)
-TOP_FLOW := $(FLOW_COMMON) flow/fde/setup.tcl flow/fde/scan_chains.tcl flow/fde/clock_trunk.tcl $(LAYOUT_HOOKS)
+TOP_FLOW := $(FLOW_COMMON) flow/fde/setup.tcl flow/fde/scan_chains.tcl flow/fde/clock_trunk.tcl flow/fde/floorplan_steps.tcl \
+  $(LAYOUT_HOOKS)
 BANK_VIEWS := $(BANK)/fde_bank.lef $(foreach corner,$(CORNERS),$(BANK)/fde_bank_$(corner).lib)
 TOP_LAYOUT_ENV := RESULTS_DIR=$(TOP) REPORTS_DIR=$(TOP)/reports BANK_DIR=$(BANK) NUM_CORES=$(THREADS) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 
@@ -502,3 +503,4 @@ include ci.mk
 include views.mk
 include eco.mk
 include tests/formal/proofs.mk
+include fde4.mk

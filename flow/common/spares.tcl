@@ -28,6 +28,10 @@ proc spare_registers {} {
     }
     set box [$inst getBBox]
     set name [string map {\\ ""} [$inst getName]]
+    # A derivative's top holds the design as one instance, whose name no unit takes
+    if {[info exists ::design_instance] && [string match "$::design_instance.*" $name]} {
+      set name [string range $name [string length $::design_instance.] end]
+    }
     set unit [expr {[string first . $name] > 0 ? [lindex [split $name .] 0] : $design}]
     lappend registers [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
       [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]] $unit]

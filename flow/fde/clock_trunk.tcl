@@ -1,7 +1,9 @@
 # Top level clock trunk
 
 # Return the bank columns, as the west edge and pitch of the columns, the middle of each and the middle height of the
-# band between the rows
+# band beside the rows
+# The columns are those of the lowest row. With two rows the band lies between them, and with one row along the
+# north edge between the core's south edge and the row.
 proc bank_columns {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -14,13 +16,19 @@ proc bank_columns {} {
     }
   }
   set lowest [tcl::mathfunc::min {*}[lmap bank $banks {lindex $bank 2}]]
-  set south_row [lsort -real -index 0 [lmap bank $banks {expr {[lindex $bank 2] == $lowest ? $bank : [continue]}}]]
-  set width [expr {[lindex $south_row 0 1] - [lindex $south_row 0 0]}]
-  set pitch [expr {[lindex $south_row 1 0] - [lindex $south_row 0 0]}]
-  set left [expr {[lindex $south_row 0 0] - ($pitch - $width) / 2.0}]
-  set middles [lmap bank $south_row {expr {([lindex $bank 0] + [lindex $bank 1]) / 2.0}}]
-  set band_bottom [lindex $south_row 0 3]
-  set band_top [tcl::mathfunc::min {*}[lmap bank $banks {expr {[lindex $bank 2] > $lowest ? [lindex $bank 2] : [continue]}}]]
+  set row [lsort -real -index 0 [lmap bank $banks {expr {[lindex $bank 2] == $lowest ? $bank : [continue]}}]]
+  set width [expr {[lindex $row 0 1] - [lindex $row 0 0]}]
+  set pitch [expr {[lindex $row 1 0] - [lindex $row 0 0]}]
+  set left [expr {[lindex $row 0 0] - ($pitch - $width) / 2.0}]
+  set middles [lmap bank $row {expr {([lindex $bank 0] + [lindex $bank 1]) / 2.0}}]
+  set upper [lmap bank $banks {expr {[lindex $bank 2] > $lowest ? [lindex $bank 2] : [continue]}}]
+  if {[llength $upper]} {
+    set band_bottom [lindex $row 0 3]
+    set band_top [tcl::mathfunc::min {*}$upper]
+  } else {
+    set band_bottom [expr {double([[$block getCoreArea] yMin]) / $dbu}]
+    set band_top $lowest
+  }
   return [list $left $pitch $middles [expr {($band_bottom + $band_top) / 2.0}]]
 }
 

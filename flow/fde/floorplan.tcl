@@ -1,17 +1,10 @@
 # Top level floorplan
 
 source flow/fde/setup.tcl
+source flow/fde/floorplan_steps.tcl
 
 # Read the netlist
-read_kit_layout
-read_lef $bank_dir/fde_bank.lef
-read_kit_timing $corner
-read_liberty $bank_dir/fde_bank_$corner.lib
-read_verilog $netlist
-link_design $design
-run_layout_hooks
-read_sdc $sdc_file
-set_kit_wires
+read_top_netlist
 
 set block [ord::get_db_block]
 set bank_master [[ord::get_db] findMaster fde_bank]
@@ -19,17 +12,7 @@ set bank_width [ord::dbu_to_microns [$bank_master getWidth]]
 set bank_height [ord::dbu_to_microns [$bank_master getHeight]]
 
 # Add up the synthesized area
-# A bank counts with the area of its own cells and memories, which its timing view gives, not with its outline.
-set bank_area [get_property [lindex [get_lib_cells */fde_bank] 0] area]
-set area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {$master eq $bank_master} {
-    set area [expr {$area + $bank_area}]
-  } else {
-    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-  }
-}
+set area [synthesized_area $bank_master]
 
 # Make the fixed die
 set width $die_width
@@ -43,37 +26,8 @@ puts "floorplan: die [format %.3f $width] x [format %.3f $height] um, keep-out [
   [format %.0f $area] um2 synthesized fill [format %.1f [expr {100.0 * $area / $free}]]% of [format %.0f $free] um2"
 set core_top [expr {$height - $core_margin}]
 set core_right [expr {$width - $core_margin}]
-initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list $core_margin $core_margin $core_right $core_top] \
-  -site asap7sc7p5t
-source $platform/openRoad/make_tracks.tcl
-
-# Cut the rows under the keep-out, so that neither cells nor rails reach into it
+make_die_with_keepout $width $height $keepout
 set dbu [$block getDbUnitsPerMicron]
-set keepout_x [expr {round(($width - $keepout - $macro_halo) * $dbu)}]
-set keepout_y [expr {round(($height - $keepout - $macro_halo) * $dbu)}]
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMax] <= $keepout_y || [$box xMax] <= $keepout_x} {
-    continue
-  }
-  set site [$row getSite]
-  set spacing [$row getSpacing]
-  lassign [$row getOrigin] x y
-  set sites [expr {($keepout_x - $x) / $spacing}]
-  set name [$row getName]
-  set orient [$row getOrient]
-  odb::dbRow_destroy $row
-  odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $sites $spacing
-}
-
-# Block the keep-out for cells and for routing on M1 to M5
-set keepout_box [lmap value [list [expr {$width - $keepout}] [expr {$height - $keepout}] $width $height] {
-  expr {round($value * $dbu)}
-}]
-odb::dbBlockage_create $block {*}$keepout_box
-foreach layer {M1 M2 M3 M4 M5} {
-  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$keepout_box
-}
 
 # Count the banks of the north row
 # As many as fit west of the keep-out, up to eight; the south row takes the rest.
@@ -100,62 +54,8 @@ for {set index 0} {$index < [llength $banks]} {incr index} {
   }
 }
 
-# Cut the rows that a box overlaps, keeping their parts on either side of it
-proc cut_rows {x1 y1 x2 y2} {
-  set block [ord::get_db_block]
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMax] <= $y1 || [$box yMin] >= $y2 || [$box xMax] <= $x1 || [$box xMin] >= $x2} {
-      continue
-    }
-    set site [$row getSite]
-    set spacing [$row getSpacing]
-    lassign [$row getOrigin] x y
-    set name [$row getName]
-    set orient [$row getOrient]
-    set end [$box xMax]
-    odb::dbRow_destroy $row
-    set west_sites [expr {($x1 - $x) / $spacing}]
-    if {$west_sites > 0} {
-      odb::dbRow_create $block ${name}_west $site $x $y $orient HORIZONTAL $west_sites $spacing
-    }
-    set east_x [expr {$x + int(ceil(double($x2 - $x) / $spacing)) * $spacing}]
-    set east_sites [expr {($end - $east_x) / $spacing}]
-    if {$east_sites > 0} {
-      odb::dbRow_create $block ${name}_east $site $east_x $y $orient HORIZONTAL $east_sites $spacing
-    }
-  }
-}
-
 # Keep cells out of the band in front of each bank's pins
-# A bank has about 290 pins in 13.5 um of its edge, and their wires fan out in the first rows of the band, where
-# global routing overflowed beside the banks nearest the compactor, up to 10 um from their edge.
-foreach inst [$block getInsts] {
-  if {[$inst getMaster] ne $bank_master} {
-    continue
-  }
-  set pins_box {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
-      continue
-    }
-    set box [$iterm getBBox]
-    if {![llength $pins_box]} {
-      set pins_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-    lassign $pins_box x1 y1 x2 y2
-    set pins_box [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] [expr {max($x2, [$box xMax])}] \
-      [expr {max($y2, [$box yMax])}]]
-  }
-  lassign $pins_box x1 y1 x2 y2
-  set clearance [expr {round($bank_pin_clearance * $dbu)}]
-  set bank_box [$inst getBBox]
-  if {$y1 > ([$bank_box yMin] + [$bank_box yMax]) / 2} {
-    cut_rows [expr {$x1 - $clearance}] $y2 [expr {$x2 + $clearance}] [expr {$y2 + $clearance}]
-  } else {
-    cut_rows [expr {$x1 - $clearance}] [expr {$y1 - $clearance}] [expr {$x2 + $clearance}] $y1
-  }
-}
+clear_bank_pins $bank_master $bank_pin_clearance
 
 # Leave the channels of the south row without rows
 # Nothing there needs a cell, and logic that the placer put there beside the banks' pins crowded the vertical
@@ -175,12 +75,7 @@ foreach west [lrange $south_xs 0 end-1] east [lrange $south_xs 1 end] {
 }
 
 # Place the front-end memories in back-to-back pairs across the middle of the band
-set memories [lsort -dictionary [lmap cell [get_cells -filter "ref_name == fakeram_256x64" *] {get_full_name $cell}]]
-set line_memories [lsearch -all -inline $memories *line_buffer*]
-set lane_memories [lsearch -all -inline -not $memories *line_buffer*]
-if {[llength $line_memories] % 2 || [llength $lane_memories] % 4} {
-  error "floorplan: [llength $line_memories] line and [llength $lane_memories] lane memories do not form the pairs"
-}
+lassign [front_end_memories] line_memories lane_memories
 set memory_master [[ord::get_db] findMaster fakeram_256x64]
 set memory_width [ord::dbu_to_microns [$memory_master getWidth]]
 set memory_height [ord::dbu_to_microns [$memory_master getHeight]]
@@ -189,18 +84,6 @@ set band_middle [expr {($core_margin + $bank_height + $north_y) / 2}]
 set memory_y [expr {round(($band_middle + $memory_lift - $memory_height / 2) / 0.27) * 0.27}]
 set middle [expr {$width / 2}]
 
-# Place pairs evenly over a stretch of the band
-proc place_pairs {memories from to} {
-  global pair_width memory_width memory_y
-  set pairs [expr {[llength $memories] / 2}]
-  set gap [expr {($to - $from - $pairs * $pair_width) / $pairs}]
-  for {set i 0} {$i < $pairs} {incr i} {
-    set x [expr {round(($from + $gap / 2 + $i * ($pair_width + $gap)) / 0.054) * 0.054}]
-    place_macro -macro_name [lindex $memories [expr {2 * $i}]] -location [list $x $memory_y] -orientation R0
-    place_macro -macro_name [lindex $memories [expr {2 * $i + 1}]] \
-      -location [list [expr {$x + $memory_width}] $memory_y] -orientation MY
-  }
-}
 # The band runs on under the keep-out to the east edge, so the east pairs spread up to the core's east edge.
 set west_lanes [expr {2 * $west_lane_pairs}]
 place_pairs [concat $line_memories [lrange $lane_memories 0 [expr {$west_lanes - 1}]]] $core_margin \

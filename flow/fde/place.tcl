@@ -17,7 +17,7 @@ set_routing_layers -signal $routing_layers
 global_placement -timing_driven -routability_driven -keep_resize_below_overflow 0 -density $placement_density
 
 # Stitch the scan chains by location
-set chains [plan_top_chains $scan_chains bus_clk]
+set chains [$chain_plan $scan_chains bus_clk]
 for {set k 0} {$k < $scan_chains} {incr k} {
   stitch_scan_chain [lindex $chains $k] scan_in\[$k\] scan_out\[$k\]
 }

@@ -62,22 +62,12 @@ proc serpentine {flops lane_height direction} {
   return $order
 }
 
-# Plan the chains and return them as a list of element lists, chain 0 first
-# Chain k starts and ends at the top flops nearest scan_in[k] and scan_out[k]. Between them it runs through the top
-# flops of one part of bank k's column and then through bank k's own chain. The flops are cut into eight stripes
-# from west to east with equal counts, so that the chains have equal lengths, and each stripe is cut at its middle
-# height into a north part, for the north row's bank, and a south part. The bus_clk flops form a segment of the
-# southeast chain, behind a lockup latch on clk, and a lockup latch on bus_clk ends it.
-proc plan_top_chains {chain_count bus_clock_port} {
-  set block [ord::get_db_block]
-  set bus_net [[$block findBTerm $bus_clock_port] getNet]
-  set stripes [expr {$chain_count / 2}]
-
-  # Sort the flops by clock and find the banks
+# Return the scan flops on the core clock and on the bus clock, and the banks by their index
+proc scan_flops_and_banks {bus_net} {
   set core_flops {}
   set bus_flops {}
   set banks [dict create]
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master]} {
       if {[[$inst findITerm CLK] getNet] eq $bus_net} {
@@ -92,6 +82,21 @@ proc plan_top_chains {chain_count bus_clock_port} {
       dict set banks $index $inst
     }
   }
+  return [list $core_flops $bus_flops $banks]
+}
+
+# Plan the chains and return them as a list of element lists, chain 0 first
+# Chain k starts and ends at the top flops nearest scan_in[k] and scan_out[k]. Between them it runs through the top
+# flops of one part of bank k's column and then through bank k's own chain. The flops are cut into eight stripes
+# from west to east with equal counts, so that the chains have equal lengths, and each stripe is cut at its middle
+# height into a north part, for the north row's bank, and a south part. The bus_clk flops form a segment of the
+# southeast chain, behind a lockup latch on clk, and a lockup latch on bus_clk ends it.
+proc plan_top_chains {chain_count bus_clock_port} {
+  set block [ord::get_db_block]
+  set bus_net [[$block findBTerm $bus_clock_port] getNet]
+  set stripes [expr {$chain_count / 2}]
+
+  lassign [scan_flops_and_banks $bus_net] core_flops bus_flops banks
   if {[dict size $banks] != $chain_count} {
     error "scan: [dict size $banks] banks for $chain_count chains"
   }

@@ -9,7 +9,7 @@ source flow/common/spares.tcl
 source flow/fde/scan_chains.tcl
 source flow/fde/clock_trunk.tcl
 
-set design fde
+set design [expr {[info exists ::env(TOP_LEVEL)] ? $::env(TOP_LEVEL) : "fde"}]
 set results_dir $::env(RESULTS_DIR)
 set reports_dir $::env(REPORTS_DIR)
 set bank_dir $::env(BANK_DIR)
@@ -164,5 +164,12 @@ set slew_margin 10
 # Scan
 # One chain for each bank, through that bank's own chain. The scan pins share 10 um of the south edge.
 set scan_chains 16
+set chain_plan plan_top_chains
 set scan_pin_span 10.0
 set routing_layers M2-M7
+
+# Derivative levels
+# A derivative of the top keeps the settings above where its design is the same, and its own file sets the rest.
+if {$design ne "fde"} {
+  source flow/$design/setup.tcl
+}
