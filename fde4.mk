@@ -1,0 +1,61 @@
+# Four-bank derivative
+#
+# The derivative's top fde4 sets BANKS to 4 behind fde's ports and carries stepping B1's function, so its RTL is
+# stepping B1's sources with rtl/fde4.sv. The banks are the released fde_bank, with the same views and layout. The
+# stages run the top's scripts with the derivative's own settings (flow/fde4/setup.tcl) and its own floorplan.
+
+TOP4 := $(BUILD)/fde4
+FDE4_SOURCES := $(ECO_ROOT)/eco3/sources
+FDE4_FLOW := $(TOP_FLOW) flow/fde4/setup.tcl flow/fde4/scan_chains.tcl
+FDE4_LAYOUT_ENV := TOP_LEVEL=fde4 RESULTS_DIR=$(TOP4) REPORTS_DIR=$(TOP4)/reports BANK_DIR=$(BANK) NUM_CORES=$(THREADS) \
+  LAYOUT_HOOKS=$(LAYOUT_HOOKS)
+FDE4_STAGES := floorplan pdn place cts grt route final
+
+# RTL of the derivative, read when a recipe runs, once the sources are made
+fde4_rtl = $(call rtl_files,$(FDE4_SOURCES)) $(FDE4_SOURCES)/rtl/fde4.sv
+
+# Script of a stage: the derivative's own floorplan, the top's scripts for the rest
+fde4_script = $(if $(filter floorplan,$(1)),flow/fde4/$(1).tcl,flow/fde/$(1).tcl)
+
+.PHONY: fde4 fde4-synth $(addprefix fde4-,$(FDE4_STAGES)) fde4-gds
+fde4: fde4-gds
+fde4-synth: $(TOP4)/synth/synth.v
+$(foreach stage,$(FDE4_STAGES),$(eval fde4-$(stage): $(TOP4)/$(stage).odb))
+fde4-gds: $(TOP4)/final.gds
+
+$(TOP4)/synth.inputs: FORCE | eco-sources-eco3 $(BANK_VIEWS)
+	@mkdir -p $(TOP4)
+	@$(STAMP) $@ $(fde4_rtl) $(TOP_SDC) $(BANK_VIEWS) $(SYNTHESIS_SCRIPT) "$(TOOL_VERSIONS)"
+
+$(TOP4)/synth/synth.v: $(TOP4)/synth.inputs
+	@mkdir -p $(TOP4)/logs
+	SYNTH_RTL="$(fde4_rtl)" SYNTH_SDC=constraints/fde_func.sdc SYNTH_THREADS=$(THREADS) SYNTH_BLOCKS=fde_bank \
+	  SYNTH_BLOCK_LIBS=$(BANK)/fde_bank_SS.lib SYNTH_BLOCK_LEFS=$(BANK)/fde_bank.lef \
+	  $(call synthesize,fde4,$(TOP4)/synth) > $(TOP4)/logs/synth.log 2>&1 || (tail -20 $(TOP4)/logs/synth.log; false)
+	@grep -h "FLOW-040" $(TOP4)/logs/synth.log
+
+# Each stage's inputs: the stage before, the constraints, the settings and the stage's script
+$(TOP4)/floorplan.inputs: FORCE | $(TOP4)/synth/synth.v
+	@$(STAMP) $@ $(TOP4)/synth/synth.v $(BANK_VIEWS) $(TOP_SDC) $(FDE4_FLOW) $(call fde4_script,floorplan) \
+	  "$(TOOL_VERSIONS)"
+
+define fde4_stage_inputs
+$(TOP4)/$(2).inputs: FORCE | $(TOP4)/$(1).odb
+	@$$(STAMP) $$@ $(TOP4)/$(1).odb $(BANK_VIEWS) $(TOP_SDC) $(FDE4_FLOW) $(call fde4_script,$(2)) "$(TOOL_VERSIONS)"
+endef
+$(foreach pair,floorplan:pdn pdn:place place:cts cts:grt grt:route route:final,\
+  $(eval $(call fde4_stage_inputs,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))))))
+
+$(TOP4)/%.odb: $(TOP4)/%.inputs
+	@mkdir -p $(TOP4)/logs
+	$(FDE4_LAYOUT_ENV) $(call lay_out,$(call fde4_script,$*)) > $(TOP4)/logs/$*.log 2>&1 \
+	  || (tail -20 $(TOP4)/logs/$*.log; false)
+	@grep -h "^stage $*:" $(TOP4)/logs/$*.log
+
+$(TOP4)/final.def $(TOP4)/final.v $(TOP4)/final.spef: $(TOP4)/final.odb
+
+# Merge the kit's cell layouts and the bank's layout into the routed derivative
+$(TOP4)/final.gds: $(TOP4)/final.odb $(BANK)/final.gds flow/common/gds_merge.py
+	klayout -zz -rd design_def=$(TOP4)/final.def -rd gds=$@ -rd lefs="$(TOP_LEFS)" -rd cells="$(KIT_GDS) $(BANK)/final.gds" \
+	  -rd empty="fake*" -r flow/common/gds_merge.py > $(TOP4)/logs/gds.log 2>&1 || (tail -20 $(TOP4)/logs/gds.log; false)
+	@grep -h "^gds:" $(TOP4)/logs/gds.log
