@@ -5,6 +5,9 @@
 Every item prints PASS, FAIL or OPEN. An item that fails but is listed in
 signoff/pending under its key (floorplan-LEVEL-ITEM) is OPEN. The script
 exits 1 on any FAIL, and also when a section that it needs is missing.
+
+A derivative level names the top's settings and then its own with --setup,
+and the last value of a setting wins.
 """
 import argparse
 import glob
@@ -15,15 +18,18 @@ import sys
 
 KIT = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
 MACRO_ORIENTS = {"N", "FN", "S", "FS"}
-EDGE_OF_PREFIX = {
-    "fde": [
-        (r"^(pix_|clk$)", "west"),
-        (r"^load_", "north"),
-        (r"^(dfct_|csr_|scan_|rst_n$|bus_rst_n$|bus_clk$)", "south"),
-    ],
-    "fde_bank": [(r".", "north")],
-}
-TOP_LAYER = {"fde": 7, "fde_bank": 5}
+TOP_PINS = [
+    (r"^(pix_|clk$)", "west"),
+    (r"^load_", "north"),
+    (r"^(dfct_|csr_|scan_|rst_n$|bus_rst_n$|bus_clk$)", "south"),
+]
+EDGE_OF_PREFIX = {"fde": TOP_PINS, "fde4": TOP_PINS, "fde_bank": [(r".", "north")]}
+TOP_LAYER = {"fde": 7, "fde4": 7, "fde_bank": 5}
+TOP_LEVELS = {"fde", "fde4"}
+
+# Banks and bank rows of each top level
+BANKS = {"fde": 16, "fde4": 4}
+BANK_ROWS = {"fde": 2, "fde4": 1}
 
 
 class Missing(Exception):
@@ -45,13 +51,25 @@ def section(text, name):
 
 def lef_sizes(paths):
     sizes = {}
+    outputs = {}
     for path in paths:
         text = read_text(path)
         for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
             size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", match.group(2))
             if size:
                 sizes[match.group(1)] = (float(size.group(1)), float(size.group(2)))
-    return sizes
+            outputs[match.group(1)] = set(re.findall(r"^\s*PIN (\S+)\s+DIRECTION OUTPUT", match.group(2), re.M))
+    return sizes, outputs
+
+
+def read_settings(paths):
+    text = "\n".join(open(path).read() for path in paths)
+
+    def setting(name):
+        values = re.findall(rf"^set {name} ([\d.-]+)", text, re.M)
+        return float(values[-1]) if values else None
+
+    return text, setting
 
 
 def parse_def(path):
@@ -63,23 +81,27 @@ def parse_def(path):
         match = re.match(r"\s*- (\S+) (\S+)", block)
         if not match:
             continue
+        name = match.group(1).replace("\\", "")
         placed = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", block)
         if placed:
             status, x, y, orient = placed.groups()
-            components.append((match.group(1), match.group(2), status, int(x) / units, int(y) / units, orient))
+            components.append((name, match.group(2), status, int(x) / units, int(y) / units, orient))
         else:
-            components.append((match.group(1), match.group(2), "UNPLACED", 0.0, 0.0, "N"))
+            components.append((name, match.group(2), "UNPLACED", 0.0, 0.0, "N"))
     pins = []
-    for block in section(text, "PINS").split("\n    - ")[1:]:
-        name = block.split()[0]
+    inputs = set()
+    for block in ("\n" + section(text, "PINS")).split("\n    - ")[1:]:
+        name = block.split()[0].replace("\\", "")
         if "USE POWER" in block or "USE GROUND" in block:
             continue
+        if "DIRECTION INPUT" in block:
+            inputs.add(name)
         placed = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", block)
         layer = re.search(r"\+ LAYER (\S+)", block)
         if not placed:
-            pins.append((name.replace("\\", ""), None, None, None))
+            pins.append((name, None, None, None))
             continue
-        pins.append((name.replace("\\", ""), int(placed.group(1)) / units, int(placed.group(2)) / units,
+        pins.append((name, int(placed.group(1)) / units, int(placed.group(2)) / units,
                      layer.group(1) if layer else None))
     blockages = []
     if re.search(r"^BLOCKAGES", text, re.M):
@@ -89,8 +111,24 @@ def parse_def(path):
             blockages.append((kind, [int(value) / units for value in match.groups()[2:]]))
     nets = section(text, "NETS")
     wires = re.findall(r"(?:ROUTED|NEW) (M\d+)", nets)
-    scan_inputs = re.findall(r"\( (\S+) SI \)", nets)
-    return die, components, pins, blockages, wires, scan_inputs
+    scan_inputs = [name.replace("\\", "") for name in re.findall(r"\( (\S+) SI \)", nets)]
+    return die, components, pins, blockages, wires, scan_inputs, Netlist(nets, inputs)
+
+
+class Netlist:
+    """Connections of the signal nets, by net and by instance pin"""
+
+    def __init__(self, nets, inputs):
+        self.inputs = inputs
+        self.members = {}
+        self.net_of = {}
+        for block in ("\n" + nets).split("\n    - ")[1:]:
+            name = block.split()[0]
+            connections = [(instance.replace("\\", ""), pin.replace("\\", ""))
+                           for instance, pin in re.findall(r"\( (\S+) (\S+) \)", block.split(" + ")[0])]
+            self.members[name] = connections
+            for connection in connections:
+                self.net_of[connection] = name
 
 
 def pending_keys():
@@ -117,17 +155,62 @@ def area_of(components, sizes, keep):
     return sum(sizes[master][0] * sizes[master][1] for _, master, *_ in components if keep(master))
 
 
+def trace_chain(netlist, outputs, masters, output_port, bank_registers):
+    """Follow a chain back from its output port, and return its input port, length and banks"""
+    net = netlist.net_of.get(("PIN", output_port))
+    length = 0
+    banks = []
+    seen = set()
+    while True:
+        if net is None or net in seen:
+            raise ValueError(f"{output_port} runs into {'a loop' if net else 'an open net'}")
+        seen.add(net)
+        drivers = [(instance, pin) for instance, pin in netlist.members[net]
+                   if (instance == "PIN" and pin in netlist.inputs)
+                   or (instance != "PIN" and pin in outputs.get(masters.get(instance), ()))]
+        if len(drivers) != 1:
+            raise ValueError(f"net {net} of {output_port} has {len(drivers)} drivers")
+        instance, pin = drivers[0]
+        if instance == "PIN":
+            return pin, length, banks
+        master = masters[instance]
+        if master.startswith("SDF"):
+            length += 1
+            link = "SI"
+        elif master == "fde_bank" and pin == "scan_out":
+            length += bank_registers
+            banks.append(instance)
+            link = "scan_in"
+        elif master.startswith("DLL"):
+            link = "D"
+        elif re.match(r"(BUF|HB|INV|CKINV)", master):
+            link = "A"
+        else:
+            raise ValueError(f"{output_port} meets {master} {instance}/{pin}")
+        net = netlist.net_of.get((instance, link))
+
+
+def span_of(name, spans):
+    for pattern, axis, low, high in spans:
+        if re.search(pattern, name.split("[")[0]):
+            return axis, low, high
+    return None
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--level", choices=["fde", "fde_bank"], required=True)
+    parser.add_argument("--level", choices=["fde", "fde4", "fde_bank"], required=True)
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
     parser.add_argument("--floorplan-def", help="DEF of the floorplan stage, for the outline's utilization")
-    parser.add_argument("--setup", required=True, help="the level's flow settings")
+    parser.add_argument("--setup", action="append", required=True,
+                        help="flow settings, the top's before a derivative's own")
     parser.add_argument("--lef", action="append", default=[], help="LEF of hardened blocks")
     parser.add_argument("--bank-lib", help="timing view of the bank, for its area")
-    parser.add_argument("--banks", type=int, default=16)
+    parser.add_argument("--banks", type=int, help="banks of a top level, 16 for fde and 4 for fde4 unless given")
     parser.add_argument("--utilization", type=float, default=0.55)
     args = parser.parse_args()
+    top = args.level in TOP_LEVELS
+    bank_count = args.banks if args.banks is not None else BANKS.get(args.level, 0)
 
     results = []
     pending = pending_keys()
@@ -139,8 +222,9 @@ def main():
         print(f"{verdict:4s} {key}: {detail}", flush=True)
 
     try:
-        sizes = lef_sizes(glob.glob(os.path.join(KIT, "*.lef")) + args.lef)
-        die, components, pins, blockages, wires, scan_inputs = parse_def(args.def_file)
+        sizes, outputs = lef_sizes(glob.glob(os.path.join(KIT, "*.lef")) + args.lef)
+        die, components, pins, blockages, wires, scan_inputs, netlist = parse_def(args.def_file)
+        setup, setting = read_settings(args.setup)
     except (Missing, AttributeError, OSError) as error:
         print(f"FAIL floorplan-{args.level}: cannot read the inputs ({error})")
         return 1
@@ -159,18 +243,25 @@ def main():
     cells = [c for c in components if not is_macro(c[1])]
     keepout = None
 
-    # Outline and keep-out
-    if args.level == "fde":
-        item("outline", abs(width / height - 1.5) < 0.01, f"width over height {width / height:.4f}, 1.5 wanted")
-        setup = open(args.setup).read()
-        fixed = {name: re.search(rf"^set {name} ([\d.]+)", setup, re.M) for name in ("die_width", "die_height")}
-        if not all(fixed.values()):
-            print("FAIL floorplan-fde-outline-fixed: the settings give no fixed die_width and die_height")
+    # Read the top's settings
+    if top:
+        wanted = ("die_width", "die_height", "keepout", "core_margin", "bank_channel", "scan_pin_span",
+                  "scan_chains", "bank_registers")
+        values = {name: setting(name) for name in wanted}
+        if None in values.values():
+            missing = [name for name, value in values.items() if value is None]
+            print(f"FAIL floorplan-{args.level}-settings: the settings give no {', '.join(missing)}")
             return 1
-        fixed = {name: float(match.group(1)) for name, match in fixed.items()}
-        item("outline-fixed", abs(width - fixed["die_width"]) < 0.001 and abs(height - fixed["die_height"]) < 0.001,
-             f"die {width:.3f} x {height:.3f} um, {fixed['die_width']:.3f} x {fixed['die_height']:.3f} fixed at RTL freeze")
-        side = width / 6.0
+        margin = values["core_margin"]
+        core = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
+
+    # Outline and keep-out
+    if top:
+        item("outline", abs(width / height - 1.5) < 0.01, f"width over height {width / height:.4f}, 1.5 wanted")
+        item("outline-fixed", abs(width - values["die_width"]) < 0.001 and abs(height - values["die_height"]) < 0.001,
+             f"die {width:.3f} x {height:.3f} um, {values['die_width']:.3f} x {values['die_height']:.3f} fixed "
+             f"in the settings")
+        side = values["keepout"]
         keepout = (die[2] - side, die[3] - side, die[2], die[3])
         placement = [box for kind, box in blockages if kind == "PLACEMENT"]
         found = any(abs(box[0] - keepout[0]) < 1.0 and abs(box[1] - keepout[1]) < 1.0 and
@@ -189,14 +280,14 @@ def main():
     bank_area = sizes.get("fde_bank", (0, 0))
     used = area_of(components, sizes, lambda master: True)
     print(f"check: placed utilization {100 * used / free:.1f}% of {free:.0f} um2 (outlines of banks and macros)")
-    if args.floorplan_def and args.level == "fde":
+    if args.floorplan_def and top:
         # a bank counts with its own cells and memories, which its timing view gives
         _, floorplan_components, *_ = parse_def(args.floorplan_def)
         start = area_of(floorplan_components, sizes, lambda master: master != "fde_bank")
         banks = sum(1 for c in floorplan_components if c[1] == "fde_bank")
         match = re.search(r"cell\s*\(\s*\"?fde_bank\"?\s*\)\s*\{.*?area\s*:\s*([\d.]+)", read_text(args.bank_lib), re.S)
         if not match:
-            print("FAIL floorplan-fde-outline-utilization: no area in the bank's timing view")
+            print(f"FAIL floorplan-{args.level}-outline-utilization: no area in the bank's timing view")
             return 1
         start += banks * float(match.group(1))
         item("outline-utilization", abs(start / free - args.utilization) <= 0.02,
@@ -213,20 +304,53 @@ def main():
                if not (x >= die[0] and y >= die[1] and footprint(x, y, orient, sizes[master])[2] <= die[2] + 1e-6
                        and footprint(x, y, orient, sizes[master])[3] <= die[3] + 1e-6)]
     item("macro-inside", not outside, f"{len(outside)} macros outside the die")
-    if args.level == "fde":
+
+    # Bank rows
+    rows = []
+    if top:
         banks = [c for c in macros if c[1] == "fde_bank"]
         rows = sorted({round(y, 2) for _, _, _, _, y, _ in banks})
-        item("bank-count", len(banks) == args.banks, f"{len(banks)} banks, {args.banks} wanted")
-        item("bank-rows", len(rows) == 2, f"banks stand in {len(rows)} rows")
-        if len(rows) == 2:
-            wrong = [name for name, _, _, _, y, orient in banks
-                     if (round(y, 2) == rows[1]) != (orient == "FS")]
-            item("bank-facing", not wrong, f"{len(wrong)} banks not facing the band (north row FS, south row N)")
-        memories = [c for c in macros if c[1] == "fakeram_256x64"]
-        if len(rows) == 2:
-            low = rows[0] + bank_area[1]
-            band = [c for c in memories if c[4] >= low and c[4] + sizes[c[1]][1] <= rows[1] + 1e-6]
-            item("band-memories", len(band) == len(memories) == 12, f"{len(band)} of {len(memories)} front-end memories in the band")
+        item("bank-count", len(banks) == bank_count, f"{len(banks)} banks, {bank_count} wanted")
+        row_count = BANK_ROWS[args.level]
+        item("bank-rows", len(rows) == row_count, f"banks stand in {len(rows)} rows, {row_count} wanted")
+    if top and len(rows) == 2:
+        wrong = [name for name, _, _, _, y, orient in banks
+                 if (round(y, 2) == rows[1]) != (orient == "FS")]
+        item("bank-facing", not wrong, f"{len(wrong)} banks not facing the band (north row FS, south row N)")
+    if top and len(rows) == 1:
+        wrong = [name for name, *_, orient in banks if orient != "FS"]
+        item("bank-facing", not wrong, f"{len(wrong)} banks not mirrored to face the band (FS)")
+        row_top = rows[0] + bank_area[1]
+        item("bank-north", core[3] - 0.27 < row_top <= core[3] + 1e-6,
+             f"bank row from y {rows[0]:.3f} to {row_top:.3f} um, the core's north edge at {core[3]:.3f} um")
+
+    # Memories in the band and beside the bank row
+    memories = [c for c in macros if c[1] == "fakeram_256x64"]
+    if top and len(rows) == 2:
+        low = rows[0] + bank_area[1]
+        band = [c for c in memories if c[4] >= low and c[4] + sizes[c[1]][1] <= rows[1] + 1e-6]
+        item("band-memories", len(band) == len(memories) == 12, f"{len(band)} of {len(memories)} front-end memories in the band")
+    if top and len(rows) == 1:
+        stacked_pairs = int(setting("stacked_lane_pairs") or 0)
+        band = [c for c in memories if c[4] >= core[1] - 1e-6 and c[4] + sizes[c[1]][1] <= rows[0] + 1e-6]
+        item("band-memories", len(band) == len(memories) - 2 * stacked_pairs,
+             f"{len(band)} of {len(memories)} front-end memories in the band below the bank row, "
+             f"{len(memories) - 2 * stacked_pairs} wanted")
+        row_end = max(footprint(x, y, orient, sizes[master])[2] for _, master, _, x, y, orient in banks)
+        beside = [c[0] for c in memories if c[3] >= row_end - 1e-6 and footprint(*c[3:6], sizes[c[1]])[2] <= keepout[0]
+                  and c[4] >= rows[0] - 1e-6]
+
+        # the stacked memories must be the last rule lanes'
+        def lane(name):
+            match = re.search(r"g_lane\[(\d+)\]", name)
+            return int(match.group(1)) if match else -1
+
+        lanes = sorted((c[0] for c in memories if lane(c[0]) >= 0), key=lane)
+        last = set(lanes[len(lanes) - 2 * stacked_pairs:]) if stacked_pairs else set()
+        differ = sorted(set(beside) ^ last)
+        item("stacked-memories", not differ,
+             f"{len(beside)} memories between the bank row and the keep-out, the last {2 * stacked_pairs} rule "
+             f"lanes' wanted, {len(differ)} differ {differ[:2]}")
 
     # Pins by edge
     wrong = []
@@ -236,19 +360,57 @@ def main():
             continue
         distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
         edge = min(distances, key=distances.get)
-        for pattern, wanted in EDGE_OF_PREFIX[args.level]:
+        for pattern, wanted_edge in EDGE_OF_PREFIX[args.level]:
             if re.search(pattern, name.split("[")[0]):
-                if edge != wanted:
+                if edge != wanted_edge:
                     wrong.append(f"{name} on {edge}")
                 break
         else:
             wrong.append(f"{name} has no edge")
     item("pin-edges", not wrong, f"{len(pins)} signal pins, {len(wrong)} off their edge {wrong[:3]}")
 
+    # Pins by stretch of their edge
+    if top and rows:
+        north_y = rows[-1]
+        pitch = bank_area[0] + values["bank_channel"]
+        scan_span = values["scan_pin_span"]
+        if len(rows) == 2:
+            west = (rows[0] + bank_area[1], north_y)
+            north = (core[0], keepout[0])
+            south_count = sum(1 for c in banks if round(c[4], 2) == rows[0])
+            scan_from = core[0] + south_count * pitch
+            south = (scan_from + scan_span, core[2])
+        else:
+            west = (core[0], north_y)
+            north = (core[0], core[0] + len(banks) * pitch - values["bank_channel"])
+            south_span = setting("south_pin_span")
+            if south_span is None:
+                print(f"FAIL floorplan-{args.level}-pin-spans: the settings give no south_pin_span")
+                return 1
+            south = (core[2] - south_span, core[2])
+            scan_from = south[0] - scan_span
+        spans = [(r"^(pix_|clk$)", "y", *west), (r"^load_", "x", *north),
+                 (r"^scan_", "x", scan_from, scan_from + scan_span),
+                 (r"^(dfct_|csr_|rst_n$|bus_rst_n$|bus_clk$)", "x", *south)]
+        wrong = []
+        for name, x, y, layer in pins:
+            span = span_of(name, spans)
+            if x is None or span is None:
+                continue
+            axis, low, high = span
+            along = y if axis == "y" else x
+            if not low - 0.001 <= along <= high + 0.001:
+                wrong.append(f"{name} at {axis} {along:.3f}")
+        item("pin-spans", not wrong,
+             f"{len(wrong)} pins off their stretch {wrong[:3]}: pix_ and clk at y {west[0]:.2f} to {west[1]:.2f}, "
+             f"load_ at x {north[0]:.2f} to {north[1]:.2f}, scan_ at x {scan_from:.2f} to {scan_from + scan_span:.2f}, "
+             f"the other south pins at x {south[0]:.2f} to {south[1]:.2f}")
+
     # Routing layers
-    match = re.search(r"set routing_layers M(\d+)-M(\d+)", open(args.setup).read())
-    item("layers-setting", bool(match) and int(match.group(1)) >= 1 and int(match.group(2)) <= TOP_LAYER[args.level],
-         f"routing_layers {match.group(0).split()[-1] if match else 'not set'}, M1 to M{TOP_LAYER[args.level]} allowed")
+    match = re.findall(r"set routing_layers M(\d+)-M(\d+)", setup)
+    match = match[-1] if match else None
+    item("layers-setting", bool(match) and int(match[0]) >= 1 and int(match[1]) <= TOP_LAYER[args.level],
+         f"routing_layers {'M%s-M%s' % match if match else 'not set'}, M1 to M{TOP_LAYER[args.level]} allowed")
     high = sorted({layer for layer in wires if int(layer[1:]) > TOP_LAYER[args.level]})
     item("layers-wires", not high, f"signal wires above M{TOP_LAYER[args.level]}: {high}")
     high_pins = [name for name, x, y, layer in pins if layer and int(layer[1:]) > TOP_LAYER[args.level]]
@@ -263,10 +425,42 @@ def main():
     stitched = set(scan_inputs)
     open_inputs = [c[0] for c in flops if c[1].startswith("SDF") and c[0] not in stitched]
     item("scan-chains", flops and not open_inputs, f"{len(flops) - len(open_inputs)} of {len(flops)} scan inputs stitched")
-    if args.level == "fde":
+    if top:
+        chain_count = int(values["scan_chains"])
         names = {name.split("[")[0] for name, *_ in pins}
         count = sum(1 for name, *_ in pins if name.startswith("scan_in["))
-        item("scan-ports", {"scan_en", "scan_in", "scan_out"} <= names and count == 16, f"{count} scan_in ports, 16 wanted")
+        item("scan-ports", {"scan_en", "scan_in", "scan_out"} <= names and count == chain_count,
+             f"{count} scan_in ports, {chain_count} wanted")
+
+    # Chains through the banks
+    # Chain k runs through bank k's own chain for k below the bank count, and the others through top flops alone.
+    if top:
+        masters = {c[0]: c[1] for c in components}
+        lengths = {}
+        wrong = []
+        for k in range(int(values["scan_chains"])):
+            try:
+                start, length, banks_passed = trace_chain(netlist, outputs, masters, f"scan_out[{k}]",
+                                                          int(values["bank_registers"]))
+            except ValueError as error:
+                wrong.append(str(error))
+                continue
+            indices = [int(match.group(1)) if (match := re.search(r"g_bank\[(\d+)\]", name)) else -1
+                       for name in banks_passed]
+            lengths[k] = (length, bool(indices))
+            if start != f"scan_in[{k}]":
+                wrong.append(f"scan_out[{k}] starts at {start}")
+            if indices != ([k] if k < bank_count else []):
+                wrong.append(f"chain {k} through banks {indices}")
+            print(f"check: chain {k} from {start}, {length} scan cells, banks {indices}")
+        item("scan-chain-banks", not wrong, f"{len(lengths)} chains traced, {len(wrong)} wrong {wrong[:3]}")
+        through = [length for length, with_bank in lengths.values() if with_bank]
+        longest = max(through, default=0)
+        longer = [k for k, (length, with_bank) in lengths.items() if length > longest]
+        overall = max((length for length, _ in lengths.values()), default=0)
+        item("scan-chain-lengths", bool(through) and not longer,
+             f"longest chain through a bank {longest} scan cells, longest chain {overall}, {len(longer)} chains "
+             f"longer {longer[:3]}")
 
     failed = results.count("FAIL")
     print(f"FLOORPLAN {'FAIL' if failed else 'PASS'}: {results.count('PASS')} pass, {results.count('OPEN')} open, {failed} fail")
