@@ -31,6 +31,18 @@ TOP_LEVELS = {"fde", "fde4"}
 BANKS = {"fde": 16, "fde4": 4}
 BANK_ROWS = {"fde": 2, "fde4": 1}
 
+# Pin edge of a 256x64 memory by orientation
+# The memory's pins are on M4 along its west edge as drawn.
+MEMORY = "fakeram_256x64"
+MEMORY_PIN_SIDE = {"N": "west", "FS": "west", "FN": "east", "S": "east"}
+
+# Least free width beside a memory's pin edge
+# The sixteen-bank top routed with 9.22 um between its east pair and the core's east edge, its narrowest channel,
+# and with 18.40 um, or 9.20 um for each of the two pin edges, between its second and third pairs. An earlier
+# floorplan with 8 um between facing pairs overflowed in global routing. A channel must therefore give 9.2 um to
+# every memory pin edge that opens onto it, which is 18.4 um between two facing pairs.
+CHANNEL_PER_PIN_EDGE = 9.2
+
 
 class Missing(Exception):
     pass
@@ -153,6 +165,39 @@ def footprint(x, y, orient, size):
 
 def area_of(components, sizes, keep):
     return sum(sizes[master][0] * sizes[master][1] for _, master, *_ in components if keep(master))
+
+
+def channels(memories, macros, sizes, keepout, core):
+    """Free width beside each memory's pin edge, with the pin edges that open onto it"""
+    boxes = [(name, master, orient, footprint(x, y, orient, sizes[master])) for name, master, _, x, y, orient in macros]
+    if keepout is not None:
+        boxes.append(("the keep-out", None, None, keepout))
+    found = []
+    for name, master, _, x, y, orient in memories:
+        box = footprint(x, y, orient, sizes[master])
+        side = MEMORY_PIN_SIDE.get(orient)
+        if side is None:
+            found.append((name, orient, None, 0.0, "no pin edge", 1))
+            continue
+        if side == "west":
+            width, facing = box[0] - core[0], "the core edge"
+        else:
+            width, facing = core[2] - box[2], "the core edge"
+        edges = 1
+        for other, other_master, other_orient, other_box in boxes:
+            if other == name or not (other_box[1] < box[3] and box[1] < other_box[3]):
+                continue
+            if side == "west" and other_box[0] < box[0]:
+                gap = box[0] - other_box[2]
+            elif side == "east" and other_box[2] > box[2]:
+                gap = other_box[0] - box[2]
+            else:
+                continue
+            if gap < width:
+                width, facing = gap, other
+                edges = 2 if other_master == MEMORY and MEMORY_PIN_SIDE.get(other_orient) not in (None, side) else 1
+        found.append((name, orient, side, width, facing, edges))
+    return found
 
 
 def trace_chain(netlist, outputs, masters, output_port, bank_registers):
@@ -325,7 +370,7 @@ def main():
              f"bank row from y {rows[0]:.3f} to {row_top:.3f} um, the core's north edge at {core[3]:.3f} um")
 
     # Memories in the band and beside the bank row
-    memories = [c for c in macros if c[1] == "fakeram_256x64"]
+    memories = [c for c in macros if c[1] == MEMORY]
     if top and len(rows) == 2:
         low = rows[0] + bank_area[1]
         band = [c for c in memories if c[4] >= low and c[4] + sizes[c[1]][1] <= rows[1] + 1e-6]
@@ -351,6 +396,17 @@ def main():
         item("stacked-memories", not differ,
              f"{len(beside)} memories between the bank row and the keep-out, the last {2 * stacked_pairs} rule "
              f"lanes' wanted, {len(differ)} differ {differ[:2]}")
+
+    # Channels beside the memories' pin edges
+    if top:
+        found = channels(memories, macros, sizes, keepout, core)
+        for name, orient, side, room, facing, edges in sorted(found, key=lambda entry: entry[0]):
+            least = CHANNEL_PER_PIN_EDGE * edges
+            short = re.search(r"g_(line|lane)\[(\d+)\]", name)
+            key = f"{short.group(1)}{short.group(2)}" if short else name
+            item(f"channel-{key}", side is not None and room >= least - 0.0005,
+                 f"{name} {orient}, {room:.3f} um {side or ''} of its pins to {facing}, {edges} pin "
+                 f"edge{'s' if edges > 1 else ''}, at least {least:.1f} um wanted")
 
     # Pins by edge
     wrong = []
