@@ -59,3 +59,17 @@ $(TOP4)/final.gds: $(TOP4)/final.odb $(BANK)/final.gds flow/common/gds_merge.py
 	klayout -zz -rd design_def=$(TOP4)/final.def -rd gds=$@ -rd lefs="$(TOP_LEFS)" -rd cells="$(KIT_GDS) $(BANK)/final.gds" \
 	  -rd empty="fake*" -r flow/common/gds_merge.py > $(TOP4)/logs/gds.log 2>&1 || (tail -20 $(TOP4)/logs/gds.log; false)
 	@grep -h "^gds:" $(TOP4)/logs/gds.log
+
+# Floorplan check of the derivative
+# The check reads the placed layout as it stands and builds nothing, so make fde4-place comes first. The top's
+# settings go before the derivative's own, whose values win.
+FDE4_CHECK_OPTIONS := --setup flow/fde/setup.tcl --setup flow/fde4/setup.tcl --lef $(BANK)/fde_bank.lef
+
+.PHONY: fde4-floorplan-check fde4-floorplan-check-tests
+fde4-floorplan-check:
+	python3 scripts/check_floorplan.py --level fde4 --def $(TOP4)/place.def --floorplan-def $(TOP4)/floorplan.def \
+	  $(FDE4_CHECK_OPTIONS) --bank-lib $(BANK)/fde_bank_SS.lib
+
+# Break copies of the placed derivative and see the check fail on each
+fde4-floorplan-check-tests:
+	tests/floorplan_check/run.sh fde4
