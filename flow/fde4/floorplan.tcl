@@ -63,11 +63,15 @@ for {set pair 0} {$pair < $stacked_lane_pairs} {incr pair} {
   set stack_y [expr {ceil(($stack_y + $memory_height) / 0.27) * 0.27}]
 }
 
-# Place the line buffer's and the first rule lanes' pairs evenly along the band west of the CSR column
+# Place the line buffer's and the first rule lanes' pairs along the band from its west end, west of the CSR column
+set band_memories [concat $line_memories [lrange $lane_memories 0 [expr {$band_lanes - 1}]]]
+set band_end [expr {$core_margin + [llength $band_memories] / 2 * ($pair_width + $band_pair_channel)}]
+if {$band_end - $band_pair_channel / 2 > $width - $keepout} {
+  error "floorplan: the band's pairs reach [format %.2f [expr {$band_end - $band_pair_channel / 2}]] um, into the CSR column"
+}
 set band_middle [expr {($core_margin + $north_y) / 2}]
 set memory_y [expr {round(($band_middle + $memory_lift - $memory_height / 2) / 0.27) * 0.27}]
-place_pairs [concat $line_memories [lrange $lane_memories 0 [expr {$band_lanes - 1}]]] $core_margin \
-  [expr {$width - $keepout}]
+place_pairs $band_memories $core_margin $band_end
 
 # Constrain the pins to their edges
 # Pixels and the core clock enter on the west side of the band, and the list load on the north edge over the bank

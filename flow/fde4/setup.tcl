@@ -19,6 +19,12 @@ set keepout 41.040
 # output and the swath control take the band's east end under the keep-out, next to the south pins.
 set stacked_lane_pairs 2
 
+# The band's pairs stand 18.5 um apart, with half that between the west pair and the core's edge, and the space
+# east of the last pair is left to the CSR column. The sixteen-bank top routed with 18.4 um between facing pairs and
+# 9.2 um at the core's edge, and 8 um between facing pairs overflowed in global routing there. Spread evenly up to
+# the CSR column, the pairs stood 17.6 um apart.
+set band_pair_channel 18.5
+
 # The band's pairs stand 3 um south of its middle, since the strip north of them takes the compactor, the crossbar
 # root and the wires to the banks' pins.
 set memory_lift -3.0
