@@ -456,14 +456,19 @@ eco3_PATCHES := $(eco2_PATCHES) eco/eco3_backpressure_irq.patch
 .PHONY: eco-sources eco-bench eco-statistics $(addprefix eco-sources-,$(SOURCE_REVISIONS))
 eco-sources: $(addprefix eco-sources-,$(SOURCE_REVISIONS))
 
+# Copy the tree into a sources folder and apply patches in order: $(1) the folder, $(2) its name, $(3) the patches
+define copy_sources
+rm -rf $(1)
+mkdir -p $(1)
+tar --exclude=./build --exclude=./.git -cf - . | tar -x -C $(1)
+for patch in $(3); do \
+  echo "eco: $(2): applying $$patch"; \
+  patch -d $(1) -p1 -F0 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+done
+endef
+
 $(addprefix eco-sources-,$(SOURCE_REVISIONS)): eco-sources-%:
-	rm -rf $(ECO_ROOT)/$*/sources
-	mkdir -p $(ECO_ROOT)/$*/sources
-	tar --exclude=./build --exclude=./.git -cf - . | tar -x -C $(ECO_ROOT)/$*/sources
-	for patch in $($*_PATCHES); do \
-	  echo "eco: $*: applying $$patch"; \
-	  patch -d $(ECO_ROOT)/$*/sources -p1 -F0 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
-	done
+	$(call copy_sources,$(ECO_ROOT)/$*/sources,$*,$($*_PATCHES))
 
 # Bench runs of the revisions, three at a time, the longest first
 # Each revision runs every line of the top-level bench. Stepping B also runs the rate run at 8 and 4 banks, the

@@ -5,7 +5,7 @@
 # stages run the top's scripts with the derivative's own settings (flow/fde4/setup.tcl) and its own floorplan.
 
 TOP4 := $(BUILD)/fde4
-FDE4_SOURCES := $(ECO_ROOT)/eco3/sources
+FDE4_SOURCES := $(ECO_ROOT)/fde4/sources
 FDE4_FLOW := $(TOP_FLOW) flow/fde4/setup.tcl flow/fde4/scan_chains.tcl
 FDE4_LAYOUT_ENV := TOP_LEVEL=fde4 RESULTS_DIR=$(TOP4) REPORTS_DIR=$(TOP4)/reports BANK_DIR=$(BANK) NUM_CORES=$(THREADS) \
   LAYOUT_HOOKS=$(LAYOUT_HOOKS)
@@ -14,16 +14,29 @@ FDE4_STAGES := floorplan pdn place cts grt route final
 # RTL of the derivative, read when a recipe runs, once the sources are made
 fde4_rtl = $(call rtl_files,$(FDE4_SOURCES)) $(FDE4_SOURCES)/rtl/fde4.sv
 
+# Sources of the derivative: the tree with stepping B1's patches, in a folder of its own
+# They are made again only when a file of the tree or a patch changes, so the derivative's bench, sign-off and
+# layout can read them side by side while the revisions' own sources are remade.
+.PHONY: fde4-sources
+fde4-sources: $(FDE4_SOURCES)/design.json
+
+$(ECO_ROOT)/fde4/sources.inputs: FORCE
+	@$(STAMP) $@ $$(find . \( -path ./build -o -path ./.git \) -prune -o -type f -print | LC_ALL=C sort) $(eco3_PATCHES)
+
+$(FDE4_SOURCES)/design.json: $(ECO_ROOT)/fde4/sources.inputs
+	$(call copy_sources,$(FDE4_SOURCES),fde4,$(eco3_PATCHES))
+	touch $@
+
 # Script of a stage: the derivative's own floorplan, the top's scripts for the rest
 fde4_script = $(if $(filter floorplan,$(1)),flow/fde4/$(1).tcl,flow/fde/$(1).tcl)
 
-.PHONY: fde4 fde4-synth $(addprefix fde4-,$(FDE4_STAGES)) fde4-gds
+.PHONY: fde4 fde4-synth $(addprefix fde4-,$(FDE4_STAGES)) fde4-gds fde4-budgets fde4-picture
 fde4: fde4-gds
 fde4-synth: $(TOP4)/synth/synth.v
 $(foreach stage,$(FDE4_STAGES),$(eval fde4-$(stage): $(TOP4)/$(stage).odb))
 fde4-gds: $(TOP4)/final.gds
 
-$(TOP4)/synth.inputs: FORCE | eco-sources-eco3 $(BANK_VIEWS)
+$(TOP4)/synth.inputs: FORCE | $(FDE4_SOURCES)/design.json $(BANK_VIEWS)
 	@mkdir -p $(TOP4)
 	@$(STAMP) $@ $(fde4_rtl) $(TOP_SDC) $(BANK_VIEWS) $(SYNTHESIS_SCRIPT) "$(TOOL_VERSIONS)"
 
@@ -59,6 +72,20 @@ $(TOP4)/final.gds: $(TOP4)/final.odb $(BANK)/final.gds flow/common/gds_merge.py
 	klayout -zz -rd design_def=$(TOP4)/final.def -rd gds=$@ -rd lefs="$(TOP_LEFS)" -rd cells="$(KIT_GDS) $(BANK)/final.gds" \
 	  -rd empty="fake*" -r flow/common/gds_merge.py > $(TOP4)/logs/gds.log 2>&1 || (tail -20 $(TOP4)/logs/gds.log; false)
 	@grep -h "^gds:" $(TOP4)/logs/gds.log
+
+# Bank input arrivals in the routed derivative against the bank's minimums
+fde4-budgets:
+	$(MAKE) --no-print-directory bank-budgets BUDGET_TOP_DIR=$(TOP4)
+
+# Picture of the latest stage of the derivative
+fde4-picture: $(TOP4)/layout.png
+
+$(TOP4)/layout.png: scripts/layout_picture.tcl $(wildcard $(TOP4)/*.def $(BANK)/fde_bank.lef)
+	@mkdir -p $(TOP4)/logs
+	PICTURE_TOP_DIR=$(TOP4) QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl \
+	  > $(TOP4)/logs/picture.log 2>&1 || (tail -20 $(TOP4)/logs/picture.log; false)
+	convert $(TOP4)/layout_full.png -resize 1000x $@
+	@grep -h "^picture:" $(TOP4)/logs/picture.log
 
 # Floorplan check of the derivative
 # The check reads the placed layout as it stands and builds nothing, so make fde4-place comes first. The top's
