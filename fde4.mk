@@ -100,3 +100,25 @@ fde4-floorplan-check:
 # Break copies of the placed derivative and see the check fail on each
 fde4-floorplan-check-tests:
 	tests/floorplan_check/run.sh fde4
+
+# Own checks of the derivative
+#
+# The checks of the sixteen-bank top, run on fde4's netlists with the released bank. Chain k of the first FDE4_BANKS
+# runs through bank k, and the others through top flops alone.
+
+FDE4_BANKS := 4
+FDE4_CHECKS := $(CHECKS)/fde4
+
+.PHONY: fde4-checks fde4-scan-sim fde4-scan-sim-fault
+
+fde4-checks: fde4-scan-sim fde4-scan-sim-fault
+
+# Shift through every chain of the routed derivative
+fde4-scan-sim:
+	SCAN_BUILD=$(FDE4_CHECKS)/scan_sim TOP_MODULE=fde4 TOP_NETLIST=$(TOP4)/final.v THREADS=$(CHECK_THREADS) \
+	  tests/scan_sim/run.sh top
+
+# A copy with SI moved on the first chain through top flops alone, which must fail
+fde4-scan-sim-fault:
+	SCAN_BUILD=$(FDE4_CHECKS)/scan_sim TOP_MODULE=fde4 TOP_NETLIST=$(TOP4)/final.v FAULT_CHAIN=$(FDE4_BANKS) \
+	  THREADS=$(CHECK_THREADS) tests/scan_sim/run.sh top-fault

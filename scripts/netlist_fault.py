@@ -31,6 +31,7 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--cells", help="cell models, for the chain trace")
     parser.add_argument("--skip", type=int, default=3, help="flops that the moved SI jumps")
+    parser.add_argument("--chain", type=int, default=0, help="chain of the moved SI, by its scan_out bit")
     parser.add_argument("--driving", help="swap the gate that drives D of this flop, in place of the twentieth AND2")
     arguments = parser.parse_args()
 
@@ -40,9 +41,13 @@ def main():
     by_name = {instance.name: instance for instance in module.instances}
 
     if arguments.kind == "move-si":
-        # Take SI of a flop halfway along the first chain from the QN of a flop further back
+        # Take SI of a flop halfway along the chain from the QN of a flop further back
+        # Blocks are not traced here, so the chain must run through flops of this netlist alone.
         directions = scan_chains.read_directions([arguments.cells])
-        chain = scan_chains.trace(module, "scan_in", "scan_out", {}, directions)[0]
+        chain = scan_chains.trace(module, "scan_in", "scan_out", {}, directions)[arguments.chain]
+        if chain.error:
+            print(f"fault: chain {arguments.chain} cannot be traced here: {chain.error}", file=sys.stderr)
+            return 1
         middle = len(chain.flops) // 2
         flop = by_name[chain.flops[middle]]
         earlier = by_name[chain.flops[middle - arguments.skip]]

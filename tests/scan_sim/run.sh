@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Scan shift simulation of a stitched netlist
-# Usage: tests/scan_sim/run.sh bank|top|faults   (from the repository root)
+# Usage: tests/scan_sim/run.sh bank|top|faults|top-fault   (from the repository root)
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -8,6 +8,7 @@ cd "$root"
 build=${SCAN_BUILD:-build/checks/scan_sim}
 bank_netlist=${BANK_NETLIST:-build/flow/fde_bank/final.v}
 top_netlist=${TOP_NETLIST:-build/flow/fde/final.v}
+top_module=${TOP_MODULE:-fde}
 threads=${THREADS:-4}
 cells=build/checks/cells/cells.v
 mkdir -p "$build"
@@ -29,8 +30,9 @@ shift_netlist() {
   mkdir -p "$out"
 
   echo "scan: $label, trace of $level_netlist"
+  # Every top level has fde's ports and clocks
   local design=designs/fde_bank.json
-  [ "$top" = fde ] && design=design.json
+  [ "$top" != fde_bank ] && design=design.json
   python3 scripts/scan_chains.py --netlist "$level_netlist" --top "$top" --design "$design" "${blocks[@]}" \
     --cells "$cells" --model models/fakeram_256x64.sv --model models/fakeram_256x128.sv \
     --model models/fakeregfile_32x46.sv --out "$out" | tee "$out/trace.log"
@@ -62,12 +64,15 @@ shift_netlist() {
   echo "scan: $label PASS"
 }
 
-# Run a faulty copy of the bank, which must fail; $1 fault kind
+# Run a faulty copy of a netlist, which must fail; $1 label, $2 fault kind, $3 netlist, $4 top, $5 chain, then the
+# blocks
 expect_failure() {
-  local kind=$1
-  local copy=$build/fault_$kind.v
-  python3 scripts/netlist_fault.py "$kind" "$bank_netlist" "$copy" --top fde_bank --cells "$cells" || return 1
-  if shift_netlist "fault_$kind" fde_bank "$copy"; then
+  local label=$1 kind=$2 source=$3 top=$4 chain=$5
+  shift 5
+  local copy=$build/$label.v
+  python3 scripts/netlist_fault.py "$kind" "$source" "$copy" --top "$top" --cells "$cells" --chain "$chain" \
+    || return 1
+  if shift_netlist "$label" "$top" "$copy" "$@"; then
     echo "scan: FAIL, the $kind fault went unnoticed"
     return 1
   fi
@@ -89,16 +94,27 @@ case ${1:-bank} in
         exit 1
       fi
     done
-    shift_netlist top fde "$top_netlist" "fde_bank=$bank_netlist"
+    shift_netlist top "$top_module" "$top_netlist" "fde_bank=$bank_netlist"
     ;;
   faults)
     failures=0
-    expect_failure move-si || failures=$((failures + 1))
-    expect_failure hold-gate || failures=$((failures + 1))
+    expect_failure fault_move-si move-si "$bank_netlist" fde_bank 0 || failures=$((failures + 1))
+    expect_failure fault_hold-gate hold-gate "$bank_netlist" fde_bank 0 || failures=$((failures + 1))
     [ "$failures" -eq 0 ]
     ;;
+  top-fault)
+    # Move SI on a chain of the top that runs through top flops alone, given by FAULT_CHAIN
+    for file in "$top_netlist" "$bank_netlist"; do
+      if [ ! -f "$file" ]; then
+        echo "scan: FAIL, $file is missing"
+        exit 1
+      fi
+    done
+    expect_failure fault_top_move-si move-si "$top_netlist" "$top_module" "${FAULT_CHAIN:-0}" \
+      "fde_bank=$bank_netlist"
+    ;;
   *)
-    echo "usage: $0 bank|top|faults"
+    echo "usage: $0 bank|top|faults|top-fault"
     exit 2
     ;;
 esac
