@@ -109,9 +109,9 @@ fde4-floorplan-check-tests:
 FDE4_BANKS := 4
 FDE4_CHECKS := $(CHECKS)/fde4
 
-.PHONY: fde4-checks fde4-scan-sim fde4-scan-sim-fault
+.PHONY: fde4-checks fde4-scan-sim fde4-scan-sim-fault fde4-four-state fde4-four-state-fault
 
-fde4-checks: fde4-scan-sim fde4-scan-sim-fault
+fde4-checks: fde4-scan-sim fde4-scan-sim-fault fde4-four-state fde4-four-state-fault
 
 # Shift through every chain of the routed derivative
 fde4-scan-sim:
@@ -122,3 +122,19 @@ fde4-scan-sim:
 fde4-scan-sim-fault:
 	SCAN_BUILD=$(FDE4_CHECKS)/scan_sim TOP_MODULE=fde4 TOP_NETLIST=$(TOP4)/final.v FAULT_CHAIN=$(FDE4_BANKS) \
 	  THREADS=$(CHECK_THREADS) tests/scan_sim/run.sh top-fault
+
+# Control outputs known after the minimum resets, in the synthesized and the routed netlist
+FDE4_FOUR_STATE := TOP_MODULE=fde4 TOP_BANKS=$(FDE4_BANKS) THREADS=$(CHECK_THREADS)
+
+fde4-four-state:
+	@mkdir -p $(FDE4_CHECKS)
+	$(FDE4_FOUR_STATE) FOUR_STATE_BUILD=$(FDE4_CHECKS)/four_state_synth TOP_SYNTH=$(TOP4)/synth/synth.v \
+	  tests/four_state/run.sh netlist
+	python3 scripts/netlist.py $(TOP4)/final.v $(FDE4_CHECKS)/fde4_logic.v
+	$(FDE4_FOUR_STATE) FOUR_STATE_BUILD=$(FDE4_CHECKS)/four_state_final TOP_SYNTH=$(FDE4_CHECKS)/fde4_logic.v \
+	  tests/four_state/run.sh netlist
+
+# The derivative's RTL with csr_bvalid left out of its reset, which must fail
+fde4-four-state-fault: eco-sources-eco3
+	$(FDE4_FOUR_STATE) FOUR_STATE_BUILD=$(FDE4_CHECKS)/four_state FOUR_STATE_RTL="$(fde4_rtl)" \
+	  tests/four_state/run.sh fault

@@ -1,9 +1,17 @@
 // Four-state reset testbench of the top level
 `timescale 1ps/1ps
 
+// Take fde at sixteen banks unless a file read before this one names another level
+`ifndef FOUR_STATE_TOP
+`define FOUR_STATE_TOP fde
+`endif
+`ifndef FOUR_STATE_BANKS
+`define FOUR_STATE_BANKS 16
+`endif
+
 module four_state_tb;
 
-  localparam int BANKS = 16;
+  localparam int BANKS = `FOUR_STATE_BANKS;
   localparam int HALF_PERIOD_PS = 357;
   localparam int LINE_BEATS = 64;
   localparam int LINES = 4;
@@ -59,7 +67,7 @@ module four_state_tb;
   logic [15:0] scan_in;
   logic [15:0] scan_out;
 
-  fde dut (.*);
+  `FOUR_STATE_TOP dut (.*);
 
   // Make both clocks in one process, so that every bus_clk edge falls in the same step as a clk edge
   initial begin

@@ -10,14 +10,28 @@ hook=tools/four_state_bench.sh
 cells=build/checks/cells/cells.v
 top_synth=${TOP_SYNTH:-build/flow/fde/synth/synth.v}
 bank_synth=${BANK_SYNTH:-build/flow/fde_bank/synth/synth.v}
+top_module=${TOP_MODULE:-fde}
+top_banks=${TOP_BANKS:-16}
 mkdir -p "$build"
 if [ ! -x "$hook" ]; then
   echo "four_state: FAIL, $hook is missing"
   exit 1
 fi
 
+# RTL files of the level, FOUR_STATE_RTL where given
 rtl_files() {
-  python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))'
+  if [ -n "${FOUR_STATE_RTL:-}" ]; then
+    printf '%s\n' $FOUR_STATE_RTL
+  else
+    python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))'
+  fi
+}
+
+# Name the level and its bank count to the testbench, in a file read ahead of it; $1 folder
+level_file() {
+  mkdir -p "$1"
+  printf '`define FOUR_STATE_TOP %s\n`define FOUR_STATE_BANKS %s\n' "$top_module" "$top_banks" > "$1/level.sv"
+  echo "$1/level.sv"
 }
 
 # Run the testbench on a file list; $1 label
@@ -41,7 +55,8 @@ run_list() {
 case ${1:-rtl} in
   rtl)
     mkdir -p "$build/rtl"
-    { rtl_files; ls models/*.sv; echo tests/four_state/four_state_tb.sv; } > "$build/rtl/files.f"
+    { rtl_files; ls models/*.sv; level_file "$build/rtl"; echo tests/four_state/four_state_tb.sv; } \
+      > "$build/rtl/files.f"
     run_list rtl
     ;;
   netlist)
@@ -54,18 +69,18 @@ case ${1:-rtl} in
     done
     scripts/cell_models.sh "$cells" || exit 1
     mkdir -p "$build/netlist"
-    { echo "$cells"; ls models/*.sv; echo "$bank_synth"; echo "$top_synth"; \
+    { echo "$cells"; ls models/*.sv; echo "$bank_synth"; echo "$top_synth"; level_file "$build/netlist"; \
       echo tests/four_state/four_state_tb.sv; } > "$build/netlist/files.f"
     run_list netlist
     ;;
   fault)
     # Leave the write response's valid register without its reset, in a copy of the RTL
     mkdir -p "$build/fault/rtl"
-    target=rtl/fde_csr_registers.sv
+    target=$(rtl_files | grep -E '(^|/)fde_csr_registers\.sv$')
     copy=$build/fault/rtl/$(basename "$target")
     python3 scripts/reset_fault.py "$target" "$copy" csr_bvalid || exit 1
-    { rtl_files | sed "s#^$target\$#$copy#"; ls models/*.sv; echo tests/four_state/four_state_tb.sv; } \
-      > "$build/fault/files.f"
+    { rtl_files | sed "s#^$target\$#$copy#"; ls models/*.sv; level_file "$build/fault"; \
+      echo tests/four_state/four_state_tb.sv; } > "$build/fault/files.f"
     if run_list fault; then
       echo "four_state: FAIL, the register without reset went unnoticed"
       exit 1
