@@ -109,9 +109,11 @@ fde4-floorplan-check-tests:
 FDE4_BANKS := 4
 FDE4_CHECKS := $(CHECKS)/fde4
 
-.PHONY: fde4-checks fde4-scan-sim fde4-scan-sim-fault fde4-four-state fde4-four-state-fault
+.PHONY: fde4-checks fde4-scan-sim fde4-scan-sim-fault fde4-four-state fde4-four-state-fault fde4-flat-timing \
+  fde4-flat-timing-fault
 
-fde4-checks: fde4-scan-sim fde4-scan-sim-fault fde4-four-state fde4-four-state-fault
+fde4-checks: fde4-scan-sim fde4-scan-sim-fault fde4-four-state fde4-four-state-fault fde4-flat-timing \
+  fde4-flat-timing-fault
 
 # Shift through every chain of the routed derivative
 fde4-scan-sim:
@@ -138,3 +140,32 @@ fde4-four-state:
 fde4-four-state-fault: eco-sources-eco3
 	$(FDE4_FOUR_STATE) FOUR_STATE_BUILD=$(FDE4_CHECKS)/four_state FOUR_STATE_RTL="$(fde4_rtl)" \
 	  tests/four_state/run.sh fault
+
+# Flat timing of the routed derivative, each bank instance with its own parasitics, in both modes at both corners
+# Every run reports before the target fails, so that one failing mode or corner hides none of the others.
+fde4-flat-timing:
+	@mkdir -p $(FDE4_CHECKS)
+	@status=0; for run in $(FLAT_RUNS); do \
+	  log=$(FDE4_CHECKS)/flat_timing_$${run%/*}_$${run#*/}.log; \
+	  TOP_LEVEL=fde4 FLAT_BANKS=$(FDE4_BANKS) TOP_DIR=$(TOP4) FLAT_REPORTS=$(FDE4_CHECKS)/flat_timing \
+	    MODE=$${run%/*} CORNER=$${run#*/} $(call lay_out,scripts/flat_timing.tcl) > $$log 2>&1; \
+	  grep -h "^flat" $$log || tail -5 $$log; \
+	  grep -q "^flat timing: PASS" $$log || status=1; \
+	done; exit $$status
+
+# A copy of the routed derivative whose clock leaf at a collector flop is a hold cell, which must fail in func at FF
+# The copy is timed with the derivative's own parasitics, since no net changes.
+FDE4_FLAT_FAULT := $(FDE4_CHECKS)/flat_timing_fault
+
+fde4-flat-timing-fault:
+	@mkdir -p $(FDE4_FLAT_FAULT)
+	python3 scripts/netlist_fault.py slow-clock $(TOP4)/final.v $(FDE4_FLAT_FAULT)/final.v --top fde4 \
+	  --driving 'u_fde.u_collector.ring_valid_q[17]$$_DFFE_PP_'
+	ln -sfn $(abspath $(TOP4)/final.spef) $(FDE4_FLAT_FAULT)/final.spef
+	@TOP_LEVEL=fde4 FLAT_BANKS=$(FDE4_BANKS) TOP_DIR=$(FDE4_FLAT_FAULT) FLAT_REPORTS=$(FDE4_FLAT_FAULT) MODE=func \
+	  CORNER=FF $(call lay_out,scripts/flat_timing.tcl) > $(FDE4_FLAT_FAULT)/flat_timing.log 2>&1; \
+	  grep -h "^flat timing" $(FDE4_FLAT_FAULT)/flat_timing.log || tail -5 $(FDE4_FLAT_FAULT)/flat_timing.log; \
+	  if grep -q "^flat timing func FF: setup .*, hold -" $(FDE4_FLAT_FAULT)/flat_timing.log \
+	    && grep -q "^flat timing: FAIL" $(FDE4_FLAT_FAULT)/flat_timing.log; then \
+	    echo "flat timing: the slowed clock leaf was found, as expected"; \
+	  else echo "flat timing: FAIL, the slowed clock leaf gave no hold violation"; false; fi

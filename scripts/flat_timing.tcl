@@ -1,9 +1,12 @@
 # Flat timing across the hierarchy
 # Times the routed top with every bank instance as its own routed netlist and parasitics, in one mode at one
-# corner: MODE (func or shift) and CORNER (SS or FF) come from the environment.
+# corner: MODE (func or shift) and CORNER (SS or FF) come from the environment. TOP_LEVEL and FLAT_BANKS name
+# another top level and its bank count, fde with 16 by default.
 
 source flow/common/platform.tcl
 set mode $::env(MODE)
+set top [expr {[info exists ::env(TOP_LEVEL)] ? $::env(TOP_LEVEL) : "fde"}]
+set bank_count [expr {[info exists ::env(FLAT_BANKS)] ? $::env(FLAT_BANKS) : 16}]
 set top_dir [expr {[info exists ::env(TOP_DIR)] ? $::env(TOP_DIR) : "build/flow/fde"}]
 set bank_dir build/flow/fde_bank
 set report_dir [expr {[info exists ::env(FLAT_REPORTS)] ? $::env(FLAT_REPORTS) : "build/flat_timing"}]
@@ -19,7 +22,7 @@ foreach file [list $bank_dir/final.v $top_dir/final.v $bank_dir/final.spef $top_
 read_kit_timing $corner
 read_verilog $bank_dir/final.v
 read_verilog $top_dir/final.v
-link_design fde
+link_design $top
 
 # Read the constraints as after the clock tree
 set ::clock_tree_built 1
@@ -29,13 +32,16 @@ set_propagated_clock [all_clocks]
 # Read the parasitics, the bank's once for each instance
 read_spef $top_dir/final.spef
 set banks [get_cells -filter "ref_name == fde_bank" *]
-if {[llength $banks] != 16} {
-  puts "flat timing: FAIL, [llength $banks] bank instances"
+if {[llength $banks] != $bank_count} {
+  puts "flat timing: FAIL, [llength $banks] bank instances, $bank_count expected"
   exit 1
 }
 foreach bank $banks {
   read_spef -path [get_full_name $bank] $bank_dir/final.spef
 }
+
+# Take the scope that holds the banks, u_fde. in a derivative
+regsub {g_bank.*$} [get_full_name [lindex $banks 0]] {} bank_scope
 
 # Report the clock arrival at every register and memory, top and banks alike
 source scripts/clock_arrivals.tcl
@@ -48,7 +54,7 @@ foreach clock {clk bus_clk} {
     if {$clock ni [lmap found [get_property $pin clocks] {get_name $found}]} {
       continue
     }
-    if {[string match "g_bank*" [get_full_name $pin]]} {
+    if {[string match "${bank_scope}g_bank*" [get_full_name $pin]]} {
       lappend bank_pins $pin
     } else {
       lappend top_pins $pin

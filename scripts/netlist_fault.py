@@ -9,6 +9,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist  # noqa: E402
 import scan_chains  # noqa: E402
 
+SLOW_BUFFER = "HB4xp67_ASAP7_75t_R"
+
 
 def verilog_net(bit):
     name, _, index = bit.partition("[")
@@ -25,14 +27,15 @@ def replace_pin(text, instance, pin, net):
 
 def main():
     parser = argparse.ArgumentParser(description="Write a netlist copy with one fault")
-    parser.add_argument("kind", choices=["move-si", "hold-gate", "swap-gate"])
+    parser.add_argument("kind", choices=["move-si", "hold-gate", "swap-gate", "slow-clock"])
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--top", required=True)
     parser.add_argument("--cells", help="cell models, for the chain trace")
     parser.add_argument("--skip", type=int, default=3, help="flops that the moved SI jumps")
     parser.add_argument("--chain", type=int, default=0, help="chain of the moved SI, by its scan_out bit")
-    parser.add_argument("--driving", help="swap the gate that drives D of this flop, in place of the twentieth AND2")
+    parser.add_argument("--driving", help="flop whose D gate is swapped, in place of the twentieth AND2, or whose "
+                        "clock buffer is slowed")
     arguments = parser.parse_args()
 
     with open(arguments.source) as handle:
@@ -72,6 +75,18 @@ def main():
         replacement = text[start:end].replace(kind, duals[kind], 1)
         text = text[:start] + replacement + text[end:]
         print(f"fault: {gate.name} turned from {gate.master} into {gate.master.replace(kind, duals[kind], 1)}")
+    elif arguments.kind == "slow-clock":
+        # Turn the buffer that clocks the named flop into a hold cell, which delays the clock of its every flop
+        flop = by_name[arguments.driving]
+        net = flop.pins["CLK"][0]
+        buffer = next(i for i in module.instances if i.pins.get("Y") == [net])
+        if not scan_chains.BUFFER.match(buffer.master):
+            print(f"fault: {buffer.name} is a {buffer.master}, not a buffer", file=sys.stderr)
+            return 1
+        loads = sum(1 for i in module.instances if i.pins.get("CLK") == [net])
+        start, end = buffer.text_span
+        text = text[:start] + text[start:end].replace(buffer.master, SLOW_BUFFER, 1) + text[end:]
+        print(f"fault: {buffer.name}, which clocks {loads} cells, turned from {buffer.master} into {SLOW_BUFFER}")
     else:
         # Hold the test enable of the first clock gate low, so that its flops cannot shift
         gate = next(i for i in module.instances if scan_chains.CLOCK_GATE.match(i.master))
