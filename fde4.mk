@@ -110,10 +110,10 @@ FDE4_BANKS := 4
 FDE4_CHECKS := $(CHECKS)/fde4
 
 .PHONY: fde4-checks fde4-scan-sim fde4-scan-sim-fault fde4-four-state fde4-four-state-fault fde4-flat-timing \
-  fde4-flat-timing-fault
+  fde4-flat-timing-fault fde4-equivalence fde4-equivalence-fault
 
 fde4-checks: fde4-scan-sim fde4-scan-sim-fault fde4-four-state fde4-four-state-fault fde4-flat-timing \
-  fde4-flat-timing-fault
+  fde4-flat-timing-fault fde4-equivalence fde4-equivalence-fault
 
 # Shift through every chain of the routed derivative
 fde4-scan-sim:
@@ -169,3 +169,24 @@ fde4-flat-timing-fault:
 	    && grep -q "^flat timing: FAIL" $(FDE4_FLAT_FAULT)/flat_timing.log; then \
 	    echo "flat timing: the slowed clock leaf was found, as expected"; \
 	  else echo "flat timing: FAIL, the slowed clock leaf gave no hold violation"; false; fi
+
+# Synthesized and routed derivative against its RTL in functional mode, with the banks as boxes, as for the top
+# As at the top, a copy of the routed netlist ties the banks' scan_in pins low.
+FDE4_EQUIVALENCE := $(filter-out EQUIV_HINTS=%,$(TOP_EQUIVALENCE)) EQUIV_HINTS=$(TOP4)/synth/stages
+FDE4_PROOFS := $(FDE4_CHECKS)/equivalence
+fde4_check_rtl = $(filter-out %/rtl/fde_bank.sv,$(fde4_rtl))
+
+fde4-equivalence: eco-sources-eco3
+	$(FDE4_EQUIVALENCE) $(call prove_equal,$(FDE4_PROOFS)/synth,fde4,$(TOP4)/synth/synth.v,$(fde4_check_rtl))
+	@mkdir -p $(FDE4_PROOFS)
+	sed -E 's/\.scan_in\([^)]*\)/.scan_in(1'"'"'b0)/' $(TOP4)/final.v > $(FDE4_PROOFS)/fde4_functional.v
+	$(FDE4_EQUIVALENCE) EQUIV_REMOVE=scan_out \
+	  $(call prove_equal,$(FDE4_PROOFS)/final,fde4,$(FDE4_PROOFS)/fde4_functional.v,$(fde4_check_rtl))
+
+# A gate of the synthesized derivative turned into its dual, which must be found
+fde4-equivalence-fault: eco-sources-eco3
+	@mkdir -p $(FDE4_PROOFS)
+	python3 scripts/netlist_fault.py swap-gate $(TOP4)/synth/synth.v $(FDE4_PROOFS)/fault.v --top fde4 \
+	  --driving 'u_fde.u_csr.u_registers.csr_wready$$_DFF_P_'
+	$(call expect_difference,$(FDE4_EQUIVALENCE) \
+	  $(call prove_equal,$(FDE4_PROOFS)/fault,fde4,$(FDE4_PROOFS)/fault.v,$(fde4_check_rtl)))
