@@ -429,18 +429,18 @@ spares-check-eco3:
 	python3 scripts/check_spares.py check --record $(TOP)/spares.tsv --def $(BUILD)/eco3/final.def \
 	  --taken $(BUILD)/eco3/spares_used.tsv
 
-# A copy of the routed top with one spare flop moved by a site and one with a spare inverter removed, which must
-# each fail
-spare_fault = python3 scripts/check_spares.py fault --record $(TOP)/spares.tsv --def $(TOP)/final.def \
-  --out $(SPARE_CHECKS)/$(1).def --kind $(1) --name $(2) && \
-  { python3 scripts/check_spares.py check --record $(TOP)/spares.tsv --def $(SPARE_CHECKS)/$(1).def; \
+# A copy of a routed level with one spare flop moved by a site and one with a spare inverter removed, which must
+# each fail: $(1) fault kind, $(2) spare, $(3) the level's folder, $(4) folder of the copies
+spare_fault = python3 scripts/check_spares.py fault --record $(3)/spares.tsv --def $(3)/final.def \
+  --out $(4)/$(1).def --kind $(1) --name $(2) && \
+  { python3 scripts/check_spares.py check --record $(3)/spares.tsv --def $(4)/$(1).def; \
   status=$$?; if [ $$status -eq 1 ]; then echo "spares: the $(1) spare was found, as expected"; \
   else echo "spares: FAIL, the $(1) spare gave exit $$status, not 1"; false; fi; }
 
 spares-check-fault:
 	@mkdir -p $(SPARE_CHECKS)
-	$(call spare_fault,moved,spare_05_flop_1)
-	$(call spare_fault,removed,spare_11_inv_2)
+	$(call spare_fault,moved,spare_05_flop_1,$(TOP),$(SPARE_CHECKS))
+	$(call spare_fault,removed,spare_11_inv_2,$(TOP),$(SPARE_CHECKS))
 
 # Sources of stepping B and B1: stepping A with the ECO patches applied in order, and their testbench runs
 # Revision eco1 carries ECO 1 alone, and eco2, with both ECOs, is stepping B. Each revision's sources stand in

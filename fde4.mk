@@ -110,10 +110,12 @@ FDE4_BANKS := 4
 FDE4_CHECKS := $(CHECKS)/fde4
 
 .PHONY: fde4-checks fde4-scan-sim fde4-scan-sim-fault fde4-four-state fde4-four-state-fault fde4-flat-timing \
-  fde4-flat-timing-fault fde4-equivalence fde4-equivalence-fault
+  fde4-flat-timing-fault fde4-equivalence fde4-equivalence-fault \
+  fde4-vt-share fde4-vt-share-fault fde4-spares-check fde4-spares-check-fault
 
 fde4-checks: fde4-scan-sim fde4-scan-sim-fault fde4-four-state fde4-four-state-fault fde4-flat-timing \
-  fde4-flat-timing-fault fde4-equivalence fde4-equivalence-fault
+  fde4-flat-timing-fault fde4-equivalence fde4-equivalence-fault fde4-vt-share fde4-vt-share-fault fde4-spares-check \
+  fde4-spares-check-fault
 
 # Shift through every chain of the routed derivative
 fde4-scan-sim:
@@ -190,3 +192,25 @@ fde4-equivalence-fault: eco-sources-eco3
 	  --driving 'u_fde.u_csr.u_registers.csr_wready$$_DFF_P_'
 	$(call expect_difference,$(FDE4_EQUIVALENCE) \
 	  $(call prove_equal,$(FDE4_PROOFS)/fault,fde4,$(FDE4_PROOFS)/fault.v,$(fde4_check_rtl)))
+
+# SLVT share of the synthesized and routed derivative
+fde4-vt-share:
+	python3 scripts/vt_share.py $(TOP4)/synth/synth.v $(TOP4)/final.v
+
+# A copy of the synthesized derivative with every LVT and RVT cell made SLVT, which must fail
+fde4-vt-share-fault:
+	@mkdir -p $(FDE4_CHECKS)
+	sed -E 's/(_ASAP7_75t_)(L|R)(\s)/\1SL\3/' $(TOP4)/synth/synth.v > $(FDE4_CHECKS)/slvt.v
+	@python3 scripts/vt_share.py $(FDE4_CHECKS)/slvt.v; status=$$?; \
+	  if [ $$status -eq 1 ]; then echo "vt_share: the netlist made SLVT was found, as expected"; \
+	  else echo "vt_share: FAIL, the netlist made SLVT gave exit $$status, not 1"; false; fi
+
+# Spares of the routed derivative at the master, place and ties that its place stage recorded
+fde4-spares-check:
+	python3 scripts/check_spares.py check --record $(TOP4)/spares.tsv --def $(TOP4)/final.def
+
+# A copy with one spare flop moved by a site and one with a spare inverter removed, which must each fail
+fde4-spares-check-fault:
+	@mkdir -p $(FDE4_CHECKS)/spares
+	$(call spare_fault,moved,spare_05_flop_1,$(TOP4),$(FDE4_CHECKS)/spares)
+	$(call spare_fault,removed,spare_11_inv_2,$(TOP4),$(FDE4_CHECKS)/spares)

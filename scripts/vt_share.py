@@ -2,6 +2,7 @@
 """SLVT share of the standard cells in a netlist."""
 
 import argparse
+import os
 import re
 import sys
 from collections import Counter
@@ -31,6 +32,10 @@ def main():
 
     failed = False
     for path in args.netlists:
+        if not os.path.isfile(path):
+            print(f"vt_share: FAIL {path} is missing")
+            failed = True
+            continue
         print(f"vt_share: reading {path}")
         flavours = count(path)
         total = sum(flavours.values())
