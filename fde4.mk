@@ -139,7 +139,7 @@ fde4-four-state:
 	  tests/four_state/run.sh netlist
 
 # The derivative's RTL with csr_bvalid left out of its reset, which must fail
-fde4-four-state-fault: eco-sources-eco3
+fde4-four-state-fault: fde4-sources
 	$(FDE4_FOUR_STATE) FOUR_STATE_BUILD=$(FDE4_CHECKS)/four_state FOUR_STATE_RTL="$(fde4_rtl)" \
 	  tests/four_state/run.sh fault
 
@@ -178,7 +178,7 @@ FDE4_EQUIVALENCE := $(filter-out EQUIV_HINTS=%,$(TOP_EQUIVALENCE)) EQUIV_HINTS=$
 FDE4_PROOFS := $(FDE4_CHECKS)/equivalence
 fde4_check_rtl = $(filter-out %/rtl/fde_bank.sv,$(fde4_rtl))
 
-fde4-equivalence: eco-sources-eco3
+fde4-equivalence: fde4-sources
 	$(FDE4_EQUIVALENCE) $(call prove_equal,$(FDE4_PROOFS)/synth,fde4,$(TOP4)/synth/synth.v,$(fde4_check_rtl))
 	@mkdir -p $(FDE4_PROOFS)
 	sed -E 's/\.scan_in\([^)]*\)/.scan_in(1'"'"'b0)/' $(TOP4)/final.v > $(FDE4_PROOFS)/fde4_functional.v
@@ -186,7 +186,7 @@ fde4-equivalence: eco-sources-eco3
 	  $(call prove_equal,$(FDE4_PROOFS)/final,fde4,$(FDE4_PROOFS)/fde4_functional.v,$(fde4_check_rtl))
 
 # A gate of the synthesized derivative turned into its dual, which must be found
-fde4-equivalence-fault: eco-sources-eco3
+fde4-equivalence-fault: fde4-sources
 	@mkdir -p $(FDE4_PROOFS)
 	python3 scripts/netlist_fault.py swap-gate $(TOP4)/synth/synth.v $(FDE4_PROOFS)/fault.v --top fde4 \
 	  --driving 'u_fde.u_csr.u_registers.csr_wready$$_DFF_P_'

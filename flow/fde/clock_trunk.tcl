@@ -32,11 +32,12 @@ proc bank_columns {} {
   return [list $left $pitch $middles [expr {($band_bottom + $band_top) / 2.0}]]
 }
 
-# Return the west edge and pitch of the bank columns, and the count of clock columns: one a bank column and one for
-# the east end
+# Return the west edge and pitch of the bank columns, and the count of clock columns: one a bank column, one for each
+# column that continues them east of the banks, and one for the east end
 proc clock_columns {} {
   lassign [bank_columns] left pitch middles
-  return [list $left $pitch [expr {[llength $middles] + 1}]]
+  set east [expr {[info exists ::east_columns] ? $::east_columns : 0}]
+  return [list $left $pitch [expr {[llength $middles] + $east + 1}]]
 }
 
 # Return a point moved off any macro that covers it, to the nearer of the strips above and below the macro

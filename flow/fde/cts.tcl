@@ -17,6 +17,11 @@ set memory_clock_pins [disconnect_memory_clocks fakeram*]
 # Find the bank columns and the middle of the band
 lassign [bank_columns] column_left column_pitch taps_x spine_y
 
+# Continue the columns at their pitch east of the banks, where the band runs on past the bank row
+for {set column 0} {$column < $east_columns} {incr column} {
+  lappend taps_x [expr {[lindex $taps_x end] + $column_pitch}]
+}
+
 # Move each clock gate to the middle of its registers, so that it joins their column
 place_clock_gates_at_sinks
 detailed_placement

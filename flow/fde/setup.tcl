@@ -120,6 +120,9 @@ set spare_rules {u_csr 3 {302.256 0 373.464 87.48} 3}
 set trunk_buffer BUFx16f_ASAP7_75t_SL
 set trunk_stage_length 80.0
 set trunk_group 4
+
+# Clock columns that continue the bank columns east of the banks, ahead of the east end's tap
+set east_columns 0
 set tree_options {-root_buf BUFx16f_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
   -max_skew 20}
 set clock_layer M5

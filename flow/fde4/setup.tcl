@@ -40,6 +40,11 @@ set spare_clusters 17
 set spare_rules {u_csr 3 {205.200 0 246.240 123.120} 3}
 
 # Clock tree
+# East of the bank row the band runs on for 94 um, the stacked pairs, the last band pair and the CSR column, and holds
+# about a third of the top's registers. On one east tap they arrived 43 ps after the bank columns' taps at SS, the
+# top's clock spread over 64 ps and port skew reached 31.9 ps, so one more column at the banks' pitch takes its west
+# part.
+set east_columns 1
 set early_memories {u_fde.u_front_end.* 3}
 
 # Scan
