@@ -14,8 +14,8 @@ SDC_COMMON := constraints/fde_common.sdc /opt/signoff/sdc.tcl
 
 .PHONY: all bank bank-synth bank-floorplan bank-pdn bank-place bank-cts bank-grt bank-route bank-final bank-gds bank-views \
   bank-early top top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-final top-gds top-chains top-clocks \
-  top-buffers bank-clocks bank-holds top-holds bank-budgets bank-budgets-revisions bank-budgets-fault clock-segments \
-  power-split picture picture-eco picture-spares vt-share clean-flow FORCE
+  top-buffers bank-clocks bank-clocks-fault bank-holds top-holds bank-budgets bank-budgets-revisions bank-budgets-fault \
+  clock-segments power-split picture picture-eco picture-spares vt-share clean-flow FORCE
 all: bank top
 
 # Match bank
@@ -177,7 +177,8 @@ $(TOP)/reports/scan_trace.rpt: scripts/scan_chains.tcl $(wildcard $(TOP)/final.d
 # Clock arrival of the routed top at each corner
 top-clocks: $(foreach corner,$(CORNERS),$(TOP)/reports/clock_$(corner).rpt)
 
-$(TOP)/reports/clock_%.rpt: scripts/clock_report.tcl flow/fde/clock_trunk.tcl $(TOP)/final.odb $(BANK_VIEWS)
+$(TOP)/reports/clock_%.rpt: scripts/clock_report.tcl scripts/clock_arrivals.tcl flow/fde/clock_trunk.tcl \
+  $(TOP)/final.odb $(BANK_VIEWS)
 	CORNER=$* CLOCK_REPORT=$@ openroad -no_init -exit scripts/clock_report.tcl > $(TOP)/logs/clocks_$*.log 2>&1 \
 	  || (tail -20 $(TOP)/logs/clocks_$*.log; false)
 	@grep -h "^clock:" $(TOP)/logs/clocks_$*.log
@@ -189,6 +190,20 @@ $(BANK)/reports/clock_%.rpt: scripts/bank_clock_report.tcl scripts/clock_arrival
 	CORNER=$* CLOCK_REPORT=$@ openroad -no_init -exit scripts/bank_clock_report.tcl > $(BANK)/logs/clocks_$*.log 2>&1 \
 	  || (tail -20 $(BANK)/logs/clocks_$*.log; false)
 	@grep -h "^clock:" $(BANK)/logs/clocks_$*.log
+
+# The bank's report with every register clock pin, the spare flops' tied pins among them, which must stop
+CLOCK_FAULT := build/checks/bank_clocks
+
+bank-clocks-fault: scripts/bank_clock_report.tcl scripts/clock_arrivals.tcl $(BANK)/final.odb
+	@mkdir -p $(CLOCK_FAULT)
+	@rm -f $(CLOCK_FAULT)/clock_SS.rpt
+	@CORNER=SS CLOCK_REPORT=$(CLOCK_FAULT)/clock_SS.rpt CLOCK_REGISTERS=all openroad -no_init -exit \
+	  scripts/bank_clock_report.tcl > $(CLOCK_FAULT)/clocks_SS.log 2>&1; \
+	  status=$$?; grep -h "clock: FAIL" $(CLOCK_FAULT)/clocks_SS.log; \
+	  if [ $$status -ne 0 ] && grep -q "clock: FAIL, .*/CLK has no finite arrival_max_rise" $(CLOCK_FAULT)/clocks_SS.log \
+	    && [ ! -e $(CLOCK_FAULT)/clock_SS.rpt ]; then \
+	    echo "clock: every register clock pin stopped the report on a pin with no arrival, as expected"; \
+	  else echo "clock: FAIL, every register clock pin gave exit $$status and no stop on a pin with no arrival"; false; fi
 
 # Hold cells of the routed bank, by the endpoint and startpoint of each
 bank-holds: $(BANK)/reports/hold_cells.rpt

@@ -50,12 +50,12 @@ ci-eco:
 ci-flow:
 	$(MAKE) bank-final bank-views top-final
 
-# Slack and router violations of each routed level, the bank's input arrivals in the top against its minimums, and
-# the bad inputs of the budget check and of the abstract step's keep-out stop
+# Slack and router violations of each routed level, the bank's input arrivals in the top against its minimums, the
+# bank's clock report, and the bad inputs of the budget check, the clock report and the abstract step's keep-out stop
 ci-stages: ci-flow
 	python3 scripts/check_stages.py fde_bank
 	python3 scripts/check_stages.py fde
-	$(MAKE) bank-budgets bank-budgets-fault views-check-fault-keepout
+	$(MAKE) bank-budgets bank-budgets-fault bank-clocks bank-clocks-fault views-check-fault-keepout
 
 # Constraints and taps of each placed level
 ci-early: ci-flow
@@ -112,8 +112,8 @@ signoff-b1: signoff-b
 	signoff run signoff/fde_eco3.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/fde_eco3
 
 signoff-checks: signoff-build
-	$(MAKE) flat-timing scan-sim four-state equivalence ci-floorplan bank-clocks top-clocks vt-share eco-checks \
-	  spares-check spares-check-fault
+	$(MAKE) flat-timing scan-sim four-state equivalence ci-floorplan bank-clocks bank-clocks-fault top-clocks vt-share \
+	  eco-checks spares-check spares-check-fault
 	$(MAKE) bank-budgets-revisions bank-budgets-fault
 	$(MAKE) views views-check views-check-fault
 	$(MAKE) views views-check views-check-fault REVISION=B VIEWS_TOP_DIR=$(BUILD)/eco2
