@@ -346,6 +346,31 @@ clock slew                                         the kit's limits at SS, 60 ps
                                                    at TT
 =================================================  =========================================
 
+Sign-off's mean arrival counts the top's own registers only, never a
+bank's registers or a macro's clock pin: the 10,032 ``clk`` flops and the
+``clk`` scan lock-up latch, 10,033 pins. It takes each pin's arrival as the
+mean of its early and late arrival, which largely cancels the derate of
+5% either way, on its own extraction of the final layout. The clock report of
+``make top-clocks`` counts the same flops without the latch, and neither
+counts the 48 spare flops, whose clock pins are tied low. The report's
+column table gives the late arrival alone, so it reads about 22 ps above
+sign-off at SS. Its last lines give the mean of early and late on the
+flow's parasitics. On the release build of c13f998 at SS:
+
+================================================  ======  ===============
+Measure                                           Pins    Mean ``clk``
+                                                          arrival
+================================================  ======  ===============
+report, late arrival (column table)               10,032  395.7 ps
+report, mean of early and late                    10,032  368.8 ps
+the same, with sign-off's parasitics              10,032  373.3 ps
+sign-off (``clock_arrival_clk``)                  10,033  373.3 ps
+================================================  ======  ===============
+
+The 400 ps target applies to sign-off's figure. The report's mean of
+early and late comes within 5 ps of it, and its late figure does not
+stand for it.
+
 Spare cells
 -----------
 

@@ -93,6 +93,11 @@ the bank; and the views of A, B and B1 passed their LEF, Liberty and SDC
 checks, with the faults of A's and B's views, the abstract step's stop on
 a signal wire in the keep-out among them, found.
 
+The bank's clock report of this run gave its registers as "1028 pins,
+-inf to 158.7 ps, mean -inf" at every corner, since it counted the spare
+flops, whose clock pins are tied low, and nothing judged its figures.
+``clock_reports.rst`` gives the fixed report on the same layouts.
+
 Release 1.1
 -----------
 

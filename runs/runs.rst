@@ -128,3 +128,5 @@ Records
   sign-off bench, mutants and coverage
 - ``eco3_metal.rst``: ECO 3 in metal and via layers, its spares, nets and
   changed masks
+- ``clock_reports.rst``: the bank's clock report without the spare flops,
+  and the top's clock report against sign-off's mean arrival
