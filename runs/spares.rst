@@ -136,7 +136,8 @@ fed from the trunk ahead of its tap and padded there, and a tap more than
 one tree level after the median is fed a trunk stage earlier.
 
 Flow estimate of the mean ``clk`` arrival at SS after the clock tree stage,
-on builds of the top without spares: release 1.1 is commit ebb326b, and the
+on builds of the top without spares: release 1.1 is built from commit
+ebb326b, whose layouts equal those of release 1.1's commit bc0278c, and the
 change is commit e161bc5, each built as it stands and with the one
 difference named:
 

@@ -33,11 +33,11 @@ revisions (`runs/release.rst`). Hold cells stay 1.4% over the
 project's target (see what is open). The commits after c13f998 change
 records and documents only.
 
-Release 1.1 is commit bc0278c (tag `release-1.1`) and release 1.0 commit
-7fd5838 (tag `release-1.0`). Each builds from its own commit: check it out
-in a folder beside the locked limits, link `build` to an empty folder and
-run `make signoff SIGNOFF_FLAGS=--release`, as `runs/release.rst`
-describes. Release 1.0 and 1.1 have no spare cells and no stepping B1.
+Release 1.1 is commit bc0278c and release 1.0 commit 7fd5838. Each builds
+from its own commit: check it out in a folder beside the locked limits,
+link `build` to an empty folder and run `make signoff
+SIGNOFF_FLAGS=--release`, as `runs/release.rst` describes. Release 1.0
+and 1.1 have no spare cells and no stepping B1.
 
 ## Targets and results
 
