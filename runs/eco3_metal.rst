@@ -113,6 +113,24 @@ lie between a net's held wires and its own new branch, which are one net
 once spliced, and the two other markers were not traced; sign-off's
 routing and DRC checks of the spliced layout decide.
 
+In the release run of c13f998, sign-off's routing check of ``fde_eco3``
+ran the router's rule checker afresh over the whole spliced layout, once
+in tiles of 17 um and once in tiles of 21.3 um, each in three strips. The
+checker's logs give 78 markers (19, 34 and 25) and 15 markers (5, 8 and
+2). The check leaves out the false markers that the checker reports at its
+tiles' edges, and its items found no violation::
+
+    rules: 0 violations
+    shorts: 0 shorts
+    opens: 0 of 45785 signal nets open
+
+Its figure ``router_violations`` is 0. Stepping B's run (``fde_eco2``)
+in the same release run gave the same marker counts in every strip. The
+two markers of the scratch router that were not traced are therefore no
+violation that the routing check finds in the spliced layout. They were
+still not located, and the DRC deck ran on part of the die only (DRC
+windows, below).
+
 Masks
 -----
 
@@ -157,3 +175,58 @@ cell's M1 pin, so the M1 mask is unchanged. No layer from V4 up differs, so
 the three attempts that would decide whether a mask above M4 must change
 were not needed. Sign-off's frozen check of ``fde_eco3`` holds M5 to M9
 and V4 to V8 to stepping B's wiring.
+
+DRC windows
+-----------
+
+Sign-off's DRC check divides the die into 950 windows and ran the kit's
+deck on 190 of them. Its report gives those counts and not which windows,
+and another ``--seed`` draws others. The run keeps the cut of each window
+that it checked, and the cuts show windows of 9.83 x 9.97 um, 38 columns
+from the west by 25 rows from the south. ``scripts/drc_windows.py``
+places each cut on the grid, holds the placement to the report's markers
+(all 197,254 lie in placed windows, and each of the 190 holds some), and
+counts in each window the wiring that ``scripts/mask_nets.py`` finds
+changed between steppings B and B1::
+
+    klayout -zz -rd before=build/flow/eco2/final.def -rd after=build/flow/eco3/final.def \
+      -rd drc=build/signoff/fde_eco3/drc -rd report=build/checks/eco3/drc_windows.tsv \
+      -r scripts/drc_windows.py
+
+On the release run of c13f998 the changed wiring touches 19 windows, and
+the deck ran on 8 of them. Shapes are the wire segments and vias added or
+removed, each counted in every window that it crosses:
+
+======  =====  ===========  ===========  ======  ====  =============
+Column  Row    x (um)       y (um)       Shapes  Nets  Checked
+======  =====  ===========  ===========  ======  ====  =============
+31      5      304.7-314.5  49.8-59.8    5       1     no
+31      6      304.7-314.5  59.8-69.8    1       1     window146
+31      7      304.7-314.5  69.8-79.7    140     10    window65
+31      8      304.7-314.5  79.7-89.7    8       1     window61
+32      0      314.5-324.3  0.0-10.0     8       1     no
+32      2      314.5-324.3  19.9-29.9    8       1     window99
+32      3      314.5-324.3  29.9-39.9    56      3     no
+32      4      314.5-324.3  39.9-49.8    19      3     no
+32      5      314.5-324.3  49.8-59.8    14      3     no
+32      6      314.5-324.3  59.8-69.8    92      5     no
+32      7      314.5-324.3  69.8-79.7    430     17    window49
+33      0      324.3-334.2  0.0-10.0     16      2     window126
+33      1      324.3-334.2  10.0-19.9    4       2     window162
+33      2      324.3-334.2  19.9-29.9    301     18    no
+33      3      324.3-334.2  29.9-39.9    44      8     no
+33      4      324.3-334.2  39.9-49.8    10      6     window165
+33      5      324.3-334.2  49.8-59.8    6       6     no
+33      6      324.3-334.2  59.8-69.8    10      6     no
+33      7      324.3-334.2  69.8-79.7    100     9     no
+======  =====  ===========  ===========  ======  ====  =============
+
+The checked windows hold 617 of the 1,272 changed shapes. They cover the
+cluster ``spare_03`` and most of ``spare_00`` (column 32, row 7), but not
+the cluster ``spare_02`` (column 33, row 2), the east end of ``spare_00``
+(column 33, row 7) or most of the wiring between the clusters (rows 3 to
+6). No DRC of the unchecked windows was run. A sign-off run with another
+seed, or on every window, would cover them. The script stopped, as it must,
+on a copy of the report that gave 988 windows in place of 950, which puts
+the cuts off the grid, and on a copy of the markers with one added at
+``spare_02``.

@@ -71,7 +71,7 @@ figures are those of its last ECO, ECO 2, and stepping B1's those of ECO 3.
 | Masks changed by B1 | metal and via layers only | | V1, M2, V2, M3, V3, M4 | `make eco-compare-eco3` |
 | Die | 3:2 from 55%, keep-out W/6 | 373.464 x 249.210 um (93,071 um2), keep-out 62.262 um, 55.1% | the same | goals check, fixed at RTL freeze |
 | Scan | full scan, 16 chains | 16 chains through the banks / the same with the ECOs' new flops | the same, spare flops in no chain / B1's flop in chain 15's `bus_clk` segment | `make scan-sim`, `make eco-checks` |
-| Router DRC violations | 0 | 0 at both levels and in both ECOs | 0 at both levels and in both ECOs | route stage, ECO step |
+| Router DRC violations | 0 | 0 at both levels and in both ECOs | 0 at both levels and in both ECOs / 0 in sign-off's routing check of the spliced layout, beside 2 untraced markers of the scratch router | route stage, ECO step, routing check of B1 |
 
 Power and drop rest on the kit's abstract memory views, which have typical
 timing only, so the paths through the memories, the power and the drop are
@@ -227,15 +227,19 @@ Open:
   crossbar tag proof, is argued in `runs/mutants.rst`, not proved.
 - The macros of the kit have no layout, so DRC and LVS of the merged GDS
   cannot see inside them, and the top's DRC deck ran on 190 of its 950
-  windows in each revision, which need not include the region that ECO 3
-  rewired.
+  windows in each revision. In stepping B1 they include 8 of the 19
+  windows that ECO 3's wiring touches, with 617 of its 1,272 changed wire
+  segments and vias, but not the window of cluster `spare_02`
+  (`runs/eco3_metal.rst`, DRC windows).
 - The top's equivalence proof in `make equivalence` still lets an unknown
   value of the RTL take any value. The index assertions show that the reads
   past the ends are unreachable in every bench run; they are not proved
   unreachable.
 - The scratch router of stepping B1 left two markers that were not traced,
-  besides those between a net's held wires and its own new branch; the
-  sign-off command's routing and DRC checks of the spliced layout decide.
+  besides those between a net's held wires and its own new branch. The
+  sign-off command's routing check of the spliced layout found no
+  violation, with the same false markers at tile edges as stepping B's,
+  and its DRC covered part of the rewired region only (above).
 - The spare check recognizes spares by their `spare_NN_` names, and the
   ECO step refuses a patch line that names one; a spare renamed by another
   tool would pass unseen.
