@@ -31,7 +31,7 @@ checkout of it gave SIGNOFF PASS with the release bars on `fde_bank`,
 and passed the project's own checks and the hand-off views of the three
 revisions (`runs/release.rst`). Hold cells stay 1.4% over the
 project's target (see what is open). The commits after c13f998 change
-records and documents only.
+records, documents and reports, and no input of a layout stage.
 
 Release 1.1 is commit bc0278c and release 1.0 commit 7fd5838. Each builds
 from its own commit: check it out in a folder beside the locked limits,
@@ -107,11 +107,13 @@ stepping B's two revisions and of stepping B1 (`make eco-bench`); the
 layout flow of both levels at full size through detailed routing; a check
 of each routed level's slack and router violations; the bank's input
 arrivals in the top against its minimum input delays, with the check's
-bad input, and the abstract step's keep-out stop on a bad layout; the
-sign-off command's early check and its placement, macro, grid and routing
-checks on each level; the floorplan check with its own bad inputs;
-equivalence of the last netlists; a scan shift through every chain; the
-four-state run; and the spare check of both levels with its bad inputs.
+bad input; the bank's clock report, and its stop on a register that no
+clock reaches (`make bank-clocks-fault`); the abstract step's keep-out
+stop on a bad layout; the sign-off command's early check and its
+placement, macro, grid and routing checks on each level; the floorplan
+check with its own bad inputs; equivalence of the last netlists; a scan
+shift through every chain; the four-state run; and the spare check of both
+levels with its bad inputs.
 The independent parts run side by side, six at a time (`CI_JOBS`), and
 each part's output is printed when it ends. `.ci/run` calls it from a
 clean checkout; on a clean checkout of commit c13f998 it passed in 16
@@ -171,10 +173,12 @@ Closed at release 1.2 (c13f998):
   scan shift through all 16 chains, the four-state run and the spare check
   of each revision, equivalence, the floorplan check, the bank budgets on
   every revision, clock reports, SLVT share and the views of A, B and B1
-  (`runs/release.rst`). Power at the workload (127.83 mW) and the top's
-  clock power (9.74 mW) are now below release 1.0's, and hold at FF is
-  +9.5 ps at sign-off and +9.9 ps in flat timing (+6.7 and +4.1 ps at
-  release 1.1).
+  (`runs/release.rst`). The bank's clock report of that run gave -inf for
+  its registers, since it counted the spare flops; the fixed report gives
+  1,020 registers at 150.4 to 158.7 ps at SS (`runs/clock_reports.rst`).
+  Power at the workload (127.83 mW) and the top's clock power (9.74 mW)
+  are now below release 1.0's, and hold at FF is +9.5 ps at sign-off and
+  +9.9 ps in flat timing (+6.7 and +4.1 ps at release 1.1).
 - Stepping B1 changes no cell and only the masks V1, M2, V2, M3, V3 and M4
   (`runs/eco3_metal.rst`): sign-off's frozen check holds its cells, places,
   pins, clock tree and the wiring of M5 to M9 to stepping B's, with the new
