@@ -15,7 +15,9 @@ a block handed on, with a rebuild from a clean checkout. Findings E1 to E5
 concern the plan of stepping B1, spare cells in the base and a metal-only
 ECO 3, and findings F1 to F5 the patch of ECO 3 itself, reviewed from the
 requirements, the plan and the change alone before its first layout run.
-Every other fix below is the one now given in the specification.
+Findings K1 to K5 come from a reading of release 1.2 (c13f998) and of its
+release build. Every other fix below is the one now given in the
+specification.
 
 You select each test by its testbench run name. ``tests/run_banks.sh``
 runs the testbench at 4 and 8 banks, outside sign-off, which keeps
@@ -483,3 +485,68 @@ runs the testbench at 4 and 8 banks, outside sign-off, which keeps
      - low
      - The declarations carry a label of the bits they hold.
      - the bench checks the bits through the bus only
+   * - K1
+     - The README named tags ``release-1.0`` and ``release-1.1`` for the
+       older releases, and a clean clone holds no tags, so the names led
+       nowhere.
+     - medium
+     - The README names the commits alone: release 1.0 is 7fd5838, 1.1 is
+       bc0278c and 1.2 is c13f998. No other file named a tag. The spare
+       record, which called commit ebb326b release 1.1, now says that its
+       layouts equal those of bc0278c.
+     - a search of the repository for tag names; a clean clone lists no
+       tags
+   * - K2
+     - The README's row of router violations said nothing of stepping B1,
+       whose wiring came from a scratch router that left two markers
+       untraced.
+     - low
+     - The row and the record of the metal-only ECO give sign-off's routing
+       check of ``fde_eco3``: 0 violations, 0 shorts and 0 of 45,785 nets
+       open, with the same false markers at tile edges as stepping B. The
+       two markers themselves stay untraced.
+     - sign-off's routing check of ``fde_eco3`` in the release run of
+       c13f998
+   * - K3
+     - Sign-off's DRC deck ran on 190 of the top's 950 windows, and nothing
+       said whether they cover ECO 3's new wiring.
+     - low
+     - ``scripts/drc_windows.py`` places the checked windows from the cuts
+       that the run keeps and counts ECO 3's changed wiring in each. The
+       deck ran on 8 of the 19 windows that the wiring touches, with 617
+       of its 1,272 changed wire segments and vias, and not on the window
+       of cluster ``spare_02``. No DRC of the others was run, and the
+       README lists them as open.
+     - the script on the DRC output of ``fde_eco3`` in the release run,
+       and its stops on a wrong window count and on a marker outside the
+       placed windows
+   * - K4
+     - Release 1.2 has 11,039 hold cells (16 x 554 + 2,175) against at
+       most 10,882.
+     - low
+     - None in the layouts. Lower hold margins at the top cut the count to
+       10,776 but left the flat die's port paths short of hold at FF, so
+       the margin stays at 10 ps, and the README gives the count as not
+       met and open.
+     - ``make bank-holds`` and ``make top-holds`` on a copy of the release
+       build, 554 and 2,175 cells
+   * - K5
+     - ``make bank-clocks`` gave "registers 1028 pins, -inf to 158.7 ps,
+       mean -inf" at SS, TT and FF, because the bank's eight spare flops,
+       with their clock pins tied low, counted as registers with no
+       arrival. The top's report gave a mean ``clk`` arrival of 395.7 ps at
+       SS against sign-off's 373.3 ps, and nothing said why.
+     - low
+     - The bank's report counts the registers whose clocks include
+       ``clk``, found by query, and the shared arrival summary stops on an
+       arrival that is not finite. The top's report already counted only
+       the flops that each clock reaches, and now also gives the mean of
+       early and late arrival. The floorplan and clocking document says
+       that both figures average the top's own flops (sign-off adds the
+       lock-up latch), and that sign-off takes the mean of early and late
+       arrival on its own extraction where the report takes the late
+       arrival.
+     - ``make bank-clocks`` and ``make top-clocks`` on copies of the
+       release build (``runs/clock_reports.rst``); ``make
+       bank-clocks-fault``, which runs the report with every register
+       clock pin and must see it stop (CI and ``make signoff``)
