@@ -80,9 +80,10 @@ TT      309.0 ps         288.5 ps                293.6 ps
 FF      263.2 ps         246.2 ps                251.5 ps
 ======  ===============  ======================  ===============
 
-A session that read the top as the report does, but with sign-off's
-extracted parasitics of ``fde`` at SS in place of the flow's, gave a late mean of 400.45 ps
-and a mean of early and late of 373.30 ps at the same 10,032 flops, which
-is sign-off's figure. The remaining 4.5 ps between the report and sign-off
-is therefore the extraction, which was not compared further. The TT and FF
-corners were not run with sign-off's parasitics.
+A timing run that read the top as the report does, but with sign-off's
+extracted parasitics of ``fde`` at SS in place of the flow's, gave a late
+mean of 400.45 ps and a mean of early and late of 373.30 ps at the same
+10,032 flops, which is sign-off's figure. The remaining 4.5 ps between
+the report and sign-off is therefore the extraction, which was not
+compared further. The TT and FF corners were not run with sign-off's
+parasitics.
