@@ -2,6 +2,11 @@
 
 `timescale 1ns/1ps
 
+// Build fde unless FDE_TOP names a derivative with the same ports
+`ifndef FDE_TOP
+`define FDE_TOP fde
+`endif
+
 // Inputs that the bench procedures drive
 // The procedures write these through a virtual interface, because the scheduling of Verilator misses a module
 // variable written by a class method, and logic behind such an input keeps its old value through the next clock edge.
@@ -139,7 +144,7 @@ module fde_tb;
   assign csr_rready = drive.csr_rready;
   assign scan_in = drive.scan_in;
 
-  fde dut (
+  `FDE_TOP dut (
     .clk(clk),
     .rst_n(rst_n),
     .bus_clk(bus_clk),

@@ -1,19 +1,22 @@
 #!/bin/sh
 # Top-level testbench runs
 #
-# Usage: tests/run_bench.sh [--model] [--four-state] [--rtl DIR] [--build DIR] [PATTERN]
+# Usage: tests/run_bench.sh [--model] [--four-state] [--rtl DIR] [--top NAME] [--build DIR] [PATTERN]
 #   Builds the bench once and runs each line of tests/bench_runs.txt that
 #   contains PATTERN, with +period_ns of clk added as sign-off adds it.
 #   --model runs the reference model's self-test alone, without the RTL.
 #   --four-state runs the same lines in the four-state simulator through
 #   tools/four_state_bench.sh (arguments: build folder, file list, top, plusargs).
 #   --rtl DIR takes fde.sv from DIR instead of rtl/ (used for other bank counts).
+#   --top NAME adds rtl/NAME.sv, a derivative top level with fde's ports, and
+#   sets the bench's FDE_TOP to it.
 
 set -u
 cd "$(dirname "$0")/.."
 
 four_state=0
 rtl_override=""
+top=""
 build=build/tb/verilator
 pattern=""
 while [ $# -gt 0 ]; do
@@ -32,6 +35,7 @@ while [ $# -gt 0 ]; do
       ;;
     --four-state) four_state=1; build=build/tb/four_state ;;
     --rtl) rtl_override="$2"; shift ;;
+    --top) top="$2"; shift ;;
     --build) build="$2"; shift ;;
     *) pattern="$1" ;;
   esac
@@ -39,17 +43,23 @@ while [ $# -gt 0 ]; do
 done
 period_ns=0.714
 mkdir -p "$build"
+if [ -n "$top" ] && [ "$four_state" = 1 ]; then
+  echo "FAIL: --top is not supported with --four-state, whose hook takes no defines"
+  exit 1
+fi
 
 # List the design, macro models and bench in compile order
-python3 - "$rtl_override" > "$build/files.f" <<'EOF' || exit 1
+python3 - "$rtl_override" "$top" > "$build/files.f" <<'EOF' || exit 1
 import json, glob, os, sys
-override = sys.argv[1]
+override, top = sys.argv[1], sys.argv[2]
 design = json.load(open("design.json"))
 files = []
 for name in design["files"]:
     if override and os.path.basename(name) == "fde.sv":
         name = os.path.join(override, "fde.sv")
     files.append(name)
+if top:
+    files.append(f"rtl/{top}.sv")
 files += sorted(glob.glob("models/*.sv"))
 files += design["bench"]["files"]
 # the project's own runs also count the compactor's tags from inside the design
@@ -67,9 +77,9 @@ if [ "$four_state" = 1 ]; then
     exit 1
   fi
 else
-  echo "building the bench in $build"
+  echo "building the bench in $build${top:+ around $top}"
   start=$(date +%s)
-  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps ${top:+-DFDE_TOP=$top} \
       --top-module fde_tb -Mdir "$build/obj" -o fde_tb -j 2 -f "$build/files.f" > "$build/build.log" 2>&1; then
     grep -m 20 "%Error" "$build/build.log"
     echo "FAIL: the bench does not build, see $build/build.log"
