@@ -9,6 +9,11 @@ package fde_unit_checks_pkg;
   int tags_peak = 0;
   longint tag_stall_cycles = 0;
 
+  // lookups at the crossbar
+  bit lookups_bound = 0;
+  longint pair_cycles = 0;
+  longint pair_followed = 0;
+
   // Start a new peak and stall count from the tags now in flight
   function automatic void restart_tag_count();
     tags_peak = tags_in_flight;

@@ -62,8 +62,8 @@ if top:
     files.append(f"rtl/{top}.sv")
 files += sorted(glob.glob("models/*.sv"))
 files += design["bench"]["files"]
-# the project's own runs also count the compactor's tags from inside the design
-files.append("tb/fde_unit_binds.sv")
+# the project's own runs also count the compactor's tags and check the lookups from inside the design
+files += ["tb/fde_unit_binds.sv", "tb/fde_lookup_checks.sv"]
 for name in files:
     if not os.path.exists(name):
         sys.exit(f"missing source {name}")

@@ -3,11 +3,12 @@
 #
 # Usage: tests/unit_checks_fault.sh [--build DIR]
 #   Builds the bench once for each broken copy and passes only when the run
-#   fails on the check meant for that fault.
+#   fails first on the check meant for that fault.
 #   compactor: the FIFO pointers wrap one entry late, so they reach 24.
 #   collector: a retirement of two features leaves the join shift at 3.
 #   tag_limit: the compactor keeps one tag unused, so the tag ring case
 #   never sees every tag in flight.
+#   vertical_cy: the crossbar gives vertical lookups the feature's own cy.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -18,31 +19,40 @@ if [ "${1:-}" = "--build" ]; then
 fi
 mkdir -p "$build"
 
-# Build and run one broken copy; $1 label, $2 source, $3 sed edit, $4 run, $5 message the run must print
+# Build and run one broken copy; $1 label, $2 source, $3 sed edit, $4 run, $5 message the run must print, $6 the
+# bank count if not 16
 check_fault() {
   label=$1
   source=$2
   edit=$3
   run=$4
   message=$5
+  banks=${6:-16}
   out="$build/$label"
-  mkdir -p "$out"
+  mkdir -p "$out/top"
   copy="$out/$(basename "$source")"
   sed "$edit" "$source" > "$copy"
   if cmp -s "$source" "$copy"; then
     echo "FAIL $label: the edit changed nothing in $source"
     return 1
   fi
-  python3 - "$source" "$copy" > "$out/files.f" <<'EOF' || return 1
+  top="$out/top/fde.sv"
+  sed "s/parameter int BANKS = 16/parameter int BANKS = $banks/" rtl/fde.sv > "$top"
+  if ! grep -q "parameter int BANKS = $banks\b" "$top"; then
+    echo "FAIL $label: no BANKS default found in rtl/fde.sv"
+    return 1
+  fi
+  python3 - "$source" "$copy" "$top" > "$out/files.f" <<'EOF' || return 1
 import json, glob, os, sys
-source, copy = sys.argv[1], sys.argv[2]
+source, copy, top = sys.argv[1], sys.argv[2], sys.argv[3]
 design = json.load(open("design.json"))
-files = [copy if name == source else name for name in design["files"]]
-files += sorted(glob.glob("models/*.sv")) + design["bench"]["files"] + ["tb/fde_unit_binds.sv"]
+files = [copy if name == source else top if name == "rtl/fde.sv" else name for name in design["files"]]
+files += sorted(glob.glob("models/*.sv")) + design["bench"]["files"]
+files += ["tb/fde_unit_binds.sv", "tb/fde_lookup_checks.sv"]
 for name in files:
     print(os.path.abspath(name))
 EOF
-  echo "building the bench with the broken $label in $out"
+  echo "building the bench with the broken $label at $banks banks in $out"
   if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
       --top-module fde_tb -Mdir "$out/obj" -o fde_tb -j 2 -f "$out/files.f" > "$out/build.log" 2>&1; then
     echo "FAIL $label: the bench does not build, see $out/build.log"
@@ -56,8 +66,8 @@ EOF
     echo "FAIL $label: the run passed with the broken copy"
     return 1
   fi
-  if ! grep -q "$message" "$out/run.log"; then
-    echo "FAIL $label: the run failed, but not on the index check: $first"
+  if ! printf '%s\n' "$first" | grep -q "$message"; then
+    echo "FAIL $label: the run failed first on another check: $first"
     return 1
   fi
   echo "PASS $label: $first"
@@ -73,4 +83,7 @@ check_fault collector rtl/fde_record_collector.sv 's/shift_q <= retire;/shift_q 
   "+test=workload" "fde_record_collector.sv:$shift_check:.*Assertion failed" || failures=$((failures + 1))
 check_fault tag_limit rtl/fde_compactor.sv 's/(TAGS - 2))/(TAGS - 3))/; s/(TAGS - 1))/(TAGS - 2))/' \
   "+test=tag_ring +seed=10" "at most 31 features in flight, not all 32 tags" || failures=$((failures + 1))
+check_fault vertical_cy rtl/fde_crossbar.sv \
+  's/lookup.cy = vertical ? root_vertical_cy_q\[f\] : root_cy_q\[f\];/lookup.cy = root_cy_q[f];/' \
+  "+test=border" "holds .* sent as" || failures=$((failures + 1))
 [ "$failures" = 0 ]
