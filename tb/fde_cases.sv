@@ -782,4 +782,44 @@ package fde_cases_pkg;
     return c;
   endfunction
 
+  // Features on cell row borders whose own and vertical lookups share a bank at 4 banks, each followed by more
+  // features of that bank
+  // At 4 banks the bank is cx[1:0] alone, so such a feature takes both input slots of one bank, and cells 2, 6, 10
+  // and so on all lie in bank 2. Entries in the neighbour row are in reach of two features, so the later feature
+  // depends on the earlier one's reservation, commit or release in the same bank.
+  function automatic fde_case bank_pairs_case(int banks);
+    fde_rules rules = standard_rules();
+    fde_case c = new("shared bank slots", banks, 64, 48, rules);
+
+    // line 16, cell 2: two spots share an entry of the row above, two more one of their own row
+    for (int k = 0; k < 4; k++) c.image.put(35 + 3 * k, 16);
+    c.add_cad(37, 15, CLASS_SPOT);
+    c.add_cad(43, 16, CLASS_SPOT);
+    c.add_cad(45, 14, CLASS_SPOT);
+
+    // line 16, cell 6: a corner spot with four lookups in two banks commits its own entry and releases the
+    // diagonal one, which stays missing, and the spot after it finds its only entry claimed
+    c.image.put(97, 16);
+    c.image.put(99, 16);
+    c.add_cad(98, 17, CLASS_SPOT);
+    c.add_cad(95, 15, CLASS_SPOT);
+    expected_spot(c, 102, 16);
+    expected_spot(c, 105, 16);
+
+    // line 31, every cell of bank 2 at 4 banks: the first spot commits its own entry and releases one of the row
+    // below, which the second spot claims after the release
+    for (int cx = 2; cx < 32; cx += 4) begin
+      expected_spot(c, 16 * cx + 3, 31);
+      c.image.put(16 * cx + 6, 31);
+      c.add_cad(16 * cx + 5, 32, CLASS_SPOT);
+      expected_spot(c, 16 * cx + 9, 31);
+      expected_spot(c, 16 * cx + 12, 31);
+    end
+
+    c.want_unmatched = 2;
+    c.want_missing = 1;
+    c.want_claimed = 38;
+    return c;
+  endfunction
+
 endpackage

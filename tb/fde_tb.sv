@@ -1948,6 +1948,35 @@ module fde_tb;
         fail("tag ring: the ring did not fill again after the release");
     endtask
 
+    // Both input slots of a bank taken by one feature, and more features of that bank in the cycles after
+    task test_bank_pairs();
+      fde_case c;
+      bit counted;
+      start_run();
+      // The pair counts need the lookup checks of the project's own runs; without them only the records are checked.
+      counted = fde_unit_checks_pkg::lookups_bound;
+      if (!counted) note("shared bank slots: no lookup check is bound into the crossbar, so only the records are checked");
+      fde_unit_checks_pkg::pair_cycles = 0;
+      fde_unit_checks_pkg::pair_followed = 0;
+      c = bank_pairs_case(banks);
+      run_case(c, 15001);
+
+      // again with the record output ready one cycle in four, so that reservations wait on the join
+      dfct_mode = 1;
+      dfct_ready_percent = 25;
+      c = bank_pairs_case(banks);
+      run_case(c, 15002);
+      dfct_mode = 0;
+
+      // only at 4 banks do two lookups of one feature share a bank
+      note($sformatf("shared bank slots: %0d cycles with both slots of a bank taken by one feature, %0d with that bank sent to in the next cycle",
+                     fde_unit_checks_pkg::pair_cycles, fde_unit_checks_pkg::pair_followed));
+      if (counted && banks == 4 && (fde_unit_checks_pkg::pair_cycles == 0 || fde_unit_checks_pkg::pair_followed == 0))
+        fail("shared bank slots: no feature took both slots of a bank with that bank sent to in the next cycle");
+      if (counted && banks != 4 && fde_unit_checks_pkg::pair_cycles != 0)
+        fail($sformatf("shared bank slots: two lookups of one feature in one bank at %0d banks", banks));
+    endtask
+
     // Set LIST_ERROR with a list of four words that ends early
     task make_list_error(fde_case c, string what);
       reg_write(ADDR_CTRL, 32'h1);
@@ -2217,6 +2246,7 @@ module fde_tb;
       "rate": bench.test_rate();
       "lists": bench.test_lists();
       "border": bench.test_border();
+      "bank_pairs": bench.test_bank_pairs();
       "backpressure": bench.test_backpressure();
       "csr": bench.test_csr();
       "reset_core": bench.test_reset_core();

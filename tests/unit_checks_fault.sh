@@ -8,6 +8,8 @@
 #   collector: a retirement of two features leaves the join shift at 3.
 #   tag_limit: the compactor keeps one tag unused, so the tag ring case
 #   never sees every tag in flight.
+#   slot_check: at 4 banks the compactor sends a second feature into a bank
+#   whose two input slots the first feature's own and vertical lookups take.
 #   vertical_cy: the crossbar gives vertical lookups the feature's own cy.
 
 set -u
@@ -83,6 +85,8 @@ check_fault collector rtl/fde_record_collector.sv 's/shift_q <= retire;/shift_q 
   "+test=workload" "fde_record_collector.sv:$shift_check:.*Assertion failed" || failures=$((failures + 1))
 check_fault tag_limit rtl/fde_compactor.sv 's/(TAGS - 2))/(TAGS - 3))/; s/(TAGS - 1))/(TAGS - 2))/' \
   "+test=tag_ring +seed=10" "at most 31 features in flight, not all 32 tags" || failures=$((failures + 1))
+check_fault slot_check rtl/fde_compactor.sv 's/assign slots_fit = /assign slots_fit = 1'"'"'b1 || /' \
+  "+test=bank_pairs +seed=15" "more than its two input slots" 4 || failures=$((failures + 1))
 check_fault vertical_cy rtl/fde_crossbar.sv \
   's/lookup.cy = vertical ? root_vertical_cy_q\[f\] : root_cy_q\[f\];/lookup.cy = root_cy_q[f];/' \
   "+test=border" "holds .* sent as" || failures=$((failures + 1))
