@@ -10,11 +10,19 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("sources", help="the revision's sources folder, from the project's root")
     parser.add_argument("output", help="design description to write")
+    parser.add_argument("--top", help="a derivative top level, rtl/TOP.sv in the sources with the ports of fde, which "
+                        "the bench instantiates through its FDE_TOP define")
     args = parser.parse_args()
 
     # Read the revision's own description
     with open(os.path.join(args.sources, "design.json")) as handle:
         design = json.load(handle)
+
+    # Put the derivative's top level around the revision's RTL
+    if args.top:
+        design["top"] = args.top
+        design["files"].append(f"rtl/{args.top}.sv")
+        design["bench"]["defines"] = {**design["bench"].get("defines", {}), "FDE_TOP": args.top}
 
     # Point the RTL, the bench, the model and the specification into the sources folder
     def moved(path):
