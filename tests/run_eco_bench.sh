@@ -7,7 +7,9 @@
 #   and interrupt runs at 8 and 4 banks), model (the reference model's
 #   self-test), back_end (at 16 and 4 banks, 8 banks adding no case of its own),
 #   back_end_threshold4 (at 16 banks), bank, front_end or top_smoke (at 16
-#   banks). The log goes to build/eco_bench.
+#   banks), or fde4 (every line of the bench on the four-bank derivative's top
+#   level, with the workload's line rate held to the goal of
+#   signoff/fde4.limits.toml). The log goes to build/eco_bench.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -29,6 +31,7 @@ case "$bench" in
   bank) set -- tests/bank/run.sh ;;
   front_end) set -- tests/front_end/run.sh verilator 1 ;;
   top_smoke) set -- tests/top_smoke/run.sh 16 ;;
+  fde4) set -- tests/run_bench.sh --top fde4 --build build/tb/fde4 ;;
   *) echo "$revision: FAIL, no bench named $bench"; exit 1 ;;
 esac
 
@@ -38,6 +41,27 @@ start=$(date +%s)
 status=$?
 grep -h '^== \|^PASS \|^FAIL \|runs, .* failed\|passed, .* failed\|stalled bank .* single\|stalled queue' "$log" \
   | sed "s/^ */$revision: $bench:   /"
+
+# Hold the derivative's line rate to its goal
+if [ "$bench" = fde4 ]; then
+  rate=$(sed -n 's/^PASS test=workload .*FIGURE line_rate_klps \([0-9.]*\)$/\1/p' "$log")
+  goal=$(python3 -c 'import sys, tomllib
+goals = tomllib.load(open(sys.argv[1], "rb"))["goal"]
+print([goal["min"] for goal in goals if goal["figure"] == "bench_line_rate_klps"][0])' signoff/fde4.limits.toml)
+  if [ -z "$rate" ] || [ -z "$goal" ]; then
+    echo "$revision: $bench: FAIL, no line rate from the workload run or no goal for it"
+    status=1
+  else
+    echo "FIGURE line_rate_klps $rate"
+    if awk "BEGIN { exit !($rate >= $goal) }"; then
+      echo "$revision: $bench: line rate $rate klps, goal at least $goal"
+    else
+      echo "$revision: $bench: FAIL, line rate $rate klps below the goal of $goal"
+      status=1
+    fi
+  fi
+fi
+
 if [ "$status" = 0 ]; then
   echo "$revision: PASS $bench ($(( $(date +%s) - start )) s)"
 else
