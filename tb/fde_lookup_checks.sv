@@ -4,7 +4,8 @@
 
 // Lookups at the crossbar's ports against the specification
 // The checks take only the features that the compactor sends and the bank inputs, and work out each lookup from the
-// feature's position, so a fault on either side of the crossbar shows here.
+// feature's position, so a fault on either side of the crossbar shows here. The project's own runs of the bench add
+// this file; the sign-off runs leave it out, since its bind reaches inside the design.
 module fde_lookup_checks #(
   parameter int BANKS = 16
 ) (
@@ -33,7 +34,7 @@ module fde_lookup_checks #(
     fde_unit_checks_pkg::lookups_bound = 1;
   end
 
-  // Lookups sent to each bank in the last LATENCY + 1 cycles, oldest first in the ring
+  // Lookups sent to each bank in each of the last LATENCY + 1 cycles, a ring indexed by now
   int sent_count[LATENCY+1][BANKS];
   bit [SLOT_BITS-1:0] sent_data[LATENCY+1][BANKS][MOST];
   bit [BANKS-1:0] pair_last = '0;
