@@ -150,19 +150,6 @@ eco-reuse-fault:
 $(ECO_ROOT)/eco3/design.json: eco-sources-eco3 scripts/revision_design.py
 	python3 scripts/revision_design.py $(ECO_ROOT)/eco3/sources $@
 
-# Four-bank derivative fde4: stepping B1's sources with the top level rtl/fde4.sv, which sets BANKS to 4
-# Its design description names fde4 as the top and sets the bench's FDE_TOP to it. Its bench runs every line of the
-# bench list of stepping B1, the interrupt run among them, and holds the workload's line rate to the derivative's goal.
-.PHONY: fde4-design fde4-bench
-fde4-design: $(ECO_ROOT)/fde4/design.json
-
-$(ECO_ROOT)/fde4/design.json: eco-sources-eco3 scripts/revision_design.py
-	@mkdir -p $(@D)
-	python3 scripts/revision_design.py --top fde4 $(ECO_ROOT)/eco3/sources $@
-
-fde4-bench: eco-sources-eco3
-	@cd $(ECO_ROOT)/eco3/sources && tests/run_eco_bench.sh eco3 fde4
-
 ECO3_BEFORE := $(BUILD)/eco2
 eco3_DIR := $(BUILD)/eco3
 eco3_SOURCES := $(ECO_ROOT)/eco3/sources

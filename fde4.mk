@@ -27,6 +27,19 @@ $(FDE4_SOURCES)/design.json: $(ECO_ROOT)/fde4/sources.inputs
 	$(call copy_sources,$(FDE4_SOURCES),fde4,$(eco3_PATCHES))
 	touch $@
 
+# Design description of the derivative for sign-off
+# It names fde4 as the top, with rtl/fde4.sv among the files, and sets the bench's FDE_TOP to it.
+.PHONY: fde4-design fde4-bench
+fde4-design: $(ECO_ROOT)/fde4/design.json
+
+$(ECO_ROOT)/fde4/design.json: $(FDE4_SOURCES)/design.json scripts/revision_design.py
+	python3 scripts/revision_design.py --top fde4 $(FDE4_SOURCES) $@
+
+# Bench of the derivative: every line of stepping B1's bench list, the interrupt run among them, with the workload's
+# line rate held to the derivative's goal
+fde4-bench: $(FDE4_SOURCES)/design.json
+	@cd $(FDE4_SOURCES) && tests/run_eco_bench.sh fde4 fde4
+
 # Script of a stage: the derivative's own floorplan, the top's scripts for the rest
 fde4_script = $(if $(filter floorplan,$(1)),flow/fde4/$(1).tcl,flow/fde/$(1).tcl)
 
