@@ -16,8 +16,10 @@ concern the plan of stepping B1, spare cells in the base and a metal-only
 ECO 3, and findings F1 to F5 the patch of ECO 3 itself, reviewed from the
 requirements, the plan and the change alone before its first layout run.
 Findings K1 to K5 come from a reading of release 1.2 (c13f998) and of its
-release build. Every other fix below is the one now given in the
-specification.
+release build. Findings D1 to D3 concern the plan of the four-bank
+derivative ``fde4``, reviewed from the requirements and the plan alone
+before its first layout run. Every other fix below is the one now given in
+the specification.
 
 You select each test by its testbench run name. ``tests/run_banks.sh``
 runs the testbench at 4 and 8 banks, outside sign-off, which keeps
@@ -550,3 +552,46 @@ runs the testbench at 4 and 8 banks, outside sign-off, which keeps
        release build (``runs/clock_reports.rst``); ``make
        bank-clocks-fault``, which runs the report with every register
        clock pin and must see it stop (CI and ``make signoff``)
+   * - D1
+     - At about 246 x 164 um the band under a north row of 86.4 um banks
+       is about 75 um high and, beside a 41 um CSR column, 205 um wide.
+       Six back-to-back pairs take 200.6 um and leave 4.5 um of channel
+       for twelve pin edges, and stacking the line buffer's pairs at the
+       west end needs 84 um of height.
+     - high
+     - The last rule lanes' two pairs stand stacked between the last bank
+       and the keep-out. The band keeps four pairs, placed 18.5 um apart
+       from its west end with 9.2 um at the core's edge, and the
+       ``load_`` pins stand over the bank columns. The floorplan check
+       measures the channel at every memory's pin edge on both tops and
+       fails below 9.2 um an edge, the narrowest that the sixteen-bank
+       top routed with.
+     - the derivative's placement, global route and routed build
+       (``runs/fde4_first_pass.rst``); ``make fde4-floorplan-check`` and
+       its bad inputs (``make fde4-floorplan-check-tests``), among them a
+       stacked pair moved to 9.1 um from its bank
+   * - D2
+     - Read from the plan alone, the crossbar could hold one of a
+       feature's two lookups to a bank for a cycle, and two more features
+       could then land three lookups on the bank's two input slots at 4
+       banks.
+     - none in the design
+     - None in the RTL. A feature is sent only when every bank that it
+       needs has a slot for each of its lookups, and at 4 banks its own
+       and vertical lookups take slots 0 and 1 of one bank together. The
+       project's own runs check at the crossbar's ports that no bank is
+       sent more than two lookups a cycle and that each bank's inputs
+       hold the lookups sent to it two cycles before.
+     - ``bank_pairs`` at 16, 8 and 4 banks and in ``make fde4-bench`` at
+       ECO 2's threshold; the check's bad inputs ``slot_check`` and
+       ``vertical_cy`` in ``tests/unit_checks_fault.sh``
+   * - D3
+     - The plan overstated the area left for the top's cells, at 14,500
+       um2 where the band less its macros and the space under the keep-out
+       give about 12,500 um2.
+     - low
+     - The plan gives about 12,500 um2 against about 5,200 um2 of placed
+       cells, 8,700 um2 at 60% density, and the floorplan was judged at
+       placement and global route before the outline was fixed.
+     - the derivative's placement and global route
+       (``runs/fde4_first_pass.rst``)

@@ -12,6 +12,20 @@ fde,setup_slack_ns,0.028122
 fde,synth_cells,33726
 fde,timed_endpoints,61384
 fde,wire_length_um,787964
+fde4,bench_dense_line_klps,683.6
+fde4,bench_line_rate_klps,683.6
+fde4,cell_area_um2,5322.94
+fde4,core_area_um2,39541
+fde4,die_area_um2,40422.8
+fde4,excepted_endpoints,0
+fde4,exceptions,1
+fde4,hold_slack_ns,0.010669
+fde4,period_ns,0.714
+fde4,power_mw,83.129
+fde4,setup_slack_ns,0.030827
+fde4,synth_cells,24267
+fde4,timed_endpoints,46712
+fde4,wire_length_um,401530
 fde_bank,bench_line_rate_klps,683.6
 fde_bank,cell_area_um2,727.352
 fde_bank,core_area_um2,1149.11
