@@ -62,6 +62,17 @@ release 1.2, c13f998     top    sign-off         +28.1     0      +9.5   6      
 release 1.2, c13f998     ECO 1  sign-off         +18.2     0      +9.5   n/a       0    n/a
 release 1.2, c13f998     ECO 2  sign-off         +18.3     0      +9.5   n/a       0    n/a
 release 1.2, c13f998     ECO 3  sign-off         +18.3     0      +9.5   n/a       0    n/a
+fde4 first placement,    fde4   placement        +39.0     0      -12.6  n/a       n/a  24,778
+6e18734
+fde4 first route,        fde4   GDS              +10.9     0      +13.6  5         0    n/a
+6e18734
+fde4 sign-off layout     fde4   sign-off, part   +0.4      0      +13.5  n/a       0    n/a
+checks, 6e18734
+fde4 pairs 18.5 um       fde4   GDS              +33.7     0      +11.3  1         0    25,175
+apart, a50a239
+fde4 east column,        fde4   GDS              +22.4     0      +9.9   1         0    25,122
+0176d0d
+sign-off, 6cab788        fde4   sign-off         +30.8     0      +10.7  1         0    25,122
 =======================  =====  ===============  ========  =====  =====  ========  ===  ===========
 
 Sign-off rows give the sign-off command's worst setup at SS and hold at FF
@@ -81,6 +92,12 @@ with the top's hold margin at 10 and 7 ps; the second failed flat timing
 at FF and was not kept. The release 1.2 rows come from the release run of
 c13f998, whose layouts are byte for byte those of the record runs made
 before it; ECO 3 is stepping B1's metal-only step.
+
+The ``fde4`` rows are the four-bank derivative's own builds
+(``fde4_first_pass.rst``), each from the commit that it names. Its
+sign-off layout check row is a run of the placement, grid, macro, routing,
+parasitics, timing and IR checks alone, and the last row its first whole
+sign-off run.
 
 The recovery rows are the builds of ``recovery.rst`` (runs toward the clock
 target), made in the working folder and judged by ``signoff run --only
@@ -130,3 +147,6 @@ Records
   changed masks
 - ``clock_reports.rst``: the bank's clock report without the spare flops,
   and the top's clock report against sign-off's mean arrival
+- ``fde4_first_pass.rst``: the four-bank derivative's synthesis, outline,
+  floorplan and clock tree at placement, and its first whole sign-off run
+  beside release 1.2's sixteen-bank top
