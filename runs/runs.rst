@@ -96,8 +96,9 @@ before it; ECO 3 is stepping B1's metal-only step.
 The ``fde4`` rows are the four-bank derivative's own builds
 (``fde4_first_pass.rst``), each from the commit that it names. Its
 sign-off layout check row is a run of the placement, grid, macro, routing,
-parasitics, timing and IR checks alone, and the last row its first whole
-sign-off run.
+parasitics and timing checks alone; the IR check of that run stopped,
+since the derivative's bench could not yet instantiate ``fde4``. The last
+row is its first whole sign-off run.
 
 The recovery rows are the builds of ``recovery.rst`` (runs toward the clock
 target), made in the working folder and judged by ``signoff run --only
