@@ -530,3 +530,96 @@ To the power that the macros' Liberty views state, the analysis adds
 32 x 46 macro, 38.0 mW for the 44 macros. The cells' power comes from the
 activity of the testbench's sustained workload. Both rest on the kit's
 abstract SRAM models, so the IR figures are estimates.
+
+Four-bank derivative
+--------------------
+
+The derivative ``fde4`` has a die of its own around four copies of the
+same bank. One row of four banks stands along the north edge, mirrored to
+face the band below it, and the band runs the whole width of the die
+along the south edge. Pixels enter at the band's west end and move east
+through the line buffer's two pairs and the first rule lanes' two pairs.
+The last rule lanes' two pairs stand stacked between the last bank and
+the keep-out, and the compactor and the crossbar root sit between them and
+the middle of the bank row. The CSR block, the record output and the swath
+control take the band's east end under the keep-out, next to the south
+pins. Its settings are in ``flow/fde4/setup.tcl``, on top of the top's,
+and its floorplan in ``flow/fde4/floorplan.tcl``. The other stages run the
+top's scripts.
+
+The outline was derived from the derivative's first synthesis in the same
+way as ``fde``'s, from 4,111.3 um2 of top cells, the twelve 256 x 64
+macros at their outline (8,426.9 um2) and the four banks at their timing
+view's area (8,742.8 um2), 21,281.0 um2 in all. At 55% of 23W^2/36 this
+gives W = 246.09 um, rounded as before.
+
+=====================================  ====================================
+Item                                   Value
+=====================================  ====================================
+die                                    246.240 x 164.160 um, 40,423 um2
+keep-out                               41.040 x 41.040 um, x 205.200 to
+                                       246.240, y 123.120 to 164.160
+die less the keep-out                  38,738 um2
+synthesized design                     21,281 um2, 54.9%
+core                                   x 1.08 to 245.160, y 1.08 to 163.080
+bank row, placed FS                    y 76.410 to 162.810, x 1.152,
+                                       39.456, 77.904 and 116.352
+band                                   y 1.08 to 76.410
+band pairs, y 14.880 to 56.880         line buffer x 10.314 and 62.262,
+                                       rule lanes 0 to 3 x 114.210 and
+                                       166.158, each 33.44 um wide
+stacked pairs, x 160.218 to 193.658    rule lanes 4 and 5 y 77.760 to
+                                       119.760, lanes 6 and 7 y 119.904
+                                       to 161.904
+CSR column                             x 205.200 to 245.160, under the
+                                       keep-out
+=====================================  ====================================
+
+A bank row and a band cannot hold six pairs side by side at this size, so
+two of them stand stacked. The band's pairs stand 18.5 um apart, with
+9.234 um between the west pair and the core's edge, because the
+sixteen-bank top routed with 18.4 um between facing pairs and 9.2 um at
+the core's edge. Spread evenly up to the CSR column, they stood 17.6 um
+apart and the floorplan check failed. The stacked pairs have 11.5 um to
+the last bank and to the keep-out. The floorplan check measures every
+pin edge's channel on both tops.
+
+The band's pairs stand 3 um south of the band's middle, because the
+strip north of them holds the compactor, the crossbar root and the wires
+to the banks' pins. The channels between banks keep their rows and hold
+the ``load_`` port registers. The placer spreads the top's cells at a
+target density of 0.50.
+
+=====  ================================================  ====================  ======
+Edge   Ports                                             Stretch               Layers
+=====  ================================================  ====================  ======
+west   ``pix_*``, ``clk``                                y 1.08 to 76.68       M4
+north  ``load_*``                                        x 1.08 to 148.68      M3, M5
+south  ``scan_*``                                        x 175.16 to 185.16    M3, M5
+south  ``dfct_*``, ``csr_*``, ``bus_clk``, ``rst_n``,    x 185.16 to 245.16    M3, M5
+       ``bus_rst_n``
+=====  ================================================  ====================  ======
+
+The clock trunk runs along the middle of the band at y 38.74, with a tap
+for each bank column, one more column at the banks' pitch east of the
+row, and a tap for the east end, six in all. With the east end on one
+tap its registers arrived 43 ps after the bank columns' at SS, and the
+banks' registers 25 ps before the top's, which left flat timing 9.3 ps
+short of hold at FF on the port paths. The column trees, the spread clock
+gates and ``bus_clk`` are balanced as in ``fde``.
+
+The power grid has the top's straps and mesh on the smaller die, with the
+keep-out free of M1 to M5, and ``scripts/bump_sources.py`` writes the
+derivative's bump points from both settings files into
+``signoff/fde4_power.toml``. The top's share of the drop stays 2.0%.
+
+Chain k for k from 0 to 3 runs from a top flop beside its scan pins
+through bank k's own chain, 1,022 flops. Chains 4 to 15 run through top
+flops alone, cut into stripes from west to east with equal counts, 707 or
+708 flops each, so no chain is longer than a chain through a bank. Chain
+15 holds the ``bus_clk`` segment between its lock-up latches, as in
+``fde``. The 17 spare clusters (357 cells) follow the top's rules, three of
+them among the CSR block's registers and three in the CSR column.
+
+``runs/fde4_first_pass.rst`` gives the derivative's figures from its first
+sign-off run.
