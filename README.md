@@ -30,8 +30,25 @@ checkout of it gave SIGNOFF PASS with the release bars on `fde_bank`,
 `fde`, `fde_eco1`, `fde_eco2` and `fde_eco3`, with nothing reported open,
 and passed the project's own checks and the hand-off views of the three
 revisions (`runs/release.rst`). Hold cells stay 1.4% over the
-project's target (see what is open). The commits after c13f998 change
-records, documents and reports, and no input of a layout stage.
+project's target (see what is open). The commits after c13f998 add the
+four-bank derivative below and change no layout of release 1.2.
+
+A four-bank derivative, the level `fde4`, follows release 1.2. It is
+stepping B1's design with four banks in an outline of its own, 246.240 x
+164.160 um, for a cheaper die on smaller boards: one row of four banks
+along the north edge, the line buffer's and the first rule lanes' pairs in
+the band below it, and the last rule lanes' pairs stacked beside the
+bank row.
+
+![Routed four-bank derivative](doc/images/fde4_routed.png)
+
+Its first pass (`runs/fde4_first_pass.rst`) reached GDS, and one whole
+`signoff run signoff/fde4.toml` on the layout of commit 0176d0d, from
+the tree of commit 6cab788, gave SIGNOFF PASS with 29 checks; its own
+checks passed. It is not yet released: its outline becomes a locked goal,
+and its hand-off views and release run follow. The bank, stepping A,
+ECO 1, ECO 2 and stepping B1 were built again from the scripts that they
+now share with it, and their layouts equal release 1.2's byte for byte.
 
 Release 1.1 is commit bc0278c and release 1.0 commit 7fd5838. Each builds
 from its own commit: check it out in a folder beside the locked limits,
@@ -92,6 +109,25 @@ the other figures are the release run's:
 | Power at the workload, TT (sign-off) | 128.51 mW | 127.83 mW | lower than release 1.0's 128.16 mW | met |
 | Logic column of the bank (core utilization) | 84% | 85% | reported | |
 
+The derivative's figures come from the sign-off run above and from its
+own checks on the same layout, beside release 1.2's sixteen-bank top:
+
+| Target | Specification | `fde` (release 1.2) | `fde4` (first pass) | From |
+|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | PASS, 30 checks | PASS, 29 checks, no release bars | `signoff run` |
+| Line rate in a swath | at least 680 klps | 683.6 klps | 683.6 klps | workload run, goals check |
+| Cells | top 24,220, 39,184 in all at 4 banks | top 33,726, 93,802 in all | top 24,267 synthesized, 39,271 logic cells in all | size and levels checks |
+| Die | 3:2 from 55%, keep-out W/6 | 373.464 x 249.210 um | 246.240 x 164.160 um (40,423 um2), keep-out 41.040 um, 54.9% | floorplan stage, `make fde4-floorplan-check` |
+| Setup slack, SS / hold slack, FF | at least 0 | +28.1 / +9.5 ps | +30.8 / +10.7 ps | slack check, both modes |
+| Flat timing, func, SS / FF | positive | +13.6 / +9.9 ps | +15.8 / +7.3 ps | `make fde4-flat-timing` |
+| Mean `clk` arrival at the registers, SS | at most 400 ps | 373.3 ps | 301.1 ps | clocks check |
+| Port skew | within 35.7 ps | 28.4 ps | 30.3 ps | clocks check |
+| Static IR drop, top | at most 2.0% | VDD 0.77%, VSS 0.63% | VDD 0.91%, VSS 0.73% at 83.13 mW | ir check |
+| SLVT share | at most 25% | 12.51% | 6.11% routed | `make fde4-vt-share` |
+| Coverage, lines and branches / mutants | 90% / 26 of 30, 14 of 20 | 98.5% and 97.6% / 29, 19 | 99.3% and 98.4% / 28, 18 | coverage and mutants checks |
+| DRC, LVS, router violations | clean | 0, clean, 0 | 0 (85 of 425 windows), clean, 0 | drc, lvs and routing checks |
+| Scan | 16 chains, chain k through bank k for k below 4 | 16 chains through the banks | 4 chains of 1,022 flops through the banks, 12 of 707 or 708 top flops | `make fde4-scan-sim` |
+
 ## Test command
 
 ```
@@ -113,7 +149,11 @@ stop on a bad layout; the sign-off command's early check and its
 placement, macro, grid and routing checks on each level; the floorplan
 check with its own bad inputs; equivalence of the last netlists; a scan
 shift through every chain; the four-state run; and the spare check of both
-levels with its bad inputs.
+levels with its bad inputs. The derivative `fde4` takes part in each: its
+sign-off function checks, its bench at four banks with the interrupt and
+bank-pair runs (`make fde4-bench`), its layout through detailed routing
+beside the sixteen-bank top, and its stage, budget, early, layout,
+floorplan, equivalence, scan, four-state and spare checks.
 The independent parts run side by side, six at a time (`CI_JOBS`), and
 each part's output is printed when it ends. `.ci/run` calls it from a
 clean checkout; on a clean checkout of commit c13f998 it passed in 16
@@ -123,13 +163,14 @@ minutes while the release run shared the machine.
 stepping B1 to GDS, runs the whole sign-off command on the five
 configurations (`signoff/fde_bank.toml`, `fde.toml`, `fde_eco1.toml`,
 `fde_eco2.toml`, `fde_eco3.toml`), then the project's own checks of the
-three revisions and their hand-off views. It runs outside CI. `make
+three revisions and their hand-off views. It also builds the derivative,
+runs `signoff/fde4.toml` on it and its own checks (`signoff-fde4`). It runs outside CI. `make
 signoff SIGNOFF_FLAGS=--release` runs the sign-off command with the
 release bars, under which nothing may stay open. On a clean checkout of
 c13f998 that took 130 minutes on 15 cores, while a clean CI run shared
 the machine for 16 of them (`runs/release.rst`). Its parts
-`signoff-build`, `signoff-a`, `signoff-b`, `signoff-b1` and
-`signoff-checks` also run on their own, one after another from one
+`signoff-build`, `signoff-a`, `signoff-b`, `signoff-b1`, `signoff-fde4`
+and `signoff-checks` also run on their own, one after another from one
 checkout. `make proofs` runs the formal proofs of `tests/formal/`
 (7 minutes).
 
@@ -202,6 +243,22 @@ Closed at release 1.2 (c13f998):
   signal wire in the keep-out; the ECO proofs run on the equivalence tool,
   which failed on no cone.
 
+Closed for the derivative `fde4` (first pass, commit 6cab788):
+- Its outline derived from its first synthesis and fixed at 246.240 x
+  164.160 um; its floorplan judged at placement and global route, with
+  the band's pairs moved to keep the channels that the sixteen-bank top
+  routed with (finding D1) and the east end's clock split over two taps.
+- One whole sign-off run: SIGNOFF PASS, 29 checks, without the release
+  bars. Its own checks on the same layout passed: flat timing in both
+  modes at SS and FF, scan shift through every chain, the four-state run,
+  equivalence of its synthesized and routed netlists, the bank budgets,
+  SLVT share, the spare check, the floorplan check and its bench at four
+  banks, each with its bad inputs found.
+- Finding D2: the project's own runs check that no bank is sent more than
+  its two lookup slots a cycle, and the bench's `bank_pairs` case runs the
+  reviewer's sequence at 4 banks and ECO 2's threshold.
+- Findings K1 to K5 of the review of release 1.2 (`doc/design_review.rst`).
+
 Closed at release 1.1 (bc0278c) and kept: the recovery of hold cells,
 clock insertion and area of release 1.0 (`runs/recovery.rst`), the bank's
 minimum input delays from the routed top, and the ECO patch's proofs of
@@ -247,3 +304,8 @@ Open:
 - The spare check recognizes spares by their `spare_NN_` names, and the
   ECO step refuses a patch line that names one; a spare renamed by another
   tool would pass unseen.
+- The derivative `fde4` is not released: its outline is not yet a locked
+  goal, its hand-off views (LEF, Liberty) were not built, and no release
+  bar or record comparison has been applied to it. Its port skew, 30.3 ps
+  against 35.7 ps, has the least margin of its run, and its DRC deck ran
+  on 85 of 425 windows.
