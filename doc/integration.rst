@@ -388,7 +388,10 @@ budgets and the line rate goal of 680,000 lines a second are those of
 ``fde``. The match bank is release 1.2's ``fde_bank`` with the same views
 and GDS, so its netlist, parasitics and Liberty views serve both blocks.
 
-The outline, the pin positions, the rows and the power grid of ``fde4``
-are to be derived in *Sualocin-FDE floorplan*, and its clock, timing, IR
-drop, power and scan figures will come from the records of its own runs.
-None of the layout, timing, power or scan figures above applies to it.
+The die of ``fde4`` is 246.240 x 164.160 um, with a keep-out of 41.040 um
+at its northeast corner on the same terms as ``fde``'s. *Sualocin-FDE
+floorplan* (Four-bank derivative) derives the outline and gives its pin
+stretches, rows and power grid. Its clock, timing, IR drop, power and scan
+figures come from the record of its first pass, which is not yet a
+release, and none of the layout, timing, power or scan figures above
+applies to it.
