@@ -157,7 +157,8 @@ floorplan, equivalence, scan, four-state and spare checks.
 The independent parts run side by side, six at a time (`CI_JOBS`), and
 each part's output is printed when it ends. `.ci/run` calls it from a
 clean checkout; on a clean checkout of commit c13f998 it passed in 16
-minutes while the release run shared the machine.
+minutes while the release run shared the machine, and on one of commit
+29eef48, with the derivative's parts, in 21 minutes on 15 cores.
 
 `make signoff` builds the bank, stepping A, both ECOs of stepping B and
 stepping B1 to GDS, runs the whole sign-off command on the five
