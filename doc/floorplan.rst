@@ -540,10 +540,10 @@ face the band below it, and the band runs the whole width of the die
 along the south edge. Pixels enter at the band's west end and move east
 through the line buffer's two pairs and the first rule lanes' two pairs.
 The last rule lanes' two pairs stand stacked between the last bank and
-the keep-out, and the compactor and the crossbar root sit between them and
-the middle of the bank row. The CSR block, the record output and the swath
-control take the band's east end under the keep-out, next to the south
-pins. Its settings are in ``flow/fde4/setup.tcl``, on top of the top's,
+the keep-out. The band's east end under the keep-out, next to the south
+pins, is left to the CSR block, the record output, the swath control and
+the compactor, and the crossbar's root stands under the middle of the
+bank row. Its settings are in ``flow/fde4/setup.tcl``, on top of the top's,
 and its floorplan in ``flow/fde4/floorplan.tcl``. The other stages run the
 top's scripts.
 
@@ -585,10 +585,27 @@ the last bank and to the keep-out. The floorplan check measures every
 pin edge's channel on both tops.
 
 The band's pairs stand 3 um south of the band's middle, because the
-strip north of them holds the compactor, the crossbar root and the wires
-to the banks' pins. The channels between banks keep their rows and hold
-the ``load_`` port registers. The placer spreads the top's cells at a
-target density of 0.50.
+strip north of them holds the compactor's window, the crossbar and the
+wires to the banks' pins. The channels between banks keep their rows, and
+the placer puts every ``load_`` port register there. It spreads the top's
+cells at a target density of 0.50 and places no unit by a guide. In the
+first pass it put the compactor's FIFO under the keep-out, east of the
+stacked pairs, where the eight lanes' outputs meet, with the CSR block and
+the swath control just west of it and the record output in the south
+strip next to the south pins. The cells below are those that keep their
+unit's name, its registers and clock gates:
+
+========================  =========  ==================  ==================
+Unit                      Cells      Median x, y (um)    Spread of x (um)
+========================  =========  ==================  ==================
+compactor FIFO            1,800      218.0, 69.1         204 to 231
+compactor window          240        145.0, 65.3         118 to 194
+crossbar                  712        90.0, 64.5          41 to 155
+collector ring            1,280      108.8, 13.5         74 to 156
+record output             477        171.2, 7.6          134 to 203
+CSR registers             222        196.8, 28.2         188 to 204
+list loader               285        75.1, 131.5         37 to 204
+========================  =========  ==================  ==================
 
 =====  ================================================  ====================  ======
 Edge   Ports                                             Stretch               Layers

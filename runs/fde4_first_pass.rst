@@ -77,6 +77,15 @@ take 5,323 um2 (sign-off's cell area), against the plan's 5,200 um2, and
 the placer filled the band, the channels beside the stacked pairs and
 the CSR column at a target density of 0.50 without overflow.
 
+The plan puts the compactor between the stacked pairs and the middle of
+the bank row and the CSR block in the column under the keep-out. No guide
+holds either, and the placer put the compactor's FIFO (1,800 registers)
+under the keep-out east of the stacked pairs, with the CSR block and the
+swath control just west of it; the crossbar stands under the middle of
+the bank row. Timing and routing met with that placement, so no guide was
+added in this pass. The floorplan and clocking document gives each unit's
+place.
+
 Clock tree
 ----------
 
