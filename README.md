@@ -309,4 +309,7 @@ Open:
   goal, its hand-off views (LEF, Liberty) were not built, and no release
   bar or record comparison has been applied to it. Its port skew, 30.3 ps
   against 35.7 ps, has the least margin of its run, and its DRC deck ran
-  on 85 of 425 windows.
+  on 85 of 425 windows. The placer put the compactor's FIFO and the CSR
+  block at the band's east end rather than where the plan puts them
+  (`doc/floorplan.rst`, Four-bank derivative); no placement guide holds
+  either.
