@@ -143,6 +143,25 @@ layout (``make fde4-checks fde4-floorplan-check
 fde4-floorplan-check-tests fde4-budgets fde4-bench``), and each passed
 and found its bad inputs.
 
+The whole ``make signoff`` on a clean checkout of commit cf7b794, beside
+the locked limits, then built every level and revision from its sources
+and ran the sign-off command on each configuration and every own check,
+in 152.7 minutes on 15 cores (a clean CI run shared the machine for its
+last 18 minutes). It ended with exit 0 and::
+
+    SIGNOFF PASS fde_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS fde: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS fde_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS fde_eco2: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS fde_eco3: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS fde4: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its ``fde4`` run compared its figures with ``runs/signoff.csv`` and passed
+the record check, and gave the same figures as the run above. Its layout
+of ``fde4`` equals that of the run above byte for byte, and those of the
+bank, stepping A, ECO 1, ECO 2 and stepping B1 equal release 1.2's. The
+release bars were not applied.
+
 Beside release 1.2's sixteen-bank top
 -------------------------------------
 

@@ -73,6 +73,7 @@ apart, a50a239
 fde4 east column,        fde4   GDS              +22.4     0      +9.9   1         0    25,122
 0176d0d
 sign-off, 6cab788        fde4   sign-off         +30.8     0      +10.7  1         0    25,122
+make signoff, cf7b794    fde4   sign-off         +30.8     0      +10.7  1         0    25,122
 =======================  =====  ===============  ========  =====  =====  ========  ===  ===========
 
 Sign-off rows give the sign-off command's worst setup at SS and hold at FF
@@ -97,8 +98,10 @@ The ``fde4`` rows are the four-bank derivative's own builds
 (``fde4_first_pass.rst``), each from the commit that it names. Its
 sign-off layout check row is a run of the placement, grid, macro, routing,
 parasitics and timing checks alone; the IR check of that run stopped,
-since the derivative's bench could not yet instantiate ``fde4``. The last
-row is its first whole sign-off run.
+since the derivative's bench could not yet instantiate ``fde4``. The last two
+rows are its first whole sign-off run and its run in ``make signoff`` on a
+clean checkout, which also passed on the bank and the three sixteen-bank
+revisions with their release 1.2 figures.
 
 The recovery rows are the builds of ``recovery.rst`` (runs toward the clock
 target), made in the working folder and judged by ``signoff run --only

@@ -45,7 +45,10 @@ bank row.
 Its first pass (`runs/fde4_first_pass.rst`) reached GDS, and one whole
 `signoff run signoff/fde4.toml` on the layout of commit 0176d0d, from
 the tree of commit 6cab788, gave SIGNOFF PASS with 29 checks; its own
-checks passed. It is not yet released: its outline becomes a locked goal,
+checks passed. A whole `make signoff` on a clean checkout of commit
+cf7b794 then gave SIGNOFF PASS on all six configurations, `fde4` with 30
+checks and its record compared, and the sixteen-bank ones with their
+release 1.2 figures. It is not yet released: its outline becomes a locked goal,
 and its hand-off views and release run follow. The bank, stepping A,
 ECO 1, ECO 2 and stepping B1 were built again from the scripts that they
 now share with it, and their layouts equal release 1.2's byte for byte.
@@ -114,7 +117,7 @@ own checks on the same layout, beside release 1.2's sixteen-bank top:
 
 | Target | Specification | `fde` (release 1.2) | `fde4` (first pass) | From |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 30 checks | PASS, 29 checks, no release bars | `signoff run` |
+| Sign-off verdict | SIGNOFF PASS | PASS, 30 checks | PASS, 29 checks (record written), then 30 in `make signoff` (record compared); no release bars | `signoff run` |
 | Line rate in a swath | at least 680 klps | 683.6 klps | 683.6 klps | workload run, goals check |
 | Cells | top 24,220, 39,184 in all at 4 banks | top 33,726, 93,802 in all | top 24,267 synthesized, 39,271 logic cells in all | size and levels checks |
 | Die | 3:2 from 55%, keep-out W/6 | 373.464 x 249.210 um | 246.240 x 164.160 um (40,423 um2), keep-out 41.040 um, 54.9% | floorplan stage, `make fde4-floorplan-check` |
@@ -157,8 +160,9 @@ floorplan, equivalence, scan, four-state and spare checks.
 The independent parts run side by side, six at a time (`CI_JOBS`), and
 each part's output is printed when it ends. `.ci/run` calls it from a
 clean checkout; on a clean checkout of commit c13f998 it passed in 16
-minutes while the release run shared the machine, and on one of commit
-29eef48, with the derivative's parts, in 21 minutes on 15 cores.
+minutes while the release run shared the machine, and on ones of commits
+29eef48 and 17b505b, with the derivative's parts, in 21 and 18 minutes on
+15 cores.
 
 `make signoff` builds the bank, stepping A, both ECOs of stepping B and
 stepping B1 to GDS, runs the whole sign-off command on the five
@@ -169,7 +173,9 @@ runs `signoff/fde4.toml` on it and its own checks (`signoff-fde4`). It runs outs
 signoff SIGNOFF_FLAGS=--release` runs the sign-off command with the
 release bars, under which nothing may stay open. On a clean checkout of
 c13f998 that took 130 minutes on 15 cores, while a clean CI run shared
-the machine for 16 of them (`runs/release.rst`). Its parts
+the machine for 16 of them (`runs/release.rst`). Without the release bars
+and with the derivative, it took 153 minutes on a clean checkout of
+cf7b794 (`runs/fde4_first_pass.rst`). Its parts
 `signoff-build`, `signoff-a`, `signoff-b`, `signoff-b1`, `signoff-fde4`
 and `signoff-checks` also run on their own, one after another from one
 checkout. `make proofs` runs the formal proofs of `tests/formal/`
@@ -250,7 +256,8 @@ Closed for the derivative `fde4` (first pass, commit 6cab788):
   the band's pairs moved to keep the channels that the sixteen-bank top
   routed with (finding D1) and the east end's clock split over two taps.
 - One whole sign-off run: SIGNOFF PASS, 29 checks, without the release
-  bars. Its own checks on the same layout passed: flat timing in both
+  bars, and SIGNOFF PASS with 30 checks in a whole `make signoff` on a
+  clean checkout of cf7b794, which passed on all six configurations. Its own checks on the same layout passed: flat timing in both
   modes at SS and FF, scan shift through every chain, the four-state run,
   equivalence of its synthesized and routed netlists, the bank budgets,
   SLVT share, the spare check, the floorplan check and its bench at four
