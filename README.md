@@ -257,7 +257,8 @@ Closed for the derivative `fde4` (first pass, commit 6cab788):
   routed with (finding D1) and the east end's clock split over two taps.
 - One whole sign-off run: SIGNOFF PASS, 29 checks, without the release
   bars, and SIGNOFF PASS with 30 checks in a whole `make signoff` on a
-  clean checkout of cf7b794, which passed on all six configurations. Its own checks on the same layout passed: flat timing in both
+  clean checkout of cf7b794, which passed on all six configurations.
+  Its own checks on the same layout passed: flat timing in both
   modes at SS and FF, scan shift through every chain, the four-state run,
   equivalence of its synthesized and routed netlists, the bank budgets,
   SLVT share, the spare check, the floorplan check and its bench at four
