@@ -145,8 +145,9 @@ reaches every flop of the die.
 
 In ``fde``, scan chain k (``scan_in[k]`` to ``scan_out[k]``) runs through
 bank k and the top flops of that bank's column, and begins and ends at a
-top flop next to the scan pins. ``fde4`` has the same 16 chains and only
-four banks, so its own layout sets how its flops are shared among them.
+top flop next to the scan pins. ``fde4`` has the same 16 chains and four
+banks: chain k for k below 4 runs through bank k, and the other twelve
+through top flops alone, none longer than a chain through a bank.
 The ``bus_clk`` flops form a segment of their own, with a lockup latch
 where it meets a ``clk`` segment. The top's flops are
 shared out among the chains by location, to keep the chains close in
@@ -518,7 +519,7 @@ compactor and the spine, with pixels entering at the west and records
 leaving at the south. The outline, the rows, the band, the pins, the
 routing layers, the power grid and the share of the IR-drop limit between
 the two levels are derived in *Sualocin-FDE floorplan*. ``fde4`` has an
-outline and floorplan of its own, to be derived there as well.
+outline and floorplan of its own, derived there as well.
 
 The die of ``fde`` is 373.464 x 249.210 um (93,071 um2), with a keep-out
 of 62.262 um square at the northeast corner. The outline was derived from the

@@ -320,4 +320,6 @@ Open:
   on 85 of 425 windows. The placer put the compactor's FIFO and the CSR
   block at the band's east end rather than where the plan puts them
   (`doc/floorplan.rst`, Four-bank derivative); no placement guide holds
-  either.
+  either. The list capacity checks of `scripts/list_capacity.py` run at
+  16 banks only, so the derivative's 4,096 features a swath rest on the
+  specification's argument.
