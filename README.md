@@ -161,8 +161,8 @@ The independent parts run side by side, six at a time (`CI_JOBS`), and
 each part's output is printed when it ends. `.ci/run` calls it from a
 clean checkout; on a clean checkout of commit c13f998 it passed in 16
 minutes while the release run shared the machine, and on ones of commits
-29eef48 and 17b505b, with the derivative's parts, in 21 and 18 minutes on
-15 cores.
+29eef48, 17b505b and d7f5c20, with the derivative's parts, in 21, 18 and
+21 minutes on 15 cores.
 
 `make signoff` builds the bank, stepping A, both ECOs of stepping B and
 stepping B1 to GDS, runs the whole sign-off command on the five
