@@ -37,7 +37,8 @@ set south_pin_span 60.0
 # 1.5% of the 24,283 synthesized cells is 364 cells, 17.3 clusters of 21. The CSR block and the band's east end
 # under the keep-out hold at least three each.
 set spare_clusters 17
-set spare_rules {u_csr 3 {205.200 0 246.240 123.120} 3}
+set spare_rules [list u_csr 3 [list [format %.3f [expr {$die_width - $keepout}]] 0 $die_width \
+  [format %.3f [expr {$die_height - $keepout}]]] 3]
 
 # Clock tree
 # East of the bank row the band runs on for 94 um, the stacked pairs, the last band pair and the CSR column, and holds
