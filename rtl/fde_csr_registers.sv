@@ -102,6 +102,8 @@ module fde_csr_registers
   logic read_error;
   logic [31:0] read_value;
   logic read_response;
+  logic clear_toggle_sent;
+  logic clear_sent;
 
   // register the reset
   always_ff @(posedge bus_clk) begin
@@ -250,6 +252,17 @@ module fde_csr_registers
 
   assign rule_is_read = !rule_write;
 
+  // mark the cycle after a clear is sent
+  always_ff @(posedge bus_clk) begin
+    if (!reset_q) begin
+      clear_toggle_sent <= 1'b0;
+    end else begin
+      clear_toggle_sent <= clear_toggle;
+    end
+  end
+
+  assign clear_sent = (clear_toggle != clear_toggle_sent);
+
   // hold one read address
   always_ff @(posedge bus_clk) begin
     if (!reset_q) begin
@@ -314,12 +327,14 @@ module fde_csr_registers
   end
 
   // read response
+  // A clear reaches the sticky flops two clk edges after it is sent, so a read
+  // waits one bus_clk cycle after a clear to be answered from the cleared bits.
   always_ff @(posedge bus_clk) begin
     if (!reset_q) begin
       csr_rvalid <= 1'b0;
       read_error <= OKAY;
       csr_rdata <= '0;
-    end else if (ar_full && !csr_rvalid && !r_take) begin
+    end else if (ar_full && !csr_rvalid && !r_take && !clear_sent) begin
       csr_rvalid <= 1'b1;
       read_error <= read_response;
       csr_rdata <= read_value;

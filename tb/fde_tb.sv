@@ -1200,6 +1200,7 @@ module fde_tb;
     task test_csr();
       logic [11:0] unlisted[6] = '{12'h018, 12'h01C, 12'h030, 12'h100, 12'h7FC, 12'hFFC};
       logic [31:0] bad_lengths[9] = '{32'd0, 32'd8, 32'd56, 32'd63, 32'd65, 32'd100, 32'd2049, 32'd2056, 32'd4095};
+      logic [31:0] clear_values[5] = '{32'h2, 32'h3, 32'h6, 32'hA, 32'hF};
       fde_case c;
       fde_case other;
       logic [31:0] data;
@@ -1300,6 +1301,25 @@ module fde_tb;
       if (csr_irq !== 1'b1) fail("csr_irq not high with LIST_ERROR enabled");
       write_expect(ADDR_STATUS, 32'h0, OKAY);
       reg_check(ADDR_STATUS, 32'h2, 32'h2, "LIST_ERROR after writing 0");
+
+      // STATUS read one bus_clk cycle behind a clear, with and without list words streaming
+      foreach (clear_values[i]) begin
+        for (int streaming = 0; streaming < 2; streaming++) begin
+          words = load_words_accepted;
+          if (streaming) begin
+            queue_list(c.list, 200, 199);
+            while (load_words_accepted < words + 4) @(posedge clk);
+          end
+          status_read_behind_clear(clear_values[i], streaming ? "clear with list words streaming" : "clear");
+          if (streaming && load_queue.size() == 0) fail("list words ended before the clear and read");
+
+          // set LIST_ERROR again, by the early load_tlast or by a list of one word
+          if (!streaming) queue_list(c.list, 1, 0);
+          while (load_queue.size() > 0) @(posedge clk);
+          repeat (20) @(posedge clk);
+          reg_check(ADDR_STATUS, 32'h2, 32'h2, "LIST_ERROR set again after a clear");
+        end
+      end
       write_expect(ADDR_STATUS, 32'h2, OKAY);
       reg_check(ADDR_STATUS, 32'h2, 32'h0, "LIST_ERROR after writing 1");
       repeat (4) @(posedge bus_clk);
@@ -1975,6 +1995,72 @@ module fde_tb;
         fail("shared bank slots: no feature took both slots of a bank with that bank sent to in the next cycle");
       if (counted && banks != 4 && fde_unit_checks_pkg::pair_cycles != 0)
         fail($sformatf("shared bank slots: two lookups of one feature in one bank at %0d banks", banks));
+    endtask
+
+    // STATUS write of value, and a STATUS read offered one bus_clk cycle later, before the write response
+    // The two responses are accepted as soon as they are valid.
+    task status_read_behind_clear(logic [31:0] value, string what);
+      int edges;
+      int ar_edge;
+      int b_edge;
+      int r_edge;
+      logic [31:0] data;
+      int resp;
+      edges = 0;
+      ar_edge = -1;
+      b_edge = -1;
+      r_edge = -1;
+      data = 'x;
+      resp = TIMED_OUT;
+      bus_align();
+      pins.csr_awaddr = ADDR_STATUS;
+      pins.csr_awvalid = 1'b1;
+      pins.csr_wdata = value;
+      pins.csr_wstrb = 4'hF;
+      pins.csr_wvalid = 1'b1;
+      pins.csr_bready = 1'b1;
+      pins.csr_rready = 1'b1;
+      @(posedge bus_clk);
+      if (csr_awready !== 1'b1 || csr_wready !== 1'b1) begin
+        fail($sformatf("%s: STATUS write of %08h not taken at once", what, value));
+        @(negedge clk);
+        csr_drop();
+        return;
+      end
+      @(negedge clk);
+      pins.csr_awvalid = 1'b0;
+      pins.csr_wvalid = 1'b0;
+      pins.csr_araddr = ADDR_STATUS;
+      pins.csr_arvalid = 1'b1;
+      while ((b_edge < 0 || r_edge < 0) && edges < 40) begin
+        @(posedge bus_clk);
+        edges++;
+        if (ar_edge < 0 && csr_arvalid === 1'b1 && csr_arready === 1'b1) ar_edge = edges;
+        if (b_edge < 0 && csr_bvalid === 1'b1) begin
+          b_edge = edges;
+          if (csr_bresp !== 2'b00) fail($sformatf("%s: STATUS write of %08h answered %0d", what, value, csr_bresp));
+        end
+        if (r_edge < 0 && ar_edge >= 0 && ar_edge < edges && csr_rvalid === 1'b1) begin
+          r_edge = edges;
+          data = csr_rdata;
+          resp = int'(csr_rresp);
+        end
+        @(negedge clk);
+        if (ar_edge >= 0) pins.csr_arvalid = 1'b0;
+        if (b_edge >= 0) pins.csr_bready = 1'b0;
+        if (r_edge >= 0) pins.csr_rready = 1'b0;
+      end
+      csr_drop();
+      aligned_time = -1.0;
+      note($sformatf("%s: clear %08h taken at bus edge 0, read taken at %0d, write response at %0d, read data %08h at %0d",
+                     what, value, ar_edge, b_edge, data, r_edge));
+      if (b_edge < 0 || r_edge < 0) fail($sformatf("%s: STATUS clear and read did not complete", what));
+      else if (ar_edge != 1) fail($sformatf("%s: the read was taken at bus edge %0d, not one cycle after the clear", what,
+                                            ar_edge));
+      else if (ar_edge >= b_edge) fail($sformatf("%s: the read was not taken before the write response", what));
+      else if (resp != OKAY) fail($sformatf("%s: STATUS read behind the clear answered %s", what, resp_text(resp)));
+      else if ((data & value & 32'hF) != 32'd0)
+        fail($sformatf("%s: STATUS read taken after the clear of %08h reads %08h", what, value, data));
     endtask
 
     // Set LIST_ERROR with a list of four words that ends early
