@@ -29,6 +29,29 @@ set ::clock_tree_built 1
 read_sdc constraints/fde_$mode.sdc
 set_propagated_clock [all_clocks]
 
+# Give the bank's memories the wider derate of the bank's own constraints
+# The top's constraints derate only its own memories, and the entry and claim store views are typical only too.
+set bank_derates 0
+set file [open constraints/fde_bank_$mode.sdc]
+foreach line [split [read $file] "\n"] {
+  if {![regexp {^set_timing_derate .*\[get_lib_cells (.*)\]$} $line -> pattern]} {
+    continue
+  }
+  set lib_cells [get_lib_cells {*}$pattern]
+  if {[llength $lib_cells] == 0} {
+    puts "flat timing: FAIL, no library cell matches $pattern"
+    exit 1
+  }
+  eval $line
+  incr bank_derates
+  puts "flat timing: bank derate applied to [llength $lib_cells] memory views: $line"
+}
+close $file
+if {$bank_derates != 2} {
+  puts "flat timing: FAIL, $bank_derates memory derates found in constraints/fde_bank_$mode.sdc, 2 expected"
+  exit 1
+}
+
 # Read the parasitics, the bank's once for each instance
 read_spef $top_dir/final.spef
 set banks [get_cells -filter "ref_name == fde_bank" *]
