@@ -329,10 +329,11 @@ $(TOP)/reports/place_buffers.tsv: scripts/buffer_report.tcl $(TOP)/place.odb
 	  > $(TOP)/logs/buffers.log 2>&1 || (tail -20 $(TOP)/logs/buffers.log; false)
 	@grep -h "^buffers:" $(TOP)/logs/buffers.log | head -22
 
-# SLVT share of each synthesized and routed level
-
+# SLVT share of the synthesized and routed netlists of the bank, stepping A and each ECO
+# A missing netlist fails the count.
 vt-share:
-	python3 scripts/vt_share.py $(wildcard $(BANK)/synth/synth.v $(BANK)/final.v $(TOP)/synth/synth.v $(TOP)/final.v)
+	python3 scripts/vt_share.py $(BANK)/synth/synth.v $(BANK)/final.v $(TOP)/synth/synth.v $(TOP)/final.v \
+	  $(foreach revision,$(SOURCE_REVISIONS),$(BUILD)/$(revision)/synth/synth.v $(BUILD)/$(revision)/final.v)
 
 clean-flow:
 	rm -rf $(BUILD)/fde_bank $(BUILD)/fde
