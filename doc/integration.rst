@@ -299,8 +299,10 @@ they are. What differs at the ports and registers:
   follow.
 - The compactor stops sending to a bank while its count of lookups less
   the take arriving in that cycle reaches 3, in place of a count of 4. A
-  bank's queue then holds at most 4 of its 6 entries, and the line rate is
-  unchanged (683.6 klps in the workload run of both steppings).
+  bank's queue then holds at most 4 of its 6 entries. The workload run
+  gives 683.6 klps in both steppings, but lines dense in features near
+  horizontal cell borders run slower in stepping B (*Sualocin-FDE
+  specification*, Flow control).
 - STATUS bit 2 is a sticky backpressure bit, set in a cycle of RUN in which
   a beat is offered while the compactor FIFO holds ``pix_tready`` low. A
   write of 1 clears it, a bus reset leaves it, and it raises no interrupt.
@@ -383,9 +385,12 @@ registers:
   is exactly 1,024 words (``BANKS`` x 256).
 
 The port names and widths, the edge of each port group, the clocks
-(``clk`` at 1.40 GHz, ``bus_clk`` at 700 MHz), the resets, the port
-budgets and the line rate goal of 680,000 lines a second are those of
-``fde``. The match bank is release 1.2's ``fde_bank`` with the same views
+(``clk`` at 1.40 GHz, ``bus_clk`` at 700 MHz), the resets and the port
+budgets are those of ``fde``, and so are the rates of one beat, two
+features and one lookup a bank a clock. ``fde4`` meets the line rate goal
+of 680,000 lines a second on the same inputs as ``fde``, but images dense
+in features near horizontal cell borders run slower at 4 banks
+(*Sualocin-FDE specification*, Flow control). The match bank is release 1.2's ``fde_bank`` with the same views
 and GDS, so its netlist, parasitics and Liberty views serve both blocks.
 
 The die of ``fde4`` is 246.240 x 164.160 um, with a keep-out of 41.040 um

@@ -63,8 +63,8 @@ Bits        Field
 63:62       kind: 0 unmatched feature, 1 missing feature, 2 end of swath
 61:59       class (0 in the end-of-swath record)
 58:56       orientation (0 for missing and end-of-swath records)
-55:42       x
-41:27       y
+55:42       x (0 in the end-of-swath record)
+41:27       y (0 in the end-of-swath record)
 26:11       swath number
 10:7        bank: the bank of the feature's own cell, or the bank that held
             the missing entry (0 at end of swath)
@@ -85,10 +85,11 @@ Pixel stream
 close to full. A line is ``LINE_BEATS`` beats of the configuration copy;
 ``pix_tlast`` is expected on the last beat of each line, and a mismatch
 sets ``LINE_ERROR`` while the block goes on counting by its own length. The
-line whose last beat carries ``pix_tuser`` ends the swath. Because
-``pix_tready`` is registered, one beat offered in the cycle after that last
-beat can be accepted; it is held in a skid register and becomes the first
-beat of the next swath.
+line whose last beat carries ``pix_tuser`` ends the swath. ``pix_tuser`` on
+a beat that is not the last of a line by the block's count is ignored, and
+the swath goes on. Because ``pix_tready`` is registered, one beat offered
+in the cycle after that last beat can be accepted; it is held in a skid
+register and becomes the first beat of the next swath.
 
 List load
 ---------
@@ -97,9 +98,9 @@ List load
 exactly ``BANKS x 256`` words; word k goes to bank ``k mod BANKS``, word
 ``k / BANKS``, and clears that word's claim bits. ``load_tlast`` on word
 ``BANKS x 256 - 1`` ends the load and starts RUN. ``load_tlast`` on any
-other word, or a word after the last without it, sets ``LIST_ERROR``; the
-block then drops words up to and including the next ``load_tlast`` and
-waits for a whole list again.
+other word sets ``LIST_ERROR``, and so does the last word without
+``load_tlast``, which is then not written. The block drops words up to and
+including the next ``load_tlast`` and waits for a whole list again.
 
 ``load_tlast`` on a word before the last ends the bad list at that word. A
 last word without ``load_tlast`` starts the dropping, which lasts up to and
@@ -112,9 +113,9 @@ RUN. Clearing ``CTRL.ENABLE`` pauses a list and does not restart it.
 CSR map
 -------
 
-Registers are 32 bits wide at byte addresses; a write with ``csr_wstrb``
-other than ``4'hF`` is taken whole. An address not listed reads 0 and
-completes with OKAY.
+Registers are 32 bits wide at byte addresses, and a write with
+``csr_wstrb`` other than ``4'hF`` is taken whole. Bits outside a register's
+fields read 0, and writes to them are ignored.
 
 ======  ===========  ====  =========================================  =======
 Offset  Name         Acc   Fields                                     Reset
@@ -141,15 +142,26 @@ Offset  Name         Acc   Fields                                     Reset
 STATUS bits 0, 1 and 3 are sticky ``clk`` flops: a bus reset leaves them,
 and writing 1 clears them. A clear has taken effect before any later access
 is taken, and an event in the same cycle as its clear leaves the bit set.
-The state field shows DONE for one cycle only.
+Read data normally comes at the first ``bus_clk`` edge after the read is
+taken. A read taken at the edge that raises the response of a STATUS write
+gets it one edge later, from the cleared bits. The state field shows DONE
+for one cycle only.
+
+A write to CTRL, LINE_BEATS, SWATH, IRQ_ENABLE, RULE_ADDR, RULE_DATA0 or
+RULE_DATA1 takes effect at the first ``bus_clk`` edge after it is taken,
+and ``csr_irq`` follows one edge later.
 
 Addresses are decoded in full, so an offset that is not listed, including
-one with bits 1:0 not zero, reads 0 and completes with OKAY. LINE_BEATS
-checks all 32 bits of the written value. RULE_CMD with both bits set
-writes, and with neither it completes with OKAY and no access. With no
-lane selected a write changes nothing and a read returns 0. A RULE_CMD
-read is refused only during RUN, FLUSH or DRAIN. A read and a write taken
-in the same cycle see the value before the write.
+one with bits 1:0 not zero, reads 0 and completes with OKAY. A write to ID
+or to an offset not listed completes with OKAY and changes nothing.
+LINE_BEATS checks all 32 bits of the written value. RULE_CMD with both bits
+set writes. With neither it completes with OKAY and no access, but with
+SLVERR during RUN, FLUSH or DRAIN and while the ``clk`` domain is in reset,
+like every RULE_CMD write. With no lane selected a write changes nothing
+and a read returns 0. An AXI read of RULE_CMD returns 0, with SLVERR during
+RUN, FLUSH or DRAIN. The read command (bit 1) is a RULE_CMD write and is
+refused as one. A read and a write taken in the same cycle see the value
+before the write.
 
 A RULE_CMD access during RUN, FLUSH or DRAIN completes with SLVERR and
 changes nothing. A RULE_CMD write and any STATUS access need the ``clk``
@@ -161,14 +173,16 @@ Resets
 ------
 
 ``rst_n`` alone returns the ``clk`` domain to LOAD with empty pipelines,
-clears the sticky status and drops the swath in progress; the entry and
-rule tables keep their contents, and claim bits are cleared by the next
-list. While the ``clk`` domain is in reset, ``pix_tready`` and
-``load_tready`` are low and ``dfct_tvalid`` is low.
+clears the sticky status, drops the swath in progress and drops a beat
+held in the skid register. The entry and rule tables keep their contents,
+and claim bits are cleared by the next list. While the ``clk`` domain is
+in reset, ``pix_tready`` and ``load_tready`` are low and ``dfct_tvalid``
+is low.
 
 ``bus_rst_n`` alone returns the CSR registers to their reset values and
 ends any AXI4-Lite transfer; the ``clk`` domain and its configuration copy
-go on, and the sticky status bits keep their values. While the bus domain
+go on, and the sticky status bits keep their values. A STATUS clear whose
+response a bus reset cuts may or may not act. While the bus domain
 is in reset every ``csr_*`` ready and valid output is low and ``csr_irq``
 is low.
 
@@ -181,7 +195,9 @@ transfer at edge 4. The CSR block treats the ``clk`` domain as in reset
 from one ``bus_clk`` cycle after ``rst_n`` falls until the ``clk`` domain's
 pipeline has ended, so STATUS and RULE_CMD accesses in that time complete
 with SLVERR, and a RULE_CMD write cut by ``rst_n`` completes with SLVERR
-although its entry may already have been written.
+although its entry may already have been written. A RULE_CMD read cut by
+``rst_n`` completes with SLVERR and leaves RULE_DATA0 and RULE_DATA1 as they
+were.
 
 Match bank ports
 ----------------

@@ -30,8 +30,12 @@ partition     ``fde_bank``  input queue, entry store, claim store, match and
                             claim pipeline, reservations, swath-end scan
 ============  ============  =================================================
 
-``BANKS`` is 16 in ``fde`` and may be 4, 8 or 16. Every rate is the same
-at each value, and the list capacity is ``BANKS`` x 1,024 features.
+``BANKS`` is 16 in ``fde`` and may be 4, 8 or 16. At each value the block
+takes one beat, sends up to two features and gives each bank one lookup a
+clock. At 4 banks a feature's own and vertical lookups share one bank, so
+images dense in features near horizontal cell borders run slower than at 8
+and 16 banks (Flow control). The list capacity is ``BANKS`` x 1,024
+features, for a list that can be placed as List capacity describes.
 ``fde4``, the four-bank derivative, is a die of its own. It is built from
 the sources of stepping B1, so it carries ECO 1, 2 and 3. ``fde_bank`` has
 no parameter and does not know its own number, so one hardened view serves
@@ -79,7 +83,10 @@ Requests from the ``bus_clk`` domain to the ``clk`` domain are toggles. The
 ``clk`` domain compares each toggle with its registered copy, so it acts
 exactly once on a request that it sees for two ``clk`` cycles. Answers go
 back the same way. Status that the ``clk`` domain owns (done, list error,
-line error) is read by the CSR block directly from ``clk`` flops.
+line error) is read by the CSR block directly from ``clk`` flops. A STATUS
+clear reaches those flops at the second ``clk`` edge after the toggle
+changes, so the CSR block registers no read data in the ``bus_clk`` cycle
+after it sends a clear.
 
 Resets
 ^^^^^^
@@ -166,7 +173,8 @@ A beat is eight pixels, with pixel 0 (the leftmost) in ``pix_tdata[0]``
 and 1 meaning copper. A line is ``LINE_BEATS`` beats, 64 to 2,048 and a
 multiple of 8. A feature is detected at pixel x (14 bits) of line y (15
 bits, counted from the first line of the swath), with a class (3 bits,
-0 meaning no feature) and an orientation (3 bits).
+0 meaning no feature) and an orientation (3 bits). A swath has at most
+32,768 lines.
 
 Cell coordinates are ``cx = x[13:4]`` and ``cy = y[14:4]``.
 
@@ -174,7 +182,8 @@ Rule table entry
 ^^^^^^^^^^^^^^^^
 
 Each rule lane has a 256 x 64 table addressed by the eight-neighbour code
-of the pixel.
+of the pixel. Lane k classifies pixel k of every beat (x mod 8 = k) with
+its own table.
 
 ========  ==============================================================
 Bits      Field
@@ -264,10 +273,19 @@ two words of a cell differ by a value that changes with both coordinates,
 and the cells of a random list spread their alternate words over the whole
 bank. ``scripts/list_capacity.py`` places lists by a maximum-flow search
 and checks random lists of 1,024 features a bank over 16,384 lines, square
-pad grids of 50 and 100 pixel pitch, ten features in one cell and 45 pads
+pad grids of 50 and 100 pixel pitch across the full 16,384-pixel width
+(16 rows, over 800 and 1,600 lines), ten features in one cell and 45 pads
 on a diagonal of 64 pixel pitch at 16 banks. All of them fit. With the
 mirrored row alone as the difference, one random list in three left 10
-features unplaced. A swath reaches only the values of ``u`` that its lines
+features unplaced.
+
+Pads in a regular grid fill the words of few cells, so such a list reaches
+the limit long before 1,024 features a bank. A grid of 128 x 128 pads of 50
+pixel pitch, exactly 1,024 a bank at 16 banks, left up to 1,993 pads
+unplaced, depending on its origin, and a grid of 112 x 112 pads fitted. A
+grid whose pitch is a multiple of 64 pixels in both axes lies in one bank
+at 16 banks, whose limit of 1,024 features then holds for the whole
+grid. A swath reaches only the values of ``u`` that its lines
 cover, so a short swath holds fewer cells that share a word. At 4 banks
 ``u`` repeats every 4,096 lines, so over 16,384 lines each pair of words
 serves four cells of a bank, against one at 16 banks. The checks above
@@ -343,7 +361,23 @@ later.
 A lookup stays in its bank's count for at least 6 cycles (the take leaves
 the bank one cycle after the lookup enters stage A and lowers the count two
 cycles later), so one bank receives at most 4 lookups in 6 cycles, and 3
-after ECO 2. Features that all fall in one cell are limited to that rate.
+after ECO 2. Features that all fall in the cells of one bank are limited to
+that rate, which over long runs is about four lookups in seven cycles
+(0.57 a cycle).
+
+Features near a horizontal cell border cost more than one lookup. They are
+tagged, a lookup waits in stage D while one of its candidates is reserved,
+and two tags that resolve in one bank retire in separate cycles, so a line
+dense with such features runs below the full rate. The line with two
+features in every beat inside the cells (x mod 16 = 3, 6, 9 and 12) takes
+one cycle a beat at every bank count. On lines of 256 beats with every
+feature listed in its own cell, the same line at y mod 16 = 0 takes 1.40
+cycles a beat at 16 and 8 banks and 4.26 at 4 banks. With the features of
+alternate beats two pixels apart (x mod 16 = 3, 5, 9 and 12) it takes 4.06
+cycles a beat at 16 and 8 banks and 5.54 at 4. A swath of 64 lines of 256
+beats with five features a cell, each within two pixels of a cell border
+and listed in its own cell, takes 1.00 cycle a beat at 16 and 8 banks and
+1.22 at 4.
 
 ``fe_room`` is high in a cycle when the compactor FIFO, less one entry for
 its input register, has at least FE_BEATS (11) free entries. The front end
@@ -468,7 +502,7 @@ LOAD        accepts the list (``BANKS x 256`` beats, ``load_tlast`` on the
             Beat k goes to bank ``k mod BANKS``, word ``k / BANKS``, and
             clears that word's claim bits.
 RUN         copies the configuration at entry, and accepts pixels until the
-            beat with ``pix_tuser``
+            last beat of a line, by the block's count, with ``pix_tuser``
 FLUSH       sends two lines of zero beats through the front end
 DRAIN       waits until the front end, compactor FIFO, crossbar, tag ring,
             record output and every bank are empty

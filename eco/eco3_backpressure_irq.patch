@@ -1,7 +1,7 @@
 # ECO 3 of stepping B1: IRQ_ENABLE bit 2 enables an interrupt on STATUS.BACKPRESSURE, and revision 3
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -121,8 +121,9 @@
+@@ -129,8 +129,9 @@ fields read 0, and writes to them are ignored.
  ======  ===========  ====  =========================================  =======
  Offset  Name         Acc   Fields                                     Reset
  ======  ===========  ====  =========================================  =======
@@ -13,7 +13,7 @@
  0x004   CTRL         RW    [0] ENABLE: accept a list in LOAD          0
  0x008   LINE_BEATS   RW    [11:0] beats a line, 64 to 2048, a         2048
                             multiple of 8; other values: SLVERR
-@@ -131,7 +132,8 @@
+@@ -139,7 +140,8 @@ Offset  Name         Acc   Fields                                     Reset
                             BACKPRESSURE, [3] LINE_ERROR, [6:4] state
                             (RO: 0 LOAD, 1 RUN, 2 FLUSH, 3 DRAIN, 4
                             SCAN, 5 DONE)
@@ -23,7 +23,7 @@
  0x020   RULE_ADDR    RW    [7:0] table address, [15:8] lane mask      0
  0x024   RULE_DATA0   RW    rule entry bits 31:0                       0
  0x028   RULE_DATA1   RW    rule entry bits 63:32                      0
-@@ -153,9 +155,19 @@
+@@ -168,9 +170,19 @@ last beat, in which a skid beat can still be taken. ``pix_tready`` is also
  low in LOAD, in the first cycles of RUN and from the second cycle after the
  last beat on, and a beat offered there leaves the bit as it is. A source
  that offers its beats early therefore sets the bit only when the records or
@@ -45,10 +45,10 @@
 +reads 0, and the backpressure bit raises no interrupt.
  
  Addresses are decoded in full, so an offset that is not listed, including
- one with bits 1:0 not zero, reads 0 and completes with OKAY. LINE_BEATS
+ one with bits 1:0 not zero, reads 0 and completes with OKAY. A write to ID
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -581,3 +581,24 @@
+@@ -632,3 +632,24 @@ swath control like the other sticky bits, so a bus reset leaves it and a
  write of 1 clears it. IRQ_ENABLE bit 2 stays reserved, so the bit raises
  no interrupt. The revision field of the ID register reads 2, against 1 in
  stepping A, which changes a few tie cells.
@@ -75,7 +75,7 @@
 +``clk`` and ``bus_clk``.
 --- a/rtl/fde_csr_registers.sv
 +++ b/rtl/fde_csr_registers.sv
-@@ -98,7 +98,9 @@
+@@ -98,7 +98,9 @@ module fde_csr_registers
    logic rule_is_read;
    logic swath_busy;
    logic line_beats_legal;
@@ -85,7 +85,7 @@
    logic write_error;
    logic read_error;
    logic [31:0] read_value;
-@@ -162,6 +164,7 @@
+@@ -164,6 +166,7 @@ module fde_csr_registers
        line_beats <= 12'd2048;
        swath_number <= '0;
        irq_enable <= '0;
@@ -93,7 +93,7 @@
        rule_address <= '0;
        rule_lanes <= '0;
        rule_data <= '0;
-@@ -220,6 +223,7 @@
+@@ -222,6 +225,7 @@ module fde_csr_registers
            end
            IRQ_ENABLE: begin
              irq_enable <= {write_value[3], write_value[1:0]};
@@ -101,7 +101,7 @@
            end
            RULE_ADDR: begin
              rule_address <= write_value[7:0];
-@@ -274,8 +278,8 @@
+@@ -287,8 +291,8 @@ module fde_csr_registers
      read_response = OKAY;
      case (read_index)
        ID: begin
@@ -112,7 +112,7 @@
        end
        CTRL: begin
          read_value[0] = enable;
-@@ -294,7 +298,7 @@
+@@ -307,7 +311,7 @@ module fde_csr_registers
          end
        end
        IRQ_ENABLE: begin
@@ -121,7 +121,7 @@
        end
        RULE_ADDR: begin
          read_value[15:0] = {rule_lanes, rule_address};
-@@ -340,7 +344,8 @@
+@@ -355,7 +359,8 @@ module fde_csr_registers
      end else begin
        csr_irq <= (irq_enable[0] && status_done)
                || (irq_enable[1] && status_list_error)
@@ -133,7 +133,7 @@
  
 --- a/tb/fde_tb.sv
 +++ b/tb/fde_tb.sv
-@@ -47,7 +47,7 @@
+@@ -52,7 +52,7 @@ module fde_tb;
    localparam int STATE_SCAN = 4;
  
    localparam int CSR_TIMEOUT = 3000;
@@ -142,7 +142,7 @@
    localparam int TAGS = 32;
    localparam real CORE_GHZ = 1.40;
  
-@@ -316,6 +316,7 @@
+@@ -321,6 +321,7 @@ module fde_tb;
    longint core_low_cycles = 0;
    int backpressure_set_checks = 0;
    int backpressure_clear_checks = 0;
@@ -150,7 +150,7 @@
  
    fde_expect expect_queue[$];
    int swaths_queued = 0;
-@@ -457,6 +458,8 @@
+@@ -462,6 +463,8 @@ module fde_tb;
        if (pix_tready === 1'b1 && cycle_count != user_cycle + 1) port_open = 1;
        if (pix_fired && pix_tuser === 1'b1) user_cycle = cycle_count;
      end
@@ -159,7 +159,7 @@
  
      // list words
      load_fired = (load_tvalid === 1'b1 && load_tready === 1'b1);
-@@ -516,16 +519,83 @@
+@@ -521,16 +524,83 @@ module fde_tb;
    longint rule_cmd_write_cycle = -1;
    bit trace_csr = 0;
  
@@ -244,7 +244,7 @@
        bus_low_run = 0;
        bus_high_run++;
        if (bus_last_low >= 4) bus_started = 1;
-@@ -555,14 +625,44 @@
+@@ -560,14 +630,44 @@ module fde_tb;
        if (csr_bvalid === 1'b1 && csr_bready === 1'b1) begin
          if (aw_count <= b_count || w_count <= b_count) fail("write response without a write");
          b_count++;
@@ -292,7 +292,7 @@
        if (csr_awaddr == ADDR_RULE_CMD && aw_count > b_count && w_count > b_count && rule_cmd_write_cycle < 0)
          rule_cmd_write_cycle = cycle_count;
        prev_b_stall = (csr_bvalid === 1'b1 && csr_bready !== 1'b1);
-@@ -1279,10 +1379,11 @@
+@@ -1284,10 +1384,11 @@ module fde_tb;
        if (!held_set) fail("no beat was held off during the long stall");
        reg_check(ADDR_STATUS, 32'h4, 32'h4, "BACKPRESSURE after the long stall");
        reg_write(ADDR_IRQ_ENABLE, 32'hF);
@@ -306,7 +306,7 @@
        reg_check(ADDR_STATUS, 32'h4, 32'h4, "BACKPRESSURE kept through bus_rst_n");
        reg_write(ADDR_CTRL, 32'h1);
        write_expect(ADDR_STATUS, 32'hB, OKAY);
-@@ -1380,8 +1481,8 @@
+@@ -1386,8 +1487,8 @@ module fde_tb;
        csr_write(ADDR_SWATH, 32'h0000_1234, resp, 4'b0001);
        if (resp != OKAY) fail("SWATH write with a partial strobe");
        reg_check(ADDR_SWATH, 32'hFFFF, 32'h1234, "SWATH written with strobe 0001 is taken whole");
@@ -317,7 +317,7 @@
        reg_write(ADDR_IRQ_ENABLE, 32'h0);
        reg_write(ADDR_RULE_ADDR, 32'h0000_A55A);
        reg_check(ADDR_RULE_ADDR, 32'hFFFF, 32'hA55A, "RULE_ADDR");
-@@ -1693,7 +1794,7 @@
+@@ -1718,7 +1819,7 @@ module fde_tb;
        start_run();
        reg_write(ADDR_LINE_BEATS, 32'd1000);
        reg_write(ADDR_SWATH, 32'h1234);
@@ -326,7 +326,7 @@
        reg_write(ADDR_RULE_ADDR, 32'hA5C3);
        reg_write(ADDR_RULE_DATA0, 32'h1234_5678);
        reg_write(ADDR_RULE_DATA1, 32'h0000_001F);
-@@ -1707,7 +1808,7 @@
+@@ -1732,7 +1833,7 @@ module fde_tb;
        reg_check(ADDR_CTRL, 32'h1, 32'h0, "CTRL reset value");
        reg_check(ADDR_LINE_BEATS, 32'hFFF, 32'd2048, "LINE_BEATS reset value");
        reg_check(ADDR_SWATH, 32'hFFFF, 32'h0, "SWATH reset value");
@@ -335,7 +335,7 @@
        reg_check(ADDR_RULE_ADDR, 32'hFFFF, 32'h0, "RULE_ADDR reset value");
        reg_check(ADDR_RULE_DATA0, 32'hFFFF_FFFF, 32'h0, "RULE_DATA0 reset value");
        reg_check(ADDR_RULE_DATA1, 32'hFFFF_FFFF, 32'h0, "RULE_DATA1 reset value");
-@@ -2352,6 +2453,238 @@
+@@ -2475,6 +2576,238 @@ module fde_tb;
        run_case(c, 13004);
      endtask
  
@@ -574,7 +574,7 @@
    endclass
  
    bench_tasks bench = null;
-@@ -2380,6 +2713,7 @@
+@@ -2504,6 +2837,7 @@ module fde_tb;
        "random": bench.test_random();
        "tag_ring": bench.test_tag_ring();
        "reset_edges": bench.test_reset_edges();
@@ -584,14 +584,14 @@
      repeat (20) @(posedge clk);
 --- a/tests/bench_runs.txt
 +++ b/tests/bench_runs.txt
-@@ -14,3 +14,4 @@
+@@ -15,3 +15,4 @@
  +test=reset_edges +seed=11
  +test=random_start +seed=12 +resets_apart=bus_first
  +test=random_start +seed=13 +resets_apart=core_first
 ++test=irq_backpressure +seed=14
 --- a/tests/top_smoke/control_tb.sv
 +++ b/tests/top_smoke/control_tb.sv
-@@ -726,7 +726,7 @@
+@@ -726,7 +726,7 @@ module control_tb;
      logic [1:0] response;
      // register map
      $display("control_tb: register map");
@@ -600,7 +600,7 @@
      read_expect(12'h004, 32'h0, 2'b00, "CTRL reset");
      read_expect(12'h008, 32'd2048, 2'b00, "LINE_BEATS reset");
      read_expect(12'h010, 32'h0, 2'b00, "STATUS reset");
-@@ -735,8 +735,12 @@
+@@ -735,8 +735,12 @@ module control_tb;
      read_expect(12'h009, 32'h0, 2'b00, "unaligned address");
      write_expect(12'h00C, 32'hFFFF_1234, 2'b00, "SWATH");
      read_expect(12'h00C, 32'h1234, 2'b00, "SWATH read");
@@ -614,7 +614,7 @@
      write_expect(12'h008, 32'd64, 2'b00, "LINE_BEATS 64");
      write_expect(12'h008, 32'd63, 2'b10, "LINE_BEATS 63");
      write_expect(12'h008, 32'd2056, 2'b10, "LINE_BEATS 2056");
-@@ -747,7 +751,7 @@
+@@ -747,7 +751,7 @@ module control_tb;
      write_expect(12'h008, 32'd2048, 2'b00, "LINE_BEATS 2048");
      write_expect(12'h008, 32'd72, 2'b00, "LINE_BEATS 72");
      write_expect(12'h000, 32'h1234_5678, 2'b00, "ID write ignored");
@@ -623,7 +623,7 @@
      write_expect(12'h040, 32'h1234_5678, 2'b00, "unlisted write");
  
      // address and data in either order
-@@ -835,10 +839,19 @@
+@@ -835,10 +839,19 @@ module control_tb;
      read_expect(12'h010, 32'h0000_000C, 2'b00, "STATUS backpressure and line error left");
      write_expect(12'h010, 32'h0000_0008, 2'b00, "STATUS clear line error");
      repeat (2) @(negedge bus_clk);
@@ -644,7 +644,7 @@
    endtask
  
    task automatic test_list_errors();
-@@ -871,6 +884,8 @@
+@@ -871,6 +884,8 @@ module control_tb;
      backpressure = 0;
      repeat (4) @(negedge clk);
      check("backpressure set before clk reset", status_backpressure == 1);
@@ -653,7 +653,7 @@
      fork
        clk_reset(8);
        begin
-@@ -879,6 +894,8 @@
+@@ -879,6 +894,8 @@ module control_tb;
        end
      join
      check("state LOAD after clk reset", state == 3'd0);
@@ -662,7 +662,7 @@
      read_expect(12'h004, 32'h1, 2'b00, "CTRL kept over clk reset");
      // the first accesses after the reset pipeline
      read_expect(12'h010, 32'h0, 2'b00, "STATUS after clk reset");
-@@ -1004,8 +1021,13 @@
+@@ -1004,8 +1021,13 @@ module control_tb;
      backpressure = 1;
      @(negedge clk);
      backpressure = 0;
@@ -678,7 +678,7 @@
      read_expect(12'h004, 32'h0, 2'b00, "CTRL reset by bus reset");
 --- a/tests/top_smoke/top_tb.sv
 +++ b/tests/top_smoke/top_tb.sv
-@@ -450,7 +450,7 @@
+@@ -450,7 +450,7 @@ module top_tb #(
      outputs_settled = 1;
  
      axi_read(12'h000, value, response);

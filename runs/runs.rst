@@ -154,3 +154,6 @@ Records
 - ``fde4_first_pass.rst``: the four-bank derivative's synthesis, outline,
   floorplan and clock tree at placement, and its first whole sign-off run
   beside release 1.2's sixteen-bank top
+- ``rate_probes.rst``: the rates of lines dense in features near a
+  horizontal cell border, one bank's sustained lookup rate, and the list
+  capacity of regular pad grids, behind the figures of the specification
