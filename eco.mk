@@ -223,7 +223,7 @@ $(eco3_DIR)/patched.def $(eco3_DIR)/eco_nets.txt $(eco3_DIR)/frozen_except.toml 
 # Wires of the changed nets less their branches to lost pins
 $(eco3_DIR)/trimmed.def: $(eco3_DIR)/patched.def $(eco3_DIR)/eco_nets.txt scripts/eco_wiring.py
 	python3 scripts/eco_wiring.py trim --lef $(TECH_LEF) --nets $(eco3_DIR)/eco_nets.txt --def $< \
-	  --top-layer $(lastword $(subst -, ,$(ECO3_LAYERS))) --out $@ \
+	  --top-layer $(lastword $(subst -, ,$(ECO3_LAYERS))) --out $@ --whole $(eco3_DIR)/whole_nets.txt \
 	  > $(eco3_DIR)/logs/trim.log 2>&1 || (tail -20 $(eco3_DIR)/logs/trim.log; false)
 	@cat $(eco3_DIR)/logs/trim.log
 
@@ -236,7 +236,8 @@ $(eco3_DIR)/scratch.def: $(eco3_DIR)/trimmed.def flow/fde/eco_metal_route.tcl
 # Layout with the new wires spliced in, and its database
 $(eco3_DIR)/route.def: $(eco3_DIR)/scratch.def $(eco3_DIR)/trimmed.def scripts/eco_wiring.py
 	python3 scripts/eco_wiring.py splice --lef $(TECH_LEF) --nets $(eco3_DIR)/eco_nets.txt \
-	  --def $(eco3_DIR)/trimmed.def --routed $< --out $@ > $(eco3_DIR)/logs/splice.log 2>&1 \
+	  --def $(eco3_DIR)/trimmed.def --routed $< --whole $(eco3_DIR)/whole_nets.txt --out $@ \
+	  > $(eco3_DIR)/logs/splice.log 2>&1 \
 	  || (tail -20 $(eco3_DIR)/logs/splice.log; false)
 	@cat $(eco3_DIR)/logs/splice.log
 

@@ -2,7 +2,8 @@
 # Wiring of a metal-only ECO in DEF
 """Trim and splice the routed wiring of the nets that a metal-only ECO changed.
 
-trim:   takes out of each changed net the wire branches that only reached the pins it lost
+trim:   takes out of each changed net the wire branches that only reached the pins it lost, or all of its wires
+        where they pass through a lost pin, so that the net is routed again whole
 splice: adds the wiring of the nets routed in the scratch session to the trimmed layout
 """
 
@@ -220,6 +221,10 @@ def groups(elements, links, keep, pins):
     return result
 
 
+class RouteWhole(Exception):
+    """The net's lost pins cannot be cut off without parting its other pins."""
+
+
 def trim_net(name, elements, pins, top_layer):
     """Return the indices of the elements to keep once the net's lost pins are cut off.
 
@@ -230,6 +235,10 @@ def trim_net(name, elements, pins, top_layer):
     """
     kept_pins = [shapes for _, _, state, shapes in pins if state == "kept" and shapes]
     lost_pins = [shapes for _, _, state, shapes in pins if state == "left"]
+    kept_names = {(instance, pin) for instance, pin, state, _ in pins if state == "kept"}
+    for instance, pin, state, _ in pins:
+        if state == "left" and (instance, pin) in kept_names:
+            raise SystemExit(f"eco wiring: {name}: pin {instance} {pin} is recorded as kept and as lost")
     links = neighbours(elements)
     top = LAYERS.index(top_layer)
     high = {index for index, element in enumerate(elements) if any(LAYERS.index(layer) > top for layer in element[3])}
@@ -268,14 +277,22 @@ def trim_net(name, elements, pins, top_layer):
     count = pieces(elements, links, keep, kept_pins)
 
     # Check the cut: no kept element reaches a lost pin, and the kept wiring is in no more pieces than before
+    # Where the wires pass through a lost pin to reach kept pins, the net is routed again whole, which only a net
+    # with no wire above the top layer allows. The message names the wire on the lost pin, or the joint.
     for index in keep:
         for shapes in lost_pins:
             if touches_pin(elements[index], shapes):
-                raise SystemExit(f"eco wiring: {name}: a kept wire still reaches a lost pin: {elements[index][0]}")
+                if high:
+                    raise SystemExit(f"eco wiring: {name}: a kept wire still reaches a lost pin, and the net has"
+                                     f" wires above {top_layer}: {elements[index][0]}")
+                raise RouteWhole(elements[index][0])
     # A lost pin that joined two parts of the net's wires in the start counts as a joint there
     whole = pieces(elements, links, set(range(len(elements))), kept_pins + lost_pins)
     if count > whole:
-        raise SystemExit(f"eco wiring: {name}: the kept wiring and pins fall into {count} pieces, against {whole}")
+        if high:
+            raise SystemExit(f"eco wiring: {name}: the kept wiring and pins fall into {count} pieces, against {whole},"
+                             f" and the net has wires above {top_layer}")
+        raise RouteWhole(f"a joint of {count} pieces")
     return keep
 
 
@@ -385,6 +402,7 @@ def trim(args):
         lines = file.readlines()
     entries, _, _ = split_nets(lines)
     replaced = {}
+    whole = []
     for name, change in sorted(changes.items()):
         if name not in entries or not any(state == "left" for _, _, state, _ in change["pins"]):
             continue
@@ -392,14 +410,24 @@ def trim(args):
         header, status, elements = parse_entry(lines[first:last + 1])
         if not elements:
             continue
-        keep = trim_net(name, elements, change["pins"], args.top_layer)
-        kept_parts = unique_parts(elements, keep)
         all_parts = unique_parts(elements)
+        try:
+            keep = trim_net(name, elements, change["pins"], args.top_layer)
+        except RouteWhole as crossing:
+            replaced[first] = (last, entry_lines(header, status, []))
+            whole.append(name)
+            print(f"eco wiring: {name}: its wires pass through a lost pin at {crossing}, so all {len(all_parts)}"
+                  f" wire elements are taken out, on {mask_list(elements)}, and it is routed again whole")
+            continue
+        kept_parts = unique_parts(elements, keep)
         replaced[first] = (last, entry_lines(header, status, kept_parts))
         cut = [element for index, element in enumerate(elements) if index not in keep]
         print(f"eco wiring: {name}: {len(all_parts) - len(kept_parts)} of {len(all_parts)} wire elements cut off"
               f" with its lost pins, on {mask_list(cut)}")
     write_with(lines, replaced, args.out)
+    with open(args.whole, "w") as file:
+        file.write("# Nets that the trim took all wires off, to be routed again whole\n")
+        file.writelines(f"{name}\n" for name in whole)
 
 
 def write_with(lines, replaced, path):
@@ -415,9 +443,15 @@ def write_with(lines, replaced, path):
                 index += 1
 
 
+def read_whole(path):
+    with open(path) as file:
+        return {line.strip() for line in file if line.strip() and not line.startswith("#")}
+
+
 def splice(args):
     read_technology(args.lef)
     changes = read_changes(args.nets)
+    whole = read_whole(args.whole)
     with open(args.routed) as file:
         routed_lines = file.readlines()
     routed_entries, _, _ = split_nets(routed_lines)
@@ -426,12 +460,14 @@ def splice(args):
     entries, _, _ = split_nets(lines)
     replaced = {}
     for name in sorted(changes):
-        if not any(state == "joined" for _, _, state, _ in changes[name]["pins"]):
+        if not any(state == "joined" for _, _, state, _ in changes[name]["pins"]) and name not in whole:
             continue
 
         # A net that kept its wires was routed as a branch of its own name
         routed_name = name + "__branch" if name + "__branch" in routed_entries else name
         if routed_name not in routed_entries:
+            if name in whole:
+                raise SystemExit(f"eco wiring: {name} was to be routed again whole and is not in the routed layout")
             continue
         first, last = routed_entries[routed_name]
         _, _, new_elements = parse_entry(routed_lines[first:last + 1])
@@ -470,12 +506,14 @@ def main():
     command.add_argument("--def", dest="def_file", required=True, help="patched layout")
     command.add_argument("--out", required=True)
     command.add_argument("--top-layer", default=LAYERS[-1], help="highest layer whose wires may be cut off")
+    command.add_argument("--whole", required=True, help="list of the nets to route again whole, written")
     command.set_defaults(run=trim)
     command = commands.add_parser("splice")
     command.add_argument("--nets", required=True, help="changed nets, from the patch step")
     command.add_argument("--lef", required=True, help="technology LEF")
     command.add_argument("--def", dest="def_file", required=True, help="trimmed layout")
     command.add_argument("--routed", required=True, help="layout of the scratch session")
+    command.add_argument("--whole", required=True, help="nets to route again whole, from the trim")
     command.add_argument("--out", required=True)
     command.set_defaults(run=splice)
     args = parser.parse_args()

@@ -36,6 +36,22 @@ while {[gets $file line] >= 0} {
 }
 close $file
 
+# Read the nets that the trim took all wires off, which are routed again whole
+set whole {}
+set file [open $results_dir/whole_nets.txt]
+while {[gets $file line] >= 0} {
+  if {[string trim $line] ne "" && ![string match "#*" $line]} {
+    lappend whole [string trim $line]
+  }
+}
+close $file
+foreach name $whole {
+  if {[[$block findNet $name] getWire] ne "NULL"} {
+    error "eco route: $name was to be routed again whole and still has wires"
+  }
+  puts "eco route: $eco_name: $name is routed again whole"
+}
+
 # Turn a net's wires into special wires of the same shapes, which the router keeps and routes around, all but the
 # wire shape numbered skip
 proc hold_wires {net {skip -1}} {
@@ -152,16 +168,16 @@ dict for {name joined} $routed {
   incr branches
 }
 
-# Hold every net that the patch left alone, and every changed net that gained no pin
+# Hold every net that the patch left alone, and every changed net that gained no pin and keeps its wires
 set held 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && !([dict exists $routed [$net getName]] && [llength [dict get $routed [$net getName]]]) \
-    && ![string match *__branch [$net getName]]} {
+    && ![string match *__branch [$net getName]] && [$net getName] ni $whole} {
     hold_wires $net
     incr held
   }
 }
-puts "eco route: $eco_name: $held nets held as special wires, $branches branches"
+puts "eco route: $eco_name: $held nets held as special wires, $branches branches, [llength $whole] nets routed whole"
 
 # Route the new connections only, on the layers given
 set_routing_layers -signal $eco_layers
