@@ -169,9 +169,12 @@ def spare_kinds(library, spares):
 # Rectification by a term on the old net
 
 def literal_values(graph, values, nets):
-    """Both polarities of the nets, as (value, net, inverted)"""
+    """Both polarities of the nets, as (value, net, inverted), the nets with the most loads first
+
+    Nets of one value, such as a register's output and the buffers after it, then give the term the one whose
+    delay a new load changes least."""
     result = []
-    for net in sorted(nets):
+    for net in sorted(nets, key=lambda net: (-len(graph.loads.get(net, [])), net)):
         if net in values and not net.startswith("1'b") and net in graph.driver:
             result.append((values[net], net, False))
             result.append((values[net] ^ eco_patch.MASK, net, True))
@@ -180,11 +183,13 @@ def literal_values(graph, values, nets):
 
 def cover_term(need, forbid, literals):
     """Fewest literals whose AND is 1 on every needed state and 0 on every forbidden one, on the states drawn"""
-    usable = [literal for literal in literals if not need & ~literal[0]]
+    usable = [(position, literal) for position, literal in enumerate(literals) if not need & ~literal[0]]
     term = eco_patch.MASK
     chosen = []
     while term & forbid:
-        best = min(usable, key=lambda literal: ((term & literal[0] & forbid).bit_count(), literal[1]), default=None)
+        best = min(usable, key=lambda item: ((term & item[1][0] & forbid).bit_count(), item[0]), default=None)
+        if best is not None:
+            best = best[1]
         if best is None or (term & best[0] & forbid) == (term & forbid) or len(chosen) == TERM_LITERALS:
             return None
         chosen.append(best)
