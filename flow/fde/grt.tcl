@@ -15,14 +15,20 @@ set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 foreach {layers adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
+file delete $reports_dir/congestion.rpt $reports_dir/congestion_repaired.rpt
 global_route -congestion_report_file $reports_dir/congestion.rpt -verbose
 
 # Stop on a gcell edge over its tracks, or on more than a few into the reserve
 # Repairs on detoured routes only chase the detours, so a congested route is mended in the floorplan or placement.
 # An edge's tracks are taken as its capacity with the largest reserve given back.
+# The router writes the report only when some edge is over its derated capacity, so no report counts none.
 proc count_overflow {file_name} {
   global layer_adjustments
   set reserve [tcl::mathfunc::max {*}[dict values $layer_adjustments]]
+  if {![file exists $file_name]} {
+    puts "grt: no congestion report written, so no gcell edge is over its derated capacity"
+    return {0 0}
+  }
   set channel [open $file_name]
   set text [read $channel]
   close $channel
