@@ -98,9 +98,13 @@ if [ "${1:-}" = fde4 ]; then
     "$placed" > "$work/fde4_bank_north.def"
   expect_fail fde4 fde4_bank_north bank-facing
 
-  # move a cell into the keep-out
-  sed -E '0,/^    - _25124_ /s/^(    - _25124_ \S+ \+ PLACED \( )[0-9]+ [0-9]+/\1220000 140000/' \
-    "$placed" > "$work/fde4_cell_keepout.def"
+  # move the first standard cell into the keep-out
+  cell='^(    - \S+ \S+_ASAP7_75t_\S+ \+ PLACED \( )[0-9]+ [0-9]+'
+  sed -E "0,/$cell/s/$cell/\\1220000 140000/" "$placed" > "$work/fde4_cell_keepout.def"
+  if cmp -s "$placed" "$work/fde4_cell_keepout.def"; then
+    echo "FAIL: no placed standard cell found to move into the keep-out"
+    exit 1
+  fi
   expect_fail fde4 fde4_cell_keepout keepout-empty
 
   # open the keep-out on M3
