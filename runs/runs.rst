@@ -74,6 +74,17 @@ fde4 east column,        fde4   GDS              +22.4     0      +9.9   1      
 0176d0d
 sign-off, 6cab788        fde4   sign-off         +30.8     0      +10.7  1         0    25,122
 make signoff, cf7b794    fde4   sign-off         +30.8     0      +10.7  1         0    25,122
+ECO 3 trim, ffd7b4a      ECO 3  trim, fail       n/a       n/a    n/a    n/a       n/a  n/a
+ECO 3 reset from QN,     ECO 3  GDS              -21.1     -58.4  +9.1   n/a       0    n/a
+cf450c0
+fde4 global route,       fde4   global route,    n/a       n/a    n/a    0         n/a  n/a
+57a2ed5                         fail
+make signoff, faa451c    bank   sign-off         +26.4     0      +10.8  3         0    2,252
+make signoff, faa451c    top    sign-off         +33.3     0      +6.9   45        0    60,718
+make signoff, faa451c    ECO 1  sign-off         +24.5     0      +6.9   n/a       0    n/a
+make signoff, faa451c    ECO 2  sign-off         +21.4     0      +6.9   n/a       0    n/a
+make signoff, faa451c    ECO 3  sign-off         +21.4     0      +6.9   n/a       0    n/a
+make signoff, faa451c    fde4   sign-off         +18.3     0      +9.6   2         0    25,161
 =======================  =====  ===============  ========  =====  =====  ========  ===  ===========
 
 Sign-off rows give the sign-off command's worst setup at SS and hold at FF
@@ -102,6 +113,15 @@ since the derivative's bench could not yet instantiate ``fde4``. The last two
 rows are its first whole sign-off run and its run in ``make signoff`` on a
 clean checkout, which also passed on the bank and the three sixteen-bank
 revisions with their release 1.2 figures.
+
+The faa451c rows come from one ``make signoff`` on a clean checkout of
+that commit, after the fix of the STATUS read behind a clear
+(``status_read.rst``). The three failed rows before them are the builds
+that led to its last three fixes: ECO 3's trim stopped on a tie net whose
+wires passed through a lost spare pin, ECO 3 then missed setup with the
+reset taken from the register's own QN net, and the derivative's global
+route stopped on the congestion report that the router does not write
+when no edge is congested. The bank's layout is release 1.2's.
 
 The recovery rows are the builds of ``recovery.rst`` (runs toward the clock
 target), made in the working folder and judged by ``signoff run --only
@@ -154,6 +174,9 @@ Records
 - ``fde4_first_pass.rst``: the four-bank derivative's synthesis, outline,
   floorplan and clock tree at placement, and its first whole sign-off run
   beside release 1.2's sixteen-bank top
+- ``status_read.rst``: the fix of the STATUS read behind a clear, the
+  layouts of A, B, B1 and ``fde4`` made again for it, flat timing with
+  the bank's memory derate, SLVT in every revision, and their sign-off
 - ``rate_probes.rst``: the rates of lines dense in features near a
   horizontal cell border, one bank's sustained lookup rate, and the list
   capacity of regular pad grids, behind the figures of the specification
