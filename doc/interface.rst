@@ -143,8 +143,8 @@ STATUS bits 0, 1 and 3 are sticky ``clk`` flops: a bus reset leaves them,
 and writing 1 clears them. A clear has taken effect before any later access
 is taken, and an event in the same cycle as its clear leaves the bit set.
 Read data normally comes at the first ``bus_clk`` edge after the read is
-taken. A read taken at the edge that raises the response of a STATUS write
-gets it one edge later, from the cleared bits. The state field shows DONE
+taken. A read taken at the edge that raises the OKAY response of a STATUS
+write gets it one edge later, from the cleared bits. The state field shows DONE
 for one cycle only.
 
 A write to CTRL, LINE_BEATS, SWATH, IRQ_ENABLE, RULE_ADDR, RULE_DATA0 or
