@@ -34,8 +34,9 @@ SIGNOFF PASS on `fde_bank`, `fde`, `fde_eco1`, `fde_eco2`, `fde_eco3` and
 inputs for `fde4` then failed, because one bad input named an instance
 that the new synthesis had made a net, so it changed nothing. After its
 fix (commit f19dd31, a test script alone) the rest of `make signoff` ran
-in the same build. These layouts are not a release: no run with the
-release bars was made.
+in the same build. The commits after f19dd31 change documents and
+records only. These layouts are not a release: no run with the release
+bars was made.
 
 **Release 1.2 is commit c13f998.** It added spare cells to both levels and
 stepping B1, and one `make signoff SIGNOFF_FLAGS=--release` on a clean
@@ -167,10 +168,9 @@ beside the sixteen-bank top, and its stage, budget, early, layout,
 floorplan, equivalence, scan, four-state and spare checks.
 The independent parts run side by side, six at a time (`CI_JOBS`), and
 each part's output is printed when it ends. `.ci/run` calls it from a
-clean checkout; on a clean checkout of commit c13f998 it passed in 16
-minutes while the release run shared the machine, and on ones of commits
-29eef48, 17b505b and d7f5c20, with the derivative's parts, in 21, 18 and
-21 minutes on 15 cores.
+clean checkout; on a clean checkout of commit 35bae21, with an empty
+`HOME`, it passed in 17.5 minutes on 15 cores (16 to 21 minutes on the
+commits since c13f998).
 
 `make signoff` builds the bank, stepping A, both ECOs of stepping B and
 stepping B1 to GDS, runs the whole sign-off command on the five
