@@ -277,19 +277,18 @@ pad grids of 50 and 100 pixel pitch across the full 16,384-pixel width
 (16 rows, over 800 and 1,600 lines), ten features in one cell and 45 pads
 on a diagonal of 64 pixel pitch at 16 banks. All of them fit. With the
 mirrored row alone as the difference, one random list in three left 10
-features unplaced.
+features unplaced. A swath reaches only the values of ``u`` that its lines
+cover, so a short swath holds fewer cells that share a word. At 4 banks
+``u`` repeats every 4,096 lines, so over 16,384 lines each pair of words
+serves four cells of a bank, against one at 16 banks. The checks above
+were not run at 4 banks.
 
 Pads in a regular grid fill the words of few cells, so such a list reaches
 the limit long before 1,024 features a bank. A grid of 128 x 128 pads of 50
 pixel pitch, exactly 1,024 a bank at 16 banks, left up to 1,993 pads
 unplaced, depending on its origin, and a grid of 112 x 112 pads fitted. A
 grid whose pitch is a multiple of 64 pixels in both axes lies in one bank
-at 16 banks, whose limit of 1,024 features then holds for the whole
-grid. A swath reaches only the values of ``u`` that its lines
-cover, so a short swath holds fewer cells that share a word. At 4 banks
-``u`` repeats every 4,096 lines, so over 16,384 lines each pair of words
-serves four cells of a bank, against one at 16 banks. The checks above
-were not run at 4 banks.
+at 16 banks, whose limit of 1,024 features then holds for the whole grid.
 
 Lookups
 -------
