@@ -388,11 +388,12 @@ The port names and widths, the edge of each port group, the clocks
 (``clk`` at 1.40 GHz, ``bus_clk`` at 700 MHz), the resets and the port
 budgets are those of ``fde``, and so are the rates of one beat, two
 features and one lookup a bank a clock. ``fde4`` meets the line rate goal
-of 680,000 lines a second on the same inputs as ``fde``, but images dense
-in features near horizontal cell borders run slower at 4 banks
-(*Sualocin-FDE specification*, Flow control). The match bank is release
-1.2's ``fde_bank`` with the same views and GDS, so its netlist, parasitics
-and Liberty views serve both blocks.
+of 680,000 lines a second on the bench's workload swath, 16 lines of
+16,384 pixels of a drawn board with its CAD list and 16 defects, as
+``fde`` does, but images dense in features near horizontal cell borders
+run slower at 4 banks (*Sualocin-FDE specification*, Flow control). The
+match bank is release 1.2's ``fde_bank`` with the same views and GDS, so
+its netlist, parasitics and Liberty views serve both blocks.
 
 The die of ``fde4`` is 246.240 x 164.160 um, with a keep-out of 41.040 um
 at its northeast corner on the same terms as ``fde``'s. *Sualocin-FDE
