@@ -15,18 +15,37 @@ set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 foreach {layers adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
-file delete $reports_dir/congestion.rpt $reports_dir/congestion_repaired.rpt
-global_route -congestion_report_file $reports_dir/congestion.rpt -verbose
+
+# Route, and return the congested edges that the router's final table counts
+# The router writes its congestion report only when some edge is over its derated capacity, so a missing report
+# counts none only where the table says so too. Old reports are deleted first, so that none is read again.
+proc route_counted {report args} {
+  file delete $report
+  utl::teeStringBegin
+  if {[catch {global_route -congestion_report_file $report -verbose {*}$args} message]} {
+    utl::teeStringEnd
+    error $message
+  }
+  set log [utl::teeStringEnd]
+  set totals [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $log]
+  if {![llength $totals]} {
+    error "grt: the router printed no congestion table"
+  }
+  return [lindex $totals end]
+}
+set congested [route_counted $reports_dir/congestion.rpt]
 
 # Stop on a gcell edge over its tracks, or on more than a few into the reserve
 # Repairs on detoured routes only chase the detours, so a congested route is mended in the floorplan or placement.
 # An edge's tracks are taken as its capacity with the largest reserve given back.
-# The router writes the report only when some edge is over its derated capacity, so no report counts none.
-proc count_overflow {file_name} {
+proc count_overflow {file_name congested} {
   global layer_adjustments
   set reserve [tcl::mathfunc::max {*}[dict values $layer_adjustments]]
   if {![file exists $file_name]} {
-    puts "grt: no congestion report written, so no gcell edge is over its derated capacity"
+    if {$congested != 0} {
+      error "grt: no congestion report, while the router's table counts $congested congested edges"
+    }
+    puts "grt: no congestion report written, and the router's table counts no congested edge"
     return {0 0}
   }
   set channel [open $file_name]
@@ -42,7 +61,7 @@ proc count_overflow {file_name} {
   }
   return [list $into_reserve $over_tracks]
 }
-lassign [count_overflow $reports_dir/congestion.rpt] into_reserve over_tracks
+lassign [count_overflow $reports_dir/congestion.rpt $congested] into_reserve over_tracks
 puts "grt: $into_reserve gcell edges into the reserve, $over_tracks over their tracks"
 if {$over_tracks || $into_reserve > $reserve_overflow_limit} {
   error "grt: congested, see $reports_dir/congestion.rpt"
@@ -58,8 +77,8 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports_dir/congestion_repaired.rpt -verbose
-lassign [count_overflow $reports_dir/congestion_repaired.rpt] into_reserve over_tracks
+set congested [route_counted $reports_dir/congestion_repaired.rpt -end_incremental]
+lassign [count_overflow $reports_dir/congestion_repaired.rpt $congested] into_reserve over_tracks
 puts "grt: after repair, $into_reserve gcell edges into the reserve, $over_tracks over their tracks"
 check_placement -verbose
 
