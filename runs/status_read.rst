@@ -49,7 +49,7 @@ The router of stepping B had joined the west and east pins of cluster
 00's tie-low net through an M2 wire and a V2 via on the SI pin of the spare
 flop that ECO 3 takes over, so no cut could free that pin without parting
 the net. The trim now takes every wire off such a net, if none lies above
-M4, and the scratch session routes it again whole on M2 to M4 with every
+M4, and the scratch routing run draws it again whole on M2 to M4 with every
 other wire held (``spare_00_low``, 61 wire elements).
 
 The next rebuild routed but missed setup by 21.1 ps at SS, on the path
@@ -179,3 +179,14 @@ on 190 of the top's 950 windows in each revision; in stepping B1 it
 checked 6 of the 19 windows that ECO 3's wiring touches, with 976 of its
 1,649 changed shapes, and not the window with the east half of cluster 00,
 whose tie net was routed again whole (``scripts/drc_windows.py``).
+
+The derivative's global route had first stopped because the router writes
+no congestion report when no edge is congested (faa451c). After the
+sign-off run the stage was made to read the total of the router's own
+congestion table as well, and to count a missing report as no congestion
+only when that total is 0 (45fdcaa). Built again with it, the top's and
+the derivative's global routes gave the same counts (10 and then 45 edges
+into the reserve at the top; no report and a total of 0, then 2 edges, in
+the derivative), and the final DEF of the top and the derivative equal those
+of the sign-off run byte for byte. The ECOs start from the top's routed
+layout and do not run that stage, so they are unchanged.

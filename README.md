@@ -35,7 +35,10 @@ inputs for `fde4` then failed, because one bad input named an instance
 that the new synthesis had made a net, so it changed nothing. After its
 fix (commit f19dd31, a test script alone) the rest of `make signoff` ran
 in the same build. The commits after f19dd31 change documents and
-records only. These layouts are not a release: no run with the release
+records, and one (45fdcaa) makes the global-route stage check a missing
+congestion report against the router's own table; with it the top's and
+the derivative's layouts were built again byte for byte the same, and the
+ECOs, which start from the top's routed layout, are unchanged. These layouts are not a release: no run with the release
 bars was made.
 
 **Release 1.2 is commit c13f998.** It added spare cells to both levels and
