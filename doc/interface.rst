@@ -140,8 +140,11 @@ Offset  Name         Acc   Fields                                     Reset
 
 ``csr_irq`` is high while any STATUS bit that IRQ_ENABLE selects is set.
 STATUS bits 0, 1 and 3 are sticky ``clk`` flops: a bus reset leaves them,
-and writing 1 clears them. A clear has taken effect before any later access
-is taken, and an event in the same cycle as its clear leaves the bit set.
+and writing 1 clears them. Every access taken after a STATUS write sees
+its clear. The clear acts at the second ``clk`` edge after the ``bus_clk``
+edge that raises the write's OKAY response, so an event that sets a bit at
+that edge or later leaves it set, and one that sets it earlier is cleared
+with it.
 Read data normally comes at the first ``bus_clk`` edge after the read is
 taken. A read taken at the edge that raises the OKAY response of a STATUS
 write gets it one edge later, from the cleared bits. The state field shows DONE

@@ -374,9 +374,9 @@ feature listed in its own cell, the same line at y mod 16 = 0 takes 1.40
 cycles a beat at 16 and 8 banks and 4.26 at 4 banks. With the features of
 alternate beats two pixels apart (x mod 16 = 3, 5, 9 and 12) it takes 4.06
 cycles a beat at 16 and 8 banks and 5.54 at 4. A swath of 64 lines of 256
-beats with five features a cell, each within two pixels of a cell border
-and listed in its own cell, takes 1.00 cycle a beat at 16 and 8 banks and
-1.22 at 4.
+beats with five features in every cell, at (x mod 16, y mod 16) = (1, 1),
+(14, 1), (1, 14), (14, 14) and (6, 0), each listed at its own position,
+takes 1.00 cycle a beat at 16 and 8 banks and 1.22 at 4.
 
 ``fe_room`` is high in a cycle when the compactor FIFO, less one entry for
 its input register, has at least FE_BEATS (11) free entries. The front end

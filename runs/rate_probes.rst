@@ -37,8 +37,9 @@ the same at line 16 (also 32)                          16, 8    1.40       2.73
 the same at line 16                                    4        4.26       4.26
 x mod 16 = 3, 5, 9, 12 at line 16                      16, 8    4.06       4.06
 x mod 16 = 3, 5, 9, 12 at line 16                      4        5.54       5.54
-64 lines, five spots a cell within two pixels of a     16, 8    1.00       1.05
-border, all listed (cycles a beat over the swath)
+64 lines, five spots in every cell at (x mod 16,       16, 8    1.00       1.05
+y mod 16) = (1, 1), (14, 1), (1, 14), (14, 14) and
+(6, 0), all listed (cycles a beat over the swath)
 the same                                               4        1.22       1.22
 one bank's lookups a cycle, spots at ox = 2 to 12 in   16/8/4   0.573      0.571
 every cell with cx mod 4 = 0 of a 1,024-beat line
@@ -52,10 +53,11 @@ both steppings. Other pairings of two features two pixels apart gave 4.06
 (x mod 16 = 3, 6, 10, 12) and 6.67 (3, 5, 10, 12) cycles a beat at 16 and
 8 banks.
 
-A swath with eight spots a cell, each within two pixels of a border, could
-not be run: its list does not fit at any bank count (1,216, 896 and 512
-features unplaced at 4, 8 and 16 banks by the maximum-flow placement of
-``scripts/list_capacity.py``). Five a cell fit, so the table gives five.
+A swath with eight spots a cell, the five above and (9, 15), (0, 9) and
+(15, 6), could not be run: its list does not fit at any bank count (1,216,
+896 and 512 features unplaced at 4, 8 and 16 banks by the maximum-flow
+placement of ``scripts/list_capacity.py``). Five a cell fit, so the table
+gives five.
 
 List capacity of pad grids
 --------------------------

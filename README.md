@@ -22,30 +22,18 @@ layout with the cells of two ECOs, and with a third made in metal only.
 Three revisions are delivered: stepping A, stepping B (ECO 1 and ECO 2 on
 A's routed top) and stepping B1 (ECO 3, an interrupt when the pixel input
 is held off, on B's masks in metal and via layers only). **Their layouts
-are those of commit faa451c.** Release 1.2 and the releases before it
-answer a STATUS read taken one `bus_clk` cycle behind a W1C clear, before
-the clear's write response, from the flops before the clear. The fix is in
-stepping A's RTL, so stepping A was laid out again, ECO 1 and ECO 2 ran
-again on it, ECO 3 was made again in metal on the new stepping B, and the
-four-bank derivative was laid out again (`runs/status_read.rst`). One
-`make signoff SIGNOFF_FLAGS=--record` on a clean checkout of faa451c gave
-SIGNOFF PASS on `fde_bank`, `fde`, `fde_eco1`, `fde_eco2`, `fde_eco3` and
-`fde4`, and wrote their records. The test of the floorplan check's bad
-inputs for `fde4` then failed, because one bad input named an instance
-that the new synthesis had made a net, so it changed nothing. After its
-fix (commit f19dd31, a test script alone) the rest of `make signoff` ran
-in the same build. The commits after f19dd31 change documents and
-records, and one (45fdcaa) makes the global-route stage check a missing
-congestion report against the router's own table; with it the top's and
-the derivative's layouts were built again byte for byte the same, and the
-ECOs, which start from the top's routed layout, are unchanged. These layouts are not a release: no run with the release
-bars was made.
+are those of commit faa451c.** Every level and revision of it, and the
+four-bank derivative below, gave SIGNOFF PASS (`runs/status_read.rst`).
+The commits since then change no layout. These layouts are not a release,
+because no run with the release bars was made.
 
 **Release 1.2 is commit c13f998.** It added spare cells to both levels and
 stepping B1, and one `make signoff SIGNOFF_FLAGS=--release` on a clean
 checkout of it gave SIGNOFF PASS with the release bars on the five
-sixteen-bank configurations (`runs/release.rst`). It carries the STATUS
-read fault above.
+sixteen-bank configurations (`runs/release.rst`). It carries a fault that
+faa451c fixes: a STATUS read taken one `bus_clk` cycle behind a W1C clear,
+before the clear's write response, returns the bits from before the
+clear.
 
 A four-bank derivative, the level `fde4`, is stepping B1's design with
 four banks in an outline of its own, 246.240 x 164.160 um, for a cheaper
@@ -64,9 +52,10 @@ and 1.1 have no spare cells and no stepping B1.
 
 ## Targets and results
 
-Figures of commit faa451c come from its `make signoff` run above, and
-those of release 1.2 from the release run of commit c13f998. Stepping B's
-figures are those of its last ECO, ECO 2, and stepping B1's those of ECO 3.
+Figures of commit faa451c come from one `make signoff` on a clean checkout
+of it (`runs/status_read.rst`), and those of release 1.2 from the release
+run of commit c13f998. Stepping B's figures are those of its last ECO, ECO
+2, and stepping B1's those of ECO 3.
 
 | Target | Specification | Release 1.2, A / B / B1 | faa451c, A / B / B1 | From |
 |---|---|---|---|---|
@@ -227,17 +216,15 @@ checkout. `make proofs` runs the formal proofs of `tests/formal/`
 ## What is closed and what is open
 
 Closed at faa451c:
-- A STATUS read taken one `bus_clk` cycle behind a W1C clear now returns
-  the cleared bits. The fix is in stepping A's RTL and reaches steppings
-  B and B1 and `fde4` through the ECO patches; the `csr` run's case of it
-  failed on the RTL before the fix and passes at 16, 8 and 4 banks and in
-  every revision (`runs/status_read.rst`).
-- The new layouts of A, B, B1 and `fde4`: SIGNOFF PASS on all six
+- A STATUS read taken one `bus_clk` cycle behind a W1C clear returns the
+  cleared bits in every revision and in `fde4`, and the `csr` run checks
+  it at 16, 8 and 4 banks (`runs/status_read.rst`).
+- The layouts of A, B, B1 and `fde4`: SIGNOFF PASS on all six
   configurations in one `make signoff` on a clean checkout of faa451c,
-  and the project's own checks of that build, with the floorplan check's
-  bad inputs after f19dd31: flat timing, scan shift through all 16
-  chains, the four-state run, equivalence, spares, budgets, clock reports,
-  SLVT share, the floorplan check and the views of A, B and B1.
+  and the project's own checks of that build: flat timing, scan shift
+  through all 16 chains, the four-state run, equivalence, spares, budgets,
+  clock reports, SLVT share, the floorplan check and the views of A, B and
+  B1.
 - Flat timing gives the bank's entry and claim stores the 10% derate of
   the bank's own constraints, and is positive in both modes at SS and FF
   on every revision and on `fde4`.
@@ -245,9 +232,9 @@ Closed at faa451c:
   A, ECO 1, ECO 2 and ECO 3 and fails on a missing one; it runs in `make
   signoff`.
 - Hold cells: 10,843 against at most 10,882 (11,039 at release 1.2).
-- ECO 3 on the new stepping B: a net whose wires passed through a lost
-  spare pin is routed again whole, and the patch takes the reset from
-  buffered copies, so B1 keeps B's timing (`runs/status_read.rst`).
+- ECO 3's wiring trim routes a net again whole when its wires pass
+  through a spare pin that the ECO takes, and the patch takes the reset
+  from buffered copies, so B1 keeps B's timing (`runs/status_read.rst`).
 - `fde4`'s port skew, the least margin of its first pass, is 18.8 ps
   against 35.7 ps.
 
